@@ -1,0 +1,157 @@
+.. ===========================================================================
+.. design_review.rst : Putney-RAE design review findings
+.. ===========================================================================
+
+=========================
+Putney-RAE Design Review
+=========================
+
+1 Findings
+==========
+
+The architecture was reviewed before any design work by reviewers who had only
+the requirements and the architecture. They worked concrete cases through it
+and recomputed its budgets, and they reported only faults that they could
+show, each with its failing case (R1 to R13). A second reading of the
+architecture against the requirements gave six more cases (S1 to S6). Every
+fix below is now part of the specification or the interface specification.
+
+No bench, model or flow run had been recorded when this table was written.
+Each entry names the testbench run (by its plusarg), protocol model or flow run
+that covers it, and an entry that needs a stage the flow has not reached is
+marked planned. Results are recorded in runs/.
+
+The findings and their fixes are listed below.
+
+====  ========================================  ========  ========================================  ==============================
+ID    Failing case                              Severity  Fix, or reason for none                   Covered by
+====  ========================================  ========  ========================================  ==============================
+R1    Two misses in one set install from stale  high      An install passes through the tag stage,  pipeline model, +test=misses
+      copies of the tag row, because the tag              reads the row again, chooses its victim   (several misses per set, fills
+      macro has no write mask. X and Y both               and writes the whole row. Only one        returned in reverse order)
+      read {P,Q,R,S} of set 9, X writes                   install per set is in the pipeline, and
+      {X,Q,R,S} and Y then writes {P,Y,R,S},              a lookup behind it takes the new row by
+      so way 0 shows tag P over X's data.                 bypass or waits one cycle.
+
+R2    A fill chooses as victim the way that a   high      Ways held by an active chain or by a      pipeline model, +test=misses
+      lookup in flight is about to use. Head B            lookup in the tag or hit stage are left   (fills onto sets under hits)
+      reads tag Z in way 2 at edge 3, and a               out of the victim choice. A fill whose
+      fill for the same set takes way 2 before            set has every way held stays in its line
+      B learns its way at edge 4.                         buffer.
+
+R3    A duplicate heading a chain on an         high      A duplicate passes its predecessor's      message model, +test=replay
+      uncached line leaves its successor                  line on unchanged and never issues a      (retransmitted PSN runs after
+      without a line. After a go-back-N                   line read. If it holds no line, its       eviction)
+      retransmission, duplicate PSN 0x1000 and            successor becomes a chain head and looks
+      new PSN 0x1001 meet on an evicted                   up the tag itself.
+      counter, and the new operation runs on a
+      stale buffer or waits forever. A
+      duplicate inside a chain also passed its
+      replay value on as the line (101 fell to
+      51).
+
+R4    A duplicate directly behind its original  medium    The replay read takes the value of a      pipeline model, +test=replay
+      reads the replay table before the                   matching replay write from the two        (duplicate right behind its
+      original's write and gets REPLAY_MISS.              cycles before it.                         original, hit and miss)
+
+R5    A reset in mid-traffic leaves AXI         high      rst_n is also the interconnect's          +test=reset (memory model
+      transactions open. A stale R beat for a             ARESETn, so no transaction outlives a     reset with the unit, at the
+      reused ARID is taken as a new fill, an              reset. No port accepts a transfer while   minimum length, in mid-
+      orphaned AW misaligns later W beats, and            the logic behind it is in reset.          traffic, access in the first
+      a stale B pops the write tracker.                                                             cycle after)
+
+R6    An invalidation that lands between a      high      An invalidation cancels the install of    message model,
+      fill's arrival and its install is lost,             an arrived fill and discards the fill of  +test=invalidate
+      and the install makes a stale line                  an outstanding read. Every later          (invalidations raced against
+      valid.                                              operation on the line reads it again.     fills, installs and chains)
+
+R7    The configuration barrier waited only     medium    The barrier waits until every slice is    +test=config (AWREADY held
+      for responses. Write-throughs queued                idle, with its IOT, pending installs,     low, flush during a miss)
+      behind a low AWREADY left with the new              write-through queue and tracker empty.
+      AxPROT, and a pending install survived a
+      flush.
+
+R8    A linked successor and a hit on another   medium    A hit whose data read is issued owns the  pipeline model, +test=chains
+      line claimed the same execute cycle.                next execute slot. The successor waits    (hot line mixed with hits on
+                                                          and takes its line from the chain's line  other lines)
+                                                          register, which every execution writes.
+
+R9    A line read overtook a write-through      medium    The tracker covers each write from its    message model,
+      still in the queue. After an eviction               entry into the queue until its B          +test=backpressure (eviction
+      under AWREADY back-pressure, two fetch-             response, and a line read waits while     under AWREADY back-pressure)
+      adds on one counter both returned 100.              the tracker holds a write to its line.
+
+R10   The top grid could not reach the slices'  high      Vertical M7 strap pairs over each slice   planned: top grid and global
+      M6 straps. M6 and M8 are both                       join the slice's M6 straps to the top's   route run, then the top's grid
+      horizontal, so stacked vias would need              M8 mesh, taking about 210 of the 3,280    and IR checks
+      walls across M7 that cut the far-row                M7 tracks over a slice.
+      nets.
+
+R11   The slice cell area was below its own     medium    Slice cells about 8,900 um2 and core      planned: first synthesis and
+      floor. 19,000 scan flip-flops take 6,926            about 28,200 um2 (210 by 134 um). Top     floorplan, floorplan target
+      um2, so 8,500 um2 of cells in a 27,500              about 660 by 340 um with a spine of at    script
+      um2 core is 63.5%, not 62%.                         least 54 um.
+
+R12   The size target counts placed cells.      medium    IOT_DEPTH starts at 12 and is set from    planned: first synthesis and
+      Hold buffers and the clock tree add                 the synthesized count plus the buffers    placement, counts recorded in
+      about 9,000 to 11,000 cells a slice, so             of the first placed and clock-tree run.   runs/
+      IOT_DEPTH 16 lands near 340,000.
+
+R13   The data-read-to-ALU cycle is about 940   medium    SLVT on the word select and adder, or a   planned: placed timing at SS
+      ps in LVT against 882 ps.                           register after the word select that uses  of the first trial netlist
+                                                          one spare latency cycle.
+
+S1    A request accepted one cycle before a     high      Each slice drives a registered idle       +test=config (request in
+      configuration write is still in the                 output that covers its input register     transit at the barrier)
+      spine or the slice input register when              and queue, and the top counts the
+      the barrier looks at the slice. The                 requests sent to each slice until they
+      write is applied and answered first, and            are answered. The barrier waits for
+      the request then writes host memory                 both.
+      under the new settings.
+
+S2    An accepted invalidation had no defined   high      The top asserts inv_ready only after the  message model,
+      order against later requests. A fetch-              target slice has applied the              +test=invalidate (request in
+      add accepted five cycles after the                  invalidation, so every request accepted   the cycle after the handshake)
+      handshake could reach the tags first,               after the handshake sees it.
+      return 5 and write 6 over the host's
+      100.
+
+S3    Replay reads and writes collide on the    high      Every operation makes exactly one replay  pipeline model, +test=replay
+      single-port replay SRAM when two                    access in one fixed stage, and every      (two operations and a
+      operations and a duplicate execute in               response leaves the slice one cycle       duplicate back to back),
+      consecutive cycles. The duplicate reads             later. Hit latency becomes 10 of the 12   +test=latency
+      a wrong value, or a replay entry is                 cycles allowed.
+      lost.
+
+S4    The write tracker was not sized against   high      Host write latency up to 128 cycles, and  +test=workload (128-cycle
+      host write latency. A 16-entry tracker              a tracker of 128 outstanding writes per   write latency), +test=chains
+      would hold the unit near 240 M/s with a             slice, which covers one write per cycle   (hot line), first synthesis
+      400 ns write response, and a bench with             on a hot line. The throughput bench uses  for the tracker's area
+      a fast memory model would not show it.              that latency.
+
+S5    A flush that cleared the replay valid     medium    A flush clears the cache valid bits       +test=config (flush, then a
+      bits would answer a later duplicate of              only. Replay valid bits are cleared only  duplicate of an earlier
+      an executed operation with REPLAY_MISS,             by reset.                                 operation), +test=replay
+      although host memory already holds its
+      result.
+
+S6    The top's IR analysis had no source for   medium    Each slice's own signed-off power, SRAMs  planned: the slice's full
+      the slices' current, so it could pass               and logic, is its load in the top's IR    sign-off run, then the top's
+      with only the top's own cells loading               analysis. Sign-off takes a hardened
+      the mesh.                                           block's power from its own run by
+                                                          default, and the top fails without that
+                                                          run.
+====  ========================================  ========  ========================================  ==============================
+
+2 Points left to the design
+===========================
+
+Two faults were shown only in part and were left to the design. The read and
+write schedule of the data banks for hits on other lines, at one every two
+cycles, belongs to the slice pipeline description. The request and response
+pins on each slice's south edge follow the slice floorplan of the
+specification, section 7.2, and the pin order of the interface specification,
+section 12.
+
+Later work that changes the architecture is reviewed in the same way, and its
+findings are added to this table.

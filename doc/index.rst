@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. index.rst : Putney-RAE documents
+.. ===========================================================================
+
+=====================
+Putney-RAE Documents
+=====================
+
+The documents of Putney-RAE are listed below. The specification is the plan
+of the design, and the interface specification is the reference for
+verification.
+
+=========================  ========================  ===================================================
+Document                   File                      Content
+=========================  ========================  ===================================================
+Specification              ``specification.rst``     design, performance, memories, clocking, floorplan
+                                                     and budgets, derived
+Interface specification    ``interface.rst``         ports, records, registers, ordering outcomes,
+                                                     reset, pin order
+Pipeline                   ``pipeline.rst``          slice pipeline stage by stage
+Protocol models            ``protocol_models.rst``   message and pipeline models, what they check and
+                                                     leave out
+Floorplan                  ``floorplan.rst``         outlines, macro and pin placement, power grid
+Constraints                ``constraints.rst``       clocks, port budgets and exceptions by mode
+Integration notes          ``integration.rst``       views, clocks, reset, scan and power for the chip
+Design review              ``design_review.rst``     review findings, fixes and covering runs
+=========================  ========================  ===================================================
