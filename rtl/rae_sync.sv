@@ -1,0 +1,22 @@
+// =============================================================================
+// rae_sync.sv : two-stage synchronizer
+// =============================================================================
+
+module rae_sync (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  // No reset, so the first stage can sample the asynchronous reset pin
+  always_ff @(posedge clk) begin
+    stage_1 <= data_in;
+    stage_2 <= stage_1;
+  end
+
+  assign data_out = stage_2;
+
+endmodule
