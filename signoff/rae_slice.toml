@@ -1,0 +1,41 @@
+# ==============================================================================
+# rae_slice.toml : sign-off configuration of the slice
+# ==============================================================================
+
+include = "signoff/rae_slice.limits.toml"
+design  = "designs/rae_slice.json"
+
+[files]
+synth = "build/rae_slice/synth/rae_slice.v"
+def   = "build/rae_slice/final/rae_slice.def"
+gds   = "build/rae_slice/final/rae_slice.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rae_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rae_slice_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in after placement"
