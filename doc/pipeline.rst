@@ -272,11 +272,18 @@ held. The victim is the first invalid way, then the pseudo-LRU way, its
 neighbour, and the other pair in pseudo-LRU order.
 
 The install writes the whole tag row, with the new tag in the victim's field
-and the other three fields as read in its own tag stage, in the hit cycle, and
-sets the valid bit and the pseudo-LRU bits at the same edge. Because no
-operation is issued into the tag stage in that cycle (rule 4 of section 5.1),
-the next lookup of any set reads the new row. Only one install can therefore
-be in the hit stage, and none can work from a stale row.
+and the other three fields as read in its own tag stage, in the hit cycle.
+Because no operation is issued into the tag stage in that cycle (rule 4 of
+section 5.1), the next lookup of any set reads the new row. Only one install
+can therefore be in the hit stage, and none can work from a stale row.
+
+The hit stage registers its update of the valid bits and the pseudo-LRU bits
+(set, way and kind), and the update is applied to the set in the next cycle.
+This keeps the way choice apart from the 64 sets. The valid bits need no
+bypass, because the hit stage is empty in the cycle after an install or an
+invalidation. A hit can be followed by an install in the same set, so the
+pseudo-LRU read in the hit stage takes a pending touch of its own set. A flush
+cancels a pending install update, as it would have cleared the bit.
 
 The install then owns its execute slot. Its write-back writes all four banks
 with the line after its own operation, so the data of the new line reach the
@@ -314,9 +321,13 @@ both name the same word. The loop runs from the write-back register through a
 2:1 operand select, the 64-bit add or compare and the swap select back to the
 write-back register.
 
-The longer path in X runs from the chain select register through the 12:1
-line buffer select, the 8:1 word select and the operand select to the adder.
-Its select lines are registered one-hot when the operation enters X.
+The longer path in X runs from the select registers through the line source
+select, the 8:1 word select and the operand select to the adder. The
+operation in X at the entry edge is in W when the new one executes, so the
+line source (data SRAM, forwarded line or chain buffer), the forwarded word
+and the word index are all known at entry. They are registered one-hot when
+the operation enters X, with a copy of each source and chain select for every
+64-bit word of the line, which keeps the fanout of each select at 64.
 
 9 Line reads and write tracking
 ===============================
@@ -336,11 +347,13 @@ previous fill for the entry has arrived.
 -----------------------
 
 Each write-back that changes its word queues a write of the new value. A write
-merges into the last queued write when both name the same word and the queued
-write does not leave for the port register in that cycle. A merged write adds
-nothing to the tracker, since it shares the write response of the write that
-it joins. The queue holds ``WRITE_QUEUE_DEPTH`` (8) writes behind the port
-register.
+merges into the last queued write when both name the same word. When that
+write leaves for the port register in the same cycle, the port register takes
+the merged value, so the merge does not depend on ``wr_ready``. The address of
+the last queued write is kept in a register of its own for the compare. A
+merged write adds nothing to the tracker, since it shares the write response
+of the write that it joins. The queue holds ``WRITE_QUEUE_DEPTH`` (8) writes
+behind the port register.
 
 9.3 Write tracker
 -----------------
@@ -349,9 +362,10 @@ The tracker covers every write from its entry into the queue until its write
 response. It holds a line table of ``TRACKER_LINES`` (32) entries, each with
 the line, a count of tracked writes and an error bit, and an index queue of
 ``TRACKER_DEPTH`` entries that records the line table entry of every write in
-issue order. A write response pops the index queue and decrements the count
-of its line. An entry is freed when its count is zero and its error bit is
-clear.
+issue order. A write response pops the index queue, and the count of its line
+is decremented in the next cycle. An entry is freed when its count is zero
+and its error bit is clear. The entry therefore covers its line one cycle
+longer than the write response, which only holds back a read.
 
 The sizes are derived below.
 
@@ -400,6 +414,9 @@ Every later operation on the line misses in the tag stage or re-reads, and
 its read waits for the tracked writes of the line (section 9.1).
 
 ``inv_ready`` is high for one cycle after the hit stage of the invalidation.
+The hold on new requests, lookups, installs and chained operations is a
+register of its own, set on entry to the drain and cleared after the
+invalidation's hit stage.
 The port register of ``inv_valid`` still shows the completed invalidation in
 that cycle and in the next, so the sequencer waits one settle cycle before it
 samples ``inv_valid`` again. A write response with an error sets the error bit
@@ -424,11 +441,14 @@ configuration barrier guarantees that no chain holds a line at a flush.
 12 Queues, room and idle
 ========================
 
-The input queue holds ``INPUT_QUEUE_DEPTH`` (4) requests behind the input
-register and is bypassed when empty. ``req_ready`` is registered and ignores
-pops, so it is high only when the queue count, the input register, a request
-that may arrive at the next edge and one more fit in the queue. One request
-per cycle flows with the queue empty or holding one request.
+The input register holds the oldest request and feeds the line CAM
+directly. The input queue holds ``INPUT_QUEUE_DEPTH`` (4) later requests
+behind it. A request at the port is loaded into the input register when the
+register is free and the queue is empty, and is queued otherwise.
+``req_ready`` is registered and ignores the requests taken by the table, so
+it is high only when the requests held, a request that may arrive at the next
+edge and one more fit in four. One request per cycle flows with the queue
+empty.
 
 Because the pipeline does not stall after the tag stage, an operation is
 issued into the tag stage or into X only when the response queue and the

@@ -277,30 +277,53 @@ module rae_axi
   // ---------------------------------------------------------------------------
   // Read address register and skid
   // ---------------------------------------------------------------------------
-  logic               ar_valid_q;
-  logic [RD_BITS-1:0] ar_q;
-  logic               ar_skid_valid_q;
-  logic [RD_BITS-1:0] ar_skid_q;
-  logic               ar_free;
+  // The address register is loaded in groups, each with its own copy of the
+  // valid register, so that the late axi_arready sees a small load.
+  localparam int AXI_GROUPS    = 8;
+  localparam int AR_GROUP_BITS = (RD_BITS + AXI_GROUPS - 1) / AXI_GROUPS;
+
+  logic                  ar_valid_q;
+  logic [RD_BITS-1:0]    ar_q;
+  logic                  ar_skid_valid_q;
+  logic [RD_BITS-1:0]    ar_skid_q;
+  logic                  ar_free;
+  logic [AXI_GROUPS-1:0] ar_valid_copy_q;
+  logic [AXI_GROUPS-1:0] ar_group_free;
+  logic [RD_BITS-1:0]    ar_next;
 
   assign ar_free  = !ar_valid_q | axi_arready;
   assign ar_space = !ar_skid_valid_q;
+  assign ar_next  = ar_skid_valid_q ? ar_skid_q : rd_merged;
+
+  always_comb begin
+    for (int g = 0; g < AXI_GROUPS; g++) begin
+      ar_group_free[g] = !ar_valid_copy_q[g] | axi_arready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_valid_q      <= 1'b0;
       ar_skid_valid_q <= 1'b0;
+      ar_valid_copy_q <= '0;
     end else begin
       if (ar_free) begin
         ar_valid_q <= ar_skid_valid_q | rd_merged_valid;
       end
       ar_skid_valid_q <= !ar_free & (ar_skid_valid_q | rd_merged_valid);
+      for (int g = 0; g < AXI_GROUPS; g++) begin
+        if (ar_group_free[g]) begin
+          ar_valid_copy_q[g] <= ar_skid_valid_q | rd_merged_valid;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ar_free) begin
-      ar_q <= ar_skid_valid_q ? ar_skid_q : rd_merged;
+    for (int b = 0; b < RD_BITS; b++) begin
+      if (ar_group_free[b / AR_GROUP_BITS]) begin
+        ar_q[b] <= ar_next[b];
+      end
     end
     if (!ar_skid_valid_q) begin
       ar_skid_q <= rd_merged;
@@ -695,8 +718,11 @@ module rae_axi
   // has applied it, and the pin is not sampled again until that handshake
   // has ended, because inv_valid stays high until then.
   logic                  inv_busy_q;
+  logic                  inv_idle_copy_q;
   logic                  inv_ready_q;
   logic                  inv_hashed_q;
+  logic                  inv_routed_q;
+  logic [SLICE_BITS-1:0] inv_target_q;
   logic [LINE_BITS-1:0]  inv_line_q;
   logic                  inv_capture;
   logic [SLICE_BITS-1:0] inv_target;
@@ -706,8 +732,10 @@ module rae_axi
 
   assign inv_capture = inv_valid & !inv_busy_q;
 
+  // The line register follows the pins while no invalidation is in progress,
+  // so the late inv_valid drives only the control registers.
   always_ff @(posedge clk) begin
-    if (inv_capture) begin
+    if (inv_idle_copy_q) begin
       inv_line_q <= inv_addr[ADDR_BITS-1:6];
     end
   end
@@ -717,26 +745,36 @@ module rae_axi
     .slice (inv_target)
   );
 
+  // The slice index is registered before the slice is selected.
+  always_ff @(posedge clk) begin
+    inv_target_q <= inv_target;
+  end
+
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      inv_select[s]  = inv_hashed_q & (inv_target == SLICE_BITS'(s));
+      inv_select[s]  = inv_routed_q & (inv_target_q == SLICE_BITS'(s));
       inv_applied[s] = inv_valid_q[s] & slice_inv_ready[s];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inv_busy_q   <= 1'b0;
-      inv_ready_q  <= 1'b0;
-      inv_hashed_q <= 1'b0;
-      inv_valid_q  <= '0;
+      inv_busy_q      <= 1'b0;
+      inv_idle_copy_q <= 1'b1;
+      inv_ready_q     <= 1'b0;
+      inv_hashed_q    <= 1'b0;
+      inv_routed_q    <= 1'b0;
+      inv_valid_q     <= '0;
     end else begin
       if (inv_ready_q) begin
-        inv_busy_q <= 1'b0;
+        inv_busy_q      <= 1'b0;
+        inv_idle_copy_q <= 1'b1;
       end else if (inv_capture) begin
-        inv_busy_q <= 1'b1;
+        inv_busy_q      <= 1'b1;
+        inv_idle_copy_q <= 1'b0;
       end
       inv_hashed_q <= inv_capture;
+      inv_routed_q <= inv_hashed_q;
       inv_ready_q  <= |inv_applied;
       inv_valid_q  <= (inv_valid_q & ~inv_applied) | inv_select;
     end

@@ -39,7 +39,6 @@ module rae_invalidate
   logic [2:0] state;
   logic       from_port;
 
-  assign hold              = (state == STATE_DRAIN) || (state == STATE_APPLY);
   assign issue             = (state == STATE_DRAIN) && front_empty;
   assign error_clear       = (state == STATE_APPLY) && apply && !from_port;
   assign busy              = (state != STATE_IDLE);
@@ -49,11 +48,14 @@ module rae_invalidate
   // ---------------------------------------------------------------------------
   // The port valid stays high through the ready pulse and the cycle after it,
   // so it is not sampled again until the settle cycle has passed.
+  // hold is a register of its own (high in DRAIN and APPLY), because it
+  // selects the line CAM input and fans out widely.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state     <= STATE_IDLE;
       from_port <= 1'b0;
       inv_ready <= 1'b0;
+      hold      <= 1'b0;
     end else begin
       inv_ready <= 1'b0;
       case (state)
@@ -61,9 +63,11 @@ module rae_invalidate
           if (inv_valid) begin
             state     <= STATE_DRAIN;
             from_port <= 1'b1;
+            hold      <= 1'b1;
           end else if (error_pending) begin
             state     <= STATE_DRAIN;
             from_port <= 1'b0;
+            hold      <= 1'b1;
           end
         end
         STATE_DRAIN: begin
@@ -72,6 +76,7 @@ module rae_invalidate
           end
         end
         STATE_APPLY: begin
+          hold <= 1'b0;
           if (from_port) begin
             state     <= STATE_ACK;
             inv_ready <= 1'b1;

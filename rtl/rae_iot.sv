@@ -55,7 +55,7 @@ module rae_iot
   // execute stage entry
   output logic                        x_enter,
   output logic [ENTRY_INDEX_BITS-1:0] x_enter_entry,
-  output logic [ENTRY_INDEX_BITS-1:0] x_enter_chain,
+  output logic [IOT_DEPTH-1:0]        x_enter_chain_select,
   output logic                        x_enter_is_compare_swap,
   output logic                        x_enter_duplicate,
   output logic                        x_enter_error,
@@ -70,6 +70,7 @@ module rae_iot
   input  logic                        x_valid,
   input  logic [ENTRY_INDEX_BITS-1:0] x_entry,
   input  logic [IOT_DEPTH-1:0]        x_chain_select,
+  input  logic [IOT_DEPTH-1:0]        x_line_select [LINE_WORDS],
   output logic [LINE_DATA_BITS-1:0]   x_chain_line,
   output logic                        x_chain_installed,
   output logic [WAY_BITS-1:0]         x_chain_way,
@@ -264,9 +265,16 @@ module rae_iot
   assign x_enter        = owner_next || exec_any;
   assign x_here         = decode(x_entry) & {IOT_DEPTH{x_valid}};
 
+  // one-hot chain of the entering operation, for the execute stage selects
+  always_comb begin
+    x_enter_chain_select = '0;
+    for (int e = 0; e < IOT_DEPTH; e++) begin
+      x_enter_chain_select = x_enter_chain_select | (decode(entry_chain[e]) & {IOT_DEPTH{x_enter_select[e]}});
+    end
+  end
+
   always_comb begin
     x_enter_entry           = '0;
-    x_enter_chain           = '0;
     x_enter_is_compare_swap = 1'b0;
     x_enter_duplicate       = 1'b0;
     x_enter_error           = 1'b0;
@@ -278,7 +286,6 @@ module rae_iot
     x_enter_psn             = '0;
     for (int e = 0; e < IOT_DEPTH; e++) begin
       x_enter_entry           = x_enter_entry | ({IB{x_enter_select[e]}} & IB'(e));
-      x_enter_chain           = x_enter_chain | ({IB{x_enter_select[e]}} & entry_chain[e]);
       x_enter_is_compare_swap = x_enter_is_compare_swap | (x_enter_select[e] & entry_is_compare_swap[e]);
       x_enter_duplicate       = x_enter_duplicate | (x_enter_select[e] & entry_duplicate[e]);
       x_enter_error           = x_enter_error | (x_enter_select[e] & entry_error[e]);
@@ -580,7 +587,10 @@ module rae_iot
     x_chain_installed = 1'b0;
     x_chain_way       = '0;
     for (int c = 0; c < IOT_DEPTH; c++) begin
-      x_chain_line      = x_chain_line | ({LINE_DATA_BITS{x_chain_select[c]}} & chain_buffer[c]);
+      for (int w = 0; w < LINE_WORDS; w++) begin
+        x_chain_line[w*WORD_BITS +: WORD_BITS] = x_chain_line[w*WORD_BITS +: WORD_BITS]
+                                               | ({WORD_BITS{x_line_select[w][c]}} & chain_buffer[c][w*WORD_BITS +: WORD_BITS]);
+      end
       x_chain_installed = x_chain_installed | (x_chain_select[c] & chain_installed[c]);
       x_chain_way       = x_chain_way | ({WAY_BITS{x_chain_select[c]}} & chain_way[c]);
     end

@@ -44,7 +44,7 @@ module rae_pipe
   // execute stage entry
   input  logic                        x_enter,
   input  logic [ENTRY_INDEX_BITS-1:0] x_enter_entry,
-  input  logic [ENTRY_INDEX_BITS-1:0] x_enter_chain,
+  input  logic [IOT_DEPTH-1:0]        x_enter_chain_select,
   input  logic                        x_enter_is_compare_swap,
   input  logic                        x_enter_duplicate,
   input  logic                        x_enter_error,
@@ -59,6 +59,7 @@ module rae_pipe
   output logic                        x_valid,
   output logic [ENTRY_INDEX_BITS-1:0] x_entry,
   output logic [IOT_DEPTH-1:0]        x_chain_select,
+  output logic [IOT_DEPTH-1:0]        x_line_select [LINE_WORDS],
   input  logic [LINE_DATA_BITS-1:0]   x_chain_line,
   input  logic                        x_chain_installed,
   input  logic [WAY_BITS-1:0]         x_chain_way,
@@ -112,6 +113,8 @@ module rae_pipe
   logic [IB-1:0]        t_entry_q;
   logic [IB-1:0]        t_chain_q;
   logic [LINE_BITS-1:0] t_line_q;
+  logic [SET_BITS-1:0]  t_held_set_q;
+  logic [SETS-1:0]      t_set_select_q;
   logic                 t_clk;
 
   rae_clock_gate u_t_gate (
@@ -136,6 +139,15 @@ module rae_pipe
     t_line_q  <= t_line;
   end
 
+  // A copy of the set feeds the held-way compare in the table, apart from the
+  // valid and pseudo-LRU reads.
+  always_ff @(posedge t_clk) begin
+    t_held_set_q <= t_line[SET_BITS:1];
+    for (int set = 0; set < SETS; set++) begin
+      t_set_select_q[set] <= t_line[SET_BITS:1] == SET_BITS'(set);
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Hit stage
   // ---------------------------------------------------------------------------
@@ -154,10 +166,42 @@ module rae_pipe
   logic [WAYS-1:0]       valid_bits [SETS];
   logic [2:0]            lru_bits [SETS];
 
-  assign h_set      = t_line_q[SET_BITS:1];
+  logic [SET_BITS-1:0]   hit_set;
+  logic                  touch_q;
+  logic                  set_valid_q;
+  logic                  clear_valid_q;
+  logic [SETS-1:0]       update_set_q;
+  logic [WAY_BITS-1:0]   update_way_q;
+  logic [WAYS-1:0]       update_way_select_q;
+  logic [WAYS-1:0]       set_valid_bits;
+  logic [2:0]            set_lru_bits;
+
+  function automatic logic [2:0] touched(input logic [2:0] lru, input logic [WAY_BITS-1:0] way);
+    logic [2:0] after;
+    after    = lru;
+    after[0] = !way[1];
+    if (way[1]) begin
+      after[2] = !way[0];
+    end else begin
+      after[1] = !way[0];
+    end
+    return after;
+  endfunction
+
+  assign hit_set    = t_line_q[SET_BITS:1];
+  assign h_set      = t_held_set_q;
   assign h_tag      = {t_line_q[LINE_BITS-1:SET_BITS+1], t_line_q[0]};
-  assign way_valid  = valid_bits[h_set];
-  assign way_lru    = lru_bits[h_set];
+  assign way_valid  = set_valid_bits;
+  assign way_lru    = (touch_q && |(update_set_q & t_set_select_q)) ? touched(set_lru_bits, update_way_q) : set_lru_bits;
+
+  always_comb begin
+    set_valid_bits = '0;
+    set_lru_bits   = '0;
+    for (int set = 0; set < SETS; set++) begin
+      set_valid_bits = set_valid_bits | ({WAYS{t_set_select_q[set]}} & valid_bits[set]);
+      set_lru_bits   = set_lru_bits | ({3{t_set_select_q[set]}} & lru_bits[set]);
+    end
+  end
   assign is_lookup  = t_valid && t_kind_q == KIND_LOOKUP;
   assign is_install = t_valid && t_kind_q == KIND_INSTALL;
   assign is_inval   = t_valid && t_kind_q == KIND_INVALIDATE;
@@ -223,40 +267,62 @@ module rae_pipe
 
   assign tag_chip_enable  = t_issue || tag_write;
   assign tag_write_enable = tag_write;
-  assign tag_address      = tag_write ? h_set : t_line[SET_BITS:1];
+  assign tag_address      = tag_write ? hit_set : t_line[SET_BITS:1];
 
   // ---------------------------------------------------------------------------
   // Valid bits and pseudo-LRU
   // ---------------------------------------------------------------------------
-  logic [WAY_BITS-1:0] touch_way;
-  logic                touch;
+  // The hit stage registers its update, which is applied to the set one cycle
+  // later, so the way choice does not reach the 64 sets in the same cycle. The
+  // valid bits need no bypass, because no operation is in the hit stage in the
+  // cycle after an install or an invalidation. A hit can be followed by an
+  // install of the same set, so the pseudo-LRU read takes the pending touch.
+  logic touch;
 
-  assign touch     = h_hit || tag_write;
-  assign touch_way = h_way;
+  assign touch = h_hit || tag_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      for (int s = 0; s < SETS; s++) begin
-        valid_bits[s] <= '0;
-      end
-    end else if (tag_write) begin
-      valid_bits[h_set][victim] <= 1'b1;
-    end else if (is_inval && hit_any) begin
-      valid_bits[h_set][hit_way] <= 1'b0;
+    if (!rst_n) begin
+      touch_q       <= 1'b0;
+      set_valid_q   <= 1'b0;
+      clear_valid_q <= 1'b0;
+    end else begin
+      touch_q       <= touch;
+      set_valid_q   <= tag_write && !flush;
+      clear_valid_q <= is_inval && hit_any;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < SETS; s++) begin
-        lru_bits[s] <= '0;
+    update_set_q <= t_set_select_q;
+    update_way_q <= h_way;
+    for (int w = 0; w < WAYS; w++) begin
+      update_way_select_q[w] <= h_way == WAY_BITS'(w);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SETS; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (!rst_n || flush) begin
+          valid_bits[s][w] <= 1'b0;
+        end else if (update_set_q[s] && update_way_select_q[w]) begin
+          if (set_valid_q) begin
+            valid_bits[s][w] <= 1'b1;
+          end else if (clear_valid_q) begin
+            valid_bits[s][w] <= 1'b0;
+          end
+        end
       end
-    end else if (touch) begin
-      lru_bits[h_set][0] <= !touch_way[1];
-      if (touch_way[1]) begin
-        lru_bits[h_set][2] <= !touch_way[0];
-      end else begin
-        lru_bits[h_set][1] <= !touch_way[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SETS; s++) begin
+      if (!rst_n) begin
+        lru_bits[s] <= '0;
+      end else if (touch_q && update_set_q[s]) begin
+        lru_bits[s] <= touched(lru_bits[s], update_way_q);
       end
     end
   end
@@ -283,7 +349,7 @@ module rae_pipe
     r_read    <= h_hit;
     r_install <= tag_write;
     r_entry   <= t_entry_q;
-    r_set     <= h_set;
+    r_set     <= hit_set;
     r_way     <= h_way;
   end
 
@@ -331,7 +397,6 @@ module rae_pipe
   logic                       x_is_compare_swap;
   logic                       x_duplicate;
   logic                       x_error;
-  logic                       x_from_sram;
   logic                       x_install;
   logic [LINE_BITS-1:0]       x_line_address;
   logic [WORD_INDEX_BITS-1:0] x_word;
@@ -340,6 +405,16 @@ module rae_pipe
   logic [QPN_BITS-1:0]        x_qpn;
   logic [PSN_BITS-1:0]        x_psn;
   logic                       x_clk;
+  logic                       x_forward_wrote;
+  logic                       x_forward_word;
+  logic [LINE_WORDS-1:0]      x_sram_select;
+  logic [LINE_WORDS-1:0]      x_buffer_select;
+  logic [LINE_WORDS-1:0]      x_word_select;
+  logic                       enter_from_sram;
+  logic                       enter_forward;
+  logic [IOT_DEPTH-1:0]       forward_chains;
+  logic                       x_executes;
+  logic                       alu_write;
 
   rae_clock_gate u_x_gate (
     .clk         (clk),
@@ -356,12 +431,32 @@ module rae_pipe
     end
   end
 
+  // The operation now in X is in W when the new one executes, so the line
+  // source and the forwarding of its word are known at entry. The selects are
+  // registered one-hot with a copy for every word of the line, which keeps
+  // their fanout low on the path into the adder.
+  assign enter_from_sram = owner_next && b_read;
+  assign forward_chains  = x_chain_select & {IOT_DEPTH{x_valid && x_executes}};
+  assign enter_forward   = |(forward_chains & x_enter_chain_select);
+
+  always_ff @(posedge x_clk) begin
+    x_forward_wrote <= enter_forward && alu_write;
+    x_forward_word  <= enter_forward && alu_write && x_word == x_enter_word;
+    for (int w = 0; w < LINE_WORDS; w++) begin
+      x_sram_select[w]   <= enter_from_sram;
+      x_buffer_select[w] <= !enter_from_sram && enter_forward;
+      x_word_select[w]   <= x_enter_word == WORD_INDEX_BITS'(w);
+      for (int c = 0; c < IOT_DEPTH; c++) begin
+        x_line_select[w][c] <= !enter_from_sram && !enter_forward && x_enter_chain_select[c];
+      end
+    end
+  end
+
   always_ff @(posedge x_clk) begin
     x_entry           <= x_enter_entry;
     x_is_compare_swap <= x_enter_is_compare_swap;
     x_duplicate       <= x_enter_duplicate;
     x_error           <= x_enter_error;
-    x_from_sram       <= owner_next && b_read;
     x_install         <= owner_next && b_install;
     x_line_address    <= x_enter_line;
     x_word            <= x_enter_word;
@@ -369,9 +464,7 @@ module rae_pipe
     x_compare         <= x_enter_compare;
     x_qpn             <= x_enter_qpn;
     x_psn             <= x_enter_psn;
-    for (int c = 0; c < IOT_DEPTH; c++) begin
-      x_chain_select[c] <= (x_enter_chain == IB'(c));
-    end
+    x_chain_select    <= x_enter_chain_select;
   end
 
   // ---------------------------------------------------------------------------
@@ -385,35 +478,28 @@ module rae_pipe
   logic [WORD_INDEX_BITS-1:0] w_word;
   logic [WORD_BITS-1:0]      w_new;
   logic [LINE_DATA_BITS-1:0] w_line;
-  logic                      forward;
-  logic                      forward_word;
   logic [LINE_DATA_BITS-1:0] line_source;
   logic [LINE_DATA_BITS-1:0] x_line;
   logic [WORD_BITS-1:0]      source_word;
   logic [WORD_BITS-1:0]      x_old;
   logic [WORD_BITS-1:0]      alu_new;
-  logic                      alu_write;
-  logic                      x_executes;
 
-  assign forward      = w_valid && w_has_line && |(w_chain_select & x_chain_select);
-  assign forward_word = forward && w_wrote && (w_word == x_word);
-
+  // line and word select
   always_comb begin
-    if (x_from_sram) begin
-      line_source = b_line;
-    end else if (forward) begin
-      line_source = w_line;
-    end else begin
-      line_source = x_chain_line;
+    source_word = '0;
+    for (int w = 0; w < LINE_WORDS; w++) begin
+      line_source[w*WORD_BITS +: WORD_BITS] = ({WORD_BITS{x_sram_select[w]}} & b_line[w*WORD_BITS +: WORD_BITS])
+                                            | ({WORD_BITS{x_buffer_select[w]}} & w_line[w*WORD_BITS +: WORD_BITS])
+                                            | x_chain_line[w*WORD_BITS +: WORD_BITS];
+      source_word = source_word | ({WORD_BITS{x_word_select[w]}} & line_source[w*WORD_BITS +: WORD_BITS]);
     end
   end
 
-  assign source_word = line_source[x_word*WORD_BITS +: WORD_BITS];
-  assign x_old       = forward_word ? w_new : source_word;
+  assign x_old = x_forward_word ? w_new : source_word;
 
   always_comb begin
     x_line = line_source;
-    if (forward && w_wrote) begin
+    if (x_forward_wrote) begin
       x_line[w_word*WORD_BITS +: WORD_BITS] = w_new;
     end
   end

@@ -116,4 +116,9 @@ package rae_pkg;
   localparam logic [1:0] KIND_INSTALL    = 2'd1;
   localparam logic [1:0] KIND_INVALIDATE = 2'd2;
 
+  // ---------------------------------------------------------------------------
+  // Execute stage
+  // ---------------------------------------------------------------------------
+  localparam int LINE_WORDS = LINE_DATA_BITS / WORD_BITS;
+
 endpackage

@@ -119,10 +119,15 @@ module rae_slice
   // ---------------------------------------------------------------------------
   // Request input register and queue
   // ---------------------------------------------------------------------------
+  // The input register holds the oldest request and feeds the line CAM
+  // directly. Later requests wait in the queue behind it.
   logic                 req_ready_q;
   logic                 request_transfer;
+  logic [ITEM_BITS-1:0] port_item;
   logic                 in_reg_valid;
   logic [ITEM_BITS-1:0] in_reg_item;
+  logic                 in_reg_free;
+  logic                 in_reg_load;
   logic                 in_reg_clk;
   logic [ITEM_BITS-1:0] queue_head;
   logic [ITEM_BITS-1:0] unused_queue_last;
@@ -137,32 +142,39 @@ module rae_slice
   assign request_transfer = req_valid && req_ready_q;
   assign req_ready        = req_ready_q;
 
+  // Only fetch-add (0x1) and compare-swap (0x2) reach a slice, so opcode bit 1
+  // tells them apart.
+  assign port_item = {req_data[REQ_OPCODE_LSB+1],
+                      req_data[REQ_DUPLICATE_BIT],
+                      req_data[REQ_ADDR_LSB+6 +: LINE_BITS],
+                      req_data[REQ_ADDR_LSB+3 +: WORD_INDEX_BITS],
+                      req_data[REQ_OPERAND_LSB +: WORD_BITS],
+                      req_data[REQ_COMPARE_LSB +: WORD_BITS],
+                      req_data[REQ_QPN_LSB +: QPN_BITS],
+                      req_data[REQ_PSN_LSB +: PSN_BITS]};
+
+  assign in_reg_free = !in_reg_valid || in_accept;
+  assign in_reg_load = in_reg_free && (!queue_empty || request_transfer);
+  assign queue_pop   = in_reg_free && !queue_empty;
+  assign queue_push  = request_transfer && !(in_reg_free && queue_empty);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_reg_valid <= 1'b0;
-    end else begin
-      in_reg_valid <= request_transfer;
+    end else if (in_reg_free) begin
+      in_reg_valid <= !queue_empty || request_transfer;
     end
   end
 
   rae_clock_gate u_in_reg_gate (
     .clk         (clk),
-    .enable      (request_transfer),
+    .enable      (in_reg_load),
     .test_enable (scan_en),
     .gated_clk   (in_reg_clk)
   );
 
-  // Only fetch-add (0x1) and compare-swap (0x2) reach a slice, so opcode bit 1
-  // tells them apart.
   always_ff @(posedge in_reg_clk) begin
-    in_reg_item <= {req_data[REQ_OPCODE_LSB+1],
-                    req_data[REQ_DUPLICATE_BIT],
-                    req_data[REQ_ADDR_LSB+6 +: LINE_BITS],
-                    req_data[REQ_ADDR_LSB+3 +: WORD_INDEX_BITS],
-                    req_data[REQ_OPERAND_LSB +: WORD_BITS],
-                    req_data[REQ_COMPARE_LSB +: WORD_BITS],
-                    req_data[REQ_QPN_LSB +: QPN_BITS],
-                    req_data[REQ_PSN_LSB +: PSN_BITS]};
+    in_reg_item <= queue_empty ? port_item : queue_head;
   end
 
   rae_fifo #(
@@ -175,7 +187,7 @@ module rae_slice
     .scan_en      (scan_en),
     .push         (queue_push),
     .replace_last (1'b0),
-    .push_data    (in_reg_item),
+    .push_data    (port_item),
     .pop          (queue_pop),
     .head_data    (queue_head),
     .last_data    (unused_queue_last),
@@ -183,14 +195,12 @@ module rae_slice
     .empty        (queue_empty)
   );
 
-  assign in_valid   = !queue_empty || in_reg_valid;
-  assign in_item    = queue_empty ? in_reg_item : queue_head;
-  assign queue_pop  = !queue_empty && in_accept;
-  assign queue_push = in_reg_valid && !(queue_empty && in_accept);
+  assign in_valid = in_reg_valid;
+  assign in_item  = in_reg_item;
 
-  // Ready leaves room for the request in the input register, one that may
-  // arrive at the next edge and one at the edge after, since ready is
-  // registered and queue pops are not counted.
+  // Ready leaves room for the requests held, one that may arrive at the next
+  // edge and one at the edge after, since ready is registered and the
+  // requests taken by the table are not counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ready_q <= 1'b0;
@@ -237,7 +247,7 @@ module rae_slice
   logic [IB-1:0]               h_chain;
   logic                        x_enter;
   logic [IB-1:0]               x_enter_entry;
-  logic [IB-1:0]               x_enter_chain;
+  logic [IOT_DEPTH-1:0]        x_enter_chain_select;
   logic                        x_enter_is_compare_swap;
   logic                        x_enter_duplicate;
   logic                        x_enter_error;
@@ -250,6 +260,7 @@ module rae_slice
   logic                        x_valid;
   logic [IB-1:0]               x_entry;
   logic [IOT_DEPTH-1:0]        x_chain_select;
+  logic [IOT_DEPTH-1:0]        x_line_select [LINE_WORDS];
   logic [LINE_DATA_BITS-1:0]   x_chain_line;
   logic                        x_chain_installed;
   logic [WAY_BITS-1:0]         x_chain_way;
@@ -302,7 +313,7 @@ module rae_slice
     .h_chain                 (h_chain),
     .x_enter                 (x_enter),
     .x_enter_entry           (x_enter_entry),
-    .x_enter_chain           (x_enter_chain),
+    .x_enter_chain_select    (x_enter_chain_select),
     .x_enter_is_compare_swap (x_enter_is_compare_swap),
     .x_enter_duplicate       (x_enter_duplicate),
     .x_enter_error           (x_enter_error),
@@ -315,6 +326,7 @@ module rae_slice
     .x_valid                 (x_valid),
     .x_entry                 (x_entry),
     .x_chain_select          (x_chain_select),
+    .x_line_select           (x_line_select),
     .x_chain_line            (x_chain_line),
     .x_chain_installed       (x_chain_installed),
     .x_chain_way             (x_chain_way),
@@ -392,7 +404,7 @@ module rae_slice
     .owner_entry             (owner_entry),
     .x_enter                 (x_enter),
     .x_enter_entry           (x_enter_entry),
-    .x_enter_chain           (x_enter_chain),
+    .x_enter_chain_select    (x_enter_chain_select),
     .x_enter_is_compare_swap (x_enter_is_compare_swap),
     .x_enter_duplicate       (x_enter_duplicate),
     .x_enter_error           (x_enter_error),
@@ -405,6 +417,7 @@ module rae_slice
     .x_valid                 (x_valid),
     .x_entry                 (x_entry),
     .x_chain_select          (x_chain_select),
+    .x_line_select           (x_line_select),
     .x_chain_line            (x_chain_line),
     .x_chain_installed       (x_chain_installed),
     .x_chain_way             (x_chain_way),

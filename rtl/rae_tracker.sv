@@ -57,6 +57,7 @@ module rae_tracker
   logic [TRACKER_LINES-1:0] free_line;
   logic [TRACKER_LINES-1:0] allocate;
   logic [LB-1:0]            push_index;
+  logic [TRACKER_LINES-1:0] push_line_select;
   logic [TRACKER_LINES-1:0] query_match;
 
   always_comb begin
@@ -69,6 +70,7 @@ module rae_tracker
   assign free_line  = ~line_valid & (line_valid + 1'b1);
   assign allocate   = free_line & {TRACKER_LINES{push && !(|push_match)}};
   assign push_index = (|push_match) ? index_of(push_match) : index_of(free_line);
+  assign push_line_select = push_match | allocate;
   assign query_hit  = |query_match;
 
   // ---------------------------------------------------------------------------
@@ -100,6 +102,25 @@ module rae_tracker
 
   assign pop_effective = pop && !index_empty;
 
+  // The count of the answered line drops one cycle after the write response,
+  // so the index queue read is kept apart from the line counters.
+  logic [TRACKER_LINES-1:0] answered_q;
+  logic                     answered_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answered_q <= '0;
+    end else begin
+      for (int i = 0; i < TRACKER_LINES; i++) begin
+        answered_q[i] <= pop_effective && pop_index == LB'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answered_error_q <= pop_error;
+  end
+
   // ---------------------------------------------------------------------------
   // Line table
   // ---------------------------------------------------------------------------
@@ -110,11 +131,17 @@ module rae_tracker
     logic [CB-1:0] count_next;
     logic          error_next;
 
-    assign increment  = push && push_index == LB'(i);
-    assign decrement  = pop_effective && pop_index == LB'(i);
+    assign increment  = push && push_line_select[i];
+    assign decrement  = answered_q[i];
     assign clear      = error_clear && error_clear_index == LB'(i);
-    assign count_next = line_count[i] + CB'(increment) - CB'(decrement);
-    assign error_next = (line_error[i] || (decrement && pop_error)) && !clear;
+    logic [CB-1:0] count_kept;
+    logic [CB-1:0] count_raised;
+
+    // The push arrives late, so both counts are formed ahead of it.
+    assign count_kept   = line_count[i] - CB'(decrement);
+    assign count_raised = line_count[i] + CB'(!decrement);
+    assign count_next   = increment ? count_raised : count_kept;
+    assign error_next   = (line_error[i] || (decrement && answered_error_q)) && !clear;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -122,7 +149,7 @@ module rae_tracker
         line_error[i] <= 1'b0;
         line_count[i] <= '0;
       end else begin
-        line_valid[i] <= (count_next != '0) || error_next;
+        line_valid[i] <= increment || (count_kept != '0) || error_next;
         line_error[i] <= error_next;
         line_count[i] <= count_next;
       end
@@ -143,7 +170,13 @@ module rae_tracker
   assign first_error   = line_error & (~line_error + 1'b1);
   assign error_pending = |line_error;
   assign error_index   = index_of(first_error);
-  assign error_line    = line_address[error_index];
+
+  always_comb begin
+    error_line = '0;
+    for (int i = 0; i < TRACKER_LINES; i++) begin
+      error_line = error_line | ({LINE_BITS{first_error[i]}} & line_address[i]);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Room for writes already in the pipeline

@@ -29,25 +29,33 @@ module rae_write_queue
   localparam int ENTRY_WIDTH = WORD_ADDR_BITS + WORD_BITS;
   localparam int COUNT_BITS  = $clog2(WRITE_QUEUE_DEPTH + 1);
 
-  logic [ENTRY_WIDTH-1:0] head;
-  logic [ENTRY_WIDTH-1:0] last;
-  logic [WORD_BITS-1:0]   unused_last_data;
-  logic [COUNT_BITS-1:0]  count;
-  logic                   empty;
-  logic                   pop;
-  logic                   merge;
-  logic                   output_clk;
+  logic [ENTRY_WIDTH-1:0]    head;
+  logic [ENTRY_WIDTH-1:0]    unused_last;
+  logic [COUNT_BITS-1:0]     count;
+  logic                      empty;
+  logic                      pop;
+  logic                      merge;
+  logic                      merge_head;
+  logic [WORD_ADDR_BITS-1:0] last_address;
+  logic                      output_clk;
 
   // ---------------------------------------------------------------------------
   // Queue
   // ---------------------------------------------------------------------------
-  // A write merges into the last queued write of the same word unless that
-  // write leaves for the output register in this cycle.
+  // A write merges into the last queued write of the same word, also when that
+  // write leaves for the output register in this cycle, which then takes the
+  // merged data. The merge is thereby kept clear of wr_ready, which arrives
+  // late and would otherwise reach the tracker.
   assign pop          = !empty && (!wr_valid || wr_ready);
-  assign merge        = push && !empty && last[ENTRY_WIDTH-1:WORD_BITS] == address && !(pop && count == COUNT_BITS'(1));
+  assign merge        = push && !empty && last_address == address;
+  assign merge_head   = merge && count == COUNT_BITS'(1);
   assign tracker_push = push && !merge;
 
-  assign unused_last_data = last[WORD_BITS-1:0];
+  always_ff @(posedge clk) begin
+    if (tracker_push) begin
+      last_address <= address;
+    end
+  end
 
   rae_fifo #(
     .WIDTH (ENTRY_WIDTH),
@@ -62,7 +70,7 @@ module rae_write_queue
     .push_data    ({address, data}),
     .pop          (pop),
     .head_data    (head),
-    .last_data    (last),
+    .last_data    (unused_last),
     .count        (count),
     .empty        (empty)
   );
@@ -89,7 +97,7 @@ module rae_write_queue
 
   always_ff @(posedge output_clk) begin
     wr_addr <= head[ENTRY_WIDTH-1:WORD_BITS];
-    wr_data <= head[WORD_BITS-1:0];
+    wr_data <= merge_head ? data : head[WORD_BITS-1:0];
   end
 
   assign occupancy = ($clog2(WRITE_QUEUE_DEPTH+2))'(count) + ($clog2(WRITE_QUEUE_DEPTH+2))'(wr_valid);
