@@ -1,0 +1,294 @@
+.. ===========================================================================
+.. verification.rst : Putney-RAE verification plan
+.. ===========================================================================
+
+==============================
+Putney-RAE Verification Plan
+==============================
+
+1 Design
+========
+
+The unit is verified at the top level by one self-checking testbench,
+``rae_tb``, written from the interface specification. It drives the request
+and invalidation ports, acts as the AXI4 slave and host memory, and checks
+every response, every AXI transfer and every port during reset. The six
+slices are tested where they stand, inside ``rae``, with no probe inside the
+design. A Python reference model executes the same specification one request
+at a time. It writes the directed case tables that the testbench sends and
+checks against, so each directed response is compared with two independent
+readings of the specification.
+
+The testbench has eleven runs, selected by ``+test=NAME``. Each run prints
+``BENCH PASS`` or ``BENCH FAIL`` as its last line. The clock period comes from
+``+period_ns`` (0.909 ns unless given), and ``scan_mode``, ``scan_en`` and
+``scan_clk`` are held low throughout.
+
+2 Testbench
+===========
+
+2.1 Structure
+-------------
+
+The testbench files and their parts are listed below.
+
+==========================  ==================================================
+File                        Content
+==========================  ==================================================
+``tb/rae_tb_pkg.sv``        request and response records, codes, slice, set
+                            and replay index functions, initial host memory
+``tb/rae_tb_memory.sv``     AXI4 slave: host memory of 8-byte words, read and
+                            write latency, ready back-pressure, R beats out of
+                            order across IDs, RRESP and BRESP errors, AXI
+                            checks
+``tb/rae_tb.sv``            clock and reset, request driver, response monitor,
+                            invalidation source, scoreboard, watchdog, runs
+``tests/cases/*.hex``       directed cases with the reference model's answers
+``model/rae_model.py``      reference model and the generator of the case
+                            tables
+==========================  ==================================================
+
+Host memory starts from a fixed function of the word address (the same
+function in the model and the testbench), so that no run depends on memory
+contents that it did not write. The memory model samples a line when it
+accepts the AR, which makes any fill that an invalidation overtakes certainly
+stale.
+
+2.2 Scoreboard
+--------------
+
+The scoreboard follows every accepted request until its response. Requests
+on one line must be answered in acceptance order. Requests on different
+lines, request errors and configuration responses may come in any order, and a
+response is matched by QPN, PSN and opcode to the oldest open request of its
+line.
+
+Each 8-byte word has a model value, which the requests of its line update in
+acceptance order. A fetch-add or compare-swap must return exactly that value,
+with the exceptions of section 4. Duplicates are checked against a model of
+each slice's replay table (section 4.2). At every configuration response, and
+at the end of every run, each word that no later request touches must hold its
+model value in host memory, which shows that every write-through has landed.
+
+2.3 Port checks
+---------------
+
+The checks made at the ports, besides the response values, are listed below.
+
+==============================================  =================================
+Check                                           Interface specification
+==============================================  =================================
+every field of AR, AW and W, ARID and AWID      6.1, 6.2
+slice, WSTRB and lane, other lanes zero
+AxCACHE, AxPROT and AxQOS equal AXI_ATTR        5, 6.1, 6.2
+no two reads with one ARID outstanding          6.1
+no W before its AW                              6.2
+no line read while a write to that line waits   6.3
+for its B
+valid held with its payload until accepted      1
+(rsp, AR, AW, W)
+rready and bready high out of reset             6.1, 6.2
+no ready or valid high in reset                 10
+no control output unknown out of reset          10
+configuration response after every earlier      5
+response and every earlier write response
+no request accepted while a barrier waits       5
+a line is read again after an invalidation,     7, 5, 6.1
+a flush or a failed read
+hit latency at most 12 cycles                   9
+every request answered (watchdog)               4
+==============================================  =================================
+
+The reset check treats the ports as quiet from the fourth rising edge that
+samples ``rst_n`` low until the second edge after the edge that first samples
+it high, which is the widest window that a 2 to 3 cycle synchronizer allows.
+
+3 Runs
+======
+
+The runs, their stimulus and what they cover are listed below. The memory
+latencies are in cycles from AR or AW acceptance to R or B.
+
+==================  =======================================  ======================================
+Run                 Stimulus                                 Covers
+==================  =======================================  ======================================
+``workload``        768 lines (two per set in every slice)   sustained rate, power activity,
+                    warmed, then one request per cycle for   ``FIGURE atomic_mops`` over a 4,000
+                    4,600 cycles; read and write latency     cycle window
+                    128
+``latency``         24 cached lines; fetch-add, compare-     ``FIGURE hit_latency_cycles``, each
+                    swap (success and failure) and           hit checked against 12 cycles
+                    duplicate, one at a time
+``chains``          chains table, hit after hit at           same word, other word, same row,
+                    distances 1 to 6, a hot line mixed with  cold-line chains, R8, model case 2.3
+                    hits on three other lines per slice
+``misses``          seven lines in two sets per slice, fills  evictions, R1, R2
+                    returned youngest first, then random;
+                    hits on two lines of a set while five
+                    others miss into it
+``invalidate``      model cases 2.1 and 2.2 over 11 offsets  R6, S2, host write against fills,
+                    each; host writes and invalidations      installs and chains
+                    raced against chains and misses
+``replay``          replay table, model cases 2.4 and 2.5,   R3, R4, S3, S5, duplicates inside
+                    random duplicates over an evicting set,  chains and at chain heads, index
+                    retransmitted PSN runs after eviction    conflicts, replay disabled
+``config``          config table, barrier right behind a     S1, R7, S5, flush under traffic with
+                    request on every slice, AXI_ATTR write   host writes in the barrier, replay
+                    with AWREADY held low, flushes, replay   enable switched under traffic
+                    enable switched
+``backpressure``    ready signals random, rsp_ready random   R9, reordered R beats, response
+                    and held low, eviction with AWREADY      back-pressure, full IOT and input
+                    held low, 64 misses behind 400-cycle     queue
+                    reads
+``errors``          errors table, 15% RRESP errors with      REQUEST_ERROR, MEMORY_ERROR, STATUS
+                    duplicates and request errors, one       bits, invalidation by a failed write
+                    BRESP error per word on 12 words
+``reset``           six resets of 16 cycles in traffic,      R5, ports quiet in reset, request and
+                    alone and with host memory cleared,      invalidation held across reset, reset
+                    with responses, AWREADY or a barrier     during a barrier
+                    held
+``random +seed=1``  six phases with random mixes of all      interactions not listed above
+                    request kinds, invalidations, errors
+                    and back-pressure
+==================  =======================================  ======================================
+
+The workload's figure counts the responses in a window of 4,000 cycles that
+starts 300 cycles into the traffic, divided by the window's length at the
+run's period. The latency run's figure is the largest latency of 96 hits,
+counted from the accepting edge to the edge after which ``rsp_valid`` is high.
+
+4 Allowed outcomes
+==================
+
+The interface specification leaves some orders free. The scoreboard accepts
+exactly the outcomes below and no others.
+
+4.1 Host writes and invalidations
+---------------------------------
+
+The invalidation source writes a host word only when no request on that word
+is open and its last write-through has landed, as the protocol models
+description requires of a host (section 5, decision 8). It then presents the invalidation. A request on the word accepted
+after the handshake must see the host value, or the result of an earlier
+request that has itself used the host value. A request accepted before the
+handshake may see either the host value or the model value. Once one such
+request has written its result through, the host value can no longer be seen.
+The first request on the line accepted after the handshake must be preceded by
+a line read issued after the invalidation was presented.
+
+A write answered with SLVERR is lost in the memory model, and the line must be
+invalidated. Because the specification gives no bound for that invalidation,
+only requests accepted 64 cycles after the B beat are held to the host value.
+
+4.2 Replay table
+----------------
+
+Replay writes of different lines in one slice may execute in either order.
+The scoreboard keeps each slice's writes of every replay index with their
+acceptance and response cycles. A write is surely before a duplicate when it
+is on the duplicate's line and was accepted first, or when it was answered
+before the duplicate was accepted. The duplicate may find any write that can
+be before it and that no surely-before write surely follows. It gets REPLAYED
+with that write's value when the keys match, and REPLAY_MISS otherwise or when
+no write is surely before it. An original answered with MEMORY_ERROR writes
+nothing.
+
+4.3 Failed reads
+----------------
+
+A request may be answered with MEMORY_ERROR only if an RRESP error for its line
+arrived after it, or at most 8 cycles before its acceptance, which allows for
+the beat's way to the slice. The directed cases in ``tests/cases/errors.hex``
+hold the requests that surely wait on a failed read to MEMORY_ERROR.
+
+4.4 Configuration barrier
+-------------------------
+
+A configuration request's effect on AXI attributes is taken as applied at its
+response, or at the first later acceptance if that acceptance shows the
+barrier complete. A request accepted after a configuration request fails the
+barrier check if any AXI transfer is still outstanding then, or if an earlier
+request is answered more than 12 cycles later, not counting cycles of response
+back-pressure. The 12 cycles allow the merger to hold one response of every
+slice and of the configuration stream when the barrier completes.
+
+5 Reference model
+=================
+
+``model/rae_model.py`` executes requests in acceptance order against a host
+memory, a cache of lines as the unit read them, one replay table per slice and
+the three registers. It models request errors, memory errors on the reads
+named by a case, write errors, invalidations, flushes and reset with or
+without the memory. Timing is not modelled, so each table is built so that its
+answers do not depend on it: a replay index written from two lines of one
+slice is used again only after a drain, and a failed read is placed on a line
+that the table has not used before.
+
+``python3 model/test_rae_model.py`` checks the model in under a second.
+``python3 model/rae_model.py --cases tests/cases`` writes the four tables. Each
+table line holds a control word (drain first, fail the line's next read, idle
+cycles), the expected response and the request.
+
+6 Review findings and model cases
+=================================
+
+Each review finding that the testbench covers, and each case of the directed
+cases from the models (by its section number there), is listed below with its
+run and the check that would fail.
+
+=====  ==================  =================================================================
+Case   Run                 Check that fails if the case is mishandled
+=====  ==================  =================================================================
+R1     ``misses``          value of a later hit (stale tag row gives another line's word)
+R2     ``misses``          value of the hit whose way was taken
+R3     ``replay``          value of the new operation behind retransmitted duplicates;
+                           watchdog
+R4     ``replay``          REPLAYED expected for the duplicate right behind its original
+R5     ``reset``           ports quiet in reset, no response after reset, values after reset
+R6     ``invalidate``      host value after the handshake, line read after the invalidation
+R7     ``config``          barrier check, AW attributes
+R8     ``chains``          values of the chained successor and of the other-line hit
+R9     ``backpressure``    line read while a write waits, value after the eviction
+S1     ``config``          barrier check on the request just before the configuration write
+S2     ``invalidate``      host value for the request after the handshake
+S3     ``replay``          REPLAYED for the duplicate after two operations
+S4     ``workload``        ``FIGURE atomic_mops`` at 128-cycle write latency
+S5     ``config``,         REPLAYED after a flush
+       ``replay``
+2.1    ``invalidate``      values 0x10 and 0x11, host A.0 = 0x12 and A.1 = 0x99
+2.2    ``invalidate``      value 0x99 after the handshake
+2.3    ``chains``          second hit at most one cycle slower than the first
+2.4    ``replay``          REPLAYED v and v + 1
+2.5    ``replay``          REPLAY_MISS, then REPLAYED v + 1
+=====  ==================  =================================================================
+
+R10 to R13 and S6 concern layout, timing and power and have no testbench case.
+
+7 Running
+=========
+
+Each run is built with Verilator (``--binary --timing``) from the design's
+files and the three testbench files, and started from the project root, for
+example ``obj_dir/Vrae_tb +test=replay +period_ns=0.909``. ``+trace`` prints
+every acceptance, response and AXI transfer. The four-state run,
+``scripts/xcheck.sh``, runs the latency run in the four-state simulator
+named in ``tools/`` from unknown registers, and fails if a control output is
+unknown once reset has ended.
+
+8 Not covered
+=============
+
+The items below are not checked by the testbench.
+
+* Scan mode and the shift clock. The scan shift simulation covers them.
+* A host write that overlaps an operation on the same word, whose outcome the
+  specification leaves free.
+* Reset from a random register state in the RTL runs; the gate-level runs of
+  sign-off start from random states.
+* The internal write merge, the pseudo-LRU choice and the data bank schedule,
+  except through the values and latencies that they produce.
+* Write errors mixed with other traffic on the same word, and write errors in
+  the random run.
+* The exact point at which a failed read stops answering later requests
+  (section 4.3) and the delay of the invalidation that a write error causes
+  (section 4.1).

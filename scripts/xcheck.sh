@@ -1,0 +1,67 @@
+#!/bin/sh
+# =============================================================================
+# xcheck.sh : four-state run, no unknown control output after reset
+# =============================================================================
+#
+# Usage: scripts/xcheck.sh [TEST]   (from the project root; TEST defaults to latency)
+# SIM is the four-state simulator's command up to its file list, as XSIM in
+# tools/tools.mk gives it; the script adds -f FILES, --top rae_tb and plusargs.
+
+set -eu
+
+TEST=${1:-latency}
+WORK=build/xcheck
+KIT_VERILOG=${KIT_VERILOG:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog}
+
+if [ -z "${SIM:-}" ] && [ -f tools/tools.mk ]; then
+    SIM=$(printf 'print-xsim:\n\t@echo $(XSIM)\n' | make -s --no-print-directory -f tools/tools.mk -f - print-xsim)
+fi
+if [ -z "${SIM:-}" ]; then
+    echo "xcheck: FAIL, no simulator (set SIM, or XSIM in tools/tools.mk)"
+    exit 1
+fi
+
+mkdir -p "$WORK"
+
+# Macro and cell models
+# The kit's data SRAM model ORs each write into the old row; the copy used
+# here writes the row, as the macro does.
+RAM_MODEL="$KIT_VERILOG/fakeram_256x128.v"
+CELL_MODEL=$(ls "$KIT_VERILOG"/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v 2>/dev/null | head -n 1)
+for file in "$RAM_MODEL" "$CELL_MODEL"; do
+    if [ ! -f "$file" ]; then
+        echo "xcheck: FAIL, model $file not found"
+        exit 1
+    fi
+done
+sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' "$RAM_MODEL" > "$WORK/fakeram_256x128.v"
+if ! grep -q 'mem\[addr_in\] <= (wd_in);' "$WORK/fakeram_256x128.v"; then
+    echo "xcheck: FAIL, could not correct the write of $RAM_MODEL"
+    exit 1
+fi
+
+# File list
+{
+    echo tb/rae_tb_pkg.sv
+    echo tb/rae_tb_memory.sv
+    [ -f rtl/models/fakeram_256x128.sv ] || echo "$WORK/fakeram_256x128.v"
+    echo "$CELL_MODEL"
+    ls rtl/models/*.sv
+    grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' rtl/rae.f
+    echo tb/rae_tb.sv
+} > "$WORK/files.f"
+
+# Four-state run from unknown registers
+LOG="$WORK/$TEST.log"
+set +e
+$SIM -f "$WORK/files.f" --top rae_tb "+test=$TEST" +period_ns=0.909 > "$LOG" 2>&1
+STATUS=$?
+set -e
+
+if [ $STATUS -ne 0 ] || [ "$(tail -n 1 "$LOG")" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$LOG"; then
+    grep -m 10 -i "error" "$LOG" || true
+    tail -n 3 "$LOG"
+    echo "xcheck: FAIL (exit $STATUS, log $LOG)"
+    exit 1
+fi
+echo "xcheck: PASS ($TEST, log $LOG)"
