@@ -50,9 +50,12 @@ R3    A duplicate heading a chain on an         high      A duplicate passes its
       replay value on as the line (101 fell to
       51).
 
-R4    A duplicate directly behind its original  medium    The replay read takes the value of a      pipeline model, +test=replay
-      reads the replay table before the                   matching replay write from the two        (duplicate right behind its
-      original's write and gets REPLAY_MISS.              cycles before it.                         original, hit and miss)
+R4    A duplicate directly behind its original  medium    Every operation makes its one replay      pipeline model, +test=replay
+      reads the replay table before the                   access in the write-back stage, so the    (duplicate right behind its
+      original's write and gets REPLAY_MISS.              original's write lands first. A bypass    original, hit and miss)
+                                                          keyed on QPN and PSN was rejected, since
+                                                          the pipeline model showed it answering
+                                                          REPLAYED for an overwritten entry.
 
 R5    A reset in mid-traffic leaves AXI         high      rst_n is also the interconnect's          +test=reset (memory model
       transactions open. A stale R beat for a             ARESETn, so no transaction outlives a     reset with the unit, at the

@@ -199,8 +199,15 @@ queued write-through or outstanding write), and then performs the access. The
 response carries status OK, the opcode, QPN and PSN of the request, and the
 register's value after the access. The response of a configuration request
 therefore follows every response of the requests accepted before it, and every
-host write of those requests has received its write response. Requests accepted
-after it execute under the new settings.
+host write of those requests has received its write response.
+
+Because ``req_ready`` is registered, the unit accepts at most one further
+request in the cycle after it accepts a configuration request, and then holds
+``req_ready`` low until the access is done. That request, and every request
+accepted later, executes after the access and under the new settings. Its
+response may leave before or after the configuration response. The address
+bits above 7:0, the duplicate flag and the reserved bits of a configuration
+request are ignored.
 
 The registers are listed below. Undefined bits read as zero and ignore writes.
 
@@ -293,9 +300,21 @@ write per cycle.
 ----------------------
 
 A line is read from host memory only when no write of the same slice to that
-line is queued or waiting for its write response. Writes to other lines never
-delay a read. A line read therefore always returns every value that the unit
-has written to the line before.
+line is queued or waiting for its write response. This holds for every read,
+including a read again after an invalidation, an eviction or an error. Writes
+to other lines never delay a read. A line read therefore always returns every
+value that the unit has written to the line before.
+
+A read whose data an invalidation discards is followed by a new read of the
+line only after the discarded data has arrived, because both carry the same
+ARID. An IOT entry with a read outstanding is never freed.
+
+A write whose response is not OKAY loses its update. The line is read again
+after that write response, so later operations see host memory as it then
+is. A read response that is not OKAY answers with MEMORY_ERROR the operations
+that are chained on the line when the data arrives. Operations that join the
+line later read it again. The status bit is set for every read response that
+is not OKAY, including one whose data an invalidation discarded.
 
 7 Invalidation
 ==============
@@ -318,7 +337,10 @@ it was when the handshake completed, together with the results of earlier
 operations of the unit. A request accepted before the handshake may see the
 line from before or after the invalidation. A host that writes a word must
 therefore send the invalidation after its write has completed, and must not
-rely on requests in flight to see the write.
+rely on requests in flight to see the write. A host write to a word on which
+an operation is in flight, from its acceptance to its write response, has a
+free outcome, and the host's value may be overwritten. A request accepted on
+the same edge as an invalidation's handshake counts as accepted before it.
 
 8 Requests that meet
 ====================
@@ -391,6 +413,10 @@ subtotal                                                    6
 margin for the interconnect's own reset and the clock tree  10
 minimum low time at the pin                                 16
 ==========================================================  ==========
+
+After the release of ``rst_n``, ``req_ready`` and ``inv_ready`` rise within 16
+cycles, and ``axi_rready`` and ``axi_bready`` are high from the synchronized
+release.
 
 The functional logic runs on one clock, so no reset affects one clock domain
 alone. In scan mode the synchronizer is bypassed and ``rst_n`` acts directly as

@@ -266,9 +266,8 @@ behind those outcomes are these:
 * The top completes an invalidation handshake (``inv_ready``) only after the
   target slice has applied the invalidation, so every request accepted after
   the handshake sees it.
-* Each executed operation makes exactly one replay access, in one fixed stage,
-  and a duplicate's read takes the value of a matching write from the two
-  cycles before it.
+* Each operation makes exactly one replay access, in the write-back stage, so a
+  duplicate reads the replay table in execution order and needs no bypass.
 * A flush clears the cache valid bits only (section 4.3).
 * The barrier waits for the outstanding counters and for ``idle``
   (section 5.3).
