@@ -414,8 +414,8 @@ margin for the interconnect's own reset and the clock tree  10
 minimum low time at the pin                                 16
 ==========================================================  ==========
 
-After the release of ``rst_n``, ``req_ready`` and ``inv_ready`` rise within 16
-cycles, and ``axi_rready`` and ``axi_bready`` are high from the synchronized
+After the release of ``rst_n``, ``req_ready`` rises within 16 cycles, an
+invalidation is taken from then on, and ``axi_rready`` and ``axi_bready`` are high from the synchronized
 release.
 
 The functional logic runs on one clock, so no reset affects one clock domain
