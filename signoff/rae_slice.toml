@@ -25,7 +25,8 @@ sdc  = ["constraints/rae_slice_shift.sdc"]
 # Memories
 # ------------------------------------------------------------------------------
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
