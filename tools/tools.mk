@@ -1,0 +1,49 @@
+# =============================================================================
+# tools.mk : the synthesis, layout, simulation and equivalence tools
+# =============================================================================
+
+THREADS   := 8
+
+SYNTH_RUN := gatesyn tools/synth.tcl
+PNR       := laypnr -threads $(THREADS) -no_splash -no_init -exit
+SIM       := poppy
+XSIM      := poppy sim -nospecify --seed 1
+EQCHECK   := eqcheck
+
+# -----------------------------------------------------------------------------
+# Technology set-up
+# -----------------------------------------------------------------------------
+TECH_DIR ?= build/tech
+
+$(TECH_DIR)/.done: tech/make_tech.py $(wildcard tech/layer_rc_fitted.csv)
+	python3 tech/make_tech.py --out $(TECH_DIR)
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# Each level is synthesized again only when the content of its inputs changes.
+# The stamp inputs.sha is rewritten only when the sums differ, so a touched
+# file or a rerun of the technology set-up leaves the netlist alone.
+SYNTH_INPUTS = tools/synth.tcl constraints/$(1)_func.sdc rtl/$(1).f $(wildcard rtl/*.sv) \
+               $(TECH_DIR)/asap7_SS.lib $(TECH_DIR)/fakeram_256x128_SS.lib \
+               $(TECH_DIR)/fakeram7_64x256_SS.lib $(TECH_DIR)/dont_use_synth.txt
+
+define synth_level
+build/$(1)/synth/inputs.sha: $(TECH_DIR)/.done FORCE
+	@test -f rtl/$(1).f || { echo "tools.mk: rtl/$(1).f is missing" >&2; exit 1; }
+	@mkdir -p $$(@D)
+	@sha256sum $(call SYNTH_INPUTS,$(1)) $$$$(grep -v -e '^\s*$$$$' -e '^\s*#' -e '^\s*//' rtl/$(1).f) \
+	    | sort -k 2 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha
+	rm -f $$@
+	$(SYNTH_RUN) $(1) rtl/$(1).f $$(@D) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@cat $$(@D)/counts.txt
+endef
+
+$(foreach level,rae_slice rae,$(eval $(call synth_level,$(level))))
+
+.PHONY: FORCE
+FORCE:
