@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/settings_rae.tcl",
     "sdc": [
-      "constraints/rae_func.sdc",
-      "constraints/rae_shift.sdc"
+      "constraints/rae_func.sdc"
     ]
   },
   "goal": {

@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/settings_rae_slice.tcl",
     "sdc": [
-      "constraints/rae_slice_func.sdc",
-      "constraints/rae_slice_shift.sdc"
+      "constraints/rae_slice_func.sdc"
     ]
   },
   "goal": {

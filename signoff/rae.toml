@@ -61,3 +61,14 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are put in after placement"
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# The scan pins sit beside the AXI groups and carry their budget in
+# functional mode, where case analysis holds scan_mode and scan_en low.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.455]

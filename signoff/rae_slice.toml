@@ -40,3 +40,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are put in after placement"
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Derived from the top: a spine flop and 400 um of buffered wire leave 320 ps
+# of the input cycle, and 215 ps for the output wire and the spine setup.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.020, 0.320]
+output_ns = [0.0, 0.215]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.020, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,13 @@
+# =============================================================================
+# rae_flow.sdc : top level, placement and clock tree
+# =============================================================================
+
+# The layout is built against the functional constraints with scan_en left
+# free, so that the shift paths between flops get hold repair as well. Shift
+# mode needs nothing more, because scan_clk drives the same tree behind
+# rae_clock_mux. scan_mode stays at 0 so that no input selects the clock.
+source [file join [file dirname [info script]] rae_func.sdc]
+unset_case_analysis [get_ports scan_en]
+
+set_input_delay {*}$outside -max 455 [get_ports scan_en]
+set_input_delay {*}$outside -min 0   [get_ports scan_en]

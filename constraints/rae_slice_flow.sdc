@@ -1,0 +1,9 @@
+# =============================================================================
+# rae_slice_flow.sdc : slice, placement and clock tree
+# =============================================================================
+
+# The layout is built against the functional constraints with scan_en left
+# free, so that the shift paths between flops get hold repair as well. Shift
+# mode itself needs nothing more: its 5 ns clock runs on the same tree.
+source [file join [file dirname [info script]] rae_slice_func.sdc]
+unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,53 @@
+# =============================================================================
+# rae_slice_shift.sdc : slice, scan shift mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+# The top's clock mux puts scan_clk on the slice's clk pin in scan mode.
+create_clock -name scan_clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8  [get_clocks scan_clk]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# Shift mode holds scan_en high, so every flop loads its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The slice's timing views are written with SDC_VIEWS set, because the view
+# writer would otherwise add the clock driver's delay to every arc.
+if {![info exists ::env(SDC_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 4 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+# The SRAMs have a typical view only, which is derated by 10% at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram*]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Every slice port is driven by, or drives, a register in the spine of the
+# top. The figures are derived in Putney-RAE Timing Constraints, section 5.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$outside -max 2500 [all_inputs -no_clocks]
+set_input_delay  {*}$outside -min 20   [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 2500 [all_outputs]
+set_output_delay {*}$outside -min 0    [all_outputs]

@@ -1,0 +1,210 @@
+.. ===========================================================================
+.. constraints.rst : Putney-RAE clocks, port budgets and exceptions by mode
+.. ===========================================================================
+
+==============================
+Putney-RAE Timing Constraints
+==============================
+
+1 Design
+========
+
+Putney-RAE is timed at two levels, the top (``rae``) and the slice
+(``rae_slice``), and in two modes, functional (func) and scan shift (shift).
+Each level has one SDC file for each mode, which sign-off reads, and one flow
+file, which placement, clock tree synthesis and routing read. Synthesis reads
+the func file of its level. All times in the files are in ps and all loads in
+fF, the units of the ASAP7 Liberty.
+
+The files are listed below.
+
+==========================  =======  =====  =====================================
+File                        Level    Mode   Read by
+==========================  =======  =====  =====================================
+``rae_func.sdc``            top      func   synthesis, sign-off
+``rae_shift.sdc``           top      shift  sign-off
+``rae_flow.sdc``            top      both   layout
+``rae_slice_func.sdc``      slice    func   synthesis, sign-off, timing views
+``rae_slice_shift.sdc``     slice    shift  sign-off, timing views
+``rae_slice_flow.sdc``      slice    both   layout
+==========================  =======  =====  =====================================
+
+2 Clocks and modes
+==================
+
+Each mode has one clock, and no file defines both, so the two clocks never
+time against each other. The clocks and the values held by case analysis are
+given below.
+
+=====  ========  ============  ============  =======  ==================================  ==========================
+Mode   Clock     Port (top)    Port (slice)  Period   Case analysis at the top            Case analysis in the slice
+=====  ========  ============  ============  =======  ==================================  ==========================
+func   clk       ``clk``       ``clk``       909 ps   scan_mode 0, scan_en 0, scan_clk 0  scan_en 0
+shift  scan_clk  ``scan_clk``  ``clk``       5000 ps  scan_mode 1, scan_en 1, clk 0       scan_en 1
+=====  ========  ============  ============  =======  ==================================  ==========================
+
+The clock uncertainty is 27 ps for setup and 8 ps for hold in both modes.
+``rae_clock_mux`` is built from plain gates, because the library has no mux
+cell. Case analysis on its select (scan_mode) and on the deselected clock port
+cuts the unused input, so that no gating check is made on it.
+
+3 Margins, drivers and loads
+============================
+
+The derates are listed below. The SRAM views are typical only, so every figure
+that includes an SRAM delay is an estimate.
+
+================================================  ===========  =========  =========
+Objects                                           Kind         Early      Late
+================================================  ===========  =========  =========
+every cell and net                                delay        0.95       1.05
+``fakeram_256x128``, ``fakeram7_64x256``          delay        0.90       1.10
+``fakeram_256x128``, ``fakeram7_64x256``          check                   1.10
+================================================  ===========  =========  =========
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` (pin Y) and every output
+carries 4 fF. The slice files leave out the driver of the clock port when the
+environment variable ``SDC_VIEWS`` is set. The slice's timing views must be
+written so, because the view writer would add that driver's delay (about
+25 ps) to every arc of the view.
+
+4 Top-level port budgets
+========================
+
+Port delays count from the mean clock arrival at the registers. Each file
+sources the sign-off helper ``/opt/signoff/sdc.tcl`` after the clock, the case
+analysis and the loads, and takes ``at_mean_arrival`` for its clock. Before
+the clock tree is built this gives the clock alone, and after it a reference
+pin. The functional budgets are listed below. Each holds for the inputs and
+the outputs of its interface, with a minimum of 0.
+
+==================  ===================================================  ==========
+Interface           Ports                                                Maximum
+==================  ===================================================  ==========
+request             ``req_valid``, ``req_data``, ``req_ready``           410 ps
+response            ``rsp_valid``, ``rsp_data``, ``rsp_ready``           365 ps
+AXI4 master         ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``,    455 ps
+                    ``axi_r*``
+invalidation        ``inv_valid``, ``inv_addr``, ``inv_ready``           455 ps
+scan                ``scan_in``, ``scan_out``                            455 ps
+==================  ===================================================  ==========
+
+The scan ports carry no data in functional mode. They are held to half the
+period so that no port is left without a delay. In shift mode every input but
+the two clock ports, and every output, has a maximum of 2500 ps (50% of the
+period) and a minimum of 0.
+
+5 Slice port budgets
+====================
+
+5.1 Path
+--------
+
+Every slice port is registered inside the slice, and every path between the
+top and a slice is a full cycle from a spine register to a slice port
+register, or back, over at most about 400 um of wire (Putney-RAE
+Specification, section 7.1). The budgets are the delays of that path outside
+the slice. They were measured by
+``tech/port_budget.py`` on the merged views that ``tech/make_tech.py`` writes.
+The script builds the path as a netlist with a parasitic file of its own and
+times it in OpenSTA.
+
+The model of the path is listed below.
+
+=========================  =====================================================
+Element                    Model
+=========================  =====================================================
+spine register             ``DFFHQNx2_ASAP7_75t_L``
+wire                       400 um, 19.8 ohm/um and 0.1805 fF/um (the mean of M4
+                           and M5 in the layer figures), four RC sections a
+                           segment
+repeaters                  none to six of ``BUFx4``, ``BUFx6f`` or ``BUFx8``
+                           (LVT), the fastest kept
+slice port buffer          ``BUFx4_ASAP7_75t_L``, inside the slice
+derates                    1.05 late on cells, nets and checks
+=========================  =====================================================
+
+The results of that run are listed below. The fastest repeater choice in both
+directions was two ``BUFx6f_ASAP7_75t_L``. The earliest arrival was taken
+with a ``DFFHQNx1_ASAP7_75t_SL`` spine register 10 um from the port and a
+0.95 early derate.
+
+===================================================  ===========  ==========
+Quantity                                             Corner       Value
+===================================================  ===========  ==========
+spine clock to slice port                            SS           315.4 ps
+slice port to spine register D                       SS           186.7 ps
+spine register setup                                 SS           25.5 ps
+earliest spine clock to slice port (see below)       FF           25.0 ps
+===================================================  ===========  ==========
+
+5.2 Budgets
+-----------
+
+The maximum of an input is the clock-to-port delay, and the maximum of an
+output is the port-to-register delay plus the setup time, both rounded up to
+5 ps. The minimum of an input is the earliest arrival rounded down to 20 ps,
+which spares the slice a hold buffer at every input register. The minimum of
+an output is 0, because the slowest clock-to-output of a slice register
+already covers the hold time of the spine register. The budgets, which apply
+to every slice port, are listed below.
+
+=========  =====  ==========  ==========  ===================================
+Direction  Mode   Minimum     Maximum     Left inside the slice (func)
+=========  =====  ==========  ==========  ===================================
+input      func   20 ps       320 ps      909 - 27 - 320 = 562 ps
+output     func   0           215 ps      909 - 27 - 215 = 667 ps
+input      shift  20 ps       2500 ps
+output     shift  0           2500 ps
+=========  =====  ==========  ==========  ===================================
+
+The slice's sign-off configuration holds the same figures as port limits. A
+longer wire, or a slice port that is not registered next to its pin, breaks
+the split, and the flat timing of the two levels shows it.
+
+6 Exceptions
+============
+
+Every exception in the files is listed below with its reason.
+
+=========================================  ============  ===========================================================
+Exception                                  Files         Reason
+=========================================  ============  ===========================================================
+scan_mode 0 (func), 1 (shift)              top           selects the clock and the reset source of each mode
+scan_en 0 (func), 1 (shift)                both levels   the flops load their data or their scan input
+scan_clk 0 (func), clk 0 (shift)           top           the port drives only the deselected input of the clock mux
+``rst_n`` maximum delay, no hold check     top func      asynchronous reset into the first stage of ``rae_sync``
+=========================================  ============  ===========================================================
+
+The reset is bounded to 909 ps from the pin with ``-ignore_clock_latency``,
+so the synchronizer sees it within a cycle, and it has no hold check, because
+the synchronizer absorbs any arrival time. A zero input delay gives the path a launch clock, without which
+its endpoint counts as unconstrained. In shift mode ``rst_n`` bypasses
+``rae_sync`` and is an ordinary input with the 2500 ps budget.
+
+7 Layout constraints
+====================
+
+The flow files read the func file of their level and then release scan_en, so
+that the shift paths between flops are timed at the functional clock and get
+hold repair. Shift mode needs no more, because scan_clk drives the same tree
+behind the clock mux. At the top, scan_en is given the 455 ps budget and
+scan_mode stays at 0, so that no input selects the clock ahead of a reference
+pin. After clock tree synthesis the flow sets ``::clock_tree_built`` to 1 and
+reads the file again, which puts the reference pins on the port delays.
+
+8 Checks made
+=============
+
+The six files were read in laypnr 0.25.0 and in OpenSTA 3.1.0 against the
+first synthesized netlists of both levels. Both tools read them without an
+error, and ``check_setup`` reported nothing in functional mode. In shift mode
+OpenSTA reports the registers behind clock gates as unclocked, because a gate
+whose SE pin is held at 1 passes no edge there. Sign-off times these registers
+itself.
+
+With the port limits of section 5, ``signoff run --early`` on the first
+synthesized slice netlist passed its sdc, constrained and exceptions checks.
+On the top netlist the same run failed only because no port limit covered the
+delays of ``scan_in`` in functional mode. Timing on a placed or routed
+database, and the flat timing of both levels together, have not been run.
