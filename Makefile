@@ -1,0 +1,194 @@
+# ==============================================================================
+# Makefile : Putney-RAE build, one level at a time
+# ==============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include tools/equiv.mk
+-include model/murphi/model.mk
+
+# ------------------------------------------------------------------------------
+# Level and folders
+# ------------------------------------------------------------------------------
+LEVEL        ?= rae_slice
+LEVELS       := rae_slice rae
+BUILD_DIR    ?= build
+TECH_DIR     ?= $(BUILD_DIR)/tech
+SDC_DIR      ?= constraints
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ABSTRACT_FROM ?= 4_place
+
+OUT     := $(BUILD_DIR)/$(LEVEL)
+STAMPS  := $(OUT)/stamps
+LOGS    := $(OUT)/logs
+NETLIST := $(OUT)/synth/$(LEVEL).v
+
+SLICE_ABSTRACT := $(BUILD_DIR)/rae_slice/abstract
+SLICE_LEF      := $(SLICE_ABSTRACT)/rae_slice.lef
+SLICE_LIB      := $(SLICE_ABSTRACT)/rae_slice_SS.lib
+
+export LEVEL BUILD_DIR TECH_DIR SDC_DIR PLATFORM_DIR NETLIST THREADS SLICE_LEF SLICE_LIB
+
+# The technology set-up names its files in a make fragment of its own
+-include $(TECH_DIR)/tech.mk
+$(TECH_DIR)/tech.mk: $(TECH_DIR)/.done ;
+export $(filter TECH_%,$(.VARIABLES))
+
+TECH_SS   := $(TECH_DIR)/tech.mk $(TECH_LIB_SS) $(TECH_MACRO_LIBS_SS) $(TECH_DONT_USE) \
+             $(TECH_CLOCK_CELLS) $(TECH_HOLD_CELLS) $(TECH_LAYER_RC)
+TECH_VIEW := $(TECH_SS) $(TECH_LIB_TT) $(TECH_MACRO_LIBS_TT) $(TECH_LIB_FF) $(TECH_MACRO_LIBS_FF)
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+COMMON := flow/common.tcl flow/settings_$(LEVEL).tcl $(SDC_DIR)/$(LEVEL)_flow.sdc \
+          $(SDC_DIR)/$(LEVEL)_func.sdc $(TECH_SS)
+
+FLOORPLAN_IN := $(NETLIST) $(COMMON) \
+                flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/pins.tcl
+ifeq ($(LEVEL),rae)
+FLOORPLAN_IN += flow/pins_rae.tcl $(SLICE_LEF) $(SLICE_LIB)
+endif
+
+PDN_IN       := $(OUT)/1_floorplan.odb $(COMMON) flow/pdn.tcl
+SCAN_SWAP_IN := $(OUT)/2_pdn.odb $(COMMON) flow/scan_swap.tcl
+PLACE_IN     := $(OUT)/3_scan_swap.odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl
+CTS_IN       := $(OUT)/4_place.odb $(COMMON) flow/cts.tcl
+GROUTE_IN    := $(OUT)/5_cts.odb $(COMMON) flow/groute.tcl
+DROUTE_IN    := $(OUT)/6_groute.odb $(COMMON) flow/droute.tcl
+FINISH_IN    := $(OUT)/7_droute.odb $(COMMON) flow/finish.tcl flow/merge_gds.py
+VIEWS_IN     := $(OUT)/8_finish.odb $(COMMON) $(TECH_VIEW) flow/views.tcl
+ABSTRACT_IN  := $(OUT)/$(ABSTRACT_FROM).odb $(COMMON) $(TECH_VIEW) flow/views.tcl
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a change of content and never on a new date alone.
+define stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(LEVEL): $(1) inputs changed"; fi
+endef
+
+$(eval $(call stamp,floorplan,$(FLOORPLAN_IN)))
+$(eval $(call stamp,pdn,$(PDN_IN)))
+$(eval $(call stamp,scan_swap,$(SCAN_SWAP_IN)))
+$(eval $(call stamp,place,$(PLACE_IN)))
+$(eval $(call stamp,cts,$(CTS_IN)))
+$(eval $(call stamp,groute,$(GROUTE_IN)))
+$(eval $(call stamp,droute,$(DROUTE_IN)))
+$(eval $(call stamp,finish,$(FINISH_IN)))
+$(eval $(call stamp,views,$(VIEWS_IN)))
+$(eval $(call stamp,abstract,$(ABSTRACT_IN)))
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "$(LEVEL): $(1)"
+	@/usr/bin/time -f "$(LEVEL) $(1) %e s %M kB" -a -o $(OUT)/runtime.txt \
+	    $(PNR) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 \
+	    || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
+endef
+
+$(OUT)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run_stage,floorplan,1_floorplan)
+
+$(OUT)/2_pdn.odb: $(STAMPS)/pdn.sha
+	$(call run_stage,pdn,2_pdn)
+
+$(OUT)/3_scan_swap.odb: $(STAMPS)/scan_swap.sha
+	$(call run_stage,scan_swap,3_scan_swap)
+
+$(OUT)/4_place.odb: $(STAMPS)/place.sha
+	$(call run_stage,place,4_place)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/4_picture.log 2>&1
+
+$(OUT)/5_cts.odb: $(STAMPS)/cts.sha
+	$(call run_stage,cts,5_cts)
+
+$(OUT)/6_groute.odb: $(STAMPS)/groute.sha
+	$(call run_stage,groute,6_groute)
+
+$(OUT)/7_droute.odb: $(STAMPS)/droute.sha
+	$(call run_stage,droute,7_droute)
+
+$(OUT)/8_finish.odb: $(STAMPS)/finish.sha
+	$(call run_stage,finish,8_finish)
+	klayout -zz -r flow/merge_gds.py \
+	    -rd def=$(OUT)/8_finish.def -rd out=$(OUT)/$(LEVEL).gds \
+	    -rd platform=$(PLATFORM_DIR) \
+	    -rd extra_gds="$(if $(filter rae,$(LEVEL)),$(BUILD_DIR)/rae_slice/rae_slice.gds)" \
+	    -rd extra_lef="$(if $(filter rae,$(LEVEL)),$(SLICE_LEF))" \
+	    > $(LOGS)/8_gds.log 2>&1
+
+$(OUT)/views/.done: $(STAMPS)/views.sha
+	@rm -rf $(OUT)/views
+	VIEW_SOURCE=8_finish VIEW_DIR=$(OUT)/views $(MAKE) --no-print-directory views-run
+	@touch $@
+
+$(OUT)/abstract/.done: $(STAMPS)/abstract.sha
+	@rm -rf $(OUT)/abstract
+	VIEW_SOURCE=$(ABSTRACT_FROM) VIEW_DIR=$(OUT)/abstract $(MAKE) --no-print-directory views-run
+	@touch $@
+
+# Each corner's Liberty is written in a session of its own, because a session
+# with several corners gives every view the slow clock-to-output.
+.PHONY: views-run
+views-run:
+	@mkdir -p $(VIEW_DIR) $(LOGS)
+	$(PNR) flow/views.tcl > $(LOGS)/views_$(notdir $(VIEW_DIR)).log 2>&1
+	for corner in SS TT FF; do \
+	    CORNER=$$corner VIEW_PART=liberty $(PNR) flow/views.tcl \
+	        > $(LOGS)/views_$(notdir $(VIEW_DIR))_$$corner.log 2>&1 || exit 1; \
+	done
+
+ifeq ($(LEVEL),rae)
+$(SLICE_LEF) $(SLICE_LIB) &: FORCE
+	$(MAKE) --no-print-directory abstract LEVEL=rae_slice
+endif
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+.PHONY: floorplan pdn scan-swap place cts groute route finish views abstract \
+        ci-flow check-floorplan check-floorplan-bad clean-level FORCE
+
+floorplan: $(OUT)/1_floorplan.odb
+pdn:       $(OUT)/2_pdn.odb
+scan-swap: $(OUT)/3_scan_swap.odb
+place:     $(OUT)/4_place.odb
+cts:       $(OUT)/5_cts.odb
+groute:    $(OUT)/6_groute.odb
+route:     $(OUT)/7_droute.odb
+finish:    $(OUT)/8_finish.odb
+views:     $(OUT)/views/.done
+abstract:  $(OUT)/abstract/.done
+
+ci-flow:
+	$(MAKE) --no-print-directory place LEVEL=rae_slice
+	$(MAKE) --no-print-directory place LEVEL=rae
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --build $(BUILD_DIR) --flow flow rae_slice rae
+
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py --build tests/cases/check_floorplan_bad --flow flow rae_slice
+
+clean-level:
+	rm -rf $(OUT)/[0-9]_* $(STAMPS) $(OUT)/reports $(OUT)/pictures $(OUT)/views $(OUT)/abstract
+
+FORCE:
+
+include ci.mk

@@ -1,0 +1,33 @@
+# ==============================================================================
+# ci.mk : checks run at every landing
+# ==============================================================================
+
+.PHONY: ci ci-bench ci-early ci-checks check-flow check-flow-bad
+
+ci: ci-bench ci-flow check-flow ci-early ci-equiv ci-checks
+
+# Bench at both levels
+ci-bench:
+	signoff run signoff/rae_slice.toml --only lock,design,bench
+	signoff run signoff/rae.toml --only lock,design,bench
+
+# Constraints and taps on the placed layouts
+ci-early:
+	signoff run signoff/rae_slice.toml --early $(BUILD_DIR)/rae_slice/4_place.def
+	signoff run signoff/rae.toml --early $(BUILD_DIR)/rae/4_place.def
+
+# Placed netlists against the RTL
+ci-equiv:
+	$(MAKE) --no-print-directory equiv LEVEL=rae_slice
+	$(MAKE) --no-print-directory equiv LEVEL=rae
+
+# Placed slack against the open items
+check-flow:
+	python3 scripts/check_flow.py --build $(BUILD_DIR) rae_slice rae
+
+check-flow-bad:
+	! python3 scripts/check_flow.py --build tests/cases/check_flow_bad \
+	    --pending tests/cases/check_flow_bad/pending rae_slice
+
+# The project's own checks fail on a bad input
+ci-checks: check-floorplan-bad check-flow-bad

@@ -1,0 +1,78 @@
+# ==============================================================================
+# settings_rae.tcl : top floorplan and flow settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set design_top            rae
+set core_margin           1.08
+set spine_height          54.0
+set column_channel        6.48
+set row_channel           8.64
+set slice_edge_gap        2.16
+set slice_master          rae_slice
+set scan_flop_map         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set pin_side              south
+
+# Slice instance and its place: column from the west, row from the spine
+set slice_layout {
+    u_slice_0  0 0
+    u_slice_1  1 0
+    u_slice_2  2 0
+    u_slice_3  0 1
+    u_slice_4  1 1
+    u_slice_5  2 1
+}
+set macro_halo            2.16
+set macro_row_halo        2.16
+
+set pin_layers            {M5 M3}
+set pin_step              0.216
+set pin_group_gap         2.16
+set pin_end_margin        20.0
+
+# ------------------------------------------------------------------------------
+# Rows, taps, routing layers
+# ------------------------------------------------------------------------------
+set tap_cell              TAPCELL_ASAP7_75t_R
+set tap_distance          25
+set signal_layers         {M2 M7}
+set clock_layers          {M4 M7}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set pdn_pin_layer         M9
+set pdn_m5_width          0.12
+set pdn_m5_spacing        0.072
+set pdn_m5_pitch          5.4
+set pdn_m5_offset         0.300
+set pdn_m6_width          0.288
+set pdn_m6_spacing        0.096
+set pdn_m6_pitch          5.4
+set pdn_m6_offset         0.513
+set pdn_m7_width          0.544
+set pdn_m7_spacing        0.192
+set pdn_m7_pitch          20.0
+set pdn_m8_width          1.6
+set pdn_m8_pitch          20.0
+set pdn_m9_width          1.6
+set bump_pitch            50.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_chains           8
+set lockup_cell           DLLx1_ASAP7_75t_R
+set sync_first_stage      *sync.stage_1*
+set scan_enable_buffer    BUFx6f_ASAP7_75t_R
+set scan_enable_trunk     BUFx12f_ASAP7_75t_R
+set scan_out_buffer       BUFx6f_ASAP7_75t_R
+set scan_enable_fanout    24
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density         0.5
+set place_margin_ps       0
