@@ -73,7 +73,8 @@
   "model": "model/rae_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "rae_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -40,6 +40,13 @@ module rae_dispatch
   localparam int OUTSTANDING_BITS = 8;
   localparam int SETTLE_CYCLES    = 2;
 
+  function automatic logic record_is_config(input logic [RECORD_BITS-1:0] record);
+    logic [7:0] offset;
+    offset = record[ADDR_LSB +: 8];
+    return ((record[3:0] == OP_CONFIG_WRITE) | (record[3:0] == OP_CONFIG_READ)) &
+           ((offset == CFG_AXI_ATTR) | (offset == CFG_CONTROL) | (offset == CFG_STATUS));
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Request input register and skid
   // ---------------------------------------------------------------------------
@@ -62,6 +69,18 @@ module rae_dispatch
   assign skid_valid_next = !head_free & (skid_valid_q | accept);
   assign req_ready       = ready_q;
 
+  // A configuration request that waits at the head, or enters it at this
+  // edge, holds the pin off. The registered ready can still take one request
+  // in the cycle after the configuration request was accepted.
+  logic barrier_wait;
+  logic skid_config;
+  logic pin_config;
+  logic enter_config;
+
+  assign skid_config  = record_is_config(skid_q);
+  assign pin_config   = record_is_config(pin_record);
+  assign enter_config = head_free & (skid_valid_q ? skid_config : (accept & pin_config));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
@@ -72,7 +91,7 @@ module rae_dispatch
         head_valid_q <= skid_valid_q | accept;
       end
       skid_valid_q <= skid_valid_next;
-      ready_q      <= !skid_valid_next;
+      ready_q      <= !skid_valid_next & !barrier_wait;
     end
   end
 
@@ -162,6 +181,8 @@ module rae_dispatch
   assign push_error  = head_valid_q & !head_atomic & !head_config & own_ready;
   assign apply       = head_valid_q & head_config & quiet & own_ready;
   assign advance     = push_atomic | push_error | apply;
+
+  assign barrier_wait = (head_valid_q & head_config & !apply) | enter_config;
 
   assign config_apply  = apply;
   assign config_write  = (opcode == OP_CONFIG_WRITE);

@@ -262,7 +262,11 @@ module rae_pipe
   // kept free in that cycle and a lookup behind it reads the new row.
   always_comb begin
     tag_write_data = tag_read_data;
-    tag_write_data[victim*TAG_FIELD_BITS +: TAG_FIELD_BITS] = {{(TAG_FIELD_BITS-TAG_BITS){1'b0}}, h_tag};
+    for (int way = 0; way < WAYS; way++) begin
+      if (victim == WAY_BITS'(way)) begin
+        tag_write_data[way*TAG_FIELD_BITS +: TAG_FIELD_BITS] = {{(TAG_FIELD_BITS-TAG_BITS){1'b0}}, h_tag};
+      end
+    end
   end
 
   assign tag_chip_enable  = t_issue || tag_write;
@@ -499,8 +503,10 @@ module rae_pipe
 
   always_comb begin
     x_line = line_source;
-    if (x_forward_wrote) begin
-      x_line[w_word*WORD_BITS +: WORD_BITS] = w_new;
+    for (int word = 0; word < LINE_WORDS; word++) begin
+      if (x_forward_wrote && w_word == WORD_INDEX_BITS'(word)) begin
+        x_line[word*WORD_BITS +: WORD_BITS] = w_new;
+      end
     end
   end
 
@@ -572,8 +578,10 @@ module rae_pipe
 
   always_comb begin
     w_line_after = w_line;
-    if (w_wrote) begin
-      w_line_after[w_word*WORD_BITS +: WORD_BITS] = w_new;
+    for (int word = 0; word < LINE_WORDS; word++) begin
+      if (w_wrote && w_word == WORD_INDEX_BITS'(word)) begin
+        w_line_after[word*WORD_BITS +: WORD_BITS] = w_new;
+      end
     end
   end
 
