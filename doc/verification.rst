@@ -85,14 +85,21 @@ no two reads with one ARID outstanding          6.1
 no W before its AW                              6.2
 no line read while a write to that line waits   6.3
 for its B
+no line read while another read of the line     6.3
+is outstanding
 valid held with its payload until accepted      1
 (rsp, AR, AW, W)
-rready and bready high out of reset             6.1, 6.2
+rready and bready high out of reset             6.1, 6.2, 10
 no ready or valid high in reset                 10
+req_ready high within 16 cycles of the release  10
 no control output unknown out of reset          10
 configuration response after every earlier      5
 response and every earlier write response
-no request accepted while a barrier waits       5
+at most one request accepted in the cycle       5
+after a configuration request, none later
+while its barrier waits
+held request started only after the access,     5
+with the attributes written by it
 a line is read again after an invalidation,     7, 5, 6.1
 a flush or a failed read
 hit latency at most 12 cycles                   9
@@ -102,6 +109,9 @@ every request answered (watchdog)               4
 The reset check treats the ports as quiet from the fourth rising edge that
 samples ``rst_n`` low until the second edge after the edge that first samples
 it high, which is the widest window that a 2 to 3 cycle synchronizer allows.
+``axi_rready`` and ``axi_bready`` must be high from the third edge after that
+first high sample, and ``req_ready`` must be seen high at one of the 16 edges
+that follow it.
 
 3 Runs
 ======
@@ -122,31 +132,41 @@ Run                 Stimulus                                 Covers
 ``chains``          chains table, hit after hit at           same word, other word, same row,
                     distances 1 to 6, a hot line mixed with  cold-line chains, R8, model case 2.3
                     hits on three other lines per slice
-``misses``          seven lines in two sets per slice, fills  evictions, R1, R2
-                    returned youngest first, then random;
-                    hits on two lines of a set while five
-                    others miss into it
-``invalidate``      model cases 2.1 and 2.2 over 11 offsets  R6, S2, host write against fills,
-                    each; host writes and invalidations      installs and chains
-                    raced against chains and misses
+``misses``          seven lines in two sets per slice,       evictions, R1, R2
+                    fills returned youngest first, then
+                    random; hits on two lines of a set
+                    while five others miss into it
+``invalidate``      model cases 2.1 (with a third request    R6, S2, host write against fills,
+                    that re-reads A) and 2.2 over 11         installs and chains, host write
+                    offsets each; host writes and            overlapping an operation
+                    invalidations raced against chains
+                    and misses; 24 host writes to words
+                    with operations in flight
 ``replay``          replay table, model cases 2.4 and 2.5,   R3, R4, S3, S5, duplicates inside
                     random duplicates over an evicting set,  chains and at chain heads, index
                     retransmitted PSN runs after eviction    conflicts, replay disabled
 ``config``          config table, barrier right behind a     S1, R7, S5, flush under traffic with
-                    request on every slice, AXI_ATTR write   host writes in the barrier, replay
-                    with AWREADY held low, flushes, replay   enable switched under traffic
-                    enable switched
+                    request on every slice, a request 1 to   host writes in the barrier, replay
+                    4 cycles after a configuration request   enable switched under traffic, held
+                    with reads and writes open, AXI_ATTR     request
+                    write with AWREADY held low, flushes,
+                    replay enable switched
 ``backpressure``    ready signals random, rsp_ready random   R9, reordered R beats, response
                     and held low, eviction with AWREADY      back-pressure, full IOT and input
                     held low, 64 misses behind 400-cycle     queue
                     reads
-``errors``          errors table, 15% RRESP errors with      REQUEST_ERROR, MEMORY_ERROR, STATUS
-                    duplicates and request errors, one       bits, invalidation by a failed write
+``errors``          errors table, failed reads on            REQUEST_ERROR, MEMORY_ERROR, STATUS
+                    alternate in-flight entries of every     bits, invalidation by a failed write,
+                    slice, 15% RRESP errors with             failed-read match of every entry
+                    duplicates and request errors, one
                     BRESP error per word on 12 words
 ``reset``           six resets of 16 cycles in traffic,      R5, ports quiet in reset, request and
                     alone and with host memory cleared,      invalidation held across reset, reset
-                    with responses, AWREADY or a barrier     during a barrier
-                    held
+                    with responses, AWREADY or a barrier     during a barrier, ready within 16
+                    held; 256 replay indices written         cycles, replay table and valid bits
+                    before a reset; every way of every set   cleared by reset, valid bits set,
+                    filled, then reset, flush, hits and      kept and cleared in every way
+                    invalidations
 ``random +seed=1``  six phases with random mixes of all      interactions not listed above
                     request kinds, invalidations, errors
                     and back-pressure
@@ -176,9 +196,20 @@ request has written its result through, the host value can no longer be seen.
 The first request on the line accepted after the handshake must be preceded by
 a line read issued after the invalidation was presented.
 
+A request accepted on the same edge as an invalidation's handshake counts as
+accepted before it. The runs count these edges and print the count.
+
+The invalidation run also writes host words on which operations are in
+flight, and then invalidates the line. Until the word is quiet again (every
+operation on it answered, its writes acknowledged and 40 more cycles passed),
+each operation on it may return the model value or the host value. The model
+then takes the word from host memory, and the two requests that follow must
+see exactly that value.
+
 A write answered with SLVERR is lost in the memory model, and the line must be
-invalidated. Because the specification gives no bound for that invalidation,
-only requests accepted 64 cycles after the B beat are held to the host value.
+read again after the B beat. A request accepted up to 8 cycles after the beat
+may still see the cached word, because the beat needs a few cycles to reach
+its slice. Every later request is held to the host value.
 
 4.2 Replay table
 ----------------
@@ -196,6 +227,11 @@ nothing.
 4.3 Failed reads
 ----------------
 
+A read of a line is never issued while an earlier read of the same line is
+outstanding, which also covers a read whose data an invalidation discards.
+STATUS bit 1 is expected for every failed read, discarded or not.
+
+
 A request may be answered with MEMORY_ERROR only if an RRESP error for its line
 arrived after it, or at most 8 cycles before its acceptance, which allows for
 the beat's way to the slice. The directed cases in ``tests/cases/errors.hex``
@@ -204,13 +240,32 @@ hold the requests that surely wait on a failed read to MEMORY_ERROR.
 4.4 Configuration barrier
 -------------------------
 
-A configuration request's effect on AXI attributes is taken as applied at its
-response, or at the first later acceptance if that acceptance shows the
-barrier complete. A request accepted after a configuration request fails the
-barrier check if any AXI transfer is still outstanding then, or if an earlier
-request is answered more than 12 cycles later, not counting cycles of response
-back-pressure. The 12 cycles allow the merger to hold one response of every
-slice and of the configuration stream when the barrier completes.
+The unit may accept one request in the cycle right after a configuration
+request. That request is held, and must execute after the access and under
+the new settings. Any acceptance later than that cycle shows that the access
+is done, so the barrier is checked there: no AXI transfer of an earlier
+request may be open (the held request's own line is not counted), and every
+earlier request must be answered within 12 cycles, not counting cycles of
+response back-pressure. The 12 cycles allow the merger to hold one response
+of every slice and of the configuration stream when the barrier completes.
+
+The held request is watched until it starts. Its first line read, or its
+first write-through when the word has no earlier write open, must find the
+barrier complete in the same way, and must carry the AXI attributes in force
+after the access. Its response counts as the same evidence. A flush written by
+the configuration request requires a new line read for the held request, and
+a change of replay enable decides whether a held duplicate executes.
+
+A configuration request's effect on the AXI attributes is otherwise taken as
+applied at its response, or at the first later acceptance that shows the
+barrier complete.
+
+4.5 Status register
+-------------------
+
+An error that arrives while a STATUS access waits may land before or after the
+access once a held request runs. Such a bit is accepted either way in that
+response, and stays open until a later STATUS access shows its value.
 
 5 Reference model
 =================
@@ -255,7 +310,8 @@ S3     ``replay``          REPLAYED for the duplicate after two operations
 S4     ``workload``        ``FIGURE atomic_mops`` at 128-cycle write latency
 S5     ``config``,         REPLAYED after a flush
        ``replay``
-2.1    ``invalidate``      values 0x10 and 0x11, host A.0 = 0x12 and A.1 = 0x99
+2.1    ``invalidate``      values 0x10, 0x11 and 0x99, host A.0 = 0x12 and A.1 = 0x9A, no
+                           AR for A while a write to A waits for its B
 2.2    ``invalidate``      value 0x99 after the handshake
 2.3    ``chains``          second hit at most one cycle slower than the first
 2.4    ``replay``          REPLAYED v and v + 1
@@ -275,20 +331,133 @@ every acceptance, response and AXI transfer. The four-state run,
 named in ``tools/`` from unknown registers, and fails if a control output is
 unknown once reset has ended.
 
-8 Not covered
-=============
+8 Results
+=========
+
+The figures below come from the working tree at commit ``dc8cade`` with this
+revision of the testbench, the model and ``tests/cases``. The RTL is that of
+commit ``0f659d9``.
+
+8.1 Runs
+--------
+
+Each run's result and simulation time, from
+``signoff run signoff/rae.toml --only lock,design,bench``, are listed below.
+The slice configuration gives the same results. The eleven runs take 13.7 s
+together.
+
+==================  ======  ========  ==============================================
+Run                 Result  Time (s)  Note
+==================  ======  ========  ==============================================
+``workload``        pass    0.98      ``FIGURE atomic_mops 1099.6``
+``latency``         pass    0.29      ``FIGURE hit_latency_cycles 11``
+``chains``          pass    0.44
+``misses``          pass    1.28
+``invalidate``      pass    2.29      24 overlapping host writes
+``replay``          pass    0.75
+``config``          fail    1.76      RTL fault of section 9, first at cycle 2025
+``backpressure``    pass    1.16
+``errors``          pass    0.69
+``reset``           pass    2.88      1,536 lines and 256 replay indices swept
+``random +seed=1``  fail    1.19      RTL fault of section 9, first at cycle 1392
+==================  ======  ========  ==============================================
+
+Both failing runs are listed in ``tb/pending``, so the bench check reports
+OPEN at the slice. At the top the design check fails as well, because
+``designs/rae.json`` does not yet list ``rae_slice`` among its macros.
+
+8.2 Mutants and coverage
+------------------------
+
+The mutant and coverage checks need every run to pass with no mutant on. On
+the project they stop before the first mutant, for two reasons. The config and
+random runs fail on the RTL fault of section 9. In the RTL as Yosys reads it,
+the three indexed part-select writes of ``rae_pipe`` with a variable index
+(the victim's tag field, the word in X and the word in W) come out of
+``write_verilog`` as part-selects at a negative offset, which Verilator reads
+as zero. Every run then fails with hits returning 0 after a write to word 1 or
+above. The Yosys netlist itself evaluates correctly, and the same RTL passes
+every run as written. This is listed in ``tb/pending`` as a fault of the
+check.
+
+To get figures, both checks were run on a copy of the project in
+``build/tbv/scratch``, with those three writes rewritten as loops over the
+index and with the config and random runs left out. The results are below.
+They are not sign-off figures.
+
+==========================  ==========================================  ===========
+Check                       Result                                      Time
+==========================  ==========================================  ===========
+mutants, all modules        24 of 30 caught (bar 26)                    307 s
+mutants, control logic      passed (bar 14 of 20)
+coverage, lines             99.5% (bar 90%)                             78 s
+coverage, branches          99.5% (bar 90%)
+==========================  ==========================================  ===========
+
+The command was ``signoff run signoff/rae_slice.toml --only mutants``, and then
+``--only coverage``, from the copy's root. Before the sweeps of the reset and
+errors runs and the third request of model case 2.1 were added, the same
+mutant run caught 22 of 30 and failed the control bar with seven survivors.
+
+The survivors and what is known of each are listed below.
+
+======  ===============================================  ==================================================
+Number  Mutant                                           Status
+======  ===============================================  ==================================================
+2       tracker line match stuck at 0                    not caught; model case 2.1 with a third request
+                                                         that re-reads A while both writes wait did not
+                                                         catch it, so another rule appears to keep the
+                                                         read back
+10      tag arbiter pointer bit inverted                 changes the order of equal requests only
+17      constant bit of the pseudo-LRU read address      changes the victim only
+19      constant bit of the failed-chain entry match     not caught by failed reads on alternate entries;
+                                                         the entries that the misses take are not known
+21      set condition of one valid bit stuck at 0        the reset run gives the same read, write and
+                                                         response counts as without it
+24      push of tracker line 11 stuck at 1               needs twelve lines with writes open in one slice
+======  ===============================================  ==================================================
+
+The control draw also kept 100 (arbiter), 104 (pseudo-LRU update) and 109
+(valid bit set path), which are of the same kinds as 10, 17 and 21.
+
+The one uncovered point is ``rtl/rae_pipe.sv:242``, the victim choice of the
+third way when the least recent pair of ways is held by chains in flight. It
+is reachable, with three ways of a set held while a fourth line is installed,
+so no exclusion is proposed.
+
+9 Open RTL faults
+=================
+
+The faults below stop runs. The bench keeps failing on them.
+
+==========================================  ===================================================
+Fault                                       Evidence
+==========================================  ===================================================
+The dispatcher keeps ``req_ready`` high     ``config``: CONFIG_WRITE #50 accepted at cycle
+while a configuration request waits at its  2022, FETCH_ADD #51 accepted at cycle 2025, while
+head with the skid empty, so it takes a     #49 (accepted at 2021) is still open and is answered
+request two or more cycles after the        at cycle 2082. Expected: no acceptance after cycle
+configuration request, before the access    2023 until the access.
+(interface specification, section 5).       ``random +seed=1``: CONFIG_READ #452 accepted at
+                                            cycle 1390, a COMPARE_SWAP accepted at 1392 with 13
+                                            writes and 1 read of earlier requests open.
+==========================================  ===================================================
+
+10 Not covered
+==============
 
 The items below are not checked by the testbench.
 
 * Scan mode and the shift clock. The scan shift simulation covers them.
-* A host write that overlaps an operation on the same word, whose outcome the
-  specification leaves free.
-* Reset from a random register state in the RTL runs; the gate-level runs of
+* The values seen by operations that overlap a host write, which are accepted
+  as either the model value or the host value until the word is quiet.
+* Reset from a random register state in the RTL runs. The gate-level runs of
   sign-off start from random states.
-* The internal write merge, the pseudo-LRU choice and the data bank schedule,
-  except through the values and latencies that they produce.
+* The internal write merge, the pseudo-LRU choice, the arbiters' order and the
+  data bank schedule, except through the values and latencies that they
+  produce.
 * Write errors mixed with other traffic on the same word, and write errors in
   the random run.
 * The exact point at which a failed read stops answering later requests
-  (section 4.3) and the delay of the invalidation that a write error causes
-  (section 4.1).
+  (section 4.3), beyond the directed cases.
+* The mutant and coverage figures on the project itself (section 8.2).

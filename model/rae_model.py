@@ -611,8 +611,26 @@ def config_cases(directory):
     cases.send(Request(CONFIG_READ, CONTROL, qpn=qpn, psn=cases.psn(qpn)))
     cases.drain()
 
+    # A request right behind a configuration write executes under its settings
+    line = cases.fresh_line(1)
+    psn = cases.psn(qpn)
+    cases.send(Request(FETCH_ADD, _word(line, 4), operand=5, qpn=qpn, psn=psn))
+    cases.drain()
+    cases.send(Request(CONFIG_WRITE, CONTROL, operand=0x0, qpn=qpn, psn=cases.psn(qpn)))
+    cases.send(Request(FETCH_ADD, _word(line, 4), operand=5, qpn=qpn, psn=psn, duplicate=True))
+    cases.send(Request(CONFIG_WRITE, CONTROL, operand=0x1, qpn=qpn, psn=cases.psn(qpn)))
+    cases.send(Request(FETCH_ADD, _word(line, 4), operand=5, qpn=qpn, psn=psn, duplicate=True))
+    cases.drain()
+    for slice_index in range(SLICES):
+        line = cases.fresh_line(slice_index)
+        cases.send(Request(CONFIG_WRITE, AXI_ATTR, operand=0x3A5 + 0x10 * slice_index, qpn=qpn,
+                           psn=cases.psn(qpn)))
+        cases.send(Request(FETCH_ADD, _word(line, 7), operand=2, qpn=qpn, psn=cases.psn(qpn)))
+    cases.send(Request(CONFIG_WRITE, AXI_ATTR, operand=0x002, qpn=qpn, psn=cases.psn(qpn)))
+    cases.drain()
+
     return cases.write(directory, ["Register reset values, writes and reads, barriers behind atomics,",
-                                   "flush then a duplicate."])
+                                   "flush then a duplicate, requests held behind configuration writes."])
 
 
 def write_cases(directory):

@@ -166,6 +166,21 @@ def test_case_tables():
             assert rows and all(len(row.strip()) == 104 for row in rows)
 
 
+def test_request_behind_configuration_write():
+    with tempfile.TemporaryDirectory() as directory:
+        path = [path for path in write_cases(directory) if path.endswith("config.hex")][0]
+        rows = [line.strip() for line in open(path) if not line.startswith("//")]
+    entries = [(Request.unpack(int(row[40:], 16)), Response.unpack(int(row[8:40], 16))) for row in rows]
+    statuses = []
+    for (first, _), (second, answer) in zip(entries, entries[1:]):
+        if first.opcode == CONFIG_WRITE and first.address == CONTROL and second.duplicate:
+            statuses.append(answer.status)
+    assert statuses[-2:] == [OK, REPLAYED]
+    held = [second for (first, _), (second, _) in zip(entries, entries[1:])
+            if first.opcode == CONFIG_WRITE and first.address == AXI_ATTR and second.opcode == FETCH_ADD]
+    assert len(held) >= 6
+
+
 if __name__ == "__main__":
     for name, function in sorted(globals().items()):
         if name.startswith("test_"):

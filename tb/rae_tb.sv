@@ -14,9 +14,9 @@ module rae_tb;
   // its beat, because the beat needs a few cycles to reach the slice's chain.
   localparam int MEMORY_ERROR_MARGIN = 8;
 
-  // The specification gives no bound for the invalidation that a write error
-  // causes, so only requests accepted this long after the beat are held to it.
-  localparam int WRITE_ERROR_SETTLE = 64;
+  // A failed write's B beat reaches its slice on the same kind of path as a
+  // read beat, so requests accepted this long after it must see host memory.
+  localparam int WRITE_ERROR_SETTLE = MEMORY_ERROR_MARGIN;
 
   // A slice's answer reaches the response port within this many cycles of
   // leaving the slice, since the merger may still hold one response of each
@@ -24,6 +24,7 @@ module rae_tb;
   localparam int BARRIER_SLACK = 12;
 
   localparam int HIT_LATENCY_LIMIT = 12;
+  localparam int READY_AFTER_RESET = 16;
   localparam int MAX_ERRORS = 20;
 
   // ===========================================================================
@@ -136,6 +137,8 @@ module rae_tb;
     logic [63:0]     config_value;
     int              table_index;
     bit              measure;
+    int              held_by;
+    logic [1:0]      status_window;
   } op_t;
 
   typedef struct {
@@ -146,6 +149,7 @@ module rae_tb;
     logic [63:0]     host;
     longint unsigned host_cycle;
     longint unsigned handshake;
+    bit              overlap;
   } word_t;
 
   typedef struct {
@@ -175,11 +179,35 @@ module rae_tb;
   longint unsigned flush_checked[longint unsigned];
   int              next_id = 1;
 
+  // Open barriers and the request held behind each
+  typedef struct {
+    int              config_id;
+    longint unsigned accepted;
+    int              held;
+    bit              held_traffic;
+    longint unsigned held_line;
+  } barrier_t;
+
+  typedef struct {
+    int              id;
+    int              config_id;
+    longint unsigned line;
+    longint unsigned word;
+    bit              line_free;
+    bit              word_free;
+    logic [11:0]     attr;
+  } held_t;
+
+  barrier_t        barriers[$];
+  held_t           held_watch[$];
+  int              held_count = 0;
+  int              held_started = 0;
+
   logic [11:0]     reg_attr = AXI_ATTR_RESET;
   bit              reg_replay_enable = 1;
   logic [1:0]      status_bits = 0;
+  logic [1:0]      status_maybe = 0;
   int              attr_ids[$];
-  int              barrier_op = 0;
   int              rsp_stall_cycles = 0;
   bit              barrier_reported[int];
 
@@ -201,6 +229,8 @@ module rae_tb;
   int              window_host = 0;
   int              window_old = 0;
   int              reads_checked = 0;
+  int              same_edge_count = 0;
+  int              overlaps_done = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -236,6 +266,8 @@ module rae_tb;
              status_count[REQUEST_ERROR]);
     $display("NOTE races: %0d host writes, %0d saw the host value, %0d saw the older value; %0d line reads required, %0d read errors, %0d write errors",
              pokes_done, window_host, window_old, reads_checked, u_memory.read_errors, u_memory.write_errors);
+    $display("NOTE barriers: %0d held requests, %0d seen starting; %0d acceptances on an invalidation handshake; %0d overlapping host writes",
+             held_count, held_started, same_edge_count, overlaps_done);
     if (errors + u_memory.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -269,6 +301,7 @@ module rae_tb;
       state.host = 0;
       state.host_cycle = 0;
       state.handshake = NEVER;
+      state.overlap = 0;
       words[word] = state;
     end
   endfunction
@@ -283,7 +316,7 @@ module rae_tb;
   endfunction
 
   function automatic void resolve_open(longint unsigned word);
-    if (words[word].open && words[word].handshake != NEVER && words[word].outstanding == 0) begin
+    if (words[word].open && !words[word].overlap && words[word].handshake != NEVER && words[word].outstanding == 0) begin
       words[word].value = words[word].host;
       words[word].open = 0;
     end
@@ -292,6 +325,136 @@ module rae_tb;
   // ===========================================================================
   // Acceptance
   // ===========================================================================
+
+  // Every earlier request must leave the unit soon after its barrier is seen
+  // done, and no transfer of it may be open, apart from the held requests'
+  // own line traffic.
+  function automatic void close_barrier(string event_text);
+    longint unsigned lines[$];
+    int              waiting_ops;
+    int              config_id;
+    config_id = barriers[0].config_id;
+    foreach (barriers[k]) begin
+      if (barriers[k].held_traffic) begin
+        lines.push_back(barriers[k].held_line);
+      end
+    end
+    waiting_ops = 0;
+    foreach (ops[id]) begin
+      if (!ops[id].free_order && ops[id].accepted < barriers[0].accepted) begin
+        if (ops[id].barrier_after == 0) begin
+          ops[id].barrier_after = cycle;
+          ops[id].barrier_stall = rsp_stall_cycles;
+          ops[id].barrier_op = config_id;
+        end
+        waiting_ops++;
+      end
+    end
+    if (u_memory.outstanding_except(lines) != 0) begin
+      barrier_reported[config_id] = 1;
+      barrier_fail($sformatf("%s while the barrier of %s waits for %0d transfers (%0d writes, %0d reads in all)",
+                             event_text, op_text(ops[config_id]), u_memory.outstanding_except(lines),
+                             u_memory.outstanding_writes(), u_memory.outstanding_reads()));
+    end else if (waiting_ops == 0) begin
+      commit_attributes(config_id + 1);
+    end
+    void'(barriers.pop_front());
+  endfunction
+
+  function automatic void close_through(int config_id, string event_text);
+    while (barriers.size() > 0 && barriers[0].config_id <= config_id) begin
+      close_barrier(event_text);
+    end
+  endfunction
+
+  // One request may be accepted in the cycle after a configuration request
+  // and is held until the access. Any later acceptance shows the access done.
+  function automatic int close_passed_barriers();
+    int holder;
+    holder = 0;
+    if (barriers.size() > 0 && barriers[$].accepted + 1 == cycle && barriers[$].held == 0) begin
+      holder = barriers[$].config_id;
+    end
+    while (barriers.size() > 0 && barriers[0].config_id != holder) begin
+      close_barrier($sformatf("request accepted at cycle %0d", cycle));
+    end
+    return holder;
+  endfunction
+
+  function automatic void hold(op_t op);
+    held_t watch;
+    foreach (barriers[k]) begin
+      if (barriers[k].config_id == op.held_by) begin
+        barriers[k].held = op.id;
+        barriers[k].held_traffic = op.executes;
+        barriers[k].held_line = op.line;
+      end
+    end
+    held_count++;
+    watch.id = op.id;
+    watch.config_id = op.held_by;
+    watch.line = op.line;
+    watch.word = op.word;
+    watch.line_free = 0;
+    watch.word_free = 0;
+    if (op.executes) begin
+      watch.line_free = line_order[op.line].size() == 1;
+      watch.word_free = words[op.word].outstanding == 1 && u_memory.peek(op.word) == words[op.word].value
+                        && !u_memory.write_open(op.word);
+    end
+    watch.attr = reg_attr;
+    held_watch.push_back(watch);
+  endfunction
+
+  // The held request's first line read or write-through shows that the
+  // access is done, and must carry the attributes in force after it.
+  function automatic void monitor_held();
+    logic [11:0] attr;
+    string       kind;
+    bit          started;
+    for (int k = held_watch.size() - 1; k >= 0; k--) begin
+      started = 0;
+      if (held_watch[k].line_free && axi_arvalid && axi_arready && line_of(axi_araddr) == held_watch[k].line) begin
+        started = 1;
+        kind = "line read";
+        attr = {axi_arqos, 1'b0, axi_arprot, axi_arcache};
+      end else if (held_watch[k].word_free && axi_awvalid && axi_awready
+                   && (axi_awaddr >> 3) == held_watch[k].word) begin
+        started = 1;
+        kind = "write-through";
+        attr = {axi_awqos, 1'b0, axi_awprot, axi_awcache};
+      end
+      if (started) begin
+        held_started++;
+        if (attr != held_watch[k].attr) begin
+          fail($sformatf("%s: %s with attributes %h, expected %h after the configuration access",
+                         op_text(ops[held_watch[k].id]), kind, attr, held_watch[k].attr));
+        end
+        close_through(held_watch[k].config_id, $sformatf("%s of the held request %s", kind,
+                                                         op_text(ops[held_watch[k].id])));
+        held_watch.delete(k);
+      end
+    end
+  endfunction
+
+  function automatic void release_held(op_t op);
+    for (int k = held_watch.size() - 1; k >= 0; k--) begin
+      if (held_watch[k].id == op.id) begin
+        held_watch.delete(k);
+      end
+    end
+    close_through(op.held_by, $sformatf("response to the held request %s", op_text(op)));
+  endfunction
+
+  function automatic void note_status(int bit_index);
+    foreach (ops[id]) begin
+      if (ops[id].configuration && ops[id].request.address[7:0] == REG_STATUS) begin
+        ops[id].status_window[bit_index] = 1;
+      end
+    end
+    status_bits[bit_index] = 1;
+    status_maybe[bit_index] = 0;
+  endfunction
 
   // AXI_ATTR writes accepted before request id are in effect on the AXI port.
   function automatic void commit_attributes(int id);
@@ -307,30 +470,13 @@ module rae_tb;
     logic [47:0] key;
     logic [7:0]  offset;
     bit          atomic;
+    int          held_by;
 
     accepted_count++;
 
-    // The first acceptance after a configuration request marks its barrier
-    // as done, so no read or write of earlier requests may still be open.
-    if (barrier_op != 0) begin
-      waiting_ops = 0;
-      foreach (ops[id]) begin
-        if (!ops[id].free_order && ops[id].accepted < ops[barrier_op].accepted) begin
-          ops[id].barrier_after = cycle;
-          ops[id].barrier_stall = rsp_stall_cycles;
-          ops[id].barrier_op = barrier_op;
-          waiting_ops++;
-        end
-      end
-      if (u_memory.outstanding_writes() != 0 || u_memory.outstanding_reads() != 0) begin
-        barrier_reported[barrier_op] = 1;
-        barrier_fail($sformatf("%s accepted while the barrier of %s waits for %0d writes and %0d reads",
-                       request_text(request), op_text(ops[barrier_op]), u_memory.outstanding_writes(),
-                       u_memory.outstanding_reads()));
-      end else if (waiting_ops == 0) begin
-        commit_attributes(next_id);
-      end
-      barrier_op = 0;
+    held_by = close_passed_barriers();
+    if (inv_valid && inv_ready) begin
+      same_edge_count++;
     end
 
     op.id = next_id++;
@@ -348,6 +494,8 @@ module rae_tb;
     op.executes = 0;
     op.replay_read = 0;
     op.replay_write = 0;
+    op.held_by = held_by;
+    op.status_window = 0;
 
     atomic = request.opcode == FETCH_ADD || request.opcode == COMPARE_SWAP;
     offset = request.address[7:0];
@@ -400,8 +548,17 @@ module rae_tb;
     key = {request.qpn, request.psn};
     ops_by_key[key].push_back(op.id);
     ops[op.id] = op;
+    if (held_by != 0) begin
+      hold(op);
+    end
     if (op.configuration) begin
-      barrier_op = op.id;
+      barrier_t barrier;
+      barrier.config_id = op.id;
+      barrier.accepted = cycle;
+      barrier.held = 0;
+      barrier.held_traffic = 0;
+      barrier.held_line = 0;
+      barriers.push_back(barrier);
     end
     if (trace) begin
       $display("TRACE cycle %0d accept %s", cycle, op_text(op));
@@ -628,6 +785,7 @@ module rae_tb;
     logic [63:0] result;
     bit          writes;
     logic [7:0]  offset;
+    logic [63:0] unsure;
 
     if (op.request_error) begin
       expected = "REQUEST_ERROR 0";
@@ -636,18 +794,19 @@ module rae_tb;
 
     if (op.configuration) begin
       offset = op.request.address[7:0];
+      unsure = 0;
       if (offset == REG_STATUS) begin
         op.config_value = 64'(op.request.opcode == CONFIG_WRITE ? status_bits & ~op.request.operand[1:0] : status_bits);
+        unsure = 64'((op.status_window | status_maybe) & ~(op.request.opcode == CONFIG_WRITE ? op.request.operand[1:0] : 2'b00));
       end
-      expected = $sformatf("OK %h", op.config_value);
-      ok = response.status == OK && response.value == op.config_value;
+      expected = unsure == 0 ? $sformatf("OK %h", op.config_value)
+                             : $sformatf("OK %h with bits %h either way", op.config_value, unsure);
+      ok = response.status == OK && ((response.value ^ op.config_value) & ~unsure) == 0;
       if (commit) begin
-        if (offset == REG_STATUS && op.request.opcode == CONFIG_WRITE) begin
-          status_bits = op.config_value[1:0];
+        if (offset == REG_STATUS) begin
+          update_status(op, response.value[1:0]);
         end
-        if (barrier_op == op.id) begin
-          barrier_op = 0;
-        end
+        barriers_answered(op);
         commit_attributes(op.id + 1);
         check_barrier(op);
       end
@@ -673,7 +832,10 @@ module rae_tb;
       return ok;
     end
 
-    if (after_handshake) begin
+    if (state.overlap) begin
+      expected = $sformatf("OK %h or %h (host write overlapping)", state.value, state.host);
+      ok = response.value == state.value || response.value == state.host;
+    end else if (after_handshake) begin
       expected = $sformatf("OK %h (host write)", state.host);
       ok = response.value == state.host;
     end else if (state.open) begin
@@ -698,7 +860,7 @@ module rae_tb;
           window_old++;
         end
       end
-      if (state.open && (after_handshake || (base == state.host && base != state.value))) begin
+      if (state.open && !state.overlap && (after_handshake || (base == state.host && base != state.value))) begin
         words[op.word].open = 0;
       end
       if (op.request.opcode == FETCH_ADD) begin
@@ -708,7 +870,7 @@ module rae_tb;
         writes = base == op.request.compare;
         result = writes ? op.request.operand : base;
       end
-      if (writes) begin
+      if (writes && !state.overlap) begin
         words[op.word].open = 0;
       end
       words[op.word].value = result;
@@ -720,6 +882,34 @@ module rae_tb;
       resolve_open(op.word);
     end
     return ok;
+  endfunction
+
+  // An error that arrives while a STATUS access waits may come after a held
+  // request's access, so such bits are accepted either way and stay unsure
+  // until a later access shows them.
+  function automatic void update_status(op_t op, logic [1:0] seen);
+    logic [1:0] cleared;
+    cleared = op.request.opcode == CONFIG_WRITE ? op.request.operand[1:0] : 2'b00;
+    for (int b = 0; b < 2; b++) begin
+      if (cleared[b]) begin
+        status_bits[b] = 0;
+        status_maybe[b] = op.status_window[b];
+      end else if (op.status_window[b]) begin
+        status_bits[b] = 1;
+        status_maybe[b] = 0;
+      end else if (status_maybe[b]) begin
+        status_bits[b] = seen[b];
+        status_maybe[b] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void barriers_answered(op_t op);
+    for (int k = barriers.size() - 1; k >= 0; k--) begin
+      if (barriers[k].config_id <= op.id) begin
+        barriers.delete(k);
+      end
+    end
   endfunction
 
   // Everything accepted before a configuration request has been answered and
@@ -851,11 +1041,14 @@ module rae_tb;
     if (op.barrier_after != 0 && cycle > op.barrier_after + BARRIER_SLACK + longint'(rsp_stall_cycles - op.barrier_stall)
         && !barrier_reported.exists(op.barrier_op)) begin
       barrier_reported[op.barrier_op] = 1;
-      barrier_fail($sformatf("%s answered at cycle %0d, so the request accepted at cycle %0d after a configuration request passed its barrier",
-                     op_text(op), cycle, op.barrier_after));
+      barrier_fail($sformatf("%s answered at cycle %0d, so the barrier of configuration request #%0d was passed at cycle %0d",
+                     op_text(op), cycle, op.barrier_op, op.barrier_after));
     end
     if (trace) begin
       $display("TRACE cycle %0d answer #%0d %s", cycle, op.id, response_text(response));
+    end
+    if (op.held_by != 0) begin
+      release_held(op);
     end
     void'(evaluate(op, response, 1, expected));
     if (op.table_index >= 0) begin
@@ -890,6 +1083,7 @@ module rae_tb;
   longint unsigned reset_fall = 0;
   longint unsigned reset_rise = NEVER;
   int              resets_done = 0;
+  bit              ready_after_reset = 0;
 
   function automatic void scoreboard_reset();
     ops.delete();
@@ -909,13 +1103,16 @@ module rae_tb;
       words[word].outstanding = 0;
       words[word].open = 0;
       words[word].handshake = NEVER;
+      words[word].overlap = 0;
     end
     reg_attr = AXI_ATTR_RESET;
     reg_replay_enable = 1;
     status_bits = 0;
+    status_maybe = 0;
     attr_ids.delete();
     u_memory.attr_pending.delete();
-    barrier_op = 0;
+    barriers.delete();
+    held_watch.delete();
     u_memory.attr_current = AXI_ATTR_RESET;
     u_memory.read_error_events.delete();
     u_memory.write_error_events.delete();
@@ -924,6 +1121,7 @@ module rae_tb;
 
   // Ports are checked quiet from the fourth edge that sees rst_n low until the
   // second edge after it rises, the widest window of a 2 to 3 cycle synchronizer.
+  // The readies of the AXI responses must be high from the third edge on.
   function automatic void monitor_reset();
     bit quiet;
     bit running;
@@ -933,9 +1131,21 @@ module rae_tb;
     end else if (rst_n && reset_low) begin
       reset_low = 0;
       reset_rise = cycle;
+      ready_after_reset = 0;
     end
     quiet = (reset_low && cycle >= reset_fall + 4) || (!reset_low && cycle <= reset_rise + 2);
-    running = !reset_low && reset_rise != NEVER && cycle >= reset_rise + 4;
+    running = !reset_low && reset_rise != NEVER && cycle >= reset_rise + 3;
+
+    // req_ready within 16 cycles of the release
+    if (!reset_low && reset_rise != NEVER && cycle > reset_rise && cycle <= reset_rise + READY_AFTER_RESET) begin
+      if (req_ready === 1) begin
+        ready_after_reset = 1;
+      end
+      if (cycle == reset_rise + READY_AFTER_RESET && !ready_after_reset) begin
+        fail($sformatf("req_ready not high within %0d cycles after rst_n was released (first seen high at cycle %0d)",
+                       READY_AFTER_RESET, reset_rise));
+      end
+    end
     if (quiet && cycle >= 4 && (req_ready !== 0 || inv_ready !== 0 || axi_rready !== 0 || axi_bready !== 0
                                 || rsp_valid !== 0 || axi_arvalid !== 0 || axi_awvalid !== 0
                                 || axi_wvalid !== 0)) begin
@@ -1091,7 +1301,7 @@ module rae_tb;
   function automatic void poll_memory();
     if (u_memory.read_errors != error_reads_seen) begin
       error_reads_seen = u_memory.read_errors;
-      status_bits[1] = 1;
+      note_status(1);
     end
     while (u_memory.read_error_events.size() > 0) begin
       require_read(u_memory.read_error_events[0].line, u_memory.read_error_events[0].cycle,
@@ -1104,7 +1314,7 @@ module rae_tb;
       word = u_memory.write_error_events[0].word;
       beat = u_memory.write_error_events[0].cycle;
       void'(u_memory.write_error_events.pop_front());
-      status_bits[0] = 1;
+      note_status(0);
       touch_word(word);
       if (words[word].outstanding != 0 || words[word].open) begin
         fail($sformatf("testbench: write error injected on word %h with requests in flight", word << 3));
@@ -1146,6 +1356,7 @@ module rae_tb;
 
   always @(posedge clk) begin
     monitor_reset();
+    monitor_held();
     drive_requests();
     monitor_responses();
     drive_invalidations();
@@ -1451,6 +1662,34 @@ module rae_tb;
     u_memory.poke(address >> 3, value);
   endtask
 
+  // The outcome is free until the word is quiet again, when host memory
+  // holds what every later operation must see.
+  task automatic overlap_write(longint unsigned address, logic [63:0] value);
+    longint unsigned word;
+    word = address >> 3;
+    touch_word(word);
+    u_memory.poke(word, value);
+    words[word].open = 1;
+    words[word].overlap = 1;
+    words[word].host = value;
+    words[word].host_cycle = cycle;
+    words[word].handshake = NEVER;
+    overlaps_done++;
+  endtask
+
+  task automatic settle_overlap(longint unsigned address);
+    longint unsigned word;
+    word = address >> 3;
+    drain();
+    while (u_memory.write_open(word)) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    words[word].value = u_memory.peek(word);
+    words[word].open = 0;
+    words[word].overlap = 0;
+  endtask
+
   task automatic uncache(longint unsigned line);
     invalidate(line, 0);
     wait_invalidations();
@@ -1495,6 +1734,7 @@ module rae_tb;
   task automatic case_read_after_invalidation();
     request_t first;
     request_t second;
+    request_t third;
     longint unsigned start;
     for (int offset = 0; offset <= 10; offset++) begin
       quiesce();
@@ -1512,13 +1752,18 @@ module rae_tb;
       wait_cycles(offset);
       invalidate(LINE_A, 1, 1, 64'h99);
       wait_invalidations();
+
+      // The re-read for a third request must wait for both write responses
+      third = make_request(FETCH_ADD, word_address(LINE_A, 1), 1, 0);
+      send(third);
       wait_cycles(40);
       u_memory.aw_hold = 0;
       quiesce();
       expect_answer("read after invalidation", first, OK, 64'h10);
       expect_answer("read after invalidation", second, OK, 64'h11);
-      if (u_memory.peek(LINE_A << 3) != 64'h12 || u_memory.peek((LINE_A << 3) + 1) != 64'h99) begin
-        fail($sformatf("read after invalidation, offset %0d: host A.0 %h A.1 %h, expected 12 and 99", offset,
+      expect_answer("read after invalidation", third, OK, 64'h99);
+      if (u_memory.peek(LINE_A << 3) != 64'h12 || u_memory.peek((LINE_A << 3) + 1) != 64'h9A) begin
+        fail($sformatf("read after invalidation, offset %0d: host A.0 %h A.1 %h, expected 12 and 9a", offset,
                        u_memory.peek(LINE_A << 3), u_memory.peek((LINE_A << 3) + 1)));
       end
     end
@@ -1621,6 +1866,142 @@ module rae_tb;
     quiesce();
     expect_answer("duplicate behind a later write of its index", duplicate, REPLAYED, value + 1);
     $display("NOTE model cases: duplicate after another operation, duplicate behind a later write of its index");
+  endtask
+
+  // ===========================================================================
+  // Sweeps over every set, way and table index
+  // ===========================================================================
+
+  // The sweeps walk queues, not constant loops, because the simulator would
+  // unroll a constant loop around a blocking task into one huge function.
+  function automatic void every_way(output longint unsigned lines[$], output int slots[$]);
+    int k;
+    lines.delete();
+    slots.delete();
+    k = 0;
+    while (k < 4 * SETS * SLICES) begin
+      lines.push_back(line_at(k % SLICES, (k / SLICES) % SETS, k / (SLICES * SETS)));
+      slots.push_back(k / (SLICES * SETS));
+      k++;
+    end
+  endfunction
+
+  // Four lines fill the four ways of every set of every slice
+  task automatic fill_every_way();
+    longint unsigned lines[$];
+    int              slots[$];
+    every_way(lines, slots);
+    foreach (lines[k]) begin
+      send(make_request(FETCH_ADD, word_address(lines[k], slots[k]), 1, 0));
+    end
+    drain();
+  endtask
+
+  // Valid bits of every way: cleared by reset, set by an install, cleared by
+  // a flush and by an invalidation, and kept by a hit.
+  task automatic sweep_ways();
+    int              reads_before;
+    longint unsigned lines[$];
+    int              slots[$];
+    set_memory(4, 12, 4, 20);
+    fill_every_way();
+    quiesce();
+    wait_cycles(int'($urandom_range(5)));
+    reset_memory_too = 1;
+    pulse_reset(1);
+    wait_cycles(8);
+    fill_every_way();
+    quiesce();
+
+    config_write(REG_CONTROL, 64'h3);
+    quiesce();
+    every_way(lines, slots);
+    foreach (lines[k]) begin
+      host_set(word_address(lines[k], slots[k]), {$urandom, $urandom});
+    end
+    fill_every_way();
+    quiesce();
+
+    reads_before = u_memory.reads_accepted;
+    fill_every_way();
+    quiesce();
+    if (u_memory.reads_accepted != reads_before) begin
+      fail($sformatf("%0d line reads for %0d lines that fill their sets exactly and were just read",
+                     u_memory.reads_accepted - reads_before, 4 * SETS * SLICES));
+    end
+
+    foreach (lines[k]) begin
+      invalidate(lines[k], 1, slots[k]);
+      if (k % SLICES == SLICES - 1) begin
+        wait_invalidations();
+      end
+    end
+    fill_every_way();
+    quiesce();
+    $display("NOTE sweep: %0d lines through reset, flush, hits and invalidations", 4 * SETS * SLICES);
+  endtask
+
+  // Every replay index of slice 0 is written, then a reset must leave every
+  // duplicate without an entry.
+  task automatic sweep_replay_reset();
+    longint unsigned address;
+    int              indices[$];
+
+    address = word_address(line_at(0, 60, 0), 2);
+    while (indices.size() < 256) begin
+      indices.push_back(indices.size());
+    end
+    foreach (indices[k]) begin
+      send(keyed(FETCH_ADD, address, 24'(indices[k] ^ 8'h10), 0));
+    end
+    quiesce();
+    pulse_reset(0);
+    wait_cycles(8);
+    foreach (indices[k]) begin
+      send(keyed(FETCH_ADD, address, 24'(indices[k] ^ 8'h10), 1));
+    end
+    quiesce();
+    $display("NOTE sweep: 256 replay indices through reset");
+  endtask
+
+  // Failed reads on alternate in-flight entries of every slice, so that each
+  // entry fails once while its neighbour does not.
+  task automatic sweep_failed_entries();
+    request_t        requests[$];
+    longint unsigned line;
+    int              rounds[$];
+    int              round;
+    int              slice;
+
+    set_memory(30, 30, 20, 40);
+    while (rounds.size() < 2 * SLICES) begin
+      rounds.push_back(rounds.size());
+    end
+    foreach (rounds[r]) begin
+      round = rounds[r] / SLICES;
+      slice = rounds[r] % SLICES;
+      quiesce();
+      requests.delete();
+      while (requests.size() < 6) begin
+        line = line_at(slice, 56 + requests.size(), 4 + round);
+        if (requests.size() % 2 == round) begin
+          u_memory.fail_read_line[line] = 1;
+        end
+        requests.push_back(make_request(FETCH_ADD, word_address(line, requests.size()), 1, 0));
+      end
+      foreach (requests[k]) begin
+        send(requests[k]);
+      end
+      quiesce();
+      foreach (requests[k]) begin
+        if (k % 2 == round) begin
+          expect_answer("failed read on one entry", requests[k], MEMORY_ERROR, 0);
+        end
+      end
+    end
+    config_write(REG_STATUS, 64'h3);
+    drain();
+    $display("NOTE sweep: failed reads on every in-flight entry");
   endtask
 
   // ===========================================================================
@@ -1815,6 +2196,27 @@ module rae_tb;
     drain();
     wait_cycles(300);
 
+    // Host writes to words with operations in flight, then an invalidation
+    for (int round = 0; round < 24; round++) begin
+      longint unsigned address;
+      line = pool[$urandom_range(pool.size() - 1)];
+      address = word_address(line, int'($urandom_range(7)));
+      u_memory.aw_hold = round % 3 == 0;
+      for (int k = 0; k < 4; k++) begin
+        send(make_request(FETCH_ADD, address, random_operand(), 0));
+      end
+      wait_cycles(int'($urandom_range(2, 30)));
+      overlap_write(address, {$urandom, $urandom});
+      invalidate(line, 0);
+      wait_invalidations();
+      wait_cycles(int'($urandom_range(40)));
+      u_memory.aw_hold = 0;
+      settle_overlap(address);
+      send(make_request(FETCH_ADD, address, 1, 0));
+      send(make_request(COMPARE_SWAP, address, 64'h5, model_word(address >> 3) + 1));
+      drain();
+    end
+
     invalidate_percent = 12;
     traffic(2500);
     drain();
@@ -1888,6 +2290,26 @@ module rae_tb;
       config_write(REG_CONTROL, 64'h3);
     end
     drain();
+
+    // One request in each of the four cycles after a configuration request,
+    // with reads and write-throughs of earlier requests still open
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        drain();
+        set_memory(60, 60, 60, 60);
+        send(make_request(FETCH_ADD, word_address(line_at(slice, 48 + gap, 1 + slice % 4), 3), 1, 0));
+        send(make_request(FETCH_ADD, word_address(pool[4 * slice + 3], 1), 1, 0));
+        if (slice % 2 == 0) begin
+          config_read(REG_STATUS);
+        end else begin
+          config_write(REG_AXI_ATTR, 64'h10 * gap + 64'h100 * slice + 64'h3);
+        end
+        send(make_request(FETCH_ADD, word_address(line_at(slice, 52 + gap, 1), 0), 1, 0), -1, 0, gap);
+        send(make_request(FETCH_ADD, word_address(pool[4 * slice + 1], 0), 1, 0));
+      end
+    end
+    drain();
+    set_memory(20, 128, 64, 128);
 
     // Attribute write while write-throughs wait behind a low AWREADY
     traffic(200);
@@ -2006,6 +2428,7 @@ module rae_tb;
     longint unsigned address;
     set_memory(100, 128, 20, 128);
     run_table("errors");
+    sweep_failed_entries();
     set_memory(20, 100, 20, 128);
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int k = 0; k < 6; k++) begin
@@ -2098,16 +2521,19 @@ module rae_tb;
       rsp_hold = 0;
       u_memory.aw_hold = 0;
       set_ready(100, 100, 100);
-      while (accepted_count == accepted_before && cycle < release_cycle + 32) begin
+      while (accepted_count == accepted_before && cycle < release_cycle + READY_AFTER_RESET) begin
         @(posedge clk);
       end
       if (accepted_count == accepted_before) begin
-        fail("no request accepted within 32 cycles after reset");
+        fail($sformatf("request held across reset not accepted within %0d cycles after it", READY_AFTER_RESET));
       end
       traffic(200);
       drain();
       check_memory();
     end
+    clear_mix();
+    sweep_replay_reset();
+    sweep_ways();
     $display("NOTE %0d resets in traffic", resets_done - 1);
   endtask
 

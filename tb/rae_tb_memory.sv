@@ -173,6 +173,45 @@ module rae_tb_memory
     return reads.size();
   endfunction
 
+  function automatic bit write_open(longint unsigned word);
+    foreach (addresses[k]) begin
+      if (addresses[k].word == word) begin
+        return 1;
+      end
+    end
+    foreach (writes[k]) begin
+      if (writes[k].word == word) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit listed(longint unsigned line, longint unsigned lines[$]);
+    foreach (lines[k]) begin
+      if (lines[k] == line) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Transactions outside the given lines, which belong to held requests
+  function automatic int outstanding_except(longint unsigned lines[$]);
+    int count;
+    count = 0;
+    foreach (reads[k]) begin
+      count += int'(!listed(reads[k].line, lines));
+    end
+    foreach (addresses[k]) begin
+      count += int'(!listed(addresses[k].word >> 3, lines));
+    end
+    foreach (writes[k]) begin
+      count += int'(!listed(writes[k].word >> 3, lines));
+    end
+    return count;
+  endfunction
+
   function automatic void fail(string text);
     errors++;
     if (errors <= 20) begin
@@ -231,6 +270,12 @@ module rae_tb_memory
     if (!attr_allowed(axi_arcache, axi_arprot, axi_arqos)) begin
       fail($sformatf("AR attributes cache %h prot %h qos %h, expected %h", axi_arcache, axi_arprot, axi_arqos,
                      attr_current));
+    end
+    foreach (reads[k]) begin
+      if (reads[k].line == line) begin
+        fail($sformatf("read of line %h (ARID %h) while its read with ARID %h is outstanding", line, axi_arid,
+                       reads[k].id));
+      end
     end
     if (!line_writes.exists(line)) begin
       line_writes[line] = 0;
