@@ -1,0 +1,22 @@
+.. ============================================================================
+.. index.rst : table of layout runs
+.. ============================================================================
+
+==========
+Run table
+==========
+
+Each run that reached a layout stage is listed below, with the figures of the
+flow's own reports at SS (ideal clocks before the clock tree). Hold, overflow
+and DRC figures exist only from the clock tree and routing stages, which no
+run has reached yet.
+
+======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
+Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  DRC    Area             Record
+======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
+001     rae_slice   synthesis    -165         -116,426       n/a     n/a       n/a    7,138 um2 cells  001_first_synthesis.rst
+002     rae_slice   synthesis    -47          -4,443         n/a     n/a       n/a    7,177 um2 cells  002_rtl_timing.rst
+002     rae         synthesis    -134         -44,738        n/a     n/a       n/a    5,519 um2 cells  002_rtl_timing.rst
+003     rae_slice   placement    0 (+29)      0              n/a     n/a       n/a    17,344 um2, 64%  003_first_placement.rst
+003     rae         placement    -107         -392           n/a     n/a       n/a    647 x 337 um     003_first_placement.rst
+======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
