@@ -183,8 +183,12 @@ ci-flow:
 check-floorplan:
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR) --flow flow rae_slice rae
 
-check-floorplan-bad:
-	! python3 scripts/check_floorplan.py --build tests/cases/check_floorplan_bad --flow flow rae_slice
+# Settings with a low utilization and M7 signals against the placed slice
+check-floorplan-bad: place
+	python3 scripts/check_floorplan.py --build $(BUILD_DIR) --flow tests/cases/check_floorplan_bad/flow rae_slice \
+	    | tee $(BUILD_DIR)/check_floorplan_bad.txt; test $${PIPESTATUS[0]} -ne 0
+	grep -q "start utilization.*FAIL" $(BUILD_DIR)/check_floorplan_bad.txt
+	grep -q "routing layers.*FAIL" $(BUILD_DIR)/check_floorplan_bad.txt
 
 clean-level:
 	rm -rf $(OUT)/[0-9]_* $(STAMPS) $(OUT)/reports $(OUT)/pictures $(OUT)/views $(OUT)/abstract

@@ -1,0 +1,79 @@
+# ==============================================================================
+# settings_rae_slice.tcl : slice settings with a low utilization and M7
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set design_top            rae_slice
+set start_utilization     0.58
+set aspect_ratio          1.57
+set core_margin           1.08
+set scan_flop_map         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set pin_side              south
+
+# Macros: instance pattern, orientation, slot from the west edge. Slots are
+# packed west to east, each SRAM pair facing the channel between them.
+set macro_halo            2.16
+set macro_row_halo        2.16
+set macro_back_gap        2.16
+set macro_layout {
+    u_tag.u_macro       MY
+    u_data_0.u_macro    R0
+    u_data_1.u_macro    MY
+    u_data_2.u_macro    R0
+    u_data_3.u_macro    MY
+    u_replay.u_macro    R0
+}
+
+# Port groups from west to east along the south edge, in bit order
+set pin_groups {
+    fill          {fill_valid fill_tag fill_error fill_data}
+    line_read     {rd_valid rd_ready rd_line rd_tag}
+    request       {req_valid req_ready req_data}
+    control       {clk rst_n scan_en scan_in scan_out cfg_replay_enable cfg_flush idle}
+    response      {rsp_valid rsp_ready rsp_data}
+    invalidation  {inv_valid inv_ready inv_line}
+    write         {wr_valid wr_ready wr_addr wr_data wrsp_valid wrsp_error}
+}
+set pin_layers            {M5 M3}
+set pin_step              0.108
+set pin_group_gap         1.728
+
+# ------------------------------------------------------------------------------
+# Rows, taps, routing layers
+# ------------------------------------------------------------------------------
+set tap_cell              TAPCELL_ASAP7_75t_R
+set tap_distance          25
+set signal_layers         {M2 M7}
+set clock_layers          {M4 M6}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set pdn_pin_layer         M6
+set pdn_m5_width          0.12
+set pdn_m5_spacing        0.072
+set pdn_m5_pitch          5.4
+set pdn_m5_offset         0.300
+set pdn_m6_width          0.288
+set pdn_m6_spacing        0.096
+set pdn_m6_pitch          5.4
+set pdn_m6_offset         0.513
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_chains           8
+set lockup_cell           DLLx1_ASAP7_75t_R
+set sync_first_stage      *sync.stage_1*
+set scan_enable_buffer    BUFx6f_ASAP7_75t_R
+set scan_enable_trunk     BUFx12f_ASAP7_75t_R
+set scan_out_buffer       BUFx6f_ASAP7_75t_R
+set scan_enable_fanout    24
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density         0.66
+set place_margin_ps       0
