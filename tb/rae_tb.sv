@@ -1966,6 +1966,11 @@ module rae_tb;
 
   // Failed reads on alternate in-flight entries of every slice, so that each
   // entry fails once while its neighbour does not.
+  // Failing pairs 2-3 and 6-7 among eight entries tells entries apart by index bit 1.
+  function automatic bit read_fails(int round, int position);
+    return round < 2 ? position % 2 == round : (position & 2) != 0;
+  endfunction
+
   task automatic sweep_failed_entries();
     request_t        requests[$];
     longint unsigned line;
@@ -1974,7 +1979,7 @@ module rae_tb;
     int              slice;
 
     set_memory(30, 30, 20, 40);
-    while (rounds.size() < 2 * SLICES) begin
+    while (rounds.size() < 3 * SLICES) begin
       rounds.push_back(rounds.size());
     end
     foreach (rounds[r]) begin
@@ -1982,9 +1987,9 @@ module rae_tb;
       slice = rounds[r] % SLICES;
       quiesce();
       requests.delete();
-      while (requests.size() < 6) begin
+      while (requests.size() < (round < 2 ? 6 : 8)) begin
         line = line_at(slice, 56 + requests.size(), 4 + round);
-        if (requests.size() % 2 == round) begin
+        if (read_fails(round, requests.size())) begin
           u_memory.fail_read_line[line] = 1;
         end
         requests.push_back(make_request(FETCH_ADD, word_address(line, requests.size()), 1, 0));
@@ -1994,7 +1999,7 @@ module rae_tb;
       end
       quiesce();
       foreach (requests[k]) begin
-        if (k % 2 == round) begin
+        if (read_fails(round, k)) begin
           expect_answer("failed read on one entry", requests[k], MEMORY_ERROR, 0);
         end
       end
@@ -2046,6 +2051,7 @@ module rae_tb;
 
   task automatic run_latency();
     request_t original;
+    int       reads_before;
     set_memory(40, 40, 128, 128);
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int k = 0; k < 4; k++) begin
@@ -2057,6 +2063,7 @@ module rae_tb;
     end
     drain();
     wait_cycles(200);
+    reads_before = u_memory.reads_accepted;
     foreach (pool[k]) begin
       longint unsigned address;
       address = word_address(pool[k], k % 8);
@@ -2070,6 +2077,10 @@ module rae_tb;
       original.duplicate = 1;
       send_alone(original, -1, 1);
       wait_cycles(16);
+    end
+    if (u_memory.reads_accepted != reads_before) begin
+      fail($sformatf("latency: %0d line reads on lines that were installed and never evicted",
+                     u_memory.reads_accepted - reads_before));
     end
     $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     $display("NOTE %0d hits measured", measured_count);
@@ -2150,6 +2161,27 @@ module rae_tb;
     set_memory(1, 12, 1, 30);
     traffic(1500);
     drain();
+    case_read_after_eviction();
+  endtask
+
+  // Line A is evicted by four misses of its set while its write still waits for B.
+  // The memory model fails any AR of A before that B arrives.
+  task automatic case_read_after_eviction();
+    longint unsigned line;
+    set_memory(8, 8, 260, 260);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      line = line_at(slice, 61, 0);
+      send(make_request(FETCH_ADD, word_address(line, 3), 1, 0));
+      wait_cycles(40);
+      for (int way = 1; way < 5; way++) begin
+        send(make_request(FETCH_ADD, word_address(line_at(slice, 61, way), way), 1, 0));
+        wait_cycles(30);
+      end
+      send(make_request(FETCH_ADD, word_address(line, 3), 1, 0));
+      wait_cycles(20);
+    end
+    drain();
+    quiesce();
   endtask
 
   task automatic run_invalidate();
