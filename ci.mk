@@ -29,7 +29,7 @@ check-flow-bad:
 	python3 scripts/check_flow.py --build tests/cases/check_flow_bad \
 	    --pending tests/cases/check_flow_bad/pending rae_slice | tee $(BUILD_DIR)/check_flow_bad.txt; \
 	    test $${PIPESTATUS[0]} -ne 0
-	grep -q "^FAIL.*rae_slice.4_place_setup" $(BUILD_DIR)/check_flow_bad.txt
+	grep -q "^FAIL.*rae_slice.place_setup" $(BUILD_DIR)/check_flow_bad.txt
 
 # The project's own checks fail on a bad input
 ci-checks: check-floorplan-bad check-flow-bad

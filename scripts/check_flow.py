@@ -24,9 +24,10 @@ def read_pending(path):
 def read_slack(report):
     figures = {}
     for line in report.read_text().splitlines():
-        match = re.match(r"(wns|tns) max\s+(-?[0-9.]+)$", line.strip())
+        match = re.match(r"(worst slack|tns) max\s+(-?[0-9.]+)$", line.strip())
         if match:
-            figures[match.group(1)] = float(match.group(2))
+            name = "wns" if match.group(1) == "worst slack" else "tns"
+            figures[name] = float(match.group(2))
     return figures
 
 
@@ -34,7 +35,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--stage", default="4_place")
+    parser.add_argument("--stage", default="4_place_func")
     parser.add_argument("levels", nargs="+")
     options = parser.parse_args()
 
@@ -43,7 +44,7 @@ def main():
 
     for level in options.levels:
         report = pathlib.Path(options.build) / level / "reports" / f"{options.stage}.rpt"
-        key = f"{level}.{options.stage}_setup"
+        key = f"{level}.place_setup"
         if not report.is_file():
             print(f"FAIL  {key:28s} no report {report}")
             failed = True
