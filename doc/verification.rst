@@ -103,6 +103,8 @@ with the attributes written by it
 a line is read again after an invalidation,     7, 5, 6.1
 a flush or a failed read
 hit latency at most 12 cycles                   9
+no line read during the latency run's hits,     9, 6.1
+whose lines stay installed
 every request answered (watchdog)               4
 ==============================================  =================================
 
@@ -132,10 +134,12 @@ Run                 Stimulus                                 Covers
 ``chains``          chains table, hit after hit at           same word, other word, same row,
                     distances 1 to 6, a hot line mixed with  cold-line chains, R8, model case 2.3
                     hits on three other lines per slice
-``misses``          seven lines in two sets per slice,       evictions, R1, R2
-                    fills returned youngest first, then
+``misses``          seven lines in two sets per slice,       evictions, R1, R2, line read held
+                    fills returned youngest first, then      back by the write of an evicted line
                     random; hits on two lines of a set
-                    while five others miss into it
+                    while five others miss into it; a line
+                    evicted by four misses while its write
+                    waits for a 260-cycle B, then read again
 ``invalidate``      model cases 2.1 (with a third request    R6, S2, host write against fills,
                     that re-reads A) and 2.2 over 11         installs and chains, host write
                     offsets each; host writes and            overlapping an operation

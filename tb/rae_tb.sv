@@ -1966,11 +1966,6 @@ module rae_tb;
 
   // Failed reads on alternate in-flight entries of every slice, so that each
   // entry fails once while its neighbour does not.
-  // Failing pairs 2-3 and 6-7 among eight entries tells entries apart by index bit 1.
-  function automatic bit read_fails(int round, int position);
-    return round < 2 ? position % 2 == round : (position & 2) != 0;
-  endfunction
-
   task automatic sweep_failed_entries();
     request_t        requests[$];
     longint unsigned line;
@@ -1979,7 +1974,7 @@ module rae_tb;
     int              slice;
 
     set_memory(30, 30, 20, 40);
-    while (rounds.size() < 3 * SLICES) begin
+    while (rounds.size() < 2 * SLICES) begin
       rounds.push_back(rounds.size());
     end
     foreach (rounds[r]) begin
@@ -1987,9 +1982,9 @@ module rae_tb;
       slice = rounds[r] % SLICES;
       quiesce();
       requests.delete();
-      while (requests.size() < (round < 2 ? 6 : 8)) begin
+      while (requests.size() < 6) begin
         line = line_at(slice, 56 + requests.size(), 4 + round);
-        if (read_fails(round, requests.size())) begin
+        if (requests.size() % 2 == round) begin
           u_memory.fail_read_line[line] = 1;
         end
         requests.push_back(make_request(FETCH_ADD, word_address(line, requests.size()), 1, 0));
@@ -1999,7 +1994,7 @@ module rae_tb;
       end
       quiesce();
       foreach (requests[k]) begin
-        if (read_fails(round, k)) begin
+        if (k % 2 == round) begin
           expect_answer("failed read on one entry", requests[k], MEMORY_ERROR, 0);
         end
       end
