@@ -95,10 +95,10 @@ R11   The slice cell area was below its own     medium    Slice cells about 8,90
       um2, so 8,500 um2 of cells in a 27,500              about 660 by 340 um with a spine of at    script
       um2 core is 63.5%, not 62%.                         least 54 um.
 
-R12   The size target counts placed cells.      medium    IOT_DEPTH starts at 12 and is set from    planned: first synthesis and
-      Hold buffers and the clock tree add                 the synthesized count plus the buffers    placement, counts recorded in
-      about 9,000 to 11,000 cells a slice, so             of the first placed and clock-tree run.   runs/
-      IOT_DEPTH 16 lands near 340,000.
+R12   The size target counts placed cells.      medium    IOT_DEPTH is set from the measured        first synthesis (runs/001):
+      Hold buffers and the clock tree add                 count. Even at 6 the unit synthesizes     6 entries, 48,607 cells a
+      about 9,000 to 11,000 cells a slice, so             to 321,000 cells, so 6 is used and the    slice; tree buffers still to
+      IOT_DEPTH 16 lands near 340,000.                    planned size is corrected.                be counted
 
 R13   The data-read-to-ALU cycle is about 940   medium    SLVT on the word select and adder, or a   planned: placed timing at SS
       ps in LVT against 882 ps.                           register after the word select that uses  of the first trial netlist

@@ -112,7 +112,7 @@ correct.
 Transaction         Outstanding                 IDs
 ==================  ==========================  ====================================
 read                ``IOT_DEPTH`` per slice     ARID = {slice, IOT entry}, unique
-                    (72 at a depth of 12)       among open reads, any return order
+                    (36 at a depth of 6)        among open reads, any return order
 write               128 per slice (768 in all)  AWID = {slice, 0}, one per slice,
                                                 B in issue order per ID
 ==================  ==========================  ====================================

@@ -79,8 +79,8 @@ bench uses the 128-cycle write latency.
 
 Misses are bounded by ``IOT_DEPTH``. Each chain head that misses holds one IOT
 entry for the read latency, so a slice completes at most ``IOT_DEPTH`` line
-reads per 128 cycles at the longest read latency (about 103 M lines/s per slice
-at 12 entries). The rate of section 2.1 applies to a working set that fits the
+reads per 128 cycles at the longest read latency (about 52 M lines/s per slice
+at 6 entries). The rate of section 2.1 applies to a working set that fits the
 caches.
 
 3 Levels and units
@@ -121,8 +121,9 @@ wrapper     ``rae_sync``           two-stage reset synchronizer
 ==========  =====================  =================================================
 
 The IOT depth ``IOT_DEPTH`` in ``rae_pkg`` is the sizing parameter, accepted
-from 6 to 20. Each entry costs about 2,000 placed cells per slice (estimate).
-Its start value is 12. The cell target of 285,000 counts placed cells, clock
+from 6 to 20. Each entry costs about 2,360 synthesized cells per slice
+(run 001). It is set to 6, because the unit synthesizes above 285,000 cells at
+every accepted depth (321,000 at 6 in run 001), so 6 lands nearest the target. The cell target of 285,000 counts placed cells, clock
 tree and hold buffers included, so the value is set from the synthesized count
 plus the buffers that the first placement and clock-tree run add. No module is
 instantiated with a parameter override.
