@@ -348,7 +348,7 @@ def check_level(report, level, build, flow, tech_mk):
     too_high = sorted(layer for layer in used if layer_index(layer) > ceiling)
     report.item(level, "routing layers",
                 layer_index(setting[1]) <= ceiling and not too_high,
-                f"signals {setting[0]}..{setting[1]}, pins on {', '.join(sorted(used))}"
+                f"signals {setting[0]}..{setting[1]}, pins and wires on {', '.join(sorted(used))}"
                 f" (limit {TOP_SIGNAL_LAYER[level]})")
 
     # Scan chains

@@ -1,0 +1,234 @@
+.. ===========================================================================
+.. floorplan.rst : outlines, macros, pins and supply grids
+.. ===========================================================================
+
+====================
+Putney-RAE Floorplan
+====================
+
+The unit is laid out at two levels. The slice ``rae_slice`` is hardened once
+and placed six times in the top ``rae``, in two rows above a spine that holds
+the interface registers, the dispatcher, the merger and the AXI arbiter. Every
+port of both levels is on its south edge. The scripts in ``flow/`` build both
+levels from the synthesized netlists, find every macro, slice and port by
+query, and derive the outlines below from the netlists and the settings.
+
+Figures in this document come from the run of the flow through placement on
+the RTL with ``IOT_DEPTH`` 6 (``make ci-flow``). The top was placed against an
+early abstract of the slice, written from the placed slice (section 5), so its
+timing figures are estimates.
+
+1 Slice outline
+===============
+
+The slice core follows from a starting utilization of 62%, counted as the
+standard cells after scan insertion plus the SRAMs, over the core. The cell
+area is taken from the synthesized netlist. Every ``DFFHQN`` flop is later
+swapped for the ``SDFH`` flop of the same drive, which is 0.27 um wider, so
+the increase is added before the outline is sized:
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + N_\mathrm{flops}\,\Delta A_\mathrm{scan} + A_\mathrm{SRAM}}{0.62},
+   \qquad H = \sqrt{A_\mathrm{core} / 1.57}, \qquad W = A_\mathrm{core} / H
+
+The aspect ratio of 1.57 lets three slices and two channels make up the top's
+width at close to 2 to 1. The die adds a margin of 1.08 um (four rows) on each
+side and is rounded up to 0.432 um in x (sites, M3 and M5 tracks) and 2.16 um
+in y (rows and M4 tracks), so that macros and the top can snap without losing
+track alignment. Rounding up can only lower the utilization, by at most about
+1.7% of its value.
+
+The computation is printed in ``build/rae_slice/reports/floorplan_area.rpt``.
+The table below gives the figures of the run.
+
+=============================  ==============================
+Item                           Value
+=============================  ==============================
+Standard cells (synthesis)     7,189.7 um2
+Scan swap (15,039 flops)       1,096.3 um2
+SRAMs (6, LEF outlines)        8,578.5 um2
+Core needed at 62%             27,200.9 um2
+Core                           206.928 x 131.760 um
+Die                            209.088 x 133.920 um
+Starting utilization           61.85%
+=============================  ==============================
+
+2 Slice SRAMs and ports
+=======================
+
+The six SRAMs stand along the north edge, flush with the core, with their
+tops on the M4 track grid (0.048 um) so that their pins meet M4 tracks. Their
+pins are all on one side edge on M4: west when placed R0, east when placed MY.
+Each MY macro is followed by an R0 macro, so every pair faces one datapath
+channel, and the width left after the macros and two back-to-back gaps of
+2.16 um is shared equally by the three channels (28.6 um each in the run).
+
+The following table gives the order from west to east.
+
+=================  ===================  =============  ===========
+Instance           Macro                Orientation    Pins face
+=================  ===================  =============  ===========
+``u_tag``          ``fakeram7_64x256``  MY             channel 1
+``u_data_0``       ``fakeram_256x128``  R0             channel 1
+``u_data_1``       ``fakeram_256x128``  MY             channel 2
+``u_data_2``       ``fakeram_256x128``  R0             channel 2
+``u_data_3``       ``fakeram_256x128``  MY             channel 3
+``u_replay``       ``fakeram_256x128``  R0             channel 3
+=================  ===================  =============  ===========
+
+The data banks 1 and 2 share the middle channel, above the word select and
+the ALU. The IOT, line buffers and write path fill the rows between the SRAMs
+and the port edge. Each SRAM has a row keep-out and a hard placement blockage
+of 2.16 um on every side.
+
+The ports are grouped by interface near the middle of the south edge, each
+bus from bit 0 westwards. Consecutive pins alternate between M5 and M3, with a
+step of 0.108 um, so each layer carries a pin every 0.216 um, and a gap of
+1.728 um separates the groups. The order from west to east is: fill, line
+read, request, clock, reset, test and configuration, response, invalidation,
+write-through and write response.
+
+3 Top outline
+=============
+
+The top is sized from the slice's abstract. The spine is at least 54 um high,
+the two slice rows are 8.64 um apart and the columns 6.48 um apart. All
+slices are placed R0 on the 0.432 um by 2.16 um grid, with ``u_slice_0`` to
+``u_slice_2`` in the near row from west to east and ``u_slice_3`` to
+``u_slice_5`` in the far row.
+
+The following table gives the top outline of the run.
+
+=============================  ==============================
+Item                           Value
+=============================  ==============================
+Die                            647.136 x 336.960 um (1.92 to 1)
+Spine height                   55.08 um
+Row channel                    8.64 um
+Column channels                6.48 um
+Slice origins, near row        (3.456, 56.16), (219.024, 56.16), (434.592, 56.16)
+Slice origins, far row         (3.456, 198.72), (219.024, 198.72), (434.592, 198.72)
+=============================  ==============================
+
+The pins follow the written order in ``flow/pins_rae.tcl``. Each group runs
+in bit order and stands in front of the spine logic that serves it: AXI read
+address and data at the west end, the invalidation, request, clock and test
+inputs, and response groups at the centre, and the scan outputs and AXI write
+address, response and data at the east end. The scan outputs sit below
+``u_slice_5``, whose chains end there. Pins alternate between M5 and M3 with a
+step of 0.216 um.
+
+4 Supply grids
+==============
+
+The slice carries its supply on M1 and M2 rails, M5 straps (0.12 um every
+5.4 um) and horizontal M6 straps (0.288 um every 5.4 um), which are also its
+supply pins. The M5 straps cross the SRAMs and join their M4 supply bars. The
+slice uses nothing above M6, so the top keeps M7 over the slices.
+
+The top repeats the slice grid in its own rows and adds the levels below.
+
+=========  ===========  ==========  ==========  =============================
+Layer      Direction    Width       Pitch       Connection
+=========  ===========  ==========  ==========  =============================
+M7         vertical     0.544 um    20 um pair  V6 to the slices' M6 straps
+M8         horizontal   1.6 um      20 um pair  V7 to M7
+M9         vertical     1.6 um      50 um pair  V8 to M8, bumps
+=========  ===========  ==========  ==========  =============================
+
+The M7 pairs take about 20 of the 64 nm tracks in every 20 um, which leaves
+the far row's nets most of M7 over the near row. V6 and V8 arrays are given a
+cut pitch of 0.078 um and 0.114 um, because the default arrays break the cut
+spacing rules. The VDD and VSS M9 straps of a pair stand half a bump pitch
+apart, so each rail's bumps, 50 um apart in both directions, land on its own
+straps. The flow writes the bump positions as sources for static drop
+analysis in ``build/rae/reports/power_sources.toml`` (84 for VDD and 91 for
+VSS in the run).
+
+5 Scan
+======
+
+Every ``DFFHQN`` flop is swapped for the ``SDFH`` flop of the same drive
+after the grid is built, with ``SE`` on ``scan_en``. These flops have only a
+``QN`` output, so every chain inverts at each stage. The chains are stitched
+by location after global placement. The flops of a level are cut into eight
+strips of equal count from west to east. Each chain climbs the west half of
+its strip and comes down the east half, and the stage nearest to what follows
+the segment is moved to its end. No chain ends on the first stage of
+``rae_sync``.
+
+The chain structure is given in the following table.
+
+=========  ====================================================================
+Level      Chain k
+=========  ====================================================================
+slice      ``scan_in[k]``, about 1,880 flops, buffer, ``scan_out[k]``
+top        ``scan_in[k]``, top segment k (about 1,760 flops), then for each of
+           ``u_slice_0`` to ``u_slice_5`` a ``DLLx1`` lockup latch and the
+           slice's chain k, then ``scan_out[k]``
+=========  ====================================================================
+
+A lockup latch stands in the rows just below the scan input of the slice that
+it feeds, so a long hop between slices is timed from the rising edge through
+a latch that is already open. The last slice drives the port directly,
+because a latch there would launch on the falling edge into the port's
+output budget. The slice drives each scan output through a ``BUFx6f`` beside
+the pin, because a far-row slice's scan outputs cross the near row on wire
+that no buffer can break.
+
+``scan_en`` is held at 0 and left unbuffered during global placement, and
+afterwards gets a tree of its own: the loads are split in halves along x and
+y in turn down to groups of 24 at most, each served by a ``BUFx6f`` at its
+centre, with ``BUFx12f`` above.
+
+6 Placement results
+===================
+
+Placement is timing driven, followed by the scan stitch, electrical repair,
+setup repair and legalization. Slack is read at SS with ideal clocks, 5% OCV
+and the setup uncertainty, against the flow constraints (``scan_en`` free)
+and with ``scan_en`` held at 0 as in the functional mode.
+
+The following table gives the figures of the run.
+
+================  ===========  ===========  ===========  ==============
+Level             WNS flow     TNS flow     WNS func     Utilization
+================  ===========  ===========  ===========  ==============
+``rae_slice``     -9.6 ps      -2.7 ns      +22.3 ps     63.5%
+``rae``           -241 ps      -129 ns      -107 ps      82% (slices in)
+================  ===========  ===========  ===========  ==============
+
+At the top the remaining misses are the paths from ``scan_en`` to the flops
+of the far side of the spine against its 455 ps input budget, the scan
+outputs of ``u_slice_5`` against their 455 ps output budget, and the
+invalidation line fan-out to the slices in ``rae_axi``. These figures rest on
+the slice's early abstract, whose Liberty view is written from the placed
+slice with ideal clocks.
+
+7 Checks
+========
+
+``scripts/check_floorplan.py`` holds the placed layouts and the settings to
+the targets. It prints a figure and PASS or FAIL for every item and exits
+non-zero on any failure or missing input.
+
+The items are listed in the following table.
+
+=====================  =====================================================
+Item                   Rule
+=====================  =====================================================
+Start utilization      slice, 61.0% to 62.1% after the scan swap
+Aspect ratio           top, 1.8 to 2.2
+Channels               top, 10 um at most between adjacent slices
+Spine height           top, at least 54 um
+Halos                  a blockage of the settings' halo round every macro,
+                       and no cell inside it
+Pin side               every signal pin on the south edge
+Macro orientation      slices R0, SRAMs as the settings give
+Routing layers         slice M6 and top M7 at most, for settings, pins and
+                       any routed wire
+Scan chains            eight complete chains holding every scan flop, one
+                       lockup latch for each slice, none ending on a
+                       synchronizer's first stage
+=====================  =====================================================
