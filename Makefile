@@ -126,10 +126,10 @@ $(OUT)/7_droute.odb: $(STAMPS)/droute.sha
 $(OUT)/8_finish.odb: $(STAMPS)/finish.sha
 	$(call run_stage,finish,8_finish)
 	klayout -zz -r flow/merge_gds.py \
-	    -rd def=$(OUT)/8_finish.def -rd out=$(OUT)/$(LEVEL).gds \
-	    -rd platform=$(PLATFORM_DIR) \
-	    -rd extra_gds="$(if $(filter rae,$(LEVEL)),$(BUILD_DIR)/rae_slice/rae_slice.gds)" \
-	    -rd extra_lef="$(if $(filter rae,$(LEVEL)),$(SLICE_LEF))" \
+	    -rd def=$(OUT)/8_finish.def -rd out=$(OUT)/$(LEVEL).gds -rd platform=$(PLATFORM_DIR) \
+	    -rd lef_files="$(TECH_TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(if $(filter rae,$(LEVEL)),$(SLICE_LEF))" \
+	    -rd gds_files="$(TECH_CELL_GDS) $(wildcard $(PLATFORM_DIR)/gds/fakeram*.gds) \
+	                   $(if $(filter rae,$(LEVEL)),$(BUILD_DIR)/rae_slice/rae_slice.gds)" \
 	    > $(LOGS)/8_gds.log 2>&1
 
 $(OUT)/views/.done: $(STAMPS)/views.sha

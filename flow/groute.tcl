@@ -1,0 +1,19 @@
+# ==============================================================================
+# groute.tcl : global route and repair on routed estimates
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+load_stage 5_cts
+set_propagated_clock [all_clocks]
+
+global_route -congestion_report_file $build_dir/reports/6_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_stage 6_groute
+save_stage 6_groute
