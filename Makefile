@@ -175,8 +175,10 @@ finish:    $(OUT)/8_finish.odb
 views:     $(OUT)/views/.done
 abstract:  $(OUT)/abstract/.done
 
+# The slice has routed, so CI takes it through detailed routing; the top
+# stops at placement until it first routes.
 ci-flow:
-	$(MAKE) --no-print-directory place LEVEL=rae_slice
+	$(MAKE) --no-print-directory route LEVEL=rae_slice
 	$(MAKE) --no-print-directory place LEVEL=rae
 	$(MAKE) --no-print-directory check-floorplan
 

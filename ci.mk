@@ -24,6 +24,10 @@ ci-equiv:
 # Placed slack against the open items
 check-flow:
 	python3 scripts/check_flow.py --build $(BUILD_DIR) rae_slice rae
+	python3 scripts/check_flow.py --build $(BUILD_DIR) --stage 6_groute rae_slice
+	test -f $(BUILD_DIR)/rae_slice/reports/7_droute_drc.rpt
+	test ! -s $(BUILD_DIR)/rae_slice/reports/7_droute_drc.rpt || \
+	    { echo "router DRC markers in the slice"; head $(BUILD_DIR)/rae_slice/reports/7_droute_drc.rpt; exit 1; }
 
 check-flow-bad:
 	python3 scripts/check_flow.py --build tests/cases/check_flow_bad \

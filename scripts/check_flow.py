@@ -44,7 +44,7 @@ def main():
 
     for level in options.levels:
         report = pathlib.Path(options.build) / level / "reports" / f"{options.stage}.rpt"
-        key = f"{level}.place_setup"
+        key = f"{level}.{options.stage.split('_')[1]}_setup"
         if not report.is_file():
             print(f"FAIL  {key:28s} no report {report}")
             failed = True
