@@ -78,6 +78,19 @@ port_budget input  455 [get_ports scan_in[*]]
 port_budget output 455 [get_ports scan_out[*]]
 
 # -----------------------------------------------------------------------------
+# Scan data
+# -----------------------------------------------------------------------------
+# scan_en is held low in this mode, so the scan flops, lockup latches and
+# slices never take their scan data inputs, and their setup to clk is not
+# checked. The equivalence check of the placed netlist against the RTL, with
+# scan_en and scan_mode held low, proves that these inputs reach no register.
+# Hold stays checked: the shift mode runs the same tree and needs it.
+set scan_data [get_pins -quiet {*/SI scan_lockup_*/D u_slice_*/scan_in[*]}]
+if {[llength $scan_data] > 0} {
+    set_false_path -setup -to $scan_data
+}
+
+# -----------------------------------------------------------------------------
 # Reset
 # -----------------------------------------------------------------------------
 # rst_n is asynchronous and reaches only the first stage of rae_sync. It is

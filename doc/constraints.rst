@@ -174,6 +174,8 @@ scan_mode 0 (func), 1 (shift)              top           selects the clock and t
 scan_en 0 (func), 1 (shift)                both levels   the flops load their data or their scan input
 scan_clk 0 (func), clk 0 (shift)           top           the port drives only the deselected input of the clock mux
 ``rst_n`` maximum delay, no hold check     top func      asynchronous reset into the first stage of ``rae_sync``
+no setup check into scan data pins         top func      scan_en is held at 0, so ``SI``, lockup ``D`` and slice
+                                                         ``scan_in`` pins carry no data; hold stays checked
 =========================================  ============  ===========================================================
 
 The reset is bounded to 909 ps from the pin with ``-ignore_clock_latency``,
@@ -181,6 +183,16 @@ so the synchronizer sees it within a cycle, and it has no hold check, because
 the synchronizer absorbs any arrival time. A zero input delay gives the path a launch clock, without which
 its endpoint counts as unconstrained. In shift mode ``rst_n`` bypasses
 ``rae_sync`` and is an ordinary input with the 2500 ps budget.
+
+The top's scan data pins are the ``SI`` pins of its scan flops, the ``D``
+pins of the lockup latches and the ``scan_in`` pins of the slices. In
+functional mode they would hold the chains' hops between slices, which cross
+a slice row, to one cycle of clk, although no register takes them. The
+equivalence check of the placed top netlist against the RTL, run with
+scan_en and scan_mode held at 0, proves that these pins reach no register
+in this mode, which is the proof the exception rests on. Only the setup
+check is removed, because the shift mode runs the same clock tree and needs
+the hold check on the same paths.
 
 7 Layout constraints
 ====================

@@ -98,6 +98,14 @@ slices are placed R0 on the 0.432 um by 2.16 um grid, with ``u_slice_0`` to
 ``u_slice_2`` in the near row from west to east and ``u_slice_3`` to
 ``u_slice_5`` in the far row.
 
+Standard cell rows exist only in the spine. The channels between and around
+the slices carry wires only, so every register of the far row's interfaces
+stands at the top of the spine, below its slice's column, and its net
+crosses the near row on M7. With rows in the channels, the placer had put
+these registers next to the far row's pins, where they did not fit: some
+were pushed to the die's north edge, and their inputs then ran round the
+slices through a column channel (-206 ps, runs/007).
+
 The following table gives the top outline of the run.
 
 =============================  ==============================
@@ -164,16 +172,16 @@ The chain structure is given in the following table.
 Level      Chain k
 =========  ====================================================================
 slice      ``scan_in[k]``, about 1,880 flops, buffer, ``scan_out[k]``
-top        ``scan_in[k]``, top segment k (about 1,760 flops), then for each of
-           ``u_slice_0`` to ``u_slice_5`` a ``DLLx1`` lockup latch and the
-           slice's chain k, then ``scan_out[k]``
+top        ``scan_in[k]``, then for each of ``u_slice_0`` to ``u_slice_5`` a
+           ``DLLx1`` lockup latch and the slice's chain k, then a lockup latch,
+           top segment k (about 1,760 flops) and ``scan_out[k]``
 =========  ====================================================================
 
-A lockup latch stands in the rows just below the scan input of the slice that
-it feeds, so a long hop between slices is timed from the rising edge through
-a latch that is already open. The last slice drives the port directly,
-because a latch there would launch on the falling edge into the port's
-output budget. The slice drives each scan output through a ``BUFx6f`` beside
+A lockup latch is placed next to the scan input that it feeds, so a long hop
+between slices is timed from the rising edge through a latch that is already
+open. The top's own segment comes last, so that in functional mode each scan
+output is driven by a top register near the port and not by a slice across
+the near row. The slice drives each scan output through a ``BUFx6f`` beside
 the pin, because a far-row slice's scan outputs cross the near row on wire
 that no buffer can break.
 
@@ -196,13 +204,11 @@ The following table gives the figures of the run.
 Level             WNS flow     TNS flow     WNS func     Utilization
 ================  ===========  ===========  ===========  ==============
 ``rae_slice``     -9.6 ps      -2.7 ns      +22.3 ps     63.5%
-``rae``           -241 ps      -129 ns      -107 ps      82% (slices in)
+``rae``           0.0 ps       0 ps         0.0 ps       82% (slices in)
 ================  ===========  ===========  ===========  ==============
 
-At the top the remaining misses are the paths from ``scan_en`` to the flops
-of the far side of the spine against its 455 ps input budget, the scan
-outputs of ``u_slice_5`` against their 455 ps output budget, and the
-invalidation line fan-out to the slices in ``rae_axi``. These figures rest on
+The top's figures are those of run 007. Its worst flop endpoint has +21.5 ps,
+and the lockup latches close at 0 ps by time borrowing. These figures rest on
 the slice's early abstract, whose Liberty view is written from the placed
 slice with ideal clocks.
 
@@ -229,6 +235,6 @@ Macro orientation      slices R0, SRAMs as the settings give
 Routing layers         slice M6 and top M7 at most, for settings, pins and
                        any routed wire
 Scan chains            eight complete chains holding every scan flop, one
-                       lockup latch for each slice, none ending on a
-                       synchronizer's first stage
+                       lockup latch ahead of each slice and of the top's
+                       segment, none ending on a synchronizer's first stage
 =====================  =====================================================

@@ -52,6 +52,18 @@ foreach {name column row} $slice_layout {
         [dbu [expr {$x + $slice_w + $macro_halo}]] [dbu [expr {$y + $slice_h + $macro_halo}]]
     puts $report [format "%-10s at %9.3f %9.3f" $name $x $y]
 }
+
+# The channels around the slices carry wires only, so every row above the
+# spine is removed. A register or buffer left there would sit at the far end
+# of wire that crosses the near row, and the channels' rows are too few to
+# take the far row's interface registers.
+set spine_top [dbu [expr {$near_y - $macro_halo}]]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > $spine_top} {
+        odb::dbRow_destroy $row
+    }
+}
+
 puts $report [format "%-28s %8.3f x %8.3f um" "slice" $slice_w $slice_h]
 puts $report [format "%-28s %8.3f x %8.3f um (%.2f to 1)" "die" $die_w $die_h [expr {$die_w / $die_h}]]
 puts $report [format "%-28s %8.3f um" "spine height" [expr {$near_y - $core_margin}]]

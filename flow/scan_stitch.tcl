@@ -137,15 +137,12 @@ foreach inst [$block getInsts] {
 }
 set slices [lmap {name inst} [lsort -stride 2 -dictionary $slices] {set inst}]
 
-# The stage nearest to what follows the segment (the scan output port, or
-# the first slice's scan input) becomes its last, to keep that wire short.
+# Each chain ends in the level's own segment, whose last stage is the one
+# nearest to the scan output port, to keep that wire short.
 proc chain_target {k} {
-    global block slices
-    if {$slices eq ""} {
-        set box [[$block findBTerm "scan_out\[$k\]"] getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
-    }
-    return [slice_pin_location [lindex $slices 0] "scan_in\[$k\]"]
+    global block
+    set box [[$block findBTerm "scan_out\[$k\]"] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
 }
 
 proc nearest_last {order target} {
@@ -214,19 +211,11 @@ proc add_port_buffer {name net bterm} {
 set report [open $build_dir/reports/scan_chains.rpt w]
 for {set k 0} {$k < $scan_chains} {incr k} {
     set previous [port_net "scan_in\[$k\]"]
-    set length 0
-    foreach inst [lindex $chains $k] {
-        [$inst findITerm SI] connect $previous
-        set previous [net_of [$inst findITerm QN] [$inst getName]_scan_q]
-        incr length
-    }
 
-    # The slices' own chains follow the level's segment in order, each behind
-    # a lockup latch on the clock that launched into it. The latch stands at
-    # the receiving slice, so that a long hop is still timed from the rising
-    # edge, through a latch that is open by the time the data arrive. The last slice drives
-    # the port directly, since a latch there would launch on the falling edge
-    # into the port's output budget.
+    # The slices' chains come first, each behind a lockup latch on the clock
+    # that launched into it. The latch stands at the receiving pin, so that a
+    # long hop is still timed from the rising edge, through a latch that is
+    # open by the time the data arrive.
     set index 0
     foreach slice $slices {
         set scan_in [$slice findITerm "scan_in\[$k\]"]
@@ -243,6 +232,22 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         set previous [net_of $scan_out [$slice getName]_scan_out_$k]
         incr index
     }
+
+    # The level's own segment comes last, so that in the functional mode the
+    # scan output port is driven by a register of this level near the port,
+    # not by a slice's output across the near row.
+    set order [lindex $chains $k]
+    if {$slices ne ""} {
+        set first [lindex $order 0]
+        set previous [add_lockup scan_lockup_${k}_$index $previous $clock [location $first]]
+    }
+    set length 0
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [net_of [$inst findITerm QN] [$inst getName]_scan_q]
+        incr length
+    }
+
     set bterm [free_output_port "scan_out\[$k\]"]
     if {$slices eq ""} {
         set previous [add_port_buffer scan_out_buffer_$k $previous $bterm]

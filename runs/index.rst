@@ -20,4 +20,5 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 003     rae_slice   placement    0 (+29)      0              n/a     n/a       n/a    17,344 um2, 64%  003_first_placement.rst
 003     rae         placement    -107         -392           n/a     n/a       n/a    647 x 337 um     003_first_placement.rst
 004     rae_slice   placement    +22          0              n/a     n/a       n/a    64%              none (RTL of 5e5e32e)
+007     rae         placement    +21 (0)      0              n/a     n/a       n/a    647 x 337 um     007_top_spine_placement.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================

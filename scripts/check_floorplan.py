@@ -357,7 +357,8 @@ def check_level(report, level, build, flow, tech_mk):
     complete = [chain for chain in chains if chain[3]]
     stitched = sum(chain[1] for chain in complete)
     slices = sum(1 for master, _ in placed.components.values() if master == "rae_slice")
-    lockups_ok = all(chain[2] == slices for chain in complete)
+    # one latch ahead of each slice, and one ahead of the level's own segment
+    lockups_ok = all(chain[2] == slices + (1 if slices else 0) for chain in complete)
     report.item(level, "scan chains",
                 len(complete) == SCAN_CHAINS == int(settings["scan_chains"]) and stitched == flops
                 and not bad_ends and lockups_ok,
