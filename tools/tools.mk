@@ -8,6 +8,7 @@ SYNTH_RUN := gatesyn tools/synth.tcl
 PNR       := laypnr -threads $(THREADS) -no_splash -no_init -exit
 SIM       := poppy
 XSIM      := poppy sim -nospecify --seed 1
+GATE_SIM  := poppy sim -nospecify --seed 1 --threads $(THREADS)
 EQCHECK   := eqcheck
 
 # -----------------------------------------------------------------------------
