@@ -2,15 +2,21 @@
 # =============================================================================
 # xcheck.sh : four-state run, no unknown control output after reset
 # =============================================================================
-#
-# Usage: scripts/xcheck.sh [TEST]   (from the project root; TEST defaults to latency)
-# SIM is the four-state simulator's command up to its file list, as XSIM in
-# tools/tools.mk gives it; the script adds -f FILES, --top rae_tb and plusargs.
+
+# SIM is the four-state simulator's command up to its file list (XSIM in
+# tools/tools.mk). With --unreset the run takes a copy of the dispatcher whose
+# settle counter has no reset, and must fail.
 
 set -eu
 
-TEST=${1:-latency}
 WORK=build/xcheck
+UNRESET=0
+if [ "${1:-}" = "--unreset" ]; then
+    UNRESET=1
+    WORK=build/xcheck_unreset
+    shift
+fi
+TEST=${1:-latency}
 KIT_VERILOG=${KIT_VERILOG:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog}
 
 if [ -z "${SIM:-}" ] && [ -f tools/tools.mk ]; then
@@ -40,6 +46,17 @@ if ! grep -q 'mem\[addr_in\] <= (wd_in);' "$WORK/fakeram_256x128.v"; then
     exit 1
 fi
 
+# Dispatcher without the settle counter's reset
+DESIGN_FILES=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' rtl/rae.f)
+if [ $UNRESET -eq 1 ]; then
+    sed "/if (!rst_n) begin/{n;/settle_q <= 2'd0;/d}" rtl/rae_dispatch.sv > "$WORK/rae_dispatch.sv"
+    if cmp -s rtl/rae_dispatch.sv "$WORK/rae_dispatch.sv"; then
+        echo "xcheck: FAIL, could not take the settle counter's reset out of the dispatcher"
+        exit 1
+    fi
+    DESIGN_FILES=$(echo "$DESIGN_FILES" | sed "s|^rtl/rae_dispatch.sv$|$WORK/rae_dispatch.sv|")
+fi
+
 # File list
 {
     echo tb/rae_tb_pkg.sv
@@ -47,21 +64,23 @@ fi
     [ -f rtl/models/fakeram_256x128.sv ] || echo "$WORK/fakeram_256x128.v"
     echo "$CELL_MODEL"
     ls rtl/models/*.sv
-    grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' rtl/rae.f
+    echo "$DESIGN_FILES"
     echo tb/rae_tb.sv
 } > "$WORK/files.f"
 
 # Four-state run from unknown registers
 LOG="$WORK/$TEST.log"
+START=$(date +%s)
 set +e
 $SIM -f "$WORK/files.f" --top rae_tb "+test=$TEST" +period_ns=0.909 > "$LOG" 2>&1
 STATUS=$?
 set -e
+SECONDS_TAKEN=$(( $(date +%s) - START ))
 
 if [ $STATUS -ne 0 ] || [ "$(tail -n 1 "$LOG")" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$LOG"; then
     grep -m 10 -i "error" "$LOG" || true
     tail -n 3 "$LOG"
-    echo "xcheck: FAIL (exit $STATUS, log $LOG)"
+    echo "xcheck: FAIL (exit $STATUS, log $LOG, $SECONDS_TAKEN s)"
     exit 1
 fi
-echo "xcheck: PASS ($TEST, log $LOG)"
+echo "xcheck: PASS ($TEST, log $LOG, $SECONDS_TAKEN s)"
