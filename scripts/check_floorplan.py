@@ -340,9 +340,11 @@ def check_level(report, level, build, flow, tech_mk):
 
     ceiling = layer_index(TOP_SIGNAL_LAYER[level])
     used = {layer for pin in signals.values() for layer in pin["layers"]}
-    routed = build / level / "7_droute.def"
-    if routed.is_file():
-        wired = Def(routed)
+    # The final layout is read where it exists, because the ECO can add wires
+    routed = [path for path in (build / level / "final" / f"{level}.def", build / level / "7_droute.def")
+              if path.is_file()]
+    if routed:
+        wired = Def(routed[0])
         used |= {layer for name, layers in wired.wiring.items() for layer in layers}
     setting = settings["signal_layers"]
     too_high = sorted(layer for layer in used if layer_index(layer) > ceiling)

@@ -1,0 +1,152 @@
+# ==============================================================================
+# signoff.mk : full rebuild, sign-off runs and the project's own checks
+# ==============================================================================
+
+.PHONY: signoff own-checks stage-slacks rc-estimates \
+        check-slvt check-ir check-rc check-margins \
+        own-checks-bad check-slvt-bad check-ir-bad check-rc-bad check-margins-bad
+
+SIGNOFF_RUN   ?= $(BUILD_DIR)/signoff-run
+SIGNOFF_SLOW  ?= SS
+PENDING       ?= signoff/pending
+CHECK_DIR      = $(OUT)/checks
+FINAL_STAGE   ?= 8_finish
+MARGIN_STAGES := place:4_place cts:5_cts groute:6_groute
+FINAL_DEF      = $(BUILD_DIR)/$(1)/final/$(1).def
+
+# ------------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ------------------------------------------------------------------------------
+# Every step runs even when an earlier one failed, so that one run lists all
+# failures. A failing own check is open while its make target stands as a key
+# in signoff/pending, and a key whose check passes must be removed.
+define signoff_step
+	@mkdir -p $(SIGNOFF_RUN)/logs
+	@start=$$(date +%s); \
+	( $(3) ) > $(SIGNOFF_RUN)/logs/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	listed=$$(grep -c "^$(2)[[:space:]]" $(PENDING)); \
+	verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(SIGNOFF_RUN)/logs/$(1).log | tail -n 1 | cut -d' ' -f2); \
+	if [ $$status -ne 0 ]; then verdict=FAIL; [ "$(2)" != - ] && [ $$listed -gt 0 ] && verdict=OPEN; \
+	elif [ -z "$$verdict" ]; then verdict=PASS; [ "$(2)" != - ] && [ $$listed -gt 0 ] && verdict=STALE; \
+	fi; \
+	printf '%-26s %-8s %6d s  %s\n' $(1) $$verdict $$seconds $(SIGNOFF_RUN)/logs/$(1).log \
+	    | tee -a $(SIGNOFF_RUN)/summary.txt
+endef
+
+signoff:
+	@mkdir -p $(SIGNOFF_RUN)
+	@: > $(SIGNOFF_RUN)/summary.txt
+	$(call signoff_step,build-rae_slice,-,$(MAKE) --no-print-directory gds views LEVEL=rae_slice)
+	$(call signoff_step,build-rae,-,$(MAKE) --no-print-directory gds LEVEL=rae ABSTRACT_FROM=$(FINAL_STAGE))
+	$(call signoff_step,signoff-rae_slice,-,signoff run signoff/rae_slice.toml -j $(THREADS) --out $(SIGNOFF_RUN)/rae_slice)
+	$(call signoff_step,signoff-rae,-,signoff run signoff/rae.toml -j $(THREADS) --out $(SIGNOFF_RUN)/rae)
+	$(call signoff_step,check-floorplan,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
+	$(call signoff_step,check-slvt,check-slvt,$(MAKE) --no-print-directory check-slvt)
+	$(call signoff_step,check-ir,check-ir,$(MAKE) --no-print-directory check-ir)
+	$(call signoff_step,check-rc-rae_slice,check-rc,$(MAKE) --no-print-directory check-rc LEVEL=rae_slice)
+	$(call signoff_step,check-rc-rae,check-rc,$(MAKE) --no-print-directory check-rc LEVEL=rae)
+	$(call signoff_step,check-margins-rae_slice,check-margins,$(MAKE) --no-print-directory check-margins LEVEL=rae_slice)
+	$(call signoff_step,check-margins-rae,check-margins,$(MAKE) --no-print-directory check-margins LEVEL=rae)
+	$(call signoff_step,scan-check,scan-check,$(MAKE) --no-print-directory scan-check)
+	$(call signoff_step,xcheck,xcheck,$(MAKE) --no-print-directory xcheck)
+	@! grep -q -E '^\S+ +(FAIL|STALE|ERROR) ' $(SIGNOFF_RUN)/summary.txt || \
+	    { echo "make signoff: failed, see $(SIGNOFF_RUN)/summary.txt"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Dumps from the layout, for the level in LEVEL
+# ------------------------------------------------------------------------------
+# They always run, so that no stale dump of an older database is judged.
+stage-slacks:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/*_slacks.tsv
+	@for entry in $(MARGIN_STAGES); do \
+	    stage=$${entry#*:}; \
+	    test -f $(OUT)/$$stage.odb || { echo "stage-slacks: missing $(OUT)/$$stage.odb"; exit 1; }; \
+	    STAGE=$$stage CHECK_DIR=$(CHECK_DIR) $(PNR) scripts/stage_slacks.tcl > $(CHECK_DIR)/$${stage}_slacks.log 2>&1 \
+	        || { tail -n 20 $(CHECK_DIR)/$${stage}_slacks.log; exit 1; }; \
+	done
+
+rc-estimates:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/placement.spef $(CHECK_DIR)/global_route.spef
+	@test -f $(OUT)/$(FINAL_STAGE).odb || { echo "rc-estimates: missing $(OUT)/$(FINAL_STAGE).odb"; exit 1; }
+	STAGE=$(FINAL_STAGE) CHECK_DIR=$(CHECK_DIR) $(PNR) scripts/rc_estimates.tcl > $(CHECK_DIR)/rc_estimates.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/rc_estimates.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+check-slvt:
+	python3 scripts/check_slvt.py --def rae_slice $(call FINAL_DEF,rae_slice) --def rae $(call FINAL_DEF,rae)
+
+check-ir:
+	python3 scripts/check_ir.py --slice $(SIGNOFF_RUN)/rae_slice/report.json --top $(SIGNOFF_RUN)/rae/report.json
+
+check-rc: rc-estimates
+	python3 scripts/check_rc.py --level $(LEVEL) --def $(call FINAL_DEF,$(LEVEL)) \
+	    --extracted $(SIGNOFF_RUN)/$(LEVEL)/parasitics/$(SIGNOFF_SLOW).spef \
+	    --estimate placement $(CHECK_DIR)/placement.spef \
+	    --estimate global_route $(CHECK_DIR)/global_route.spef \
+	    --layer-rc $(TECH_LAYER_RC) --kit $(or $(TECH_KIT),$(PLATFORM_DIR))
+
+check-margins: stage-slacks
+	python3 scripts/check_margins.py --level $(LEVEL) \
+	    --signoff $(SIGNOFF_RUN)/$(LEVEL)/timing/func/$(SIGNOFF_SLOW)/sta.tsv \
+	    --settings flow/settings_$(LEVEL).tcl \
+	    $(foreach entry,$(MARGIN_STAGES),--stage $(word 1,$(subst :, ,$(entry))) \
+	        $(CHECK_DIR)/$(word 2,$(subst :, ,$(entry)))_slacks.tsv)
+
+own-checks: check-floorplan check-slvt check-ir
+	$(MAKE) --no-print-directory check-rc LEVEL=rae_slice
+	$(MAKE) --no-print-directory check-rc LEVEL=rae
+	$(MAKE) --no-print-directory check-margins LEVEL=rae_slice
+	$(MAKE) --no-print-directory check-margins LEVEL=rae
+
+# ------------------------------------------------------------------------------
+# Each own check fails on a bad input
+# ------------------------------------------------------------------------------
+BAD := tests/cases
+
+# expect_failure: command, output file, pattern that the output must hold
+define expect_failure
+	$(1) | tee $(2); test $${PIPESTATUS[0]} -ne 0
+	grep -q -E "$(3)" $(2)
+endef
+
+own-checks-bad: check-slvt-bad check-ir-bad check-rc-bad check-margins-bad
+
+# Nine logic cells, four of them SLVT; then a DEF that is not there
+check-slvt-bad:
+	@mkdir -p $(BUILD_DIR)/checks_bad
+	$(call expect_failure,python3 scripts/check_slvt.py --def rae_slice $(BAD)/check_slvt_bad/rae_slice.def, \
+	    $(BUILD_DIR)/checks_bad/slvt.txt,slvt share +FAIL +44.44 %)
+	$(call expect_failure,python3 scripts/check_slvt.py --def rae $(BAD)/check_slvt_bad/rae.def, \
+	    $(BUILD_DIR)/checks_bad/slvt_missing.txt,FAIL +missing input)
+
+# VDD drops 1.25 % in the slice and 1.9 % at the top
+check-ir-bad:
+	@mkdir -p $(BUILD_DIR)/checks_bad
+	$(call expect_failure,python3 scripts/check_ir.py --slice $(BAD)/check_ir_bad/rae_slice.json \
+	    --top $(BAD)/check_ir_bad/rae.json,$(BUILD_DIR)/checks_bad/ir.txt,both +VDD +FAIL +3.150 %)
+	$(call expect_failure,python3 scripts/check_ir.py --slice $(BAD)/check_ir_bad/rae_slice.json \
+	    --top $(BAD)/check_ir_bad/rae_missing.json,$(BUILD_DIR)/checks_bad/ir_missing.txt,FAIL +missing input)
+
+# M2 capacitance 7.7 % high in the table, two of four nets 30 % off
+check-rc-bad:
+	@mkdir -p $(BUILD_DIR)/checks_bad
+	$(call expect_failure,python3 scripts/check_rc.py --level rae_slice --def $(BAD)/check_rc_bad/rae_slice.def \
+	    --extracted $(BAD)/check_rc_bad/extracted.spef --estimate placement $(BAD)/check_rc_bad/placement.spef \
+	    --layer-rc $(BAD)/check_rc_bad/layer_rc.tcl --kit $(or $(TECH_KIT),$(PLATFORM_DIR)),$(BUILD_DIR)/checks_bad/rc.txt,M2 C +FAIL)
+	grep -q -E "placement C +FAIL +50.0 %" $(BUILD_DIR)/checks_bad/rc.txt
+	grep -q -E "M3 C +PASS" $(BUILD_DIR)/checks_bad/rc.txt
+
+# Stage slacks 30 to 46 ps optimistic at three of five endpoints, and a
+# stage without a margin
+check-margins-bad:
+	@mkdir -p $(BUILD_DIR)/checks_bad
+	$(call expect_failure,python3 scripts/check_margins.py --level rae_slice --signoff $(BAD)/check_margins_bad/sta.tsv \
+	    --settings $(BAD)/check_margins_bad/flow/settings_rae_slice.tcl \
+	    --stage place $(BAD)/check_margins_bad/4_place_slacks.tsv \
+	    --stage cts $(BAD)/check_margins_bad/5_cts_slacks.tsv,$(BUILD_DIR)/checks_bad/margins.txt,place margin +FAIL +40.0 %)
+	grep -q -E "cts margin +FAIL .* sets no cts_margin_ps" $(BUILD_DIR)/checks_bad/margins.txt
