@@ -465,3 +465,142 @@ The items below are not checked by the testbench.
 * The exact point at which a failed read stops answering later requests
   (section 4.3), beyond the directed cases.
 * The mutant and coverage figures on the project itself (section 8.2).
+
+11 Own layout and sign-off checks
+=================================
+
+The targets of the specification that the sign-off command does not measure
+are held by scripts of the project's own. Each script prints one line per item
+with PASS or FAIL and its figure, ends with a PASS or FAIL line, and exits
+nonzero when an item fails. A missing input, a line that cannot be read or a
+report without the expected section is a failure, never a skip. Each level's
+own share of the static drop (1.0% in the slice, 2.0% at the top), the
+throughput (at least 909 M operations per second) and the hit latency (at most
+12 cycles) are limits and goals of the sign-off configurations, which the
+command judges, so no own script repeats them.
+
+11.1 Checks
+-----------
+
+The checks, the targets that they hold and the data that they read are listed
+below. Final layout means ``build/LEVEL/final/LEVEL.def``, which is the layout
+that the sign-off command judges, and sign-off run means the run of
+``make signoff`` in ``build/signoff-run/LEVEL``.
+
+====================  ==========================================  ===========================================
+Target                Holds                                       Reads
+====================  ==========================================  ===========================================
+``check-floorplan``   slice starting utilization 62% (61.0 to     ``3_scan_swap`` and ``4_place`` DEF, flow
+                      62.1%), top aspect ratio 1.8 to 2.2,        settings, final layout for the wires
+                      channels between slices at most 10 um,      (``7_droute`` until one exists)
+                      ports on the south edge, signal layers,
+                      macro orientation and halos, scan chains
+``check-slvt``        SLVT cells at most 32% of the logic cells   final layout of each level
+                      of each level (taps, fillers, decaps and
+                      macros not counted)
+``check-ir``          drop of the slice plus drop of the top at   ``report.json`` of both sign-off runs, the
+                      most 3% of the supply on each rail          items ``drop/NET`` of the check ir
+``check-rc``          per-layer unit R and C within 5% of a fit   final layout, the sign-off run's
+                      to extraction, pre-route capacitance        extraction (``parasitics/SS.spef``),
+                      within 15% of extraction for 95% of the     ``build/tech/layer_rc.tcl``, estimates of
+                      nets longer than 20 um, for the placement   ``scripts/rc_estimates.tcl``
+                      and the global routing estimate
+``check-margins``     after placement, clock tree and global      ``4_place``, ``5_cts`` and ``6_groute``
+                      routing, stage slack less the stage's       databases through
+                      margin at most 15 ps above the sign-off     ``scripts/stage_slacks.tcl``, the sign-off
+                      slack for 95% of the 2,000 endpoints with   run's timer facts
+                      the worst sign-off setup slack              (``timing/func/SS/sta.tsv``), margins
+                                                                  ``place_margin_ps``, ``cts_margin_ps`` and
+                                                                  ``groute_margin_ps`` in the flow settings
+====================  ==========================================  ===========================================
+
+The layer fit is that of ``tech/make_tech.py --fit``: a least-squares fit of
+each net's extracted capacitance to its routed length per layer, and of its
+resistance to length and via count, over the nets longer than 20 um. A layer
+with less than 1% of that wire gives no stable fit, so it is listed without a
+verdict. The error of a layer is the table's value less the fit, over the fit.
+
+Both pre-route estimates are made on the final database with the flow
+constraints and propagated clocks, so they cover the same nets and cells as
+the extraction, clock nets included. The global routes are made again for
+this, because the database does not keep them. A net missing on either side
+counts as outside the 15%.
+
+Stage slack is timed in each stage's database with the functional constraints
+at the slow corner, as at sign-off, but with the stage's own parasitics:
+placement estimates with ideal clocks after placement, placement estimates
+with the built tree after the clock tree, and global routes after global
+routing. An endpoint that a stage does not time counts as outside the 15 ps.
+A stage without a margin setting fails.
+
+11.2 Running
+------------
+
+``make signoff`` rebuilds the slice to GDS and its views, then the top to GDS
+with the slice's abstract taken from its final database
+(``ABSTRACT_FROM=8_finish``). It then runs ``signoff run`` on each level into
+``build/signoff-run/LEVEL`` and every own check, including the scan shift
+simulation (``scan-check``) and the four-state run (``xcheck``). Every step
+runs even when an earlier one failed, and its log goes to
+``build/signoff-run/logs``. ``build/signoff-run/summary.txt`` gives each
+step's verdict and time. A failing own check is OPEN when its make target
+stands as a key in ``signoff/pending`` (for example ``check-rc``), and such a
+key whose check passes is STALE. The target exits nonzero on any FAIL, STALE
+or ERROR. It is not run in CI.
+
+Each check can also be run alone, for example ``make check-margins
+LEVEL=rae_slice``, once both levels are built and signed off. The layout dumps
+run with ``THREADS`` threads.
+
+11.3 Bad inputs
+---------------
+
+``make own-checks-bad`` runs each check on a small case in ``tests/cases`` and
+on a missing input, and passes only when the check fails with the expected
+figure. The cases are listed below.
+
+========================  ===================================================
+Case                      Expected failure
+========================  ===================================================
+``check_slvt_bad``        four of nine logic cells SLVT (44.44%)
+``check_ir_bad``          VDD drops 1.25% in the slice and 1.9% at the top
+                          (3.15%)
+``check_rc_bad``          M2 capacitance 7.7% below extraction in the table,
+                          two of four nets 30% off in the placement estimate
+``check_margins_bad``     three of five endpoints 32 to 46 ps optimistic
+                          after placement, and no margin set for the clock
+                          tree
+========================  ===================================================
+
+11.4 Results
+------------
+
+``make signoff`` has not yet been run. The figures below come from the slice
+alone: its final database from a flow not yet committed, and the setup slack
+and extraction of a whole ``signoff run`` on that database, with the checks of
+commit ``6d3f503``. They are not sign-off figures, and the top was not
+checked.
+
+================================  ===========================================
+Item                              Slice
+================================  ===========================================
+SLVT share                        4.43% (2,420 of 54,570 logic cells), pass
+Floorplan items                   all pass, starting utilization 61.85%
+Layer R, M2 to M6                 +55.5, +16.1, +12.6, +1.6, -0.1%
+Layer C, M2 to M6                 +6.8, +9.2, +8.9, +13.8, +6.7%
+Placement estimate within 15%     63.0% of 6,507 nets (median +0.8%)
+Global routing estimate           53.8% of 6,507 nets (median +13.0%)
+within 15%
+Placement slack within 15 ps      57.8% (margin 0, 95th percentile +125.8 ps)
+Clock tree slack within 15 ps     67.6% with no margin (95th percentile
+                                  +63.9 ps); no margin setting, fail
+Global routing slack within       100% with no margin (worst +1.8 ps); no
+15 ps                             margin setting, fail
+================================  ===========================================
+
+The layer table in use is still the kit's, because no fitted table has been
+written, so every layer but M5 and M6 misses in R and every layer misses in C.
+With the estimates scaled by their median error, 63% (placement) and 76%
+(global routing) of the nets come within 15%. The spread of the estimates
+themselves, and not only the table, keeps the pre-route capacitance short of
+the 95%.
