@@ -50,6 +50,7 @@ signoff:
 	$(call signoff_step,check-margins-rae,check-margins,$(MAKE) --no-print-directory check-margins LEVEL=rae)
 	$(call signoff_step,scan-check,scan-check,$(MAKE) --no-print-directory scan-check)
 	$(call signoff_step,xcheck,xcheck,$(MAKE) --no-print-directory xcheck)
+	$(call signoff_step,flat-timing,flat-timing,$(MAKE) --no-print-directory flat-timing)
 	@! grep -q -E '^\S+ +(FAIL|STALE|ERROR) ' $(SIGNOFF_RUN)/summary.txt || \
 	    { echo "make signoff: failed, see $(SIGNOFF_RUN)/summary.txt"; exit 1; }
 

@@ -540,7 +540,8 @@ A stage without a margin setting fails.
 with the slice's abstract taken from its final database
 (``ABSTRACT_FROM=8_finish``). It then runs ``signoff run`` on each level into
 ``build/signoff-run/LEVEL`` and every own check, including the scan shift
-simulation (``scan-check``) and the four-state run (``xcheck``). Every step
+simulation (``scan-check``), the four-state run (``xcheck``) and flat timing
+of the top (``flat-timing``). Every step
 runs even when an earlier one failed, and its log goes to
 ``build/signoff-run/logs``. ``build/signoff-run/summary.txt`` gives each
 step's verdict and time. A failing own check is OPEN when its make target
