@@ -25,6 +25,8 @@ ci-equiv:
 check-flow:
 	python3 scripts/check_flow.py --build $(BUILD_DIR) rae_slice rae
 	python3 scripts/check_flow.py --build $(BUILD_DIR) --stage 6_groute rae_slice
+	cmp $(BUILD_DIR)/rae/reports/power_sources.toml signoff/rae_power.toml || \
+	    { echo "signoff/rae_power.toml differs from the power grid stage: make power-sources"; exit 1; }
 	test -f $(BUILD_DIR)/rae_slice/reports/7_droute_drc.rpt
 	test ! -s $(BUILD_DIR)/rae_slice/reports/7_droute_drc.rpt || \
 	    { echo "router DRC markers in the slice"; head $(BUILD_DIR)/rae_slice/reports/7_droute_drc.rpt; exit 1; }

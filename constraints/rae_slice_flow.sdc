@@ -7,3 +7,9 @@
 # mode itself needs nothing more: its 5 ns clock runs on the same tree.
 source [file join [file dirname [info script]] rae_slice_func.sdc]
 unset_case_analysis [get_ports scan_en]
+
+# scan_en changes only in shift mode, where the shift SDC times it against
+# the 5 ns clock. Here it keeps its hold check at the core clock, and its
+# setup check gets five core periods (4.5 ns), within one shift period.
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+set_multicycle_path -hold  4 -from [get_ports scan_en]

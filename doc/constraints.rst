@@ -202,8 +202,13 @@ that the shift paths between flops are timed at the functional clock and get
 hold repair. Shift mode needs no more, because scan_clk drives the same tree
 behind the clock mux. At the top, scan_en is given the 455 ps budget and
 scan_mode stays at 0, so that no input selects the clock ahead of a reference
-pin. After clock tree synthesis the flow sets ``::clock_tree_built`` to 1 and
-reads the file again, which puts the reference pins on the port delays.
+pin. The setup check from scan_en gets five core periods
+(4.5 ns) and its hold check stays at the core clock, because scan_en changes
+only in shift mode, where the shift files time it against the 5 ns scan
+clock. Without this, setup repair spent its effort on a 455 ps path from
+scan_en into every scan flop, which no mode has. After clock tree synthesis
+the flow sets ``::clock_tree_built`` to 1 and reads the file again, which
+puts the reference pins on the port delays.
 
 8 Checks made
 =============

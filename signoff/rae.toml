@@ -2,7 +2,7 @@
 # rae.toml : sign-off configuration of the top level
 # ==============================================================================
 
-include = "signoff/rae.limits.toml"
+include = ["signoff/rae.limits.toml", "signoff/rae_power.toml"]
 design  = "designs/rae.json"
 
 [files]
