@@ -7,6 +7,14 @@ set build_dir  $::env(BUILD_DIR)/$level
 set corner     [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
 set_thread_count $::env(THREADS)
+
+# Defaults that a level's settings may override
+set repair_corners        {SS FF}
+set port_buffer_cell      BUFx2_ASAP7_75t_L
+set clock_max_skew        30
+set eco_setup_margin      0
+set eco_hold_margin       0
+
 source [file dirname [info script]]/settings_$level.tcl
 
 file mkdir $build_dir/reports $build_dir/logs
@@ -21,18 +29,33 @@ proc tech {name} {
     return $::env(TECH_$name)
 }
 
-proc read_technology {} {
+# With several corners the first one is the default of every report.
+proc read_technology {{corners ""}} {
     global corner level
     read_lef [tech TECH_LEF]
     foreach lef [concat [tech CELL_LEFS] [tech MACRO_LEFS]] {
         read_lef $lef
     }
-    foreach lib [concat [tech LIB_$corner] [tech MACRO_LIBS_$corner]] {
-        read_liberty $lib
-    }
     if {$level eq "rae"} {
         read_lef $::env(SLICE_LEF)
-        read_liberty $::env(SLICE_LIB)
+    }
+    if {[llength $corners] < 2} {
+        foreach lib [concat [tech LIB_$corner] [tech MACRO_LIBS_$corner]] {
+            read_liberty $lib
+        }
+        if {$level eq "rae"} {
+            read_liberty $::env(SLICE_LIB)
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach name $corners {
+        foreach lib [concat [tech LIB_$name] [tech MACRO_LIBS_$name]] {
+            read_liberty -corner $name $lib
+        }
+        if {$level eq "rae"} {
+            read_liberty -corner $name [string map [list _SS.lib _$name.lib] $::env(SLICE_LIB)]
+        }
     }
 }
 
@@ -50,11 +73,16 @@ proc read_list {path} {
 # ------------------------------------------------------------------------------
 # Checkpoints
 # ------------------------------------------------------------------------------
-proc load_stage {name} {
+proc load_stage {name {corners ""}} {
     global build_dir signal_layers clock_layers
-    read_technology
+    read_technology $corners
     read_db $build_dir/$name.odb
     set ::block [ord::get_db_block]
+
+    # Once the tree is built, the port budgets count from its mean arrival.
+    if {![string match {[1-4]_*} $name]} {
+        set ::clock_tree_built 1
+    }
     read_constraints flow
     read_rc
     set_dont_use [read_list [tech DONT_USE]]

@@ -4,13 +4,129 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage 4_place
+load_stage 4_place $repair_corners
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ------------------------------------------------------------------------------
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers. Their clock pins are taken off the net here and hung
+# on the register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match fakeram* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getName] eq "clk"} {
+            lappend macro_clock_pins $iterm [$net getName]
+            $iterm disconnect
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
+set clock_cells [read_list [tech CLOCK_CELLS]]
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list [read_list [tech CLOCK_CELLS]] -root_buf [lindex [read_list [tech CLOCK_CELLS]] 0]
+clock_tree_synthesis -buf_list $clock_cells -root_buf [lindex $clock_cells 0] \
+    -max_skew $clock_max_skew
+
+# ------------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ------------------------------------------------------------------------------
+# Leaves of the ungated tree: nets reached from the root through buffers
+# alone that drive register clock pins.
+proc tree_leaves {net} {
+    set leaves {}
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getSigType] eq "POWER"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend leaves {*}[tree_leaves [$out getNet]]
+                }
+            }
+        } elseif {[$iterm isClocked]} {
+            set drives_register 1
+        }
+    }
+    if {$drives_register} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Each macro clock pin gets a buffer of its own beside it, driven from the
+# same net as the nearest leaf buffer, so that it sits at the leaf level.
+foreach {iterm root_name} $macro_clock_pins {
+    set root [$block findNet $root_name]
+    lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [lsort -unique [tree_leaves $root]] {
+        set driver [net_driver $leaf]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $driver
+        }
+    }
+    if {$best eq ""} {
+        error "no register tree leaf for [[$iterm getInst] getName]"
+    }
+
+    set parent ""
+    foreach pin [$best getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            set parent [$pin getNet]
+        }
+    }
+    set name   clkbuf_macro_[string map {. _} [[$iterm getInst] getName]]
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set net    [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin connect $parent
+        } elseif {[$pin isOutputSignal]} {
+            $pin connect $net
+        }
+    }
+    $iterm connect $net
+    puts "[[$iterm getInst] getName]/clk on $name, beside leaf [$best getName]\
+        [format %.1f [microns $best_distance]] um away, from net [$parent getName]"
+}
+global_connect
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # The port budgets follow the tree, so the constraints are read again once it

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage 6_groute
+load_stage 6_groute $repair_corners
 set_propagated_clock [all_clocks]
 
 global_route

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage 5_cts
+load_stage 5_cts $repair_corners
 set_propagated_clock [all_clocks]
 
 global_route -congestion_report_file $build_dir/reports/6_congestion.rpt

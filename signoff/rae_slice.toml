@@ -33,6 +33,26 @@ name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+# The dispatcher sends a slice only fetch-add and compare-swap requests with an
+# aligned address, so opcode bits 0, 2 and 3 and address bits 2:0 carry nothing
+# here. Bits 7:5 and 255:248 of the request record are reserved.
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[0]", "req_data[2]", "req_data[3]", "req_data[5]", "req_data[6]",
+          "req_data[7]", "req_data[8]", "req_data[9]", "req_data[10]", "req_data[248]",
+          "req_data[249]", "req_data[250]", "req_data[251]", "req_data[252]",
+          "req_data[253]", "req_data[254]", "req_data[255]"]
+reason = "opcode and address bits that a slice's requests never vary, and reserved bits"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rsp_data[120]", "rsp_data[121]", "rsp_data[122]", "rsp_data[123]",
+          "rsp_data[124]", "rsp_data[125]", "rsp_data[126]", "rsp_data[127]"]
+reason = "reserved bits 127:120 of the response record, held at zero"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]
