@@ -20,13 +20,16 @@ TECH_DIR     ?= $(BUILD_DIR)/tech
 SDC_DIR      ?= constraints
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ABSTRACT_FROM ?= 4_place
+# The top reads the slice's early abstract, or with SLICE_VIEWS=views the
+# views of its finished layout.
+SLICE_VIEWS   ?= abstract
 
 OUT     := $(BUILD_DIR)/$(LEVEL)
 STAMPS  := $(OUT)/stamps
 LOGS    := $(OUT)/logs
 NETLIST := $(OUT)/synth/$(LEVEL).v
 
-SLICE_ABSTRACT := $(BUILD_DIR)/rae_slice/abstract
+SLICE_ABSTRACT := $(BUILD_DIR)/rae_slice/$(SLICE_VIEWS)
 SLICE_LEF      := $(SLICE_ABSTRACT)/rae_slice.lef
 SLICE_LIB      := $(SLICE_ABSTRACT)/rae_slice_SS.lib
 
@@ -63,7 +66,8 @@ PLACE_IN     := $(OUT)/3_scan_swap.odb $(COMMON) flow/place.tcl flow/scan_stitch
 CTS_IN       := $(OUT)/4_place.odb $(COMMON) flow/cts.tcl
 GROUTE_IN    := $(OUT)/5_cts.odb $(COMMON) flow/groute.tcl
 DROUTE_IN    := $(OUT)/6_groute.odb $(COMMON) flow/droute.tcl
-FINISH_IN    := $(OUT)/7_droute.odb $(COMMON) flow/finish.tcl flow/merge_gds.py
+ECO_IN       := $(OUT)/7_droute.odb $(COMMON) flow/eco.tcl
+FINISH_IN    := $(OUT)/7_eco.odb $(COMMON) flow/finish.tcl
 VIEWS_IN     := $(OUT)/8_finish.odb $(COMMON) $(TECH_VIEW) flow/views.tcl
 ABSTRACT_IN  := $(OUT)/$(ABSTRACT_FROM).odb $(COMMON) $(TECH_VIEW) flow/views.tcl
 
@@ -86,6 +90,7 @@ $(eval $(call stamp,place,$(PLACE_IN)))
 $(eval $(call stamp,cts,$(CTS_IN)))
 $(eval $(call stamp,groute,$(GROUTE_IN)))
 $(eval $(call stamp,droute,$(DROUTE_IN)))
+$(eval $(call stamp,eco,$(ECO_IN)))
 $(eval $(call stamp,finish,$(FINISH_IN)))
 $(eval $(call stamp,views,$(VIEWS_IN)))
 $(eval $(call stamp,abstract,$(ABSTRACT_IN)))
@@ -123,18 +128,52 @@ $(OUT)/6_groute.odb: $(STAMPS)/groute.sha
 $(OUT)/7_droute.odb: $(STAMPS)/droute.sha
 	$(call run_stage,droute,7_droute)
 
+$(OUT)/7_eco.odb: $(STAMPS)/eco.sha
+	$(call run_stage,eco,7_eco)
+
 $(OUT)/8_finish.odb: $(STAMPS)/finish.sha
 	$(call run_stage,finish,8_finish)
+
+# The kit ships no layout of the SRAMs, which stay empty cells (black boxes).
+GDS_ALLOW_EMPTY ?= fakeram.*
+
+$(OUT)/final/$(LEVEL).gds: $(OUT)/8_finish.odb flow/merge_gds.py
+	@mkdir -p $(@D) $(LOGS)
 	klayout -zz -r flow/merge_gds.py \
-	    -rd def=$(OUT)/8_finish.def -rd out=$(OUT)/$(LEVEL).gds -rd platform=$(PLATFORM_DIR) \
-	    -rd lef_files="$(TECH_TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(if $(filter rae,$(LEVEL)),$(SLICE_LEF))" \
-	    -rd gds_files="$(TECH_CELL_GDS) $(wildcard $(PLATFORM_DIR)/gds/fakeram*.gds) \
-	                   $(if $(filter rae,$(LEVEL)),$(BUILD_DIR)/rae_slice/rae_slice.gds)" \
-	    > $(LOGS)/8_gds.log 2>&1
+	    -rd def=$(OUT)/final/$(LEVEL).def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -rd lef_files="$(abspath $(TECH_TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(if $(filter rae,$(LEVEL)),$(SLICE_LEF)))" \
+	    -rd gds_files="$(abspath $(TECH_CELL_GDS) $(wildcard $(PLATFORM_DIR)/gds/fakeram*.gds) \
+	                   $(if $(filter rae,$(LEVEL)),$(BUILD_DIR)/rae_slice/final/rae_slice.gds))" \
+	    > $(LOGS)/8_gds.log 2>&1 || { tail -n 20 $(LOGS)/8_gds.log; exit 1; }
+
+# Picture of the finished layout for the documents
+doc/pictures/$(LEVEL)_final.png: $(OUT)/8_finish.odb flow/picture.tcl
+	@mkdir -p $(@D) $(LOGS)
+	PICTURE_STAGE=8_finish QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	    > $(LOGS)/8_picture.log 2>&1
+	cp $(OUT)/pictures/$(LEVEL)_finish.png $@
+
+# Skew and insertion delay of the finished tree at the slow and fast corners,
+# against the flow's bound unless CLOCK_MAX_SKEW gives another
+.PHONY: clock-tree clock-tree-bad
+clock-tree: $(OUT)/8_finish.odb
+	@mkdir -p $(LOGS)
+	for corner in SS FF; do \
+	    CORNER=$$corner CLOCK_STAGE=8_finish $(PNR) scripts/clock_tree.tcl \
+	        > $(LOGS)/clock_tree_$$corner.log 2>&1 || { tail -n 5 $(LOGS)/clock_tree_$$corner.log; exit 1; }; \
+	done
+	@cat $(OUT)/reports/clock_tree_8_finish_SS.rpt | head -12
+
+# A bound of 1 ps that the tree must fail
+clock-tree-bad: $(OUT)/8_finish.odb
+	! CLOCK_MAX_SKEW=1 CLOCK_STAGE=8_finish $(PNR) scripts/clock_tree.tcl > $(LOGS)/clock_tree_bad.log 2>&1
+	grep -q "^FAIL  skew" $(LOGS)/clock_tree_bad.log
 
 $(OUT)/views/.done: $(STAMPS)/views.sha
 	@rm -rf $(OUT)/views
 	VIEW_SOURCE=8_finish VIEW_DIR=$(OUT)/views $(MAKE) --no-print-directory views-run
+	cp $(SDC_DIR)/$(LEVEL)_func.sdc $(SDC_DIR)/$(LEVEL)_shift.sdc $(OUT)/views/
 	@touch $@
 
 $(OUT)/abstract/.done: $(STAMPS)/abstract.sha
@@ -143,7 +182,8 @@ $(OUT)/abstract/.done: $(STAMPS)/abstract.sha
 	@touch $@
 
 # Each corner's Liberty is written in a session of its own, because a session
-# with several corners gives every view the slow clock-to-output.
+# with several corners gives every view the slow clock-to-output. The layout
+# part runs first, since the routed timing views read its parasitics.
 .PHONY: views-run
 views-run:
 	@mkdir -p $(VIEW_DIR) $(LOGS)
@@ -155,13 +195,13 @@ views-run:
 
 ifeq ($(LEVEL),rae)
 $(SLICE_LEF) $(SLICE_LIB) &: FORCE
-	$(MAKE) --no-print-directory abstract LEVEL=rae_slice
+	$(MAKE) --no-print-directory $(SLICE_VIEWS) LEVEL=rae_slice
 endif
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: floorplan pdn scan-swap place cts groute route finish views abstract \
+.PHONY: floorplan pdn scan-swap place cts groute route eco finish gds picture views abstract \
         ci-flow check-floorplan check-floorplan-bad clean-level FORCE
 
 floorplan: $(OUT)/1_floorplan.odb
@@ -171,7 +211,10 @@ place:     $(OUT)/4_place.odb
 cts:       $(OUT)/5_cts.odb
 groute:    $(OUT)/6_groute.odb
 route:     $(OUT)/7_droute.odb
+eco:       $(OUT)/7_eco.odb
 finish:    $(OUT)/8_finish.odb
+gds:       $(OUT)/final/$(LEVEL).gds
+picture:   doc/pictures/$(LEVEL)_final.png
 views:     $(OUT)/views/.done
 abstract:  $(OUT)/abstract/.done
 
