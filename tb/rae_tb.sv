@@ -2004,6 +2004,319 @@ module rae_tb;
     $display("NOTE sweep: failed reads on every in-flight entry");
   endtask
 
+  // Entry e of slice 0 joins the chain of record c, and the chain's read
+  // fails, for every e and c. The table hands out the lowest free entry and
+  // the lowest free record, so the failing head takes entry c and record c
+  // behind c other heads. Heads on more lines take the entries up to e, or,
+  // for e below c, a short read frees entry e before the successor comes.
+  task automatic sweep_failed_chains();
+    request_t        failing;
+    request_t        joining;
+    longint unsigned lines[$];
+    longint unsigned target;
+    int              pairs[$];
+    int              entry;
+    int              chain;
+
+    set_memory(100, 100, 20, 40);
+    while (pairs.size() < 36) begin
+      pairs.push_back(pairs.size());
+    end
+    foreach (pairs[n]) begin
+      entry = pairs[n] / 6;
+      chain = pairs[n] % 6;
+      quiesce();
+      lines.delete();
+      while (lines.size() < 7) begin
+        lines.push_back(line_at(0, lines.size(), 8 + n));
+      end
+      target = lines[6];
+      u_memory.fail_read_line[target] = 1;
+      u_memory.read_latency_line[target] = 70;
+      if (entry < chain) begin
+        u_memory.read_latency_line[lines[entry]] = 8;
+      end
+      for (int k = 0; k < chain; k++) begin
+        send(make_request(FETCH_ADD, word_address(lines[k], k), 1, 0));
+      end
+      failing = make_request(FETCH_ADD, word_address(target, 0), 1, 0);
+      send(failing);
+      for (int k = chain + 1; k < entry; k++) begin
+        send(make_request(FETCH_ADD, word_address(lines[k], k), 1, 0));
+      end
+      joining = make_request(FETCH_ADD, word_address(target, 1), 1, 0);
+      if (entry != chain) begin
+        wait_cycles(entry < chain ? 40 : 0);
+        send(joining);
+      end
+      quiesce();
+      expect_answer("failed read of a chain", failing, MEMORY_ERROR, 0);
+      if (entry != chain) begin
+        expect_answer("failed read of a chain", joining, MEMORY_ERROR, 0);
+      end
+    end
+    u_memory.read_latency_line.delete();
+    config_write(REG_STATUS, 64'h3);
+    drain();
+    $display("NOTE sweep: failed reads with every entry in every chain record");
+  endtask
+
+  // Every tracked line of slice 0 holds a write that waits for a slow write
+  // response, while its cached copy is invalidated and used again. The hits
+  // are spaced, so writes enter the tracker in the order they are sent.
+  task automatic sweep_tracker_lines();
+    longint unsigned lines[$];
+    int              windows[$];
+
+    set_memory(4, 8, 20, 40);
+    while (lines.size() < 24) begin
+      lines.push_back(line_at(0, lines.size(), 9));
+      send(make_request(FETCH_ADD, word_address(lines[$], 0), 1, 0));
+    end
+    quiesce();
+    set_memory(4, 8, 300, 300);
+    while (windows.size() < 4) begin
+      windows.push_back(windows.size());
+    end
+    foreach (windows[w]) begin
+      foreach (lines[k]) begin
+        send(make_request(FETCH_ADD, word_address(lines[k], 1), 1, 0), -1, 0, 2);
+      end
+      drain();
+      for (int k = 6 * w; k < 6 * w + 6; k++) begin
+        uncache(lines[k]);
+        send(make_request(FETCH_ADD, word_address(lines[k], 2), 1, 0));
+      end
+      quiesce();
+    end
+    $display("NOTE sweep: line reads held by each of 24 tracked lines");
+  endtask
+
+  // Operations on one word of every slice queue their writes behind a held
+  // AWREADY, so the queue must merge them into fewer writes than operations.
+  task automatic case_merge_behind_hold();
+    longint unsigned words_used[SLICES];
+    int              writes_before[SLICES];
+    int              writes;
+
+    set_memory(4, 8, 4, 20);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      words_used[slice] = word_address(line_at(slice, 12, 0), 5) >> 3;
+      send(make_request(FETCH_ADD, words_used[slice] << 3, 1, 0));
+    end
+    quiesce();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      writes_before[slice] = 0;
+      if (u_memory.word_writes.exists(words_used[slice])) begin
+        writes_before[slice] = u_memory.word_writes[words_used[slice]];
+      end
+    end
+    u_memory.aw_hold = 1;
+    for (int k = 0; k < 24 * SLICES; k++) begin
+      send(make_request(FETCH_ADD, words_used[k % SLICES] << 3, 1, 0));
+    end
+    drain();
+    u_memory.aw_hold = 0;
+    quiesce();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      writes = u_memory.word_writes[words_used[slice]] - writes_before[slice];
+      if (writes >= 24) begin
+        fail($sformatf("merge: %0d writes for 24 operations on word %h held behind AWREADY", writes,
+                       words_used[slice] << 3));
+      end
+    end
+    $display("NOTE merge: 24 operations on one word of each slice behind a held AWREADY");
+  endtask
+
+  // Lines spread over the whole address space, six at a time in every slice,
+  // so that each entry of the in-flight table carries every line address bit
+  // at both values, through a miss and then a hit.
+  task automatic sweep_address_bits();
+    longint unsigned lines[$];
+    longint unsigned line;
+    int              bursts[$];
+
+    set_memory(6, 16, 4, 20);
+    while (bursts.size() < 16) begin
+      bursts.push_back(bursts.size());
+    end
+    foreach (bursts[b]) begin
+      lines.delete();
+      while (lines.size() < 6 * SLICES) begin
+        line = {$urandom, $urandom} >> 6;
+        line = line - line % SLICES + longint'(lines.size() % SLICES);
+        if (line >= 64'h0400_0000_0000_0000) begin
+          line = line - SLICES;
+        end
+        lines.push_back(line);
+      end
+      foreach (lines[k]) begin
+        send(make_request(FETCH_ADD, word_address(lines[k], k % 8), 1, 0));
+      end
+      drain();
+      foreach (lines[k]) begin
+        send(make_request(FETCH_ADD, word_address(lines[k], (k + 3) % 8), 1, 0));
+      end
+      drain();
+    end
+    quiesce();
+    $display("NOTE sweep: 576 lines spread over the address space");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Replacement order
+  // ---------------------------------------------------------------------------
+  // With one request per set in flight no way is held, so the victim is the
+  // first invalid way, else the pseudo-LRU way. A hit must read nothing and a
+  // miss must read its line.
+  longint unsigned policy_line[SLICES][SETS][4];
+  bit              policy_valid[SLICES][SETS][4];
+  logic [2:0]      policy_lru[SLICES][SETS];
+
+  function automatic void policy_clear();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int set = 0; set < SETS; set++) begin
+        for (int way = 0; way < 4; way++) begin
+          policy_valid[slice][set][way] = 0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void policy_touch(int slice, int set, int way);
+    policy_lru[slice][set][0] = !way[1];
+    if (way[1]) begin
+      policy_lru[slice][set][2] = !way[0];
+    end else begin
+      policy_lru[slice][set][1] = !way[0];
+    end
+  endfunction
+
+  function automatic int policy_victim(int slice, int set);
+    logic [2:0] lru;
+    for (int way = 0; way < 4; way++) begin
+      if (!policy_valid[slice][set][way]) begin
+        return way;
+      end
+    end
+    lru = policy_lru[slice][set];
+    return lru[0] ? 2 + int'(lru[2]) : int'(lru[1]);
+  endfunction
+
+  // Returns 1 when the model holds the line
+  function automatic bit policy_access(int slice, int set, longint unsigned line);
+    int way;
+    for (way = 0; way < 4; way++) begin
+      if (policy_valid[slice][set][way] && policy_line[slice][set][way] == line) begin
+        policy_touch(slice, set, way);
+        return 1;
+      end
+    end
+    way = policy_victim(slice, set);
+    policy_line[slice][set][way] = line;
+    policy_valid[slice][set][way] = 1;
+    policy_touch(slice, set, way);
+    return 0;
+  endfunction
+
+  // One access in each listed set of the two slices, then the read check
+  task automatic policy_phase(longint unsigned lines[$], int slots[$], string step);
+    longint unsigned start;
+    bit              hit[$];
+    int              slice;
+    int              set;
+    drain();
+    start = cycle;
+    foreach (lines[k]) begin
+      slice = slice_of(lines[k]);
+      set = set_of(lines[k]);
+      hit.push_back(policy_access(slice, set, lines[k]));
+      send(make_request(FETCH_ADD, word_address(lines[k], slots[k]), 1, 0));
+    end
+    drain();
+    foreach (lines[k]) begin
+      if (hit[k] && read_since(lines[k], start)) begin
+        fail($sformatf("replacement, %s: line %h of set %0d read, expected a hit", step, lines[k],
+                       set_of(lines[k])));
+      end else if (!hit[k] && !read_since(lines[k], start)) begin
+        fail($sformatf("replacement, %s: line %h of set %0d not read, expected a miss", step, lines[k],
+                       set_of(lines[k])));
+      end
+    end
+  endtask
+
+  // Each round makes way t the pseudo-LRU way of a set by hits on its
+  // neighbour and on the other pair, then a new line must replace it and the
+  // old line must miss. Sets one address bit apart aim at different ways,
+  // and each group of sets misses first in two of the four rounds.
+  task automatic sweep_replacement();
+    longint unsigned lines[$];
+    longint unsigned evicted[SLICES][SETS];
+    int              slots[$];
+    int              cells[$];
+    int              slices[2];
+    int              slice;
+    int              set;
+    int              way;
+    int              target;
+
+    slices[0] = 0;
+    slices[1] = 3;
+    set_memory(4, 10, 4, 20);
+    config_write(REG_CONTROL, 64'h3);
+    drain();
+    policy_clear();
+    while (cells.size() < 2 * SETS) begin
+      cells.push_back(cells.size());
+    end
+
+    for (int way_index = 0; way_index < 4; way_index++) begin
+      lines.delete();
+      slots.delete();
+      foreach (cells[k]) begin
+        lines.push_back(line_at(slices[k % 2], k / 2, way_index));
+        slots.push_back(way_index);
+      end
+      policy_phase(lines, slots, "fill");
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      for (int step = 0; step < 5; step++) begin
+        lines.delete();
+        slots.delete();
+        foreach (cells[k]) begin
+          slice = slices[k % 2];
+          set = k / 2;
+          target = 2 * (round / 2 ^ int'(^set[5:0])) + round % 2;
+          case (step)
+            0: way = target ^ 1;
+            1: way = target ^ 2;
+            default: way = target;
+          endcase
+          case (step)
+            0, 1: begin
+              lines.push_back(policy_line[slice][set][way]);
+              slots.push_back(step);
+            end
+            2, 3: begin
+              if ((int'(^set[5:0]) == round / 2) == (step == 2)) begin
+                evicted[slice][set] = policy_line[slice][set][policy_victim(slice, set)];
+                lines.push_back(line_at(slice, set, 4 + round));
+                slots.push_back(round);
+              end
+            end
+            default: begin
+              lines.push_back(evicted[slice][set]);
+              slots.push_back(7);
+            end
+          endcase
+        end
+        policy_phase(lines, slots, $sformatf("round %0d step %0d", round, step));
+      end
+    end
+    $display("NOTE sweep: replacement order in every set of slices 0 and 3");
+  endtask
+
   // ===========================================================================
   // Runs
   // ===========================================================================
@@ -2157,6 +2470,9 @@ module rae_tb;
     traffic(1500);
     drain();
     case_read_after_eviction();
+    sweep_tracker_lines();
+    sweep_replacement();
+    sweep_address_bits();
   endtask
 
   // Line A is evicted by four misses of its set while its write still waits for B.
@@ -2438,6 +2754,7 @@ module rae_tb;
       send(make_request(FETCH_ADD, word_address(line, 5), 1, 0));
       drain();
     end
+    case_merge_behind_hold();
 
     // Full in-flight table and input queue behind slow reads
     set_memory(400, 400, 20, 60);
@@ -2456,6 +2773,7 @@ module rae_tb;
     set_memory(100, 128, 20, 128);
     run_table("errors");
     sweep_failed_entries();
+    sweep_failed_chains();
     set_memory(20, 100, 20, 128);
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int k = 0; k < 6; k++) begin

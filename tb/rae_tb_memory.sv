@@ -74,6 +74,9 @@ module rae_tb_memory
   // 0 oldest first, 1 any order across IDs, 2 held and returned youngest first
   int read_order         = 1;
 
+  // Lines whose reads take this many cycles, whatever the range above
+  int read_latency_line[longint unsigned];
+
   bit fail_read_line[longint unsigned];
   bit fail_write_word[longint unsigned];
 
@@ -122,6 +125,7 @@ module rae_tb_memory
   address_t        addresses[$];
   write_t          writes[$];
   int              line_writes[longint unsigned];
+  int              word_writes[longint unsigned];
   bit              read_busy[256];
   longint unsigned last_read_cycle[longint unsigned];
   longint unsigned last_fill_cycle[longint unsigned];
@@ -295,6 +299,9 @@ module rae_tb_memory
       read.data[64 * k +: 64] = read.error ? {$urandom, $urandom} : peek((line << 3) + longint'(k));
     end
     read.due = cycle + longint'(pick(read_latency_min, read_latency_max));
+    if (read_latency_line.exists(line)) begin
+      read.due = cycle + longint'(read_latency_line[line]);
+    end
     if (trace) begin
       $display("TRACE cycle %0d AR id %h line %h attr %h%h%h%s", cycle, axi_arid, line, axi_arqos, axi_arprot,
                axi_arcache, read.error ? " (will fail)" : "");
@@ -335,6 +342,11 @@ module rae_tb_memory
       line_writes[line] = line_writes[line] + 1;
     end else begin
       line_writes[line] = 1;
+    end
+    if (word_writes.exists(address.word)) begin
+      word_writes[address.word] = word_writes[address.word] + 1;
+    end else begin
+      word_writes[address.word] = 1;
     end
   endfunction
 
