@@ -553,6 +553,13 @@ Each check can also be run alone, for example ``make check-margins
 LEVEL=rae_slice``, once both levels are built and signed off. The layout dumps
 run with ``THREADS`` threads.
 
+On the slice with two threads, the stage slack dumps took 3 s (placement), 7 s
+(clock tree) and 13 s (global routing), the pre-route estimates 7 s,
+``check-rc`` 48 s and ``check-floorplan`` 20 s for both levels. The other
+checks take under a second. A ``signoff run --only slack`` of the slice on two
+cores took 15 minutes. The builds and the whole sign-off runs were not timed
+within ``make signoff``.
+
 11.3 Bad inputs
 ---------------
 
@@ -605,3 +612,64 @@ With the estimates scaled by their median error, 63% (placement) and 76%
 (global routing) of the nets come within 15%. The spread of the estimates
 themselves, and not only the table, keeps the pre-route capacitance short of
 the 95%.
+
+12 Flat timing
+==============
+
+The top is timed once more with its six slices expanded, so that every path
+that crosses a slice boundary is timed through the slice's own cells and
+wires instead of through the slice's timing view. ``make flat-timing`` runs
+``scripts/flat_timing.tcl`` in the layout tool for each mode (func, shift) and
+each corner (SS, FF), one corner in a session, because a session with several
+corners mixes their clock latencies.
+
+12.1 Inputs
+-----------
+
+Each session reads the cell and SRAM Liberty of its corner, the top's and the
+slice's netlists, linked with their hierarchy, the top's SPEF once and the
+slice's SPEF once for each instance (``read_spef -path u_slice_N``). It then
+reads the top's SDC of the mode from ``constraints/`` and propagates the
+clocks. A level's netlist and SPEF are taken from its ``views`` or ``final``
+folder where the flow has written both. Otherwise they are written from the
+level's last routed database (``8_finish``, ``7_eco`` or ``7_droute``) into
+``build/flat/LEVEL``. The reports name the source of every file.
+
+A second session of each mode and corner times the same top netlist and
+parasitics with the slice's timing view, as the top's own run does. The
+difference between the two sessions is the error of the view and of the
+slice's port budgets.
+
+12.2 Constraints in the flat design
+-----------------------------------
+
+The top's SDC files name top ports and top cells, and they still match in the
+flat design, with the exceptions below. The script handles them as listed.
+
+=====================================  ============================================================
+Item                                   Handling in the flat sessions
+=====================================  ============================================================
+no SRAM derate in the top's files      the slice's SRAM derates (0.90 early, 1.10 late on delay and
+                                       checks) are applied to the expanded SRAMs
+no setup check to                      these pins are no endpoints once the slices are expanded, so
+``u_slice_*/scan_in[*]`` (func)        the exception matches nothing; the setup check is removed
+                                       through them instead, for the reason given in the Timing
+                                       Constraints, section 6
+port budgets from the mean clock       the mean is taken over the slice registers as well, so it
+arrival                                moves; both means are reported, and the port paths shift by
+                                       their difference
+=====================================  ============================================================
+
+12.3 Verdict
+------------
+
+``scripts/flat_summary.py`` reads the eight reports into one table of setup
+and hold WNS and TNS, the worst slack through each slice's inputs and outputs
+against the block session, and the worst paths that cross a slice boundary.
+It writes ``build/flat/summary.txt`` and ends with one PASS or FAIL line. It
+fails on negative setup or hold slack in any flat session, on a driver without
+parasitics, on a missing report or report section, and on a line it cannot
+read. The layout tool fails the run on a missing netlist, SPEF, Liberty or SDC,
+and on a database that is not routed. ``make flat-timing-bad`` checks that a
+missing slice SPEF, a report cut before its hold section and a negative setup
+slack each fail.
