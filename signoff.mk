@@ -38,7 +38,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_RUN)
 	@: > $(SIGNOFF_RUN)/summary.txt
 	$(call signoff_step,build-rae_slice,-,$(MAKE) --no-print-directory gds views LEVEL=rae_slice)
-	$(call signoff_step,build-rae,-,$(MAKE) --no-print-directory gds LEVEL=rae ABSTRACT_FROM=$(FINAL_STAGE))
+	$(call signoff_step,build-rae,-,$(MAKE) --no-print-directory gds LEVEL=rae SLICE_VIEWS=views)
 	$(call signoff_step,signoff-rae_slice,-,signoff run signoff/rae_slice.toml -j $(THREADS) --out $(SIGNOFF_RUN)/rae_slice)
 	$(call signoff_step,signoff-rae,-,signoff run signoff/rae.toml -j $(THREADS) --out $(SIGNOFF_RUN)/rae)
 	$(call signoff_step,check-floorplan,check-floorplan,$(MAKE) --no-print-directory check-floorplan)

@@ -537,8 +537,7 @@ A stage without a margin setting fails.
 ------------
 
 ``make signoff`` rebuilds the slice to GDS and its views, then the top to GDS
-with the slice's abstract taken from its final database
-(``ABSTRACT_FROM=8_finish``). It then runs ``signoff run`` on each level into
+on the slice's final views (``SLICE_VIEWS=views``). It then runs ``signoff run`` on each level into
 ``build/signoff-run/LEVEL`` and every own check, including the scan shift
 simulation (``scan-check``), the four-state run (``xcheck``) and flat timing
 of the top (``flat-timing``). Every step
