@@ -14,6 +14,9 @@ FINAL_STAGE   ?= 8_finish
 MARGIN_STAGES := place:4_place cts:5_cts groute:6_groute
 FINAL_DEF      = $(BUILD_DIR)/$(1)/final/$(1).def
 
+# The top is built and judged on the slice's final views
+SIGNOFF_MAKE   = $(MAKE) --no-print-directory SLICE_VIEWS=views
+
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ------------------------------------------------------------------------------
@@ -37,20 +40,20 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_RUN)
 	@: > $(SIGNOFF_RUN)/summary.txt
-	$(call signoff_step,build-rae_slice,-,$(MAKE) --no-print-directory gds views LEVEL=rae_slice)
-	$(call signoff_step,build-rae,-,$(MAKE) --no-print-directory gds LEVEL=rae SLICE_VIEWS=views)
+	$(call signoff_step,build-rae_slice,-,$(SIGNOFF_MAKE) gds views LEVEL=rae_slice)
+	$(call signoff_step,build-rae,-,$(SIGNOFF_MAKE) gds LEVEL=rae)
 	$(call signoff_step,signoff-rae_slice,-,signoff run signoff/rae_slice.toml -j $(THREADS) --out $(SIGNOFF_RUN)/rae_slice)
 	$(call signoff_step,signoff-rae,-,signoff run signoff/rae.toml -j $(THREADS) --out $(SIGNOFF_RUN)/rae)
-	$(call signoff_step,check-floorplan,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
-	$(call signoff_step,check-slvt,check-slvt,$(MAKE) --no-print-directory check-slvt)
-	$(call signoff_step,check-ir,check-ir,$(MAKE) --no-print-directory check-ir)
-	$(call signoff_step,check-rc-rae_slice,check-rc,$(MAKE) --no-print-directory check-rc LEVEL=rae_slice)
-	$(call signoff_step,check-rc-rae,check-rc,$(MAKE) --no-print-directory check-rc LEVEL=rae)
-	$(call signoff_step,check-margins-rae_slice,check-margins,$(MAKE) --no-print-directory check-margins LEVEL=rae_slice)
-	$(call signoff_step,check-margins-rae,check-margins,$(MAKE) --no-print-directory check-margins LEVEL=rae)
-	$(call signoff_step,scan-check,scan-check,$(MAKE) --no-print-directory scan-check)
-	$(call signoff_step,xcheck,xcheck,$(MAKE) --no-print-directory xcheck)
-	$(call signoff_step,flat-timing,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,check-floorplan,check-floorplan,$(SIGNOFF_MAKE) check-floorplan)
+	$(call signoff_step,check-slvt,check-slvt,$(SIGNOFF_MAKE) check-slvt)
+	$(call signoff_step,check-ir,check-ir,$(SIGNOFF_MAKE) check-ir)
+	$(call signoff_step,check-rc-rae_slice,check-rc,$(SIGNOFF_MAKE) check-rc LEVEL=rae_slice)
+	$(call signoff_step,check-rc-rae,check-rc,$(SIGNOFF_MAKE) check-rc LEVEL=rae)
+	$(call signoff_step,check-margins-rae_slice,check-margins,$(SIGNOFF_MAKE) check-margins LEVEL=rae_slice)
+	$(call signoff_step,check-margins-rae,check-margins,$(SIGNOFF_MAKE) check-margins LEVEL=rae)
+	$(call signoff_step,scan-check,scan-check,$(SIGNOFF_MAKE) scan-check)
+	$(call signoff_step,xcheck,xcheck,$(SIGNOFF_MAKE) xcheck)
+	$(call signoff_step,flat-timing,flat-timing,$(SIGNOFF_MAKE) flat-timing)
 	@! grep -q -E '^\S+ +(FAIL|STALE|ERROR) ' $(SIGNOFF_RUN)/summary.txt || \
 	    { echo "make signoff: failed, see $(SIGNOFF_RUN)/summary.txt"; exit 1; }
 
@@ -99,10 +102,10 @@ check-margins: stage-slacks
 	        $(CHECK_DIR)/$(word 2,$(subst :, ,$(entry)))_slacks.tsv)
 
 own-checks: check-floorplan check-slvt check-ir
-	$(MAKE) --no-print-directory check-rc LEVEL=rae_slice
-	$(MAKE) --no-print-directory check-rc LEVEL=rae
-	$(MAKE) --no-print-directory check-margins LEVEL=rae_slice
-	$(MAKE) --no-print-directory check-margins LEVEL=rae
+	$(SIGNOFF_MAKE) check-rc LEVEL=rae_slice
+	$(SIGNOFF_MAKE) check-rc LEVEL=rae
+	$(SIGNOFF_MAKE) check-margins LEVEL=rae_slice
+	$(SIGNOFF_MAKE) check-margins LEVEL=rae
 
 # ------------------------------------------------------------------------------
 # Each own check fails on a bad input

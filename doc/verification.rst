@@ -549,7 +549,8 @@ key whose check passes is STALE. The target exits nonzero on any FAIL, STALE
 or ERROR. It is not run in CI.
 
 Each check can also be run alone, for example ``make check-margins
-LEVEL=rae_slice``, once both levels are built and signed off. The layout dumps
+LEVEL=rae_slice``, once both levels are built and signed off. At the top it
+needs ``SLICE_VIEWS=views``, so that the slice is timed by its final views. The layout dumps
 run with ``THREADS`` threads.
 
 On the slice with two threads, the stage slack dumps took 3 s (placement), 7 s
