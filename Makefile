@@ -19,7 +19,7 @@ BUILD_DIR    ?= build
 TECH_DIR     ?= $(BUILD_DIR)/tech
 SDC_DIR      ?= constraints
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-ABSTRACT_FROM ?= 4_place
+ABSTRACT_FROM ?= 5_cts
 # The top reads the slice's early abstract, or with SLICE_VIEWS=views the
 # views of its finished layout.
 SLICE_VIEWS   ?= abstract
@@ -60,7 +60,7 @@ ifeq ($(LEVEL),rae)
 FLOORPLAN_IN += flow/pins_rae.tcl $(SLICE_LEF) $(SLICE_LIB)
 endif
 
-PDN_IN       := $(OUT)/1_floorplan.odb $(COMMON) flow/pdn.tcl
+PDN_IN       := $(OUT)/1_floorplan.odb $(COMMON) flow/pdn.tcl flow/pdn_$(LEVEL).tcl $(if $(filter rae,$(LEVEL)),flow/bumps.tcl)
 SCAN_SWAP_IN := $(OUT)/2_pdn.odb $(COMMON) flow/scan_swap.tcl
 PLACE_IN     := $(OUT)/3_scan_swap.odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl
 CTS_IN       := $(OUT)/4_place.odb $(COMMON) flow/cts.tcl
@@ -202,7 +202,7 @@ endif
 # Targets
 # ------------------------------------------------------------------------------
 .PHONY: floorplan pdn scan-swap place cts groute route eco finish gds picture views abstract \
-        ci-flow check-floorplan check-floorplan-bad clean-level FORCE
+        ci-flow check-floorplan check-floorplan-bad power-sources clean-level FORCE
 
 floorplan: $(OUT)/1_floorplan.odb
 pdn:       $(OUT)/2_pdn.odb
@@ -235,9 +235,18 @@ check-floorplan-bad: place
 	grep -q "start utilization.*FAIL" $(BUILD_DIR)/check_floorplan_bad.txt
 	grep -q "routing layers.*FAIL" $(BUILD_DIR)/check_floorplan_bad.txt
 
+# The top's supply sources come from its power grid stage and are kept in
+# signoff/ for the drop analysis of sign-off
+power-sources:
+	$(MAKE) --no-print-directory pdn LEVEL=rae
+	cp $(BUILD_DIR)/rae/reports/power_sources.toml signoff/rae_power.toml
+
 clean-level:
 	rm -rf $(OUT)/[0-9]_* $(STAMPS) $(OUT)/reports $(OUT)/pictures $(OUT)/views $(OUT)/abstract
 
 FORCE:
 
 include ci.mk
+include scan.mk
+include signoff.mk
+include flat.mk

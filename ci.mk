@@ -38,4 +38,4 @@ check-flow-bad:
 	grep -q "^FAIL.*rae_slice.place_setup" $(BUILD_DIR)/check_flow_bad.txt
 
 # The project's own checks fail on a bad input
-ci-checks: check-floorplan-bad check-flow-bad
+ci-checks: check-floorplan-bad check-flow-bad own-checks-bad

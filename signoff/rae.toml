@@ -25,10 +25,11 @@ sdc  = ["constraints/rae_shift.sdc"]
 # Hardened slice and memories
 # ------------------------------------------------------------------------------
 [[macro]]
-name = "rae_slice"
-lef  = "build/rae_slice/views/rae_slice.lef"
-gds  = "build/rae_slice/final/rae_slice.gds"
-lib  = { slow = "build/rae_slice/views/rae_slice_SS.lib", typical = "build/rae_slice/views/rae_slice_TT.lib", fast = "build/rae_slice/views/rae_slice_FF.lib" }
+name   = "rae_slice"
+report = "build/signoff-run/rae_slice/report.json"
+lef    = "build/rae_slice/views/rae_slice.lef"
+gds    = "build/rae_slice/final/rae_slice.gds"
+lib    = { slow = "build/rae_slice/views/rae_slice_SS.lib", typical = "build/rae_slice/views/rae_slice_TT.lib", fast = "build/rae_slice/views/rae_slice_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
