@@ -5,6 +5,10 @@
 include = "signoff/rae_slice.limits.toml"
 design  = "designs/rae_slice.json"
 
+# The constraint audit walks every one of the 1,156 ports twice, which took
+# over an hour on a shared machine.
+patience = 6
+
 [files]
 synth = "build/rae_slice/synth/rae_slice.v"
 def   = "build/rae_slice/final/rae_slice.def"
