@@ -83,7 +83,7 @@ def read_report(path):
         if not re.search(r"\b8_finish\.odb$|^flow$", origin):
             figures["early"].append(f"{Path(name).name} {origin}")
 
-    figures["unannotated"] = int(find(r"Found (\d+) unannotated drivers\.",
+    figures["unannotated"] = int(find(r"Found (\d+) unannotated drivers with loads\.",
                                       sections["annotation"], where)[0])
     figures["partial"] = int(find(r"Found (\d+) partially unannotated drivers\.",
                                   sections["annotation"], where)[0])

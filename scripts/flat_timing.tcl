@@ -23,11 +23,21 @@ proc tech {name} {
 }
 
 # ------------------------------------------------------------------------------
-# Netlist and parasitics of one database
+# Netlist and parasitics of one layout
 # ------------------------------------------------------------------------------
-# Used only where the flow has not written its own. The database must be
-# routed, because the SPEF that the layout tool writes from its placement
-# estimates carries wrong units (a 6-pin net of some 5 fF reads 4.6e6 pF).
+# Used only where the flow has not written its own. A routed database is
+# extracted. A layout that is only placed gets the placement estimates, from
+# its DEF in the open layout tool, because the SPEF that the flow's layout
+# tool writes from its estimates carries wrong units (a 6-pin net of some
+# 5 fF reads 4.6e6 pF).
+proc note_source {paths text} {
+    foreach path $paths {
+        set handle [open $path.source w]
+        puts $handle $text
+        close $handle
+    }
+}
+
 if {$part eq "parasitics"} {
     set database [need $::env(FLAT_DB)]
     set netlist  $::env(FLAT_NETLIST)
@@ -48,13 +58,34 @@ if {$part eq "parasitics"} {
     write_verilog $netlist
     extract_parasitics -ext_model_file [need [tech RCX_RULES]]
     write_spef $spef
+    note_source [list $netlist $spef] "extracted from $database"
+    exit 0
+}
 
-    # Files written here carry their source beside them for the reports.
-    foreach path [list $netlist $spef] {
-        set handle [open $path.source w]
-        puts $handle "written from $database"
-        close $handle
+if {$part eq "estimate"} {
+    set layout  [need $::env(FLAT_DEF)]
+    set netlist $::env(FLAT_NETLIST)
+    set spef    $::env(FLAT_SPEF)
+
+    read_lef [need [tech TECH_LEF]]
+    set lefs [concat [tech CELL_LEFS] [tech MACRO_LEFS]]
+    set libs [concat [tech LIB_SS] [tech MACRO_LIBS_SS]]
+    if {[info exists ::env(FLAT_SLICE_VIEW)]} {
+        lappend lefs $::env(FLAT_SLICE_VIEW).lef
+        lappend libs $::env(FLAT_SLICE_VIEW)_SS.lib
     }
+    foreach lef $lefs {
+        read_lef [need $lef]
+    }
+    foreach lib $libs {
+        read_liberty [need $lib]
+    }
+    read_def $layout
+    source [need [tech LAYER_RC]]
+
+    write_verilog $netlist
+    estimate_parasitics -placement -spef_file $spef
+    note_source [list $netlist $spef] "estimate (placement) from $layout"
     exit 0
 }
 
@@ -160,8 +191,39 @@ if {$part eq "flat" && $mode eq "func"} {
     set_false_path -setup -through [get_pins [lmap slice $slices {string cat [get_full_name $slice] /scan_in*}]]
 }
 
+# A driver without parasitics counts only where it has a load. Unused input
+# ports, tie cells and the SRAM outputs that nothing reads have none.
+proc load_count {name} {
+    set objects [get_pins -quiet $name]
+    if {![llength $objects]} {
+        set objects [get_ports -quiet $name]
+    }
+    if {![llength $objects]} {
+        error "flat timing: no pin or port $name"
+    }
+    set nets [get_nets -quiet -of_objects $objects]
+    if {![llength $nets]} {
+        return 0
+    }
+    set loads [llength [get_pins -quiet -of_objects $nets]]
+    incr loads [llength [get_ports -quiet -of_objects $nets]]
+    return [expr {$loads - 1}]
+}
+
 section annotation
-report_parasitic_annotation >> $report
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+line [string trim $annotation]
+set loaded {}
+foreach text [split $annotation \n] {
+    set name [string trim $text]
+    if {$name ne "" && ![string match "Found *" $name] && [load_count $name] > 0} {
+        lappend loaded $name
+    }
+}
+line "Found [llength $loaded] unannotated drivers with loads."
+foreach name $loaded {
+    line "  $name"
+}
 
 section clocks
 foreach clock [all_clocks] {
