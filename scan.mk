@@ -8,9 +8,10 @@ SCAN_DIR    ?= $(BUILD_DIR)/scan
 SCAN_KIT    ?= $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MODELS := $(wildcard rtl/models/*.sv)
 
-# Each level is simulated from its latest database
-SCAN_STAGES := 8_finish 7_eco 7_droute 6_groute 5_cts 4_place
-scan_database = $(firstword $(wildcard $(addprefix $(BUILD_DIR)/$(1)/,$(addsuffix .odb,$(SCAN_STAGES)))))
+# Each level is simulated from the database that its flow wrote last. A later
+# stage left from an older run would not match the chains of a new placement.
+SCAN_STAGES := 4_place 5_cts 6_groute 7_droute 7_eco 8_finish
+scan_database = $(shell ls -t $(wildcard $(addprefix $(BUILD_DIR)/$(1)/,$(addsuffix .odb,$(SCAN_STAGES)))) 2>/dev/null | head -n 1)
 
 SCAN_SHIFT = python3 scripts/scan_shift.py --kit $(SCAN_KIT) --models $(SCAN_MODELS) --sim "$(GATE_SIM)"
 SCAN_SLICE = --level rae_slice --netlist $(SCAN_DIR)/rae_slice.v \
