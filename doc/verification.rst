@@ -673,3 +673,112 @@ read. The layout tool fails the run on a missing netlist, SPEF, Liberty or SDC,
 and on a database that is not routed. ``make flat-timing-bad`` checks that a
 missing slice SPEF, a report cut before its hold section and a negative setup
 slack each fail.
+
+13 Scan shift and four-state runs
+=================================
+
+Each level has eight scan chains, stitched by location after global placement,
+so they exist only in the layout databases. The slice's scan flops have only
+an inverting output, and at the top each chain runs through the six slices'
+chains of the same index and the top's own segment, with a lockup latch at
+each boundary. In scan mode (``scan_mode`` high) the clock select passes
+``scan_clk``. Two short checks cover scan and reset at the gates and in the
+RTL.
+
+13.1 Scan shift
+---------------
+
+``make scan-check`` writes a netlist from the database that each level's flow
+wrote last (``4_place`` to ``8_finish``) with ``scripts/write_netlist.tcl``,
+and simulates it without timing in the simulator named in ``tools/``. The
+cells are the kit's behavioural models, read from the installed kit at run
+time. The kit models the RVT cells only, so the LVT and SLVT models are
+renamed copies made in the work folder. The kit's clock gate model serves as
+it is. The SRAMs are the models in ``rtl/models``. The top is simulated with
+the slice's netlist in each ``u_slice_*`` instance, because the slice's
+abstract holds no cells.
+
+The testbench ``tb/scan/scan_tb.sv`` holds ``scan_en`` high. At the top it
+also holds ``scan_mode`` high and ``clk`` low, so every flop must be clocked
+by ``scan_clk`` through the clock select. Registers start unknown. Each chain
+is driven with a stream of its own for the longest chain plus 64 cycles, and
+then with zeros for the longest chain again. The stream is made of the parts
+below, in order.
+
+=========  ===============================================
+Bits       Content
+=========  ===============================================
+64         random marker, different for every chain
+256        alternating ones and zeros
+1,024      walking ones, 32 words of 32 bits
+128        64 zeros, then 64 ones
+remainder  random bits
+=========  ===============================================
+
+``scripts/scan_shift.py`` takes each chain's length from the flop counts in
+the level's ``reports/scan_chains.rpt``. At the top a chain's length is the
+top's segment plus the six slices' chains of the same index, because the
+lockup latches are open in the low phase and add no cycle. Every scan output
+must equal its scan input delayed by that length, bit by bit from the first
+bit that can have arrived to the end of the run. A chain with an odd number of
+flops must return the stream inverted. An unknown bit is wrong. The cycle at
+which the chain's marker first appears is its measured length, which must
+equal the report's. The script fails when a cell has no model, when the
+simulator exits nonzero or stops short, when the record has fewer cycles than
+were driven, and on a report line that it cannot read.
+
+13.2 Four-state run
+-------------------
+
+``make xcheck`` runs ``scripts/xcheck.sh``, which is the latency run of the
+testbench in the four-state simulator from unknown registers. The testbench
+fails when ``req_ready``, ``rsp_valid``, ``inv_ready``, an AXI valid,
+``axi_rready`` or ``axi_bready`` is unknown once reset has ended
+(section 2.3).
+
+13.3 Bad inputs
+---------------
+
+Both checks are run on a broken copy made at run time, and the targets below
+pass only when the check fails as expected.
+
+====================  ===============================================  ==============================
+Target                Broken copy                                      Expected failure
+====================  ===============================================  ==============================
+``scan-check-bad``    each level's netlist with the scan input of the  exactly one chain fails
+                      middle scan flop in the file tied low            (chains passed 7 of 8)
+``xcheck-bad``        the dispatcher without the reset of its settle   ``control output unknown``
+                      counter
+====================  ===============================================  ==============================
+
+13.4 Results
+------------
+
+The results below come from ``make scan-check scan-check-bad xcheck
+xcheck-bad THREADS=2`` at commit ``ebc836f``, on the slice's ``5_cts`` and the
+top's ``6_groute`` databases, whose chains were stitched by the placement of
+that build.
+
+====================  ======================================================  ========
+Target                Result                                                  Time (s)
+====================  ======================================================  ========
+``scan-check``        slice: 8 of 8 chains pass, lengths 1,879 and 1,880,     50
+                      15,553 bits checked in 3,824 cycles; top: 8 of 8
+                      chains pass, lengths 13,034 to 13,041, 104,850 bits
+                      checked in 26,146 cycles
+``scan-check-bad``    slice: chain 2 fails (491 wrong bits); top: chain 7     57
+                      fails (6,101 wrong bits)
+``xcheck``            pass                                                    3
+``xcheck-bad``        ``req_ready`` unknown from cycle 30                     2
+====================  ======================================================  ========
+
+The netlists are written in about a second each. With the slice's placed
+netlist, which has no clock tree, inside the top, the simulator slowed to
+about three cycles a second once the slices' chains carried known data, and
+the top's run took 29 minutes. The same top with the slice's netlist after the
+clock tree took 29 s. The cause was not found. The slice alone runs in
+seconds from either netlist, and SRAM models without contents did not change
+the slow case.
+
+The runs have no timing, so the shift mode's timing is left to the sign-off
+command. Capture cycles and fault coverage are not checked.
