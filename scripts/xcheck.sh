@@ -3,10 +3,6 @@
 # xcheck.sh : four-state run, no unknown control output after reset
 # =============================================================================
 
-# SIM is the four-state simulator's command up to its file list (XSIM in
-# tools/tools.mk). With --unreset the run takes a copy of the dispatcher whose
-# settle counter has no reset, and must fail.
-
 set -eu
 
 WORK=build/xcheck
@@ -19,6 +15,7 @@ fi
 TEST=${1:-latency}
 KIT_VERILOG=${KIT_VERILOG:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog}
 
+# Simulator command up to its file list
 if [ -z "${SIM:-}" ] && [ -f tools/tools.mk ]; then
     SIM=$(printf 'print-xsim:\n\t@echo $(XSIM)\n' | make -s --no-print-directory -f tools/tools.mk -f - print-xsim)
 fi
@@ -47,6 +44,7 @@ if ! grep -q 'mem\[addr_in\] <= (wd_in);' "$WORK/fakeram_256x128.v"; then
 fi
 
 # Dispatcher without the settle counter's reset
+# This bad input must leave req_ready unknown after reset.
 DESIGN_FILES=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' rtl/rae.f)
 if [ $UNRESET -eq 1 ]; then
     sed "/if (!rst_n) begin/{n;/settle_q <= 2'd0;/d}" rtl/rae_dispatch.sv > "$WORK/rae_dispatch.sv"

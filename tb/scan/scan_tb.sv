@@ -9,8 +9,8 @@ module scan_tb;
   localparam int CHAINS = 8;
   localparam real PERIOD = 5.0;
 
-  // A file of one line per shift cycle, the scan_in bits from chain 7 down
-  // to chain 0; the line count is given by +cycles.
+  // The pattern file holds one line of scan_in bits (chain 7 first) for
+  // each of the +cycles shift cycles.
   string pattern_file;
   string record_file;
   int cycles;
