@@ -631,9 +631,14 @@ slice's netlists, linked with their hierarchy, the top's SPEF once and the
 slice's SPEF once for each instance (``read_spef -path u_slice_N``). It then
 reads the top's SDC of the mode from ``constraints/`` and propagates the
 clocks. A level's netlist and SPEF are taken from its ``views`` or ``final``
-folder where the flow has written both. Otherwise they are written from the
+folder where the flow has written both. Otherwise they are extracted from the
 level's last routed database (``8_finish``, ``7_eco`` or ``7_droute``) into
-``build/flat/LEVEL``. The reports name the source of every file.
+``build/flat/LEVEL``. A level that is only placed gets the placement estimates
+of its last DEF, written by OpenROAD, because the SPEF that the flow's layout
+tool writes from its estimates carries wrong units. The reports name the
+source of every file, and the summary marks a run on any file other than the
+flow's own views or an extraction of ``8_finish`` as one before the finished
+layout.
 
 A second session of each mode and corner times the same top netlist and
 parasitics with the slice's timing view, as the top's own run does. The
@@ -669,10 +674,23 @@ against the block session, and the worst paths that cross a slice boundary.
 It writes ``build/flat/summary.txt`` and ends with one PASS or FAIL line. It
 fails on negative setup or hold slack in any flat session, on a driver without
 parasitics, on a missing report or report section, and on a line it cannot
-read. The layout tool fails the run on a missing netlist, SPEF, Liberty or SDC,
-and on a database that is not routed. ``make flat-timing-bad`` checks that a
-missing slice SPEF, a report cut before its hold section and a negative setup
-slack each fail.
+read. A driver without parasitics is counted only where its net has a load,
+so unused input ports, tie cells and unread SRAM outputs pass. The layout tool
+fails the run on a missing netlist, SPEF, Liberty or SDC, and on a level with
+neither a routed database nor a placed layout. ``make flat-timing-bad`` checks
+that a missing slice SPEF, a report cut before its hold section and a negative
+setup slack each fail.
+
+12.4 Results
+------------
+
+Run 008 timed the finished slice inside a top that had reached clock tree
+synthesis, with placement estimates for the top's wires. Through every slice
+port the slice's timing view came within 2.6 ps of the flat timing, in both
+modes and corners. The run fails on one path, the hold of ``rst_n`` into the
+reset synchronizer in shift mode (-95.8 ps at SS, -58.0 ps at FF), which the
+top misses with the slice's view as well. The routed top has not yet been
+timed flat.
 
 13 Scan shift and four-state runs
 =================================
