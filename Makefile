@@ -218,11 +218,10 @@ picture:   doc/pictures/$(LEVEL)_final.png
 views:     $(OUT)/views/.done
 abstract:  $(OUT)/abstract/.done
 
-# The slice has routed, so CI takes it through detailed routing; the top
-# stops at placement until it first routes.
+# Both levels have routed, so CI takes both through detailed routing.
 ci-flow:
 	$(MAKE) --no-print-directory route LEVEL=rae_slice
-	$(MAKE) --no-print-directory place LEVEL=rae
+	$(MAKE) --no-print-directory route LEVEL=rae
 	$(MAKE) --no-print-directory check-floorplan
 
 check-floorplan:

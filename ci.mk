@@ -16,7 +16,7 @@ ci-early:
 	signoff run signoff/rae_slice.toml --early $(BUILD_DIR)/rae_slice/4_place.def
 	signoff run signoff/rae.toml --early $(BUILD_DIR)/rae/4_place.def
 
-# Placed netlists against the RTL
+# Routed netlists against the RTL
 ci-equiv:
 	$(MAKE) --no-print-directory equiv LEVEL=rae_slice
 	$(MAKE) --no-print-directory equiv LEVEL=rae
@@ -24,12 +24,14 @@ ci-equiv:
 # Placed slack against the open items
 check-flow:
 	python3 scripts/check_flow.py --build $(BUILD_DIR) rae_slice rae
-	python3 scripts/check_flow.py --build $(BUILD_DIR) --stage 6_groute rae_slice
+	python3 scripts/check_flow.py --build $(BUILD_DIR) --stage 6_groute rae_slice rae
 	cmp $(BUILD_DIR)/rae/reports/power_sources.toml signoff/rae_power.toml || \
 	    { echo "signoff/rae_power.toml differs from the power grid stage: make power-sources"; exit 1; }
-	test -f $(BUILD_DIR)/rae_slice/reports/7_droute_drc.rpt
-	test ! -s $(BUILD_DIR)/rae_slice/reports/7_droute_drc.rpt || \
-	    { echo "router DRC markers in the slice"; head $(BUILD_DIR)/rae_slice/reports/7_droute_drc.rpt; exit 1; }
+	for level in rae_slice rae; do \
+	    test -f $(BUILD_DIR)/$$level/reports/7_droute_drc.rpt || { echo "$$level: no router DRC report"; exit 1; }; \
+	    test ! -s $(BUILD_DIR)/$$level/reports/7_droute_drc.rpt || \
+	        { echo "$$level: router DRC markers"; head $(BUILD_DIR)/$$level/reports/7_droute_drc.rpt; exit 1; }; \
+	done
 
 check-flow-bad:
 	python3 scripts/check_flow.py --build tests/cases/check_flow_bad \
@@ -38,4 +40,4 @@ check-flow-bad:
 	grep -q "^FAIL.*rae_slice.place_setup" $(BUILD_DIR)/check_flow_bad.txt
 
 # The project's own checks fail on a bad input
-ci-checks: check-floorplan-bad check-flow-bad own-checks-bad
+ci-checks: check-floorplan-bad check-flow-bad own-checks-bad scan-check-bad xcheck-bad
