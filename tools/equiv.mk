@@ -1,5 +1,5 @@
 # =============================================================================
-# equiv.mk : equivalence of the placed netlist and the RTL
+# equiv.mk : equivalence of the layout netlist and the RTL
 # =============================================================================
 
 BUILD_DIR    ?= build
@@ -8,12 +8,16 @@ EQUIV_JOB    := THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) BUILD_DIR=$(BUIL
 
 .PHONY: equiv equiv-synth
 
-# An undecided proof of the placed netlist is followed by one of the
-# synthesized netlist, for the record only. The target still fails.
-equiv: $(BUILD_DIR)/$(LEVEL)/4_place.odb tools/equiv_job.sh tools/equiv.tcl
-	@status=0; $(EQUIV_JOB) $(LEVEL) place || status=$$?; \
+EQUIV_KIND  ?= route
+EQUIV_STAGE := $(if $(filter route,$(EQUIV_KIND)),7_droute,4_place)
+
+# The last netlist of the flow is checked, the routed one by default. An
+# undecided proof is followed by one of the synthesized netlist, for the
+# record only. The target still fails.
+equiv: $(BUILD_DIR)/$(LEVEL)/$(EQUIV_STAGE).odb tools/equiv_job.sh tools/equiv.tcl
+	@status=0; $(EQUIV_JOB) $(LEVEL) $(EQUIV_KIND) || status=$$?; \
 	if [ $$status -eq 2 ]; then \
-	    echo "$(LEVEL): placed netlist undecided, checking the synthesized netlist"; \
+	    echo "$(LEVEL): $(EQUIV_KIND) netlist undecided, checking the synthesized netlist"; \
 	    $(EQUIV_JOB) $(LEVEL) synth || true; \
 	fi; \
 	if [ $$status -ne 0 ]; then echo "$(LEVEL): equivalence failed with exit $$status" >&2; fi; \

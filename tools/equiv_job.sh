@@ -2,7 +2,7 @@
 # =============================================================================
 # equiv_job.sh : one equivalence check of a level
 # =============================================================================
-# Usage: tools/equiv_job.sh LEVEL NETLIST_KIND   (place or synth)
+# Usage: tools/equiv_job.sh LEVEL NETLIST_KIND   (route, place or synth)
 set -euo pipefail
 
 level=$1
@@ -24,8 +24,9 @@ sources=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' "rtl/$level.f")
 # Candidate
 # -----------------------------------------------------------------------------
 case $kind in
-    place)
-        EQUIV_ODB="${BUILD_DIR:-build}/$level/4_place.odb" EQUIV_OUT="$work/in" \
+    route|place)
+        stage=$([[ $kind == route ]] && echo 7_droute || echo 4_place)
+        EQUIV_ODB="${BUILD_DIR:-build}/$level/$stage.odb" EQUIV_OUT="$work/in" \
             laypnr -threads "$threads" -no_splash -no_init -exit tools/equiv.tcl > "$work/netlist.log" 2>&1 \
             || { tail -n 20 "$work/netlist.log"; exit 5; }
         candidate=in/place_compared.v
