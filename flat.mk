@@ -96,6 +96,6 @@ flat-timing-bad:
 	sed '/^==== hold/,$$d' $(FLAT_DIR)/flat_func_SS.rpt > $(FLAT_BAD)/flat_func_SS.rpt
 	! python3 scripts/flat_summary.py --dir $(FLAT_BAD) --modes func --corners SS > $(FLAT_BAD)/cut.txt
 	grep -q "no section 'hold'" $(FLAT_BAD)/cut.txt
-	sed 's/^worst slack max .*/worst slack max -1.0/' $(FLAT_DIR)/flat_func_SS.rpt > $(FLAT_BAD)/flat_func_SS.rpt
+	sed -E 's/^(group clk +max wns )\S+/\1-1.0/' $(FLAT_DIR)/flat_func_SS.rpt > $(FLAT_BAD)/flat_func_SS.rpt
 	! python3 scripts/flat_summary.py --dir $(FLAT_BAD) --modes func --corners SS > $(FLAT_BAD)/negative.txt
-	grep -q "flat setup slack -1.0 ps" $(FLAT_BAD)/negative.txt
+	grep -q "flat setup slack between registers -1.0 ps" $(FLAT_BAD)/negative.txt

@@ -11,6 +11,7 @@ from pathlib import Path
 SECTIONS = ["inputs", "annotation", "clocks", "setup", "hold", "interface",
             "crossing setup", "crossing hold", "end"]
 PARTS = ["flat", "block"]
+PORT_GROUPS = ("inputs", "outputs")
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 
 
@@ -69,6 +70,24 @@ def read_endpoints(lines, where):
     return ends
 
 
+def read_groups(lines, delay, where):
+    """Worst and total negative slack of each path group that has paths."""
+    groups = {}
+    for line in lines:
+        if not line.startswith("group "):
+            continue
+        fields = line.split()
+        if len(fields) == 4 and fields[2] == delay and fields[3] == "none":
+            continue
+        match = re.fullmatch(r"group (\S+)\s+" + delay + r" wns " + NUMBER + r" tns " + NUMBER, line.strip())
+        if not match:
+            raise Unread(f"{where}: unparsed group line '{line}'")
+        groups[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    if not groups:
+        raise Unread(f"{where}: no {delay} group figures")
+    return groups
+
+
 def read_report(path):
     sections = split_sections(path)
     where = str(path)
@@ -89,10 +108,17 @@ def read_report(path):
                                   sections["annotation"], where)[0])
     figures["mean_arrival"] = float(find(r"\S+\s+mean arrival " + NUMBER,
                                          sections["clocks"], where)[0])
-    figures["setup_wns"] = float(find(r"worst slack max " + NUMBER, sections["setup"], where)[0])
-    figures["setup_tns"] = float(find(r"tns max " + NUMBER, sections["setup"], where)[0])
-    figures["hold_wns"] = float(find(r"worst slack min " + NUMBER, sections["hold"], where)[0])
-    figures["hold_tns"] = float(find(r"tns min " + NUMBER, sections["hold"], where)[0])
+    figures["setup_all"] = float(find(r"worst slack max " + NUMBER, sections["setup"], where)[0])
+    figures["hold_all"] = float(find(r"worst slack min " + NUMBER, sections["hold"], where)[0])
+    for check, delay in (("setup", "max"), ("hold", "min")):
+        groups = read_groups(sections[check], delay, where)
+        internal = [value for name, value in groups.items() if name not in PORT_GROUPS]
+        ports = [value for name, value in groups.items() if name in PORT_GROUPS]
+        if not internal:
+            raise Unread(f"{where}: no {check} figures of a clock group")
+        figures[f"{check}_wns"] = min(wns for wns, tns in internal)
+        figures[f"{check}_tns"] = sum(tns for wns, tns in internal)
+        figures[f"{check}_ports"] = min((wns for wns, tns in ports), default=None)
     figures["interface"] = read_slice_rows(sections["interface"], where)
     figures["crossing_setup"] = read_endpoints(sections["crossing setup"], where)
     figures["crossing_hold"] = read_endpoints(sections["crossing hold"], where)
@@ -117,10 +143,13 @@ def summarize(folder, modes, corners):
     failures = []
     early = set()
 
-    lines.append("Whole design, ps (flat, and the top with the slice's timing view)")
-    lines.append(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>9} "
-                 f"{'hold TNS':>10} {'block setup':>12} {'block hold':>11} {'mean clk':>9} "
-                 f"{'block clk':>10} {'unannotated':>12}")
+    lines.append("Whole design, ps: paths between registers (flat), port paths (ports) and the top")
+    lines.append("with the slice's timing view (block)")
+    lines.append(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} "
+                 f"{'hold TNS':>9} {'ports':>7} {'ports':>7} {'block':>7} {'block':>7} "
+                 f"{'mean clk':>9} {'block clk':>10} {'unannotated':>12}")
+    lines.append(f"{'':6} {'':6} {'':>10} {'':>10} {'':>9} {'':>9} {'setup':>7} {'hold':>7} "
+                 f"{'setup':>7} {'hold':>7}")
     results = {}
     for mode in modes:
         for corner in corners:
@@ -135,14 +164,16 @@ def summarize(folder, modes, corners):
             if flat is None or block is None:
                 continue
             early.update(flat["early"])
-            lines.append(f"{mode:6} {corner:6} {flat['setup_wns']:10.1f} {flat['setup_tns']:11.1f} "
-                         f"{flat['hold_wns']:9.1f} {flat['hold_tns']:10.1f} "
-                         f"{block['setup_wns']:12.1f} {block['hold_wns']:11.1f} "
+            lines.append(f"{mode:6} {corner:6} {flat['setup_wns']:10.1f} {flat['setup_tns']:10.1f} "
+                         f"{flat['hold_wns']:9.1f} {flat['hold_tns']:9.1f} "
+                         f"{text(flat['setup_ports']):>7} {text(flat['hold_ports']):>7} "
+                         f"{block['setup_wns']:7.1f} {block['hold_wns']:7.1f} "
                          f"{flat['mean_arrival']:9.1f} {block['mean_arrival']:10.1f} "
                          f"{flat['unannotated'] + flat['partial']:12d}")
             for check in ("setup", "hold"):
                 if flat[f"{check}_wns"] < 0:
-                    failures.append(f"{mode} {corner}: flat {check} slack {flat[check + '_wns']:.1f} ps")
+                    failures.append(f"{mode} {corner}: flat {check} slack between registers "
+                                    f"{flat[check + '_wns']:.1f} ps")
             if flat["unannotated"] or flat["partial"]:
                 failures.append(f"{mode} {corner}: {flat['unannotated']} drivers without parasitics "
                                 f"and {flat['partial']} with them in part")

@@ -210,6 +210,13 @@ proc load_count {name} {
     return [expr {$loads - 1}]
 }
 
+# Port paths belong to the top alone, and their budgets count from the mean
+# clock arrival over every register, which the slice registers move in the
+# flat design. They are kept in groups of their own and reported, and the
+# verdict leaves them to the top's sign-off.
+group_path -name inputs  -from [all_inputs]
+group_path -name outputs -to [all_outputs]
+
 section annotation
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 line [string trim $annotation]
@@ -233,15 +240,35 @@ foreach clock [all_clocks] {
 # ------------------------------------------------------------------------------
 # Whole design
 # ------------------------------------------------------------------------------
+# Worst slack and total negative slack of each path group
+proc group_figures {delay} {
+    foreach group [concat [lmap clock [all_clocks] {get_name $clock}] inputs outputs] {
+        set worst [find_timing_paths -path_group $group -path_delay $delay -group_path_count 1]
+        if {![llength $worst]} {
+            line [format "group %-10s %s none" $group $delay]
+            continue
+        }
+        set total 0.0
+        foreach end [find_timing_paths -path_group $group -path_delay $delay -slack_max 0 \
+                         -group_path_count 1000000 -endpoint_path_count 1] {
+            set total [expr {$total + [get_property $end slack]}]
+        }
+        line [format "group %-10s %s wns %.1f tns %.1f" $group $delay \
+            [get_property [lindex $worst 0] slack] $total]
+    }
+}
+
 section setup
 report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report
+group_figures max
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $report
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 
 section hold
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
+group_figures min
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $report
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
 
