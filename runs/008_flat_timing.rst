@@ -10,53 +10,60 @@ Run 008: flat timing across the levels
 =====
 
 The top was timed with its six slices expanded, at SS and FF in the func and
-shift modes, with ``make flat-timing THREADS=2`` (scripts of commit e7f3105).
+shift modes, with ``make flat-timing THREADS=2`` (scripts of commit 33bb609).
 Each mode and corner was also timed with the slice's timing view in place of
-the slice, on the same top netlist and parasitics. The inputs are listed
-below.
+the slice, on the same top netlist and parasitics. Two top layouts were
+timed, with the inputs listed below.
 
-==========  ================================================================
-Level       Netlist and parasitics
-==========  ================================================================
-rae_slice   the views of the finished slice layout (``8_finish``): netlist,
-            extracted SPEF and SS and FF Liberty
-rae         the top after clock tree synthesis (``5_cts``), not routed:
-            netlist and placement estimates of its DEF, written by OpenROAD
-==========  ================================================================
+=====  ====================================  =====================================
+Step   Top                                   Slice
+=====  ====================================  =====================================
+a      after clock tree synthesis            views of the finished layout
+       (``5_cts``), placement estimates of   (``8_finish``): netlist, extracted
+       its DEF written by OpenROAD           SPEF, SS and FF Liberty
+b      detailed routing (``7_droute``, no    the same views
+       router violation), extracted
+=====  ====================================  =====================================
 
-The top had not finished detailed routing, so no top wire was extracted and
-every figure below rests on placement estimates for the top's nets. The SRAM
-views are typical only, so the figures are estimates. A flat session takes
-45 to 75 s and up to 2.3 GB, and the whole target took under 5 minutes on two
-cores.
+Neither top had been through finishing, and the SRAM views are typical only,
+so every figure below is an estimate. A flat session took 45 to 75 s and up
+to 2.3 GB, and the whole target 5.1 minutes (step a) and 5.6 minutes (step b,
+with extraction) on two cores.
 
 2 Results
 =========
 
-The whole-design figures are listed below, in ps. Block means the same top
-with the slice's timing view. Mean clock is the mean arrival of the clock at
-the registers, from which the port budgets count.
+The figures are listed below, in ps. Registers means the paths between
+registers (every path group but the two of the ports), ports the paths from
+inputs and to outputs, and block the same top with the slice's timing view.
+Mean clock is the mean clock arrival at the registers, from which the port
+budgets count.
 
-======  ======  =========  =========  ========  ========  =========  =========
-Mode    Corner  Setup WNS  Hold WNS   Block     Block     Mean       Mean
-                (flat)     (flat)     setup     hold      clock,     clock,
-                                                          flat       block
-======  ======  =========  =========  ========  ========  =========  =========
-func    SS      +6.3       +20.9      +2.3      +40.0     544.5      571.0
-func    FF      +161.2     +6.9       +167.2    +6.9      341.3      348.3
-shift   SS      0.0        -95.8      0.0       -69.8     505.7      532.2
-shift   FF      0.0        -58.0      0.0       -52.0     318.6      325.7
-======  ======  =========  =========  ========  ========  =========  =========
+====  ======  ======  ==========  =========  ==========  =========  =========  =========
+Step  Mode    Corner  Registers   Registers  Ports hold  Block      Block      Mean
+                      setup WNS   hold WNS               setup      hold       clock,
+                                                                               flat/block
+====  ======  ======  ==========  =========  ==========  =========  =========  =========
+a     func    SS      +6.3        +20.9      +35.4       +6.3       +40.0      544/571
+a     func    FF      +322.5      +6.9       +8.9        +367.1     +6.9       341/348
+a     shift   SS      +1,396.0    +20.9      -95.8       +1,394.9   +40.0      506/532
+a     shift   FF      +1,840.5    +6.9       -58.0       +1,841.1   +6.9       319/326
+b     func    SS      -22.2       +14.6      -9.6        -22.2      +14.6      487/518
+b     func    FF      +270.8      +0.9       -5.3        +270.8     +0.9       296/308
+b     shift   SS      +1,460.3    +14.6      -91.9       +1,457.7   +14.6      449/480
+b     shift   FF      +1,917.4    +0.9       -57.7       +1,918.0   +0.9       273/286
+====  ======  ======  ==========  =========  ==========  =========  =========  =========
 
-Setup TNS is 0 in every session. The shift setup slack of 0 belongs to the
-lockup latches, which borrow time. Through the slice ports the view agrees
-with the flat timing: in every mode and corner the worst setup and hold slack
-through a slice's inputs and through its outputs differs by at most 2.6 ps
-between the two sessions, except on the port paths of section 3.3. The worst
-flat setup path across a boundary at SS ends in ``u_slice_3`` (+15.0 ps at a
-clock gate enable of its input queue), and the worst hold path across a
-boundary ends in the top's read skid register (+75.1 ps at SS, +17.6 ps at
-FF).
+Step a passes and step b fails. Setup TNS between registers is 0 except in
+step b, func SS (-22.2 ps, one endpoint). The flat figures also hold the paths
+inside the slices, which the block session does not time: the worst flat setup
+path of step a at FF (+322.5 ps) lies inside each slice's in-flight table.
+
+Through every slice's inputs and through its outputs the view agrees with the
+flat timing: the worst setup and hold slack differ by at most 3.3 ps between
+the two sessions, except where a port path is the worst (shift mode,
+``u_slice_0`` inputs, +29.8 ps at SS), which the move of the mean explains.
+Step b fails on the one setup path of section 3.3.
 
 3 Findings
 ==========
@@ -82,8 +89,13 @@ which the script handles:
 * The top's files carry no SRAM derate, because the top holds no SRAM. The
   script applies the slice's derates to the expanded SRAMs.
 * The port budgets count from the mean clock arrival over every register. In
-  the flat design the slice registers are counted too, which moves the mean
-  by -26.5 ps at SS and -7.0 ps at FF against the top's own run.
+  the flat design the slice registers are counted too, which moved the mean
+  by -31 ps at SS and -13 ps at FF in step b. The input hold paths lose as
+  much: the worst input hold at SS was +22.5 ps with the view and -9.6 ps
+  flat (``axi_rvalid`` into ``u_axi.r_valid_q``). The port paths are
+  therefore kept in path
+  groups of their own, reported, and left to the top's sign-off. No port path
+  enters a slice, because every slice port is registered in the spine.
 
 3.2 Parasitics of a placed top
 ------------------------------
@@ -95,41 +107,45 @@ The SPEF that the flow's layout tool writes from its placement estimates
 level are therefore written by OpenROAD from the level's DEF, with the same
 layer figures.
 
-3.3 Reset hold in shift mode
-----------------------------
+3.3 Setup into u_slice_5
+------------------------
 
-The one failing path, in both corners, is ``rst_n`` into
-``u_reset_sync.stage_1`` in shift mode:
+The one path between registers that fails runs from the dispatcher's entry
+register for slice 5 to the slice's input register, at SS in func mode. The
+view gives the same slack:
 
 .. code-block:: text
 
-   Startpoint: rst_n (input port clocked by scan_clk)
-   Endpoint: u_reset_sync.stage_1$_DFF_P_
-                         0.0    0.0   clock scan_clk (rise edge)
-                       295.2  295.2   clock network delay (propagated)
-                         0.0  295.2 v input external delay
-      2    4.4   11.4   14.2  310.4 v input27113/Y (BUFx3_ASAP7_75t_R)
-                              310.6   data arrival time
-                       355.5  355.5   clock network delay (propagated)
-                         8.0  363.5   clock uncertainty
-                         5.1  368.6   library hold time
-                              -58.0   slack (VIOLATED)
+   Startpoint: u_dispatch.gen_entry[5].entry_q[65]$_DFF_P_
+   Endpoint: u_slice_5/in_reg_item[236]$_DFF_P_
+                       564.8  564.8   clock network delay (propagated)
+      1   36.1   59.9  192.6  926.8 v load_slew29602/Y (BUFx6f_ASAP7_75t_SL)
+      1   44.6   75.8  141.9 1068.7 v load_slew21348/Y (BUFx5_ASAP7_75t_SL)
+      1    0.8   29.4  193.1 1261.7 v u_slice_5/hold10602/Y (HB1xp67_ASAP7_75t_R)
+                              1353.0   data arrival time
+                       438.4 1347.4   clock network delay (propagated)
+                              -22.2   slack (VIOLATED)
 
-The excerpt is from the flat FF session. The synchronizer's first stage is
-clocked 60 ps after the reference register of the port budgets.
+The slice's register is clocked 126 ps before the dispatcher's, and the wire
+to the far row crosses the die in three long segments. The routed top has had
+no timing repair yet, and the path belongs to the top's layout.
 
-In shift mode ``rst_n`` bypasses the synchronizer and is an ordinary input
-with a minimum delay of 0, so it has a hold check there. The layout is built
-with the flow file, which reads the functional file, where ``rst_n`` has no
-hold check. Hold repair therefore never sees this path. The top's own run
-misses it as well (-69.8 ps at SS, -52.0 ps at FF), and the flat figure is
-worse by the move of the mean clock arrival (section 3.1). The fix belongs to
-the constraints and the flow, and no change was made in this run.
+3.4 Reset hold in shift mode
+----------------------------
+
+``rst_n`` into ``u_reset_sync.stage_1`` misses hold in shift mode at both
+corners, -59.8 ps (SS) and -46.1 ps (FF) with the view in step b, and more
+flat by the move of the mean. In shift mode ``rst_n`` bypasses the
+synchronizer and is an ordinary input with a minimum delay of 0, so it has a
+hold check there. The layout is built with the flow file, which reads the
+functional file, where ``rst_n`` has no hold check, so hold repair never sees
+the path. The fix belongs to the constraints and the flow.
 
 4 Not run
 =========
 
-* Extracted parasitics of the routed top: no routed top database existed.
+* The finished top (``8_finish``) and the flow's own top netlist and SPEF,
+  which did not exist.
 * The TT corner, which sign-off does not time for setup and hold.
 * A comparison of each slice's internal paths against the slice's own
   sign-off timing.
