@@ -188,9 +188,20 @@ if {$part eq "flat"} {
 # removed through them instead, for the same reason: scan_en is held at 0, so
 # no register takes the scan data. Hold stays checked.
 if {$part eq "flat" && $mode eq "func"} {
-    set_false_path -setup -through [get_pins [lmap slice $slices {string cat [get_full_name $slice] /scan_in*}]]
+    set scan_inputs [lmap slice $slices {string cat [get_full_name $slice] /scan_in*}]
+    set_false_path -setup -through [get_pins $scan_inputs]
 }
 
+# Port paths belong to the top alone, and their budgets count from the mean
+# clock arrival over every register, which the slice registers move in the
+# flat design. They are kept in groups of their own and reported, and the
+# verdict leaves them to the top's sign-off.
+group_path -name inputs  -from [all_inputs]
+group_path -name outputs -to [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Annotation and clocks
+# ------------------------------------------------------------------------------
 # A driver without parasitics counts only where it has a load. Unused input
 # ports, tie cells and the SRAM outputs that nothing reads have none.
 proc load_count {name} {
@@ -209,13 +220,6 @@ proc load_count {name} {
     incr loads [llength [get_ports -quiet -of_objects $nets]]
     return [expr {$loads - 1}]
 }
-
-# Port paths belong to the top alone, and their budgets count from the mean
-# clock arrival over every register, which the slice registers move in the
-# flat design. They are kept in groups of their own and reported, and the
-# verdict leaves them to the top's sign-off.
-group_path -name inputs  -from [all_inputs]
-group_path -name outputs -to [all_outputs]
 
 section annotation
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
