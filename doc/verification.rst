@@ -691,14 +691,16 @@ setup slack each fail.
 12.4 Results
 ------------
 
-Run 008 timed the finished slice inside the top after clock tree synthesis,
-with placement estimates for the top's wires, and inside the routed top, with
-its wires extracted. Through every slice port the slice's timing view came
-within 3.3 ps of the flat timing, in both modes and corners, wherever a path
-between registers was the worst. The routed top fails on one path from the
-dispatcher into ``u_slice_5`` (-22.2 ps at SS in func mode), which the top
-misses with the slice's view as well. The finished top has not yet been timed
-flat.
+Run 008 timed the finished slice inside the top at three stages: after clock
+tree synthesis with placement estimates, after detailed routing and in its
+finished layout, both extracted. The finished top passes in both modes and
+corners, with +16.6 ps of setup (SS, func) and +1.0 ps of hold (FF) between
+registers. Through every slice port the slice's timing view came within
+3.7 ps of the flat timing wherever a path between registers was the worst.
+The routed top before its ECO stage failed on one path from the dispatcher
+into ``u_slice_5`` (-22.2 ps at SS), which the view showed as well. The slice
+views came from the slice's own build folder, and the figures are estimates
+because the SRAM views are typical only.
 
 13 Scan shift and four-state runs
 =================================

@@ -10,7 +10,8 @@ Run 008: flat timing across the levels
 =====
 
 The top was timed with its six slices expanded, at SS and FF in the func and
-shift modes, with ``make flat-timing THREADS=2`` (scripts of commit 33bb609).
+shift modes, with ``make flat-timing THREADS=2`` (scripts of commit 33bb609, and of
+92b073e, which only orders the steps, for step c).
 Each mode and corner was also timed with the slice's timing view in place of
 the slice, on the same top netlist and parasitics. Two top layouts were
 timed, with the inputs listed below.
@@ -23,10 +24,15 @@ a      after clock tree synthesis            views of the finished layout
        its DEF written by OpenROAD           SPEF, SS and FF Liberty
 b      detailed routing (``7_droute``, no    the same views
        router violation), extracted
+c      finished layout (``8_finish``, after  the same views
+       the flow's ECO stage), extracted
 =====  ====================================  =====================================
 
-Neither top had been through finishing, and the SRAM views are typical only,
-so every figure below is an estimate. A flat session took 45 to 75 s and up
+The slice views came from the slice's own build folder, because the main
+build held no finished slice, and the top was built against the slice's
+abstract of a later run of the same slice netlist. The top's netlist and
+SPEF were written by the script, because the flow writes neither. The SRAM
+views are typical only, so every figure below is an estimate. A flat session took 45 to 75 s and up
 to 2.3 GB, and the whole target 5.1 minutes (step a) and 5.6 minutes (step b,
 with extraction) on two cores.
 
@@ -52,18 +58,25 @@ b     func    SS      -22.2       +14.6      -9.6        -22.2      +14.6      4
 b     func    FF      +270.8      +0.9       -5.3        +270.8     +0.9       296/308
 b     shift   SS      +1,460.3    +14.6      -91.9       +1,457.7   +14.6      449/480
 b     shift   FF      +1,917.4    +0.9       -57.7       +1,918.0   +0.9       273/286
+c     func    SS      +16.6       +14.7      -10.2       +16.6      +14.7      488/519
+c     func    FF      +322.5      +1.0       -5.7        +324.4     +1.0       296/309
+c     shift   SS      +1,459.1    +14.7      -6.0        +1,456.6   +14.7      449/480
+c     shift   FF      +1,914.3    +1.0       -3.9        +1,914.9   +1.0       273/286
 ====  ======  ======  ==========  =========  ==========  =========  =========  =========
 
-Step a passes and step b fails. Setup TNS between registers is 0 except in
-step b, func SS (-22.2 ps, one endpoint). The flat figures also hold the paths
+Steps a and c pass and step b fails. Setup TNS between registers is 0 except
+in step b, func SS (-22.2 ps, one endpoint). In step c the worst port hold
+with the view is +20.8 ps (func SS) and +6.8 ps (func FF), so the negative
+flat port figures come from the move of the mean alone. The flat figures also hold the paths
 inside the slices, which the block session does not time: the worst flat setup
 path of step a at FF (+322.5 ps) lies inside each slice's in-flight table.
 
 Through every slice's inputs and through its outputs the view agrees with the
-flat timing: the worst setup and hold slack differ by at most 3.3 ps between
+flat timing: the worst setup and hold slack differ by at most 3.7 ps between
 the two sessions, except where a port path is the worst (shift mode,
-``u_slice_0`` inputs, +29.8 ps at SS), which the move of the mean explains.
-Step b fails on the one setup path of section 3.3.
+``u_slice_0`` inputs, +29.8 ps at SS in step b and +31.2 ps in step c),
+which the move of the mean explains. Step b fails on the one setup path of
+section 3.3.
 
 3 Findings
 ==========
@@ -127,8 +140,9 @@ view gives the same slack:
                               -22.2   slack (VIOLATED)
 
 The slice's register is clocked 126 ps before the dispatcher's, and the wire
-to the far row crosses the die in three long segments. The routed top has had
-no timing repair yet, and the path belongs to the top's layout.
+to the far row crosses the die in three long segments. The flow's ECO stage
+closed it: in step c the same register pair has +16.6 ps
+(``u_slice_5/in_reg_item[191]``), in both sessions.
 
 3.4 Reset hold in shift mode
 ----------------------------
@@ -138,14 +152,15 @@ corners, -59.8 ps (SS) and -46.1 ps (FF) with the view in step b, and more
 flat by the move of the mean. In shift mode ``rst_n`` bypasses the
 synchronizer and is an ordinary input with a minimum delay of 0, so it has a
 hold check there. The layout is built with the flow file, which reads the
-functional file, where ``rst_n`` has no hold check, so hold repair never sees
-the path. The fix belongs to the constraints and the flow.
+functional file, where ``rst_n`` has no hold check, so hold repair before
+routing never sees the path. In step c, after the ECO stage, the worst input
+hold with the view is +25.0 ps (SS) and +8.7 ps (FF) in shift mode.
 
 4 Not run
 =========
 
-* The finished top (``8_finish``) and the flow's own top netlist and SPEF,
-  which did not exist.
+* The flow's own top netlist and SPEF, which the flow does not write, and
+  the slice's views from the main build, which held none.
 * The TT corner, which sign-off does not time for setup and hold.
 * A comparison of each slice's internal paths against the slice's own
   sign-off timing.
