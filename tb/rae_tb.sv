@@ -2315,6 +2315,29 @@ module rae_tb;
       end
     end
     $display("NOTE sweep: replacement order in every set of slices 0 and 3");
+    case_install_beside_held();
+  endtask
+
+  // A fill lands while hits on ways 0, 1 and 2 of its set are in flight, in
+  // that order, so the two least recent ways are held and the install must
+  // take way 3. The hits follow the miss by 4 to 43 cycles, one set each.
+  task automatic case_install_beside_held();
+    longint unsigned line;
+    int              slice;
+    for (int set = 0; set < 40; set++) begin
+      slice = set < 20 ? 0 : 3;
+      line = line_at(slice, set, 10);
+      u_memory.read_latency_line[line] = 10;
+      send(make_request(FETCH_ADD, word_address(line, 0), 1, 0));
+      wait_cycles(4 + set);
+      for (int way = 0; way < 3; way++) begin
+        send(make_request(FETCH_ADD, word_address(policy_line[slice][set][way], 6), 1, 0));
+      end
+      drain();
+    end
+    u_memory.read_latency_line.delete();
+    quiesce();
+    $display("NOTE case: install beside two held ways, 40 offsets");
   endtask
 
   // ===========================================================================
