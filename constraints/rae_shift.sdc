@@ -12,13 +12,15 @@ set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
-# Scan mode: rae_clock_mux selects scan_clk and rst_n bypasses rae_sync, so the
-# reset is an ordinary input timed to scan_clk.
+# Scan mode: rae_clock_mux selects scan_clk and rst_n bypasses rae_sync.
 set_case_analysis 1 [get_ports scan_mode]
 # clk reaches only the deselected input of rae_clock_mux.
 set_case_analysis 0 [get_ports clk]
 # Shift mode holds scan_en high, so every flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds rst_n inactive through the shift. The reset paths end on
+# D pins, which no flop loads while scan_en is high.
+set_case_analysis 1 [get_ports rst_n]
 
 # -----------------------------------------------------------------------------
 # Drivers and loads

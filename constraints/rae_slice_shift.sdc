@@ -25,7 +25,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 if {![info exists ::env(SDC_VIEWS)]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
-set_load 4 [all_outputs]
+# A far-row slice drives its outputs across the near row on M7, 29.9 fF in
+# the first routed top, so every output is sized for 32 fF.
+set_load 32 [all_outputs]
 
 # -----------------------------------------------------------------------------
 # Derates

@@ -172,6 +172,7 @@ Exception                                  Files         Reason
 =========================================  ============  ===========================================================
 scan_mode 0 (func), 1 (shift)              top           selects the clock and the reset source of each mode
 scan_en 0 (func), 1 (shift)                both levels   the flops load their data or their scan input
+rst_n 1 (shift)                            top           the tester holds the reset inactive through the shift
 scan_clk 0 (func), clk 0 (shift)           top           the port drives only the deselected input of the clock mux
 ``rst_n`` maximum delay, no hold check     top func      asynchronous reset into the first stage of ``rae_sync``
 no setup check into scan data pins         top func      scan_en is held at 0, so ``SI``, lockup ``D`` and slice
@@ -182,7 +183,11 @@ The reset is bounded to 909 ps from the pin with ``-ignore_clock_latency``,
 so the synchronizer sees it within a cycle, and it has no hold check, because
 the synchronizer absorbs any arrival time. A zero input delay gives the path a launch clock, without which
 its endpoint counts as unconstrained. In shift mode ``rst_n`` bypasses
-``rae_sync`` and is an ordinary input with the 2500 ps budget.
+``rae_sync`` and is held at 1 by case analysis, because the tester keeps it
+inactive through the shift and its paths end on D pins, which no flop loads
+while scan_en is high. The first sign-off run of the routed top had found a
+hold miss of 59 ps from ``rst_n`` into the synchronizer's first stage in
+shift mode, where the functional file's exception does not apply.
 
 The top's scan data pins are the ``SI`` pins of its scan flops, the ``D``
 pins of the lockup latches and the ``scan_in`` pins of the slices. In

@@ -11,6 +11,7 @@ set_thread_count $::env(THREADS)
 # Defaults that a level's settings may override
 set repair_corners        {SS FF}
 set port_buffer_cell      BUFx2_ASAP7_75t_L
+set extra_port_buffers    {}
 set clock_max_skew        30
 set eco_setup_margin      0
 set eco_hold_margin       0

@@ -10,6 +10,18 @@ load_stage 4_place $repair_corners
 # Port buffers
 # ------------------------------------------------------------------------------
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+# buffer_ports passes over an input under case analysis (scan_clk at the
+# top), and later repair took the buffer of axi_rvalid out again, so input
+# buffers are added by hand where missing and kept.
+foreach port $extra_port_buffers {
+    insert_buffer -net [[$block findBTerm $port] getNet] -buffer_cell $port_buffer_cell -buffer_name input_$port
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^input} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 detailed_placement
 
 # ------------------------------------------------------------------------------

@@ -21,5 +21,7 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 003     rae         placement    -107         -392           n/a     n/a       n/a    647 x 337 um     003_first_placement.rst
 004     rae_slice   placement    +22          0              n/a     n/a       n/a    64%              none (RTL of 5e5e32e)
 007     rae         placement    +21 (0)      0              n/a     n/a       n/a    647 x 337 um     007_top_spine_placement.rst
+008     rae         flat timing  +16.6        0              +1.0    n/a       n/a    647 x 337 um     008_flat_timing.rst
 009     rae         route        +2.7 (grt)   0              n/a     0         0      647 x 337 um     009_top_route.rst
+010     rae         sign-off     +22.5        0              -58.9   0         0      647 x 337 um     010_top_signoff.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================

@@ -82,7 +82,8 @@ modes     = ["shift"]
 input_ns  = [0.020, 2.5]
 output_ns = [0.0, 2.5]
 
+# The outputs carry the far row's wire across the near row at the top.
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
+load_ff = 32.0
