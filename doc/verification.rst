@@ -134,12 +134,18 @@ Run                 Stimulus                                 Covers
 ``chains``          chains table, hit after hit at           same word, other word, same row,
                     distances 1 to 6, a hot line mixed with  cold-line chains, R8, model case 2.3
                     hits on three other lines per slice
-``misses``          seven lines in two sets per slice,       evictions, R1, R2, line read held
-                    fills returned youngest first, then      back by the write of an evicted line
-                    random; hits on two lines of a set
-                    while five others miss into it; a line
-                    evicted by four misses while its write
-                    waits for a 260-cycle B, then read again
+``misses``          seven lines in two sets per slice,       evictions, R1, R2, line read held back
+                    fills returned youngest first, then      by the write of an evicted line and by
+                    random; hits on two lines of a set       each tracked line, victim order, way
+                    while five others miss into it; a line   valid bits, every line address bit in
+                    evicted by four misses while its write   every IOT entry
+                    waits for a 260-cycle B, then read
+                    again; 24 lines of slice 0 invalidated
+                    and used again behind 300-cycle B
+                    beats; after a flush, four rounds of
+                    hits and misses in every set of slices
+                    0 and 3; 576 lines spread over the
+                    address space
 ``invalidate``      model cases 2.1 (with a third request    R6, S2, host write against fills,
                     that re-reads A) and 2.2 over 11         installs and chains, host write
                     offsets each; host writes and            overlapping an operation
@@ -157,13 +163,16 @@ Run                 Stimulus                                 Covers
                     replay enable switched
 ``backpressure``    ready signals random, rsp_ready random   R9, reordered R beats, response
                     and held low, eviction with AWREADY      back-pressure, full IOT and input
-                    held low, 64 misses behind 400-cycle     queue
-                    reads
+                    held low, 24 operations on one word of   queue, write merge
+                    each slice behind a held AWREADY, 64
+                    misses behind 400-cycle reads
 ``errors``          errors table, failed reads on            REQUEST_ERROR, MEMORY_ERROR, STATUS
                     alternate in-flight entries of every     bits, invalidation by a failed write,
-                    slice, 15% RRESP errors with             failed-read match of every entry
-                    duplicates and request errors, one
-                    BRESP error per word on 12 words
+                    slice, a failed read with every entry    failed-read match of every entry and
+                    of slice 0 in every chain record, 15%    of every entry in every chain
+                    RRESP errors with duplicates and
+                    request errors, one BRESP error per
+                    word on 12 words
 ``reset``           six resets of 16 cycles in traffic,      R5, ports quiet in reset, request and
                     alone and with host memory cleared,      invalidation held across reset, reset
                     with responses, AWREADY or a barrier     during a barrier, ready within 16
@@ -239,7 +248,9 @@ STATUS bit 1 is expected for every failed read, discarded or not.
 A request may be answered with MEMORY_ERROR only if an RRESP error for its line
 arrived after it, or at most 8 cycles before its acceptance, which allows for
 the beat's way to the slice. The directed cases in ``tests/cases/errors.hex``
-hold the requests that surely wait on a failed read to MEMORY_ERROR.
+hold the requests that surely wait on a failed read to MEMORY_ERROR, and so
+does the chain sweep of the errors run for a head and a successor that joins
+its chain more than 30 cycles before the failed beat.
 
 4.4 Configuration barrier
 -------------------------
@@ -338,114 +349,136 @@ unknown once reset has ended.
 8 Results
 =========
 
-The figures below come from the working tree at commit ``dc8cade`` with this
-revision of the testbench, the model and ``tests/cases``. The RTL is that of
-commit ``0f659d9``.
+The figures below come from the sign-off command with the RTL of commit
+``5e5e32e``, which later commits have not changed. The mutant figures use the
+testbench of commit ``ddac10a``, and the run and coverage figures that of
+commit ``e838110``, which adds the case of section 8.3 to the misses run.
 
 8.1 Runs
 --------
 
 Each run's result and simulation time, from
-``signoff run signoff/rae.toml --only lock,design,bench``, are listed below.
-The slice configuration gives the same results. The eleven runs take 13.7 s
-together.
+``signoff run signoff/rae_slice.toml --only lock,design,bench,coverage``, are
+listed below. The top configuration gives the same results. The eleven runs
+take 22.7 s together (``rtl_simulation_s``), against the limit of 40 s.
 
 ==================  ======  ========  ==============================================
 Run                 Result  Time (s)  Note
 ==================  ======  ========  ==============================================
-``workload``        pass    0.98      ``FIGURE atomic_mops 1099.6``
-``latency``         pass    0.29      ``FIGURE hit_latency_cycles 11``
-``chains``          pass    0.44
-``misses``          pass    1.28
-``invalidate``      pass    2.29      24 overlapping host writes
-``replay``          pass    0.75
-``config``          fail    1.76      RTL fault of section 9, first at cycle 2025
-``backpressure``    pass    1.16
-``errors``          pass    0.69
-``reset``           pass    2.88      1,536 lines and 256 replay indices swept
-``random +seed=1``  fail    1.19      RTL fault of section 9, first at cycle 1392
+``workload``        pass    1.21      ``FIGURE atomic_mops 1099.6``
+``latency``         pass    0.53      ``FIGURE hit_latency_cycles 11``
+``chains``          pass    0.65
+``misses``          pass    4.50      tracker, replacement and address sweeps
+``invalidate``      pass    3.02
+``replay``          pass    1.02
+``config``          pass    2.38
+``backpressure``    pass    1.63      merge behind a held AWREADY
+``errors``          pass    1.70      failed read with every entry in every chain
+``reset``           pass    3.77
+``random +seed=1``  pass    2.56
 ==================  ======  ========  ==============================================
 
-Both failing runs are listed in ``tb/pending``, so the bench check reports
-OPEN at the slice. At the top the design check fails as well, because
-``designs/rae.json`` does not yet list ``rae_slice`` among its macros.
+8.2 Mutants
+-----------
 
-8.2 Mutants and coverage
-------------------------
+The mutant figures of both levels are listed below. Each comes from
+``signoff run CONFIG --only lock,design,bench,mutants``. The slice draws its
+mutants in the module ``rae_slice``, which every slice instance of the
+testbench runs, and the top draws them in the flattened design, where a mutant
+sits in one slice instance.
 
-The mutant and coverage checks need every run to pass with no mutant on. On
-the project they stop before the first mutant, for two reasons. The config and
-random runs fail on the RTL fault of section 9. In the RTL as Yosys reads it,
-the three indexed part-select writes of ``rae_pipe`` with a variable index
-(the victim's tag field, the word in X and the word in W) come out of
-``write_verilog`` as part-selects at a negative offset, which Verilator reads
-as zero. Every run then fails with hits returning 0 after a write to word 1 or
-above. The Yosys netlist itself evaluates correctly, and the same RTL passes
-every run as written. This is listed in ``tb/pending`` as a fault of the
-check.
+=====  =======  ===================================  ====  =========
+Level  Draw     Caught                               Bar   Time (s)
+=====  =======  ===================================  ====  =========
+slice  all      28 of 30                             26    740
+slice  control  19 of 20 (3 more proved equivalent)  14
+top    all      27 of 30 (2 more proved equivalent)  26    1,729
+top    control  17 of 20                             14
+=====  =======  ===================================  ====  =========
 
-To get figures, both checks were run on a copy of the project in
-``build/tbv/scratch``, with those three writes rewritten as loops over the
-index and with the config and random runs left out. The results are below.
-They are not sign-off figures.
+Both levels pass both bars. The times are those of the check on three cores.
+The check still reports a failure at each level, because the open item for
+mutants no longer has a failure to stand for. Before the sweeps of
+section 3 were added to the misses, errors and backpressure runs, the same
+commands caught 25 of 30 at each level. The mutants that the new sweeps catch
+are listed below, each with the run that now fails on it. Each was also made
+by hand in a copy of the RTL, and the run failed in the same way.
 
-==========================  ==========================================  ===========
-Check                       Result                                      Time
-==========================  ==========================================  ===========
-mutants, all modules        24 of 30 caught (bar 26)                    307 s
-mutants, control logic      passed (bar 14 of 20)
-coverage, lines             99.5% (bar 90%)                             78 s
-coverage, branches          99.5% (bar 90%)
-==========================  ==========================================  ===========
+=====  ============================================  ================  ===========================================
+Level  Mutant                                        Run               Failure
+=====  ============================================  ================  ===========================================
+slice  line match of tracker line 14 stuck at 0      ``misses``        line read while a write of the line waits
+slice  pseudo-LRU of set 63 read from set 59         ``misses``        evicted line not read again
+slice  pseudo-LRU update of set 58 stuck at 0        ``misses``        hit read its line again
+slice  valid bit of set 31, way 2 cleared by a hit   ``misses``        hit read its line again
+slice  entry 1 left out of the failed chain 4        ``errors``        OK where MEMORY_ERROR is due
+top    line bit 24 of entry 4 lost in slice 5        ``misses``        AWID of another slice
+top    every merged write also queued, slice 0       ``backpressure``  watchdog
+=====  ============================================  ================  ===========================================
 
-The command was ``signoff run signoff/rae_slice.toml --only mutants``, and then
-``--only coverage``, from the copy's root. Before the sweeps of the reset and
-errors runs and the third request of model case 2.1 were added, the same
-mutant run caught 22 of 30 and failed the control bar with seven survivors.
+The survivors are listed below. No test at the ports can catch them, for the
+reasons given.
 
-The survivors and what is known of each are listed below.
+=====  ============================================  ==================================================
+Level  Mutant                                        Reason
+=====  ============================================  ==================================================
+slice  tag slot arbiter, pointer bit 2 inverted      changes only which waiting lookup or install of
+       (all), and its update enable inverted         another line takes the tag stage first, and the
+       (control)                                     order of different lines is free
+slice  set condition stuck at 0 in the clear of      the clear no longer waits for the set condition
+       the valid bit of set 61, way 3                to be low, but an install and an invalidation
+                                                     never share the hit stage, so no output changes;
+                                                     the proof did not finish in its time
+top    execute arbiter of slice 1, pointer bit 2     order of chained operations of different lines
+top    clock mux select stuck at 0                   acts only in scan mode, which the bench never
+                                                     enters; the scan shift simulation covers it
+top    AXI write column pointer keeps its value      order of writes of different slices, which is
+       through reset                                 free
+top    pseudo-LRU bits of slice 1 keep their value   the four installs that make a set full write
+       through reset (control)                       every pseudo-LRU bit, so the value before them
+                                                     is never read
+top    far-row turn of the response merger inverted  order of responses of different slices
+       (control)
+top    set of chain record 4 in slice 3 held at 0    reachable, but needs record 4 busy on a hit
+       (control)                                     while an install in the same set picks its
+                                                     victim; no run makes five chains busy in that
+                                                     way
+=====  ============================================  ==================================================
 
-======  ===============================================  ==================================================
-Number  Mutant                                           Status
-======  ===============================================  ==================================================
-2       tracker line match stuck at 0                    not caught; model case 2.1 with a third request
-                                                         that re-reads A while both writes wait did not
-                                                         catch it, so another rule appears to keep the
-                                                         read back
-10      tag arbiter pointer bit inverted                 changes the order of equal requests only
-17      constant bit of the pseudo-LRU read address      changes the victim only
-19      constant bit of the failed-chain entry match     not caught by failed reads on alternate entries;
-                                                         the entries that the misses take are not known
-21      set condition of one valid bit stuck at 0        the reset run gives the same read, write and
-                                                         response counts as without it
-24      push of tracker line 11 stuck at 1               needs twelve lines with writes open in one slice
-======  ===============================================  ==================================================
+8.3 Coverage
+------------
 
-The control draw also kept 100 (arbiter), 104 (pseudo-LRU update) and 109
-(valid bit set path), which are of the same kinds as 10, 17 and 21.
+The coverage figures of both levels are listed below. Each comes from
+``signoff run CONFIG --only lock,design,bench,coverage``.
 
-The one uncovered point is ``rtl/rae_pipe.sv:242``, the victim choice of the
-third way when the least recent pair of ways is held by chains in flight. It
-is reachable, with three ways of a set held while a fourth line is installed,
-so no exclusion is proposed.
+=====  ======================  ======================  ==========
+Level  Lines                   Branches                Excluded
+=====  ======================  ======================  ==========
+slice  99.5% (624 of 627)      99.5% (197 of 198)      none
+top    99.7% (1,098 of 1,101)  99.7% (394 of 395)      5 points
+=====  ======================  ======================  ==========
+
+The top excludes the scan mode arms of the reset select in ``rae`` and of the
+clock mux, which the scan shift simulation runs, and the default item of the
+slice hash, which no residue reaches. Each exclusion in ``signoff/rae.toml``
+gives its reason.
+
+The one point that no run reaches at either level is the last victim choice
+of ``rtl/rae_pipe.sv`` (lines 242 to 246), taken when the two least recent
+ways and the next choice are all held by chains in flight. Three hits of other
+lines can be in flight in one set, and they never hold the ways in that order.
+A fourth held way needs a chain that stays busy while a lookup passes it,
+which the issue rules make rare. The misses run now installs a line while
+hits on three ways of its set are in flight, over 40 offsets in slices 0 and
+3, which reaches the choice before it but not this one. The point is not
+excluded, because it has not been shown to be unreachable.
 
 9 Open RTL faults
 =================
 
-The faults below stop runs. The bench keeps failing on them.
-
-==========================================  ===================================================
-Fault                                       Evidence
-==========================================  ===================================================
-The dispatcher keeps ``req_ready`` high     ``config``: CONFIG_WRITE #50 accepted at cycle
-while a configuration request waits at its  2022, FETCH_ADD #51 accepted at cycle 2025, while
-head with the skid empty, so it takes a     #49 (accepted at 2021) is still open and is answered
-request two or more cycles after the        at cycle 2082. Expected: no acceptance after cycle
-configuration request, before the access    2023 until the access.
-(interface specification, section 5).       ``random +seed=1``: CONFIG_READ #452 accepted at
-                                            cycle 1390, a COMPARE_SWAP accepted at 1392 with 13
-                                            writes and 1 read of earlier requests open.
-==========================================  ===================================================
+No run fails on the RTL of commit ``5e5e32e``. The dispatcher fault that the
+config and random runs found, a request taken while a configuration request
+waited at the dispatcher's head, was fixed in that commit.
 
 10 Not covered
 ==============
@@ -457,14 +490,16 @@ The items below are not checked by the testbench.
   as either the model value or the host value until the word is quiet.
 * Reset from a random register state in the RTL runs. The gate-level runs of
   sign-off start from random states.
-* The internal write merge, the pseudo-LRU choice, the arbiters' order and the
-  data bank schedule, except through the values and latencies that they
-  produce.
+* The arbiters' order and the data bank schedule, except through the values
+  and latencies that they produce.
+* The pseudo-LRU choice while chains hold ways, except through values. The
+  replacement sweep checks it with one request per set in flight.
+* The write merge beyond a run of same-word writes behind a held AWREADY,
+  which must give fewer writes than operations.
 * Write errors mixed with other traffic on the same word, and write errors in
   the random run.
 * The exact point at which a failed read stops answering later requests
-  (section 4.3), beyond the directed cases.
-* The mutant and coverage figures on the project itself (section 8.2).
+  (section 4.3), beyond the directed cases and the chain sweep.
 
 11 Own layout and sign-off checks
 =================================
