@@ -8,8 +8,8 @@ ci: ci-bench ci-flow check-flow ci-early ci-equiv ci-checks
 
 # Bench at both levels
 ci-bench:
-	signoff run signoff/rae_slice.toml --only lock,design,bench,mutants
-	signoff run signoff/rae.toml --only lock,design,bench,mutants
+	signoff run signoff/rae_slice.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/rae.toml --only lock,design,bench,mutants,coverage
 
 # Constraints and taps on the placed layouts
 ci-early:

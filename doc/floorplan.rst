@@ -238,3 +238,20 @@ Scan chains            eight complete chains holding every scan flop, one
                        lockup latch ahead of each slice and of the top's
                        segment, none ending on a synchronizer's first stage
 =====================  =====================================================
+
+8 Outlines at RTL freeze
+========================
+
+The RTL is frozen at commit 24123aa. The outlines that the 62% starting
+utilization of the slice and the 2 to 1 top give for it are listed below,
+from the floorplan reports of the build of that commit.
+
+=========  =========================  ==============
+Level      Die                        Die area
+=========  =========================  ==============
+slice      209.088 x 133.920 um       28,001.1 um2
+top        647.136 x 336.960 um       218,058.9 um2
+=========  =========================  ==============
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
