@@ -20,6 +20,8 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 003     rae_slice   placement    0 (+29)      0              n/a     n/a       n/a    17,344 um2, 64%  003_first_placement.rst
 003     rae         placement    -107         -392           n/a     n/a       n/a    647 x 337 um     003_first_placement.rst
 004     rae_slice   placement    +22          0              n/a     n/a       n/a    64%              none (RTL of 5e5e32e)
+005     rae_slice   GDS          +43.7 (rcx)  0              +7.3    0         0      17,914 um2, 66%  005_slice_route.rst
+006     rae_slice   sign-off     +51.4        0              +1.5    0         0      17,795 um2, 65%  006_slice_signoff.rst
 007     rae         placement    +21 (0)      0              n/a     n/a       n/a    647 x 337 um     007_top_spine_placement.rst
 008     rae         flat timing  +16.6        0              +1.0    n/a       n/a    647 x 337 um     008_flat_timing.rst
 009     rae         route        +2.7 (grt)   0              n/a     0         0      647 x 337 um     009_top_route.rst
