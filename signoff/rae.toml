@@ -55,9 +55,9 @@ reason = "asynchronous reset pin, released through the two-stage synchronizer"
 # ------------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chains and lockup latches are put in after placement, and each slice's scan inputs are rewired into the chains"
+reason = "scan flops, chains and lockup latches are put in after placement"
 
 [[allow]]
 what   = "latch"
