@@ -72,12 +72,12 @@ Hold slack, TT              +7.0              +6.0
 Hold slack, FF              +6.4              +1.5
 Electrical                  pass              pass
 Placement, grid, routing    pass              pass
-DRC, LVS                    pass              see section 4
+DRC, LVS                    pass              pass
 Router violations           0                 0
-Placed cells                59,532            see section 4
-Cell area                   9,246 um2         see section 4
-Utilization                 65.7%             see section 4
-Wire length                 465,071 um        see section 4
+Placed cells                59,532            57,503
+Cell area                   9,246 um2         9,127 um2
+Utilization                 65.7%             65.3%
+Wire length                 465,071 um        464,616 um
 Power at SS                 36.3 mW           not run
 IR drop                     0.43% (2.7 mV)    not run
 ==========================  ================  ================
@@ -89,5 +89,23 @@ derated by 10%.
 4 Not checked
 =============
 
-See the excerpt of the sign-off reports, which names the runs and lists what
-each left out.
+No run gave a verdict on every check of one layout. The constraint audit
+(sdc, exceptions, clocks, constrained) was never judged: run A passed its
+time-out, run B was cut to free the machine, and in run C the machine's
+out-of-memory killer ended the sign-off process at 20:58 UTC, after the audit
+had written its tables but before they were read. The same end left mutants
+and record unjudged in run C. Run D left out the function, logic, power and
+audit groups, which do not depend on the rebuild beyond the port buffers.
+
+Run B's mutants check failed only on the pending row ``rae*:mutants:all``,
+under which nothing fails at the slice (28 of 30 caught, 93.3%). That row
+covers the top as well.
+
+In run D the routed repair found hold met by its own extraction (+3.6 ps at
+FF) and changed nothing, and sign-off reads +1.5 ps there. The SRAM clock
+buffers were pushed by legalization to the row above the macros, so the SRAM
+clock pins are 6 to 36 ps later than the register mean at SS (63.5 ps of
+slew at ``u_data_1.u_macro/clk``). Both leave little margin and are the
+first things to improve.
+
+A short excerpt of the reports is kept in ``runs/reports/rae_slice_signoff.txt``.
