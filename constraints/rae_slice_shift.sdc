@@ -28,6 +28,10 @@ if {![info exists ::env(SDC_VIEWS)]} {
 # A far-row slice drives its outputs across the near row on M7, 29.9 fF in
 # the first routed top, so every output is sized for 32 fF.
 set_load 32 [all_outputs]
+# The wire continues into the top's spine, 160 to 180 um in all, so the
+# slice's own edge is kept sharp: at 32 fF the top saw 383 ps at SS at the
+# far end with weaker drivers (limit 320 ps).
+set_max_transition 150 [all_outputs]
 
 # -----------------------------------------------------------------------------
 # Derates
