@@ -56,7 +56,27 @@ levels         no run of the slice judged this GDS         open: needs the slice
 goals, record  no bench figures and no ``--record`` row    open: need a full run
 =============  ==========================================  ==================================================
 
-3 Not checked
+3 Second run
+============
+
+The layout was rebuilt with these fixes (commit 5f5441e, slice outputs sized
+for 32 fF) and run again with the same groups. Structure, crossings, slack
+(36 of 36 items, every mode and corner), clocks, grid, routing and placement
+passed. Two findings remained:
+
+* electrical: 42 pins over the slew limit at SS, the worst at
+  ``load_slew38413/A`` (383 ps against 320 ps), at the end of 181 um of wire
+  from ``u_slice_4/scan_out[5]``. The slice's outputs are now held to a
+  150 ps transition (commit 04e4226), which was not yet run at the top;
+* equiv and rtl: the slices' scan inputs cannot be listed as rewired ports
+  in ``[[inserted]]``, which takes only the level's own ports. This stands in
+  ``signoff/pending`` as a tool limit, with the project's equivalence check
+  of the routed top in its place.
+
+Power and IR stopped because the slice's own run of the same build had not
+written its report yet.
+
+4 Not checked
 =============
 
 DRC, LVS, the bench, coverage, mutants and gate simulation were not part of
