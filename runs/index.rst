@@ -26,4 +26,5 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 008     rae         flat timing  +16.6        0              +1.0    n/a       n/a    647 x 337 um     008_flat_timing.rst
 009     rae         route        +2.7 (grt)   0              n/a     0         0      647 x 337 um     009_top_route.rst
 010     rae         sign-off     +22.5        0              -58.9   0         0      647 x 337 um     010_top_signoff.rst
+011     rae_slice   sign-off     +77.9        0              +1.7    0         0      209 x 134 um     011_slice_signoff_pass.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
