@@ -16,7 +16,7 @@ EQCHECK   := eqcheck
 # -----------------------------------------------------------------------------
 TECH_DIR ?= build/tech
 
-$(TECH_DIR)/.done: tech/make_tech.py $(wildcard tech/layer_rc_fitted.csv)
+$(TECH_DIR)/.done: tech/make_tech.py $(wildcard tech/layer_rc_fitted_*.csv)
 	python3 tech/make_tech.py --out $(TECH_DIR)
 	touch $@
 
