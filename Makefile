@@ -38,6 +38,8 @@ export LEVEL BUILD_DIR TECH_DIR SDC_DIR PLATFORM_DIR NETLIST THREADS SLICE_LEF S
 # The technology set-up names its files in a make fragment of its own
 -include $(TECH_DIR)/tech.mk
 $(TECH_DIR)/tech.mk: $(TECH_DIR)/.done ;
+# Each level's estimates use the layer table fitted to its own routed wires
+TECH_LAYER_RC := $(or $(TECH_LAYER_RC_$(LEVEL)),$(TECH_LAYER_RC))
 export $(filter TECH_%,$(.VARIABLES))
 
 TECH_SS   := $(TECH_DIR)/tech.mk $(TECH_LIB_SS) $(TECH_MACRO_LIBS_SS) $(TECH_DONT_USE) \
