@@ -11,10 +11,15 @@ set_thread_count $::env(THREADS)
 # Defaults that a level's settings may override
 set repair_corners        {SS FF}
 set port_buffer_cell      BUFx2_ASAP7_75t_L
+set constant_output_buffer_cell BUFx10_ASAP7_75t_L
 set extra_port_buffers    {}
 set clock_max_skew        30
 set eco_setup_margin      0
 set eco_hold_margin       0
+set slew_margin_pct       0
+set place_margin_ps       0
+set cts_margin_ps         0
+set groute_margin_ps      0
 
 source [file dirname [info script]]/settings_$level.tcl
 

@@ -22,6 +22,36 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+# Outputs that the RTL holds constant keep synthesis's buffer behind a tie
+# cell. Repair passes over a constant net, so that buffer is sized here for
+# the port load (run 012: BUFx2 gave 204 ps at 32 fF, and BUFx4f 189 ps at
+# 56 fF, against 150 ps).
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                continue
+            }
+            foreach source [[$input getNet] getITerms] {
+                if {[$source isOutputSignal] && [string match TIE* [[[$source getInst] getMaster] getName]]} {
+                    replace_cell [$inst getName] $constant_output_buffer_cell
+                    puts "[$bterm getName]: constant, [$inst getName] sized to $constant_output_buffer_cell"
+                }
+            }
+        }
+    }
+}
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -151,8 +181,8 @@ set_propagated_clock [all_clocks]
 # Repair
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
-repair_timing -setup
+repair_design -slew_margin $slew_margin_pct
+repair_timing -setup -setup_margin $cts_margin_ps
 unset_dont_use [read_list [tech HOLD_CELLS]]
 repair_timing -hold -hold_margin 5
 detailed_placement

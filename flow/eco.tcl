@@ -15,7 +15,8 @@ extract_parasitics -for_timing {*}$extract_args
 report_stage 7_eco_before
 
 repair_routed_timing -extract_args $extract_args \
-    -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+    -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -design_args [list -slew_margin $slew_margin_pct]
 check_antennas
 
 save_stage 7_eco

@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 
 global_route -verbose -congestion_report_file $build_dir/reports/6_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $groute_margin_ps
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

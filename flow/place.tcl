@@ -29,7 +29,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Electrical repair and legalization
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin_pct
 
 # ------------------------------------------------------------------------------
 # Setup repair

@@ -80,4 +80,26 @@ set place_density         0.5
 # Clock tree
 # ------------------------------------------------------------------------------
 set extra_port_buffers    {scan_clk}
+# No stage margin yet: the placement estimate is 250 ps optimistic in the
+# median (run 012), mostly on AXI inputs into u_axi. Their flops are clocked
+# about 78 ps before the mean arrival that the port budgets count from, and
+# hold repair then puts about 215 ps of delay cells on those inputs; the
+# placement stage sees neither. See signoff/pending.
 set place_margin_ps       0
+set cts_margin_ps         0
+set groute_margin_ps      0
+
+# ------------------------------------------------------------------------------
+# Design rule repair
+# ------------------------------------------------------------------------------
+# Slew is repaired 15 % inside its limit: sign-off read 13 pins up to 383 ps
+# against 320 ps at SS where the routed repair saw 4 (run 012).
+set slew_margin_pct       15
+
+# ------------------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------------------
+# Hold is repaired on the extracted wires with 5 ps in hand: sign-off read
+# three input ports up to 1.3 ps short at FF where the routed repair saw them
+# met (run 012).
+set eco_hold_margin       5

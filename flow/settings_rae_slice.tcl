@@ -76,4 +76,22 @@ set scan_enable_fanout    24
 # Placement
 # ------------------------------------------------------------------------------
 set place_density         0.66
-set place_margin_ps       0
+# Stage margins: repair at each stage aims this far above zero, by which the
+# stage's estimate was optimistic against sign-off at SS for the 95th
+# percentile of the 2,000 worst endpoints, less the 15 ps allowed (run 012,
+# at margin 0: placement +123.4 ps, clock tree +76.0 ps, global routing
+# -13.8 ps). With the fitted layer table the placed slack starts above
+# 110 ps, so a placement margin of 110 ps repaired nothing and left its 95th
+# percentile at +76.5 ps, and 175 ps at +25.4 ps; 195 ps takes in that tail.
+set place_margin_ps       195
+set cts_margin_ps         62
+set groute_margin_ps      0
+
+# ------------------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------------------
+# Hold is repaired on the extracted wires with 5 ps in hand: sign-off read an
+# input port 1.9 ps short at SS where the routed repair saw it met (run 012),
+# and flat timing reads hold inside a block some picoseconds worse than the
+# block alone.
+set eco_hold_margin       5
