@@ -24,12 +24,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 if {![info exists ::env(SDC_VIEWS)]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
-# A far-row slice drives its outputs across the near row on M7, 29.9 fF in
-# the first routed top, so every output is sized for 32 fF.
-set_load 32 [all_outputs]
-# The wire continues into the top's spine, 160 to 180 um in all, so the
-# slice's own edge is kept sharp: at 32 fF the top saw 383 ps at SS at the
-# far end with weaker drivers (limit 320 ps).
+# A far-row slice drives its outputs across the near row on M7 to the first
+# buffer below it, about 145 um: 42 to 59 fF in sign-off's extraction of the
+# top (run 012), so every output is sized for 64 fF.
+set_load 64 [all_outputs]
+# At 32 fF the far row's outputs reached 363 ps at SS at their loads
+# (limit 320 ps), so the slice's own edge is kept sharp.
 set_max_transition 150 [all_outputs]
 
 # -----------------------------------------------------------------------------

@@ -86,4 +86,4 @@ output_ns = [0.0, 2.5]
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_R"
-load_ff = 32.0
+load_ff = 64.0
