@@ -53,11 +53,15 @@ reason = "asynchronous reset pin, released through the two-stage synchronizer"
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
+# The scan stitch rewires each slice's scan inputs into the chains. They
+# carry no data in functional mode, where the slice's own equivalence checks
+# hold its scan_en at 0, so they are held at 0 here in both netlists: ports
+# takes only the level's own ports, and names no pin of an instance.
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_slice_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chains and lockup latches are put in after placement"
+reason = "scan flops, chains and lockup latches are put in after placement, and the slices' scan inputs are rewired into the chains"
 
 [[allow]]
 what   = "latch"
