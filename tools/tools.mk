@@ -4,6 +4,9 @@
 
 THREADS   := 8
 
+# Hooks of the layout tool, sourced by the flow where a stage names them
+export FLOW_HOOKS := $(CURDIR)/tools/hooks
+
 SYNTH_RUN := gatesyn tools/synth.tcl
 PNR       := laypnr -threads $(THREADS) -no_splash -no_init -exit
 SIM       := poppy
