@@ -123,6 +123,48 @@ proc report_stage {name} {
     puts [exec cat $report]
 }
 
+# Tool hooks: a file NAME.tcl in the folder FLOW_HOOKS is sourced where a
+# stage names NAME. Without FLOW_HOOKS the flow runs without them.
+proc flow_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
+# Nets driven by a hardened block in the upper half of the die: at the top,
+# the far row's outputs, which cross the near row on M7.
+proc far_row_output_nets {} {
+    set block [ord::get_db_block]
+    set area  [$block getDieArea]
+    set middle [expr {([$area yMin] + [$area yMax]) / 2}]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+            continue
+        }
+        if {[lindex [$inst getLocation] 1] < $middle} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+    }
+    return $nets
+}
+
+# Length bound of the far row's output nets, handed to the router's hook
+proc limit_far_row_nets {} {
+    if {![info exists ::far_row_max_length_um]} {
+        return
+    }
+    set ::far_row_nets [far_row_output_nets]
+    puts "far row: [llength $::far_row_nets] output nets, at most $::far_row_max_length_um um each"
+    flow_hook net_lengths
+}
+
 # Distances in database units on the manufacturing grid
 proc dbu {microns} {
     set units [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/common.tcl
 
 load_stage 6_groute
+limit_far_row_nets
 
 global_route
 # A wire across a slice can only run on M7, and the router's later passes

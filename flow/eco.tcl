@@ -6,6 +6,7 @@ source [file dirname [info script]]/common.tcl
 
 load_stage 7_droute $repair_corners
 set_propagated_clock [all_clocks]
+limit_far_row_nets
 
 # ------------------------------------------------------------------------------
 # Repair on extracted wires

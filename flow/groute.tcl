@@ -6,6 +6,7 @@ source [file dirname [info script]]/common.tcl
 
 load_stage 5_cts $repair_corners
 set_propagated_clock [all_clocks]
+limit_far_row_nets
 
 global_route -verbose -congestion_report_file $build_dir/reports/6_congestion.rpt
 estimate_parasitics -global_routing

@@ -103,3 +103,12 @@ set slew_margin_pct       15
 # three input ports up to 1.3 ps short at FF where the routed repair saw them
 # met (run 012).
 set eco_hold_margin       5
+
+# ------------------------------------------------------------------------------
+# Far row
+# ------------------------------------------------------------------------------
+# The far row's outputs cross the near row on M7, about 145 um from the slice
+# pin to the spine. Routes that jogged 45 to 51 um aside reached 235 um and a
+# 355 ps edge at SS against the 320 ps limit (run 012), so the router is asked
+# to keep each of these nets within this length.
+set far_row_max_length_um 175
