@@ -227,7 +227,7 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan
 
 check-floorplan:
-	python3 scripts/check_floorplan.py --build $(BUILD_DIR) --flow flow rae_slice rae
+	python3 scripts/check_floorplan.py --build $(BUILD_DIR) --flow flow --slice-lef $(SLICE_LEF) rae_slice rae
 
 # Settings with a low utilization and M7 signals against the placed slice
 check-floorplan-bad: place

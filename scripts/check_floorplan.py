@@ -241,13 +241,13 @@ def trace_chains(layout, first_stage):
     return chains, ends_on_first_stage
 
 
-def check_level(report, level, build, flow, tech_mk):
+def check_level(report, level, build, flow, tech_mk, slice_lef=None):
     settings = read_settings(flow / f"settings_{level}.tcl")
     placed = Def(build / level / "4_place.def")
 
     lefs = read_make_list(tech_mk, "TECH_CELL_LEFS") + read_make_list(tech_mk, "TECH_MACRO_LEFS")
     if level == "rae":
-        lefs.append(build / "rae_slice" / "abstract" / "rae_slice.lef")
+        lefs.append(slice_lef or build / "rae_slice" / "abstract" / "rae_slice.lef")
     sizes = read_lef_sizes(lefs)
     die_w = placed.die[2] - placed.die[0]
     die_h = placed.die[3] - placed.die[1]
@@ -375,6 +375,8 @@ def main():
     parser.add_argument("--build", type=Path, default=Path("build"))
     parser.add_argument("--flow", type=Path, default=Path("flow"))
     parser.add_argument("--tech-mk", type=Path, default=None)
+    parser.add_argument("--slice-lef", type=Path, default=None,
+                        help="the slice LEF that the top was built on (default: its abstract)")
     parser.add_argument("levels", nargs="+", choices=["rae_slice", "rae"])
     args = parser.parse_args()
     tech_mk = args.tech_mk or args.build / "tech" / "tech.mk"
@@ -382,7 +384,7 @@ def main():
     report = Report()
     for level in args.levels:
         try:
-            check_level(report, level, args.build, args.flow, tech_mk)
+            check_level(report, level, args.build, args.flow, tech_mk, args.slice_lef)
         except (Missing, KeyError, ValueError) as error:
             report.item(level, "inputs", False, str(error))
     print(f"{'FAIL' if report.failed else 'PASS'}: {report.failed} item(s) failed")
