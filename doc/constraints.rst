@@ -63,11 +63,12 @@ every cell and net                                delay        0.95       1.05
 ================================================  ===========  =========  =========
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` (pin Y). Every output of the
-top carries 4 fF. Every output of the slice carries 32 fF and is held to a
+top carries 4 fF. Every output of the slice carries 64 fF and is held to a
 transition of 150 ps, because a far-row slice drives its outputs across the
-near row into the spine, 160 to 180 um of M7 (29.9 fF in the first routed top,
-and a transition of up to 383 ps at SS at the far end with weaker drivers,
-runs/010 and its rerun). The slice files leave out the driver of the clock port when the
+near row on M7 to the first buffer at the spine, about 145 um and more where
+the router detours: 42 to 59 fF in sign-off's extraction of the top, which
+read up to 363 ps at SS at those buffers with the outputs sized for 32 fF
+(runs/012). The slice files leave out the driver of the clock port when the
 environment variable ``SDC_VIEWS`` is set. The slice's timing views must be
 written so, because the view writer would add that driver's delay (about
 25 ps) to every arc of the view.

@@ -537,7 +537,7 @@ Target                Holds                                       Reads
                       most 3% of the supply on each rail          items ``drop/NET`` of the check ir
 ``check-rc``          per-layer unit R and C within 5% of a fit   final layout, the sign-off run's
                       to extraction, pre-route capacitance        extraction (``parasitics/SS.spef``),
-                      within 15% of extraction for 95% of the     ``build/tech/layer_rc.tcl``, estimates of
+                      within 15% of extraction for 95% of the     ``build/tech/layer_rc_LEVEL.tcl``, estimates of
                       nets longer than 20 um, for the placement   ``scripts/rc_estimates.tcl``
                       and the global routing estimate
 ``check-margins``     after placement, clock tree and global      ``4_place``, ``5_cts`` and ``6_groute``
@@ -548,6 +548,13 @@ Target                Holds                                       Reads
                                                                   ``place_margin_ps``, ``cts_margin_ps`` and
                                                                   ``groute_margin_ps`` in the flow settings
 ====================  ==========================================  ===========================================
+
+Each level has its own layer table, ``tech/layer_rc_fitted_LEVEL.csv``, written
+by ``tech/make_tech.py --fit DEF SPEF --level LEVEL`` from a routed layout and
+sign-off's SS extraction of it; the technology set-up turns it into
+``build/tech/layer_rc_LEVEL.tcl``, which the flow of that level reads. A new
+fit changes the estimates of every stage, so the layout is built again after
+it and the check judges the table against the new layout.
 
 The layer fit is that of ``tech/make_tech.py --fit``: a least-squares fit of
 each net's extracted capacitance to its routed length per layer, and of its

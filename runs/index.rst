@@ -7,9 +7,9 @@ Run table
 ==========
 
 Each run that reached a layout stage is listed below, with the figures of the
-flow's own reports at SS (ideal clocks before the clock tree). Hold, overflow
-and DRC figures exist only from the clock tree and routing stages, which no
-run has reached yet.
+flow's own reports at SS (ideal clocks before the clock tree), or of
+sign-off for the sign-off runs (setup at SS, hold at the worst corner). Hold,
+overflow and DRC figures exist only from the clock tree and routing stages on.
 
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
 Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  DRC    Area             Record
@@ -27,4 +27,8 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 009     rae         route        +2.7 (grt)   0              n/a     0         0      647 x 337 um     009_top_route.rst
 010     rae         sign-off     +22.5        0              -58.9   0         0      647 x 337 um     010_top_signoff.rst
 011     rae_slice   sign-off     +77.9        0              +1.7    0         0      209 x 134 um     011_slice_signoff_pass.rst
+012     rae_slice   sign-off     +74.9        0              +7.7    0         0      209 x 134 um     012_limits_margins_rc.rst
+012     rae         sign-off     0            0              +5.8    0         0      647 x 337 um     012_limits_margins_rc.rst
+013     rae_slice   sign-off     +74.9        0              +7.7    0         0      209 x 134 um     013_full_signoff.rst
+013     rae         sign-off     +10.6        0              +5.8    0         0      647 x 337 um     013_full_signoff.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================

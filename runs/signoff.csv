@@ -13,15 +13,15 @@ rae,timed_endpoints,53950
 rae,wire_length_um,1.79853e+06
 rae_slice,bench_atomic_mops,1099.6
 rae_slice,bench_hit_latency_cycles,11
-rae_slice,cell_area_um2,9078.06
+rae_slice,cell_area_um2,9308.21
 rae_slice,core_area_um2,27264.8
 rae_slice,die_area_um2,28001.1
 rae_slice,excepted_endpoints,0
 rae_slice,exceptions,2
-rae_slice,hold_slack_ns,0.001741
+rae_slice,hold_slack_ns,0.007711
 rae_slice,period_ns,0.909
-rae_slice,power_mw,36.2487
-rae_slice,setup_slack_ns,0.077899
-rae_slice,synth_cells,48346
+rae_slice,power_mw,36.5285
+rae_slice,setup_slack_ns,0.074856
+rae_slice,synth_cells,48711
 rae_slice,timed_endpoints,62668
-rae_slice,wire_length_um,465492
+rae_slice,wire_length_um,466932
