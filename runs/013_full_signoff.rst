@@ -68,9 +68,12 @@ the judged one byte for byte.
 3 Top
 =====
 
-Run C passed every check that had finished when this record was written,
-except ir, which is open under ``rae:ir``; its DRC and the project checks
-(levels, goals, faults, record) were still running then.
+Run C took 81 minutes, most of it in DRC (442 of the die's 2,210 windows).
+
+.. code-block:: text
+
+   SIGNOFF OPEN rae (not signed off): 28 passed; open: ir; not applicable:
+   frozen, antenna, rebuilt, faults, record
 
 =========================  ==============================================
 Figure                     Value
@@ -90,7 +93,9 @@ mutants                    27 of 30 caught
 Checks passed: lock, size, placement, structure, design, crossings, equiv,
 rtl, grid, bench, macros, parasitics, electrical, corners, slack, coverage,
 power, routing, lvs, gatesim, exceptions, constrained, clocks, sdc,
-mutants. Not applicable: frozen, rebuilt, antenna. The survivors among the
+mutants, drc, levels and goals; the top's power is 234.3 mW with the six
+slices. Not applicable: frozen, rebuilt, antenna, faults, and record,
+whose figures this run wrote to ``runs/signoff.csv``. The survivors among the
 mutants are listed in the run's ``mutants/mutants.csv``: the execute
 arbiter's ``above_last`` in a slice, the clock mux select (scan mode only),
 the AXI write-last reset, a pseudo-LRU reset and a ``chain_set`` reset in
@@ -126,7 +131,8 @@ Check                 Verdict  Figure
                                pre-route C within 15% for 57.0% (placement) and 65.5% (global
                                route) of 6,012 nets against 95%; top: R within 0.1%, C of M2
                                +5.4% and M5 +7.5%, pre-route C 28.7% and 28.1% of 19,430 nets
-``check-ir``          FAIL     slice 0.56% + top 6.60% on VDD against 1.0%, 2.0% and 3.0% in all
+``check-ir``          FAIL     slice 0.56% + top 6.60% = 7.16% on VDD (6.15% on VSS), against 1.0%,
+                               2.0% and 3% in all
 ====================  =======  ====================================================================
 
 5 Not checked

@@ -1,16 +1,19 @@
 name,figure,value
-rae,cell_area_um2,9485.46
+rae,bench_atomic_mops,1099.6
+rae,bench_hit_latency_cycles,11
+rae,cell_area_um2,9403.18
 rae,core_area_um2,34132.1
 rae,die_area_um2,218059
 rae,excepted_endpoints,14192
 rae,exceptions,10
-rae,hold_slack_ns,0.004551
+rae,hold_slack_ns,0.00582
 rae,max_delays_ns,0.909
 rae,period_ns,0.909
+rae,power_mw,234.276
 rae,setup_slack_ns,0
 rae,synth_cells,35804
 rae,timed_endpoints,53950
-rae,wire_length_um,1.79853e+06
+rae,wire_length_um,1.77059e+06
 rae_slice,bench_atomic_mops,1099.6
 rae_slice,bench_hit_latency_cycles,11
 rae_slice,cell_area_um2,9308.21
