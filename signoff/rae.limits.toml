@@ -70,3 +70,9 @@ min    = 909
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 12
+
+# Outline at RTL freeze: about 2 to 1, from the slice outline and the
+# channels, 647.136 x 336.960 um
+[[goal]]
+figure = "die_area_um2"
+max    = 218060

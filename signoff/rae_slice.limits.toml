@@ -29,3 +29,8 @@ name           = ["scan_clk"]
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 62% starting utilization, 209.088 x 133.920 um
+[[goal]]
+figure = "die_area_um2"
+max    = 28002
