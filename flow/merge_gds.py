@@ -58,5 +58,8 @@ if missing:
         print(f"error: no layout for {name}")
     sys.exit(1)
 
-layout.write(out)
+# No time stamps, so that an unchanged layout streams out byte for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"wrote {out} with top cell {top.name}")
