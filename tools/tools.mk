@@ -6,6 +6,7 @@ THREADS   := 8
 
 # Hooks of the layout tool, sourced by the flow where a stage names them
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
+FLOW_HOOK_FILES   := $(wildcard tools/hooks/*.tcl)
 
 SYNTH_RUN := gatesyn tools/synth.tcl
 PNR       := laypnr -threads $(THREADS) -no_splash -no_init -exit

@@ -1,0 +1,14 @@
+# ==============================================================================
+# routed_repair.tcl : timing and hold repair on the routed database
+# ==============================================================================
+# Each round repairs on extracted wires, routes the changed nets again and is
+# undone if it lost. Hold comes in a second call, in which every buffer
+# outside the hold list is barred.
+repair_routed_timing -extract_args $::extract_args -skip_hold \
+    -setup_margin $::eco_setup_margin \
+    -design_args [list -slew_margin $::slew_margin_pct]
+
+begin_hold_repair
+repair_routed_timing -extract_args $::extract_args -skip_design \
+    -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin
+end_hold_repair 7_eco
