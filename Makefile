@@ -43,7 +43,7 @@ TECH_LAYER_RC := $(or $(TECH_LAYER_RC_$(LEVEL)),$(TECH_LAYER_RC))
 export $(filter TECH_%,$(.VARIABLES))
 
 TECH_SS   := $(TECH_DIR)/tech.mk $(TECH_LIB_SS) $(TECH_MACRO_LIBS_SS) $(TECH_DONT_USE) \
-             $(TECH_CLOCK_CELLS) $(TECH_HOLD_CELLS) $(TECH_LAYER_RC)
+             $(TECH_CLOCK_CELLS) $(TECH_HOLD_CELLS) $(TECH_DELAY_CELLS) $(TECH_LAYER_RC)
 TECH_VIEW := $(TECH_SS) $(TECH_LIB_TT) $(TECH_MACRO_LIBS_TT) $(TECH_LIB_FF) $(TECH_MACRO_LIBS_FF)
 
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
@@ -54,7 +54,7 @@ endif
 # Stage inputs
 # ------------------------------------------------------------------------------
 COMMON := flow/common.tcl flow/settings_$(LEVEL).tcl $(SDC_DIR)/$(LEVEL)_flow.sdc \
-          $(SDC_DIR)/$(LEVEL)_func.sdc $(TECH_SS)
+          $(SDC_DIR)/$(LEVEL)_func.sdc $(TECH_SS) $(FLOW_HOOK_FILES)
 
 FLOORPLAN_IN := $(NETLIST) $(COMMON) \
                 flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/pins.tcl

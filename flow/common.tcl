@@ -92,7 +92,7 @@ proc load_stage {name {corners ""}} {
     read_constraints flow
     read_rc
     set_dont_use [read_list [tech DONT_USE]]
-    set_dont_use [read_list [tech HOLD_CELLS]]
+    set_dont_use [read_list [tech DELAY_CELLS]]
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
 
@@ -163,6 +163,58 @@ proc limit_far_row_nets {} {
     set ::far_row_nets [far_row_output_nets]
     puts "far row: [llength $::far_row_nets] output nets, at most $::far_row_max_length_um um each"
     flow_hook net_lengths
+}
+
+# ------------------------------------------------------------------------------
+# Hold repair cells
+# ------------------------------------------------------------------------------
+# Hold repair takes any buffer that is not barred, so every buffer outside the
+# hold list is barred while it runs. The cells that it adds or resizes are
+# listed by master in the log.
+proc begin_hold_repair {} {
+    set hold   [read_list [tech HOLD_CELLS]]
+    set barred [read_list [tech DONT_USE]]
+    set ::hold_repair_barred {}
+    foreach cell [get_lib_cells */*] {
+        set name [get_name $cell]
+        if {[$cell is_buffer] && $name ni $hold && $name ni $barred} {
+            lappend ::hold_repair_barred $name
+        }
+    }
+    set ::hold_repair_barred [lsort -unique $::hold_repair_barred]
+    set_dont_use $::hold_repair_barred
+    unset_dont_use $hold
+    set ::hold_repair_before [cell_counts]
+}
+
+proc end_hold_repair {stage} {
+    unset_dont_use $::hold_repair_barred
+    set_dont_use [read_list [tech DELAY_CELLS]]
+
+    set hold  [read_list [tech HOLD_CELLS]]
+    set after [cell_counts]
+    set outside 0
+    foreach master [lsort [dict keys [dict merge $::hold_repair_before $after]]] {
+        set before [expr {[dict exists $::hold_repair_before $master] ? [dict get $::hold_repair_before $master] : 0}]
+        set now    [expr {[dict exists $after $master] ? [dict get $after $master] : 0}]
+        if {$now == $before} {
+            continue
+        }
+        set listed [expr {$master in $hold ? "hold list" : "resized"}]
+        if {$now > $before && $master ni $hold} {
+            incr outside [expr {$now - $before}]
+        }
+        puts [format "hold repair %-10s %-26s %+6d  %s" $stage $master [expr {$now - $before}] $listed]
+    }
+    puts "hold repair $stage: $outside cells added outside the hold list"
+}
+
+proc cell_counts {} {
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict incr counts [[$inst getMaster] getName]
+    }
+    return $counts
 }
 
 # Distances in database units on the manufacturing grid

@@ -183,8 +183,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $cts_margin_ps
-unset_dont_use [read_list [tech HOLD_CELLS]]
+begin_hold_repair
 repair_timing -hold -hold_margin 5
+end_hold_repair 5_cts
 detailed_placement
 check_placement -verbose
 

@@ -12,13 +12,14 @@ limit_far_row_nets
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
 set extract_args [list -ext_model_file [tech RCX_RULES]]
-extract_parasitics -for_timing {*}$extract_args
+extract_parasitics {*}$extract_args
 report_stage 7_eco_before
 
-repair_routed_timing -extract_args $extract_args \
-    -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -design_args [list -slew_margin $slew_margin_pct]
+# The repair of a routed database is a command of the layout tool. Without
+# its hook the routed database is kept as it is.
+flow_hook routed_repair
 check_antennas
 
 save_stage 7_eco
+extract_parasitics {*}$extract_args
 report_stage 7_eco

@@ -49,8 +49,11 @@ TEMPLATE_GROUPS = ("lu_table_template", "power_lut_template")
 # Cells of 0.33 drive and less are slow at SS and crowd their pins.
 WEAK_DRIVE = re.compile(r"x(p33|p25|p2)_ASAP7")
 
-# Hold repair cells, of which the delay cells are barred in synthesis
-HOLD_CELLS = ("HB1xp67", "HB2xp67", "HB3xp67", "HB4xp67", "BUFx2")
+# Hold repair takes only these cells, in RVT, the slowest flavour. The delay
+# cells are barred in synthesis in every flavour, and in layout outside hold
+# repair, so that no other step adds or swaps them.
+HOLD_CELLS = ("HB1xp67", "HB2xp67", "HB3xp67", "HB4xp67", "BUFx2", "BUFx3", "BUFx4")
+DELAY_CELLS = HOLD_CELLS[:4]
 HOLD_FLAVOUR = "R"
 
 # Clock tree buffers, root first
@@ -637,7 +640,8 @@ def write_make_fragment(kit, out, macro_views):
         views = [str(out / name) for name in macro_views if name.endswith(f"_{corner}.lib")]
         lines.append(f"TECH_MACRO_LIBS_{corner} := " + " ".join(views))
     for variable, name in (("TECH_DONT_USE", "dont_use.txt"), ("TECH_SYNTH_DONT_USE", "dont_use_synth.txt"),
-                           ("TECH_CLOCK_CELLS", "clock_cells.txt"), ("TECH_HOLD_CELLS", "hold_cells.txt")):
+                           ("TECH_CLOCK_CELLS", "clock_cells.txt"), ("TECH_HOLD_CELLS", "hold_cells.txt"),
+                           ("TECH_DELAY_CELLS", "delay_cells.txt")):
         lines.append(f"{variable:<17} := {out / name}")
     lines.append(f"TECH_LAYER_RC     := {out / 'layer_rc.tcl'}")
     for level in LEVELS:
@@ -693,12 +697,13 @@ def main():
             fail(f"{name} is missing or barred")
 
     # Scan cells come with scan insertion and delay cells with hold repair, so synthesis uses neither.
-    hold_only = [name for name in cells if name.split("_")[0] in HOLD_CELLS[:4]]
-    synth_dont_use = sorted(set(dont_use) | set(scans) | set(hold_only))
+    delay = sorted(name for name in cells if name.split("_")[0] in DELAY_CELLS)
+    synth_dont_use = sorted(set(dont_use) | set(scans) | set(delay))
 
     write_list(out / "dont_use.txt", dont_use)
     write_list(out / "dont_use_synth.txt", synth_dont_use)
     write_list(out / "hold_cells.txt", hold)
+    write_list(out / "delay_cells.txt", delay)
     write_list(out / "clock_cells.txt", clock)
     macro_views = copy_macro_views(kit, out)
     write_layer_rc(kit, out, None)
