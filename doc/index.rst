@@ -22,6 +22,11 @@ Protocol models            ``protocol_models.rst``   message and pipeline models
                                                      leave out
 Floorplan                  ``floorplan.rst``         outlines, macro and pin placement, power grid
 Constraints                ``constraints.rst``       clocks, port budgets and exceptions by mode
-Integration notes          ``integration.rst``       views, clocks, reset, scan and power for the chip
+Verification plan          ``verification.rst``      testbench, runs, own checks, flat timing, scan
+                                                     shift and results
+Layout flow                ``flow.rst``              technology set-up, cell lists, layer tables, stage
+                                                     margins and settings for the next blocks
+Integration notes          ``integration.rst``       views, pins, port timing, clocks, reset, scan,
+                                                     power and host port for the chip
 Design review              ``design_review.rst``     review findings, fixes and covering runs
 =========================  ========================  ===================================================

@@ -1,0 +1,538 @@
+.. ===========================================================================
+.. flow.rst : layout flow, cell lists, layer tables and margins
+.. ===========================================================================
+
+======================
+Putney-RAE Layout Flow
+======================
+
+1 Design
+========
+
+The flow builds each level of Putney-RAE from its synthesized netlist to a
+routed, filled layout, a GDS and the hand-off views. Make runs it one level at
+a time (``LEVEL=rae_slice`` or ``LEVEL=rae``), with one Tcl script per stage in
+``flow/``. Each stage reads the checkpoint of the stage before it and writes
+its own database and DEF in ``build/LEVEL``. The scripts use OpenROAD's
+commands, and the tools that run them are named in ``tools/``.
+
+The technology set-up is generated at build time from the installed ASAP7 kit
+by ``tech/make_tech.py`` and is never committed. It removes cells from use and
+narrows the choice of each step, but it changes no cell timing, power or
+geometry of the kit. The only values that the project measures and feeds
+back into the set-up are the layer tables of section 4.
+
+A next block keeps the technology set-up, the cell lists and the stage
+scripts. It writes its own settings, floorplan script and pin order, and it
+measures its own layer table and stage margins on its own routed layouts
+(section 7), because those of this block hold for this block only.
+
+Every figure below names the run in ``runs/`` that gave it. The SRAM views of
+the kit are typical only, so every timing figure through an SRAM is an
+estimate.
+
+2 Technology set-up
+===================
+
+2.1 Outputs
+-----------
+
+Make runs ``python3 tech/make_tech.py --out build/tech`` whenever the script
+or a fitted layer table changes. It reads the kit from
+``$FLOW_HOME/platforms/asap7`` and writes the files below into
+``build/tech``.
+
+================================  ==========================================  =============================
+File                              Content                                     Read by
+================================  ==========================================  =============================
+``asap7_SS.lib``, ``_TT``,        RVT, LVT and SLVT cells of the AO, INVBUF,  synthesis (SS), every layout
+``_FF``                           OA, SEQ and SIMPLE families in one library  stage, the timing views
+                                  per corner, with ``dont_use`` set on the
+                                  don't-use list
+``fakeram_256x128_SS.lib`` and    the kit's typical SRAM view, renamed for    as above
+the other five SRAM views         each corner
+``dont_use.txt``                  don't-use list (section 3.1)                every layout stage
+``dont_use_synth.txt``            don't-use list, scan flops and delay cells  synthesis
+``clock_cells.txt``               clock tree buffers, root first              clock tree stage
+``hold_cells.txt``                hold repair cells                           every layout stage
+``layer_rc.tcl``                  the kit's layer table                       a level that the set-up does
+                                                                              not list
+``layer_rc_rae_slice.tcl``,       each level's layer table (section 4)        layout stages of that level,
+``layer_rc_rae.tcl``                                                          its own checks
+``tech.mk``                       make variables ``TECH_*`` naming the kit's  Makefile
+                                  LEF, GDS and extraction rules and the
+                                  files above
+================================  ==========================================  =============================
+
+2.2 Changes to the kit
+----------------------
+
+The set-up makes the changes listed below. Everything else is the kit's.
+
+* Every cell of the don't-use list carries ``dont_use`` in the merged
+  libraries, so no tool that reads them can pick it.
+* Synthesis is also barred from the scan flops, which the scan swap puts in
+  after the floorplan, and from the delay cells, which only hold repair uses.
+* The clock tree is limited to five LVT buffers, and five RVT cells are kept
+  for hold repair alone (section 3).
+* The layer table of each level takes the fitted R and C of section 4 for
+  the layers that the level routes.
+* The SRAMs get their typical view at every corner. The constraints derate
+  it by 10%.
+
+One value is added that the kit's layer table lacks. M8 and M9 get a
+resistance from the kit's extraction rules (``RESOVER``), because the top's
+grid analysis needs it for its M8 and M9 mesh. Without a fitted table the
+clock wire estimate uses M5, because the kit's clock figure (51 ohm/um) is
+for M2 and M3 and the tree is routed from M4 up.
+
+2.3 Stops
+---------
+
+The set-up stops with an error, and make with it, in the cases below.
+
+* A kit file is missing, or a library group is not closed.
+* A unit attribute differs between the merged files, or a library group
+  other than a table template differs between them. Templates that two
+  families define with other indexes are renamed for the second family.
+* A cell is defined twice, or the three corners hold different cells or
+  different barred cells.
+* A cell of the clock tree or hold list is missing or barred.
+* A fit gives a non-positive value, or more than 1% of the routed nets are
+  missing from the extraction (section 4.3).
+
+No recorded run exercises these stops on a bad input.
+
+3 Cell lists
+============
+
+3.1 Don't-use list
+------------------
+
+The set-up derives the don't-use list from the libraries by the two rules
+below, in all three flavours. The list is the same at every corner.
+
+========================================  ======================================  =======================================
+Rule                                      Cells in the installed kit              Reason
+========================================  ======================================  =======================================
+drive of 0.33 or less (``xp33``,          ``A2O1A1Ixp33``, ``AOI21xp33``,         slow at SS, and they crowd their pins
+``xp25`` and ``xp2`` in the name)         ``INVxp33``, ``NAND2xp33``,
+                                          ``NOR5xp2`` and the other 30 cells
+                                          of those drives
+flip-flop with no scan twin of the same   ``DFFASRHQNx1``, ``DFFHQx4``,           the scan swap replaces each flop one
+clock edge and outputs                    ``DFFLQx4``                             for one, so a flop without a twin
+                                                                                  would stay out of the chains
+========================================  ======================================  =======================================
+
+Synthesis reads ``dont_use_synth.txt``, which adds the cells below to the
+list.
+
+==============================  ===============================================================
+Cells                           Reason
+==============================  ===============================================================
+every flop with an ``SI`` pin   scan is inserted in the layout, after the floorplan is sized
+(``SDFH*``, ``SDFL*``)          from the plain flops
+``HB1xp67`` to ``HB4xp67``,     delay cells are put in by hold repair in the layout
+all flavours
+==============================  ===============================================================
+
+3.2 Clock tree and hold lists
+-----------------------------
+
+The two lists below are written by ``tech/make_tech.py`` from the constants
+``CLOCK_CELLS`` and ``HOLD_CELLS`` at the head of the script. It checks that
+each cell exists and is not barred.
+
+================  ===================================================  ======================================
+List              Cells                                                Use
+================  ===================================================  ======================================
+clock tree        ``BUFx12f``, ``BUFx16f``, ``BUFx8``, ``BUFx6f``,     the tree builder's buffers, with the
+                  ``BUFx4``, all ``_ASAP7_75t_L``                      first as root buffer, in LVT, which
+                                                                       the specification leaves
+                                                                       unrestricted
+hold repair       ``HB1xp67``, ``HB2xp67``, ``HB3xp67``, ``HB4xp67``,  kept for hold repair, in RVT, the
+                  ``BUFx2``, all ``_ASAP7_75t_R``                      slowest flavour
+================  ===================================================  ======================================
+
+Every layout stage reads the hold list as don't-use, so placement, setup
+repair and the routed repair never pick these cells. The clock tree stage
+releases them just before its hold repair, which keeps 5 ps of hold in hand
+at SS and FF. That repair may also use any other buffer that is not barred.
+The routed repair runs with the list barred again.
+
+3.3 Cells named in the scripts
+------------------------------
+
+Some cell choices are made in the settings or in a stage script and not by
+the set-up. They are listed below.
+
+=====================================  ============================================  ===================================
+Cells                                  Where                                         Use
+=====================================  ============================================  ===================================
+``TAPCELL_ASAP7_75t_R``                ``tap_cell`` in the settings                  taps every 25 um and end caps
+``DFFHQNx1`` to ``x3`` as ``SDFHx1``   ``scan_flop_map`` in the settings             scan swap, same drive and polarity
+to ``x3``
+``DFFASRHQN*``, ``DFFHQx4*``           ``flow/scan_swap.tcl``                        refused: the stage stops, because
+                                                                                     neither has a scan twin
+``DLLx1_ASAP7_75t_R``                  ``lockup_cell`` in the settings               lockup latches of the chains
+``BUFx6f_ASAP7_75t_R``,                ``scan_enable_buffer`` and                    ``scan_en`` tree, leaves and trunk
+``BUFx12f_ASAP7_75t_R``                ``scan_enable_trunk`` in the settings
+``BUFx6f_ASAP7_75t_R``                 ``scan_out_buffer`` in the settings           the slice's scan outputs
+``BUFx2_ASAP7_75t_L``                  ``port_buffer_cell``, ``flow/common.tcl``     input and output port buffers
+``BUFx10_ASAP7_75t_L``                 ``constant_output_buffer_cell``,              buffer of an output that the RTL
+                                       ``flow/common.tcl``                           holds constant
+``DECAPx10`` to ``x1``, ``FILLER``,    ``flow/finish.tcl``                           fill, in each flavour, because a gap
+``FILLERxp5``, in R, L and SL                                                        takes the implant of its neighbours
+=====================================  ============================================  ===================================
+
+The constant output buffer was sized in run 012. With ``BUFx2`` the slice's
+``rsp_data[127:120]`` reached 204 ps at 32 fF, and ``BUFx4f`` 189 ps at
+56 fF, against the 150 ps output transition of the slice's constraints.
+
+4 Layer tables
+==============
+
+4.1 Values
+----------
+
+Placement and global routing estimate wire delay from a per-layer unit
+resistance and capacitance. The kit's table (``setRC.tcl``) is a fit to other
+designs. Run 012 found its R on M2 to M4 up to 55% above OpenRCX extraction
+of this block, and the top's denser M2, M4 and M6 extract more capacitance
+than the slice's. Each level therefore has its own table,
+``tech/layer_rc_fitted_LEVEL.csv``, fitted to sign-off's SS extraction of
+that level's routed layout in run 012. The set-up turns it into
+``build/tech/layer_rc_LEVEL.tcl``, and make hands each level its own file.
+
+The values are listed below, in ohm/um and fF/um. A layer that a level does
+not route keeps the kit's value. The signal and clock rows are the estimates
+for wires before routing, averaged over the routed length of the signal or
+clock nets.
+
+=======  ======  =======  =========  ==========  =======  ========
+Layer    Kit R   Kit C    Slice R    Slice C     Top R    Top C
+=======  ======  =======  =========  ==========  =======  ========
+M2       46.2    0.1845   29.7       0.1895      29.7     0.2123
+M3       36.3    0.1540   31.3       0.1271      31.3     0.1145
+M4       20.3    0.1894   18.0       0.1766      18.0     0.2070
+M5       19.3    0.1716   19.0       0.1543      19.0     0.1536
+M6       11.9    0.1761   11.9       0.1747      11.9     0.2488
+M7       12.5    0.1470   kit        kit         12.5     0.1248
+signal   32.3    0.1733   19.8       0.1615      17.0     0.1800
+clock    51.4    0.1445   21.3       0.1605      20.1     0.1829
+=======  ======  =======  =========  ==========  =======  ========
+
+M1 carries no signal wire and keeps the kit's R with a capacitance of
+1e-10 fF/um. Vias keep the kit's resistance. The clock tree stage builds the
+tree with the M5 values for its wire estimate (``set_wire_rc -clock -layer
+M5``), and the later stages read the clock row.
+
+4.2 Agreement
+-------------
+
+The specification asks for each layer's unit R and C within 5% of
+extraction, and for pre-route capacitance within 15% of extraction for 95%
+of the nets longer than 20 um. ``make check-rc`` judges both on the final
+layout of a level against sign-off's SS extraction (Putney-RAE Verification
+Plan, section 11). The figures of run 013 are listed below.
+
+=============================  ==========================  ==========================
+Item                           Slice                       Top
+=============================  ==========================  ==========================
+layer R                        every layer within 0.1%     every layer within 0.1%
+layer C                        within 4.4%, but M2 +8.3%   M2 +5.4%, M5 +7.5%
+pre-route C within 15%         57.0% placement,            28.7% placement,
+                               65.5% global route          28.1% global route
+                               (6,012 nets)                (19,430 nets)
+=============================  ==========================  ==========================
+
+Both targets are missed and stand open in ``signoff/pending``. Run 012 found
+that the per-layer fit moves by up to 8% between layouts of the same flow (M2
+and M3 of the slice in opposite directions), so a table fitted to one layout
+misses the next by that much.
+
+4.3 Fit
+-------
+
+``tech/make_tech.py --fit DEF SPEF --level LEVEL`` rewrites
+``tech/layer_rc_fitted_LEVEL.csv`` and then runs the whole set-up. The DEF is
+a routed layout and the SPEF its OpenRCX extraction at SS. ``--fit`` may be
+given more than once, and the fit then runs over the nets of every pair.
+
+The fit reads each net's routed length on each layer and its via count on
+each cut layer from the DEF, and its total capacitance and summed resistance
+from the SPEF. Over the nets of at least 20 um (``--fit-min-length``) it makes
+two least-squares fits, weighted by the inverse of each net's own value so
+that short and long nets count alike. Capacitance is fitted against routed
+length per layer, and resistance against routed length per layer and via
+count per cut layer.
+
+Each layer's coefficients give its row, with the number of nets and the
+length of wire behind it. The signal and clock rows are the layer values
+weighted by the share of each layer in the routed length of the signal and
+clock nets. The fit stops when more than 1% of the routed nets are missing
+from the SPEF, and when a value comes out zero or negative, which means that
+too little wire lies on that layer. The CSV is a generated file and says so
+in its first line, with the files that it was fitted to.
+
+For this block the inputs were the final DEF of each level and sign-off's
+``parasitics/SS.spef`` of the slack and electrical runs of run 012. For
+example:
+
+.. code-block:: text
+
+   python3 tech/make_tech.py --out build/tech --level rae_slice \
+       --fit build/rae_slice/final/rae_slice.def \
+             build/signoff-run/rae_slice/parasitics/SS.spef
+
+A new table changes the estimates of every stage. The set-up runs again, the
+content stamps of every stage that reads the table change, and the level is
+built again from the floorplan. ``make check-rc`` must then be run on the new
+layout, because the table is judged against the layout that it produced.
+
+5 Stage margins
+===============
+
+5.1 Definition
+--------------
+
+Setup repair after placement, after the clock tree and after global routing
+aims at a positive slack at SS, the stage margin. There is no margin at
+sign-off. The values are ``place_margin_ps``, ``cts_margin_ps`` and
+``groute_margin_ps`` in ``flow/settings_LEVEL.tcl``, and ``flow/common.tcl``
+sets each to 0 unless the level's settings set it.
+
+A margin holds when the stage's slack less its margin is optimistic by no
+more than 15 ps for 95% of the 2,000 endpoints with the worst sign-off setup
+slack. It is measured by two scripts, which ``make check-margins LEVEL=...``
+runs once a level has been built and judged by sign-off:
+
+* ``scripts/stage_slacks.tcl`` times each endpoint in the ``4_place``,
+  ``5_cts`` and ``6_groute`` databases with the functional constraints at SS
+  and the stage's own parasitics (placement estimates with ideal clocks,
+  placement estimates with the built tree, and new global routes), and writes
+  the worst slack of each endpoint.
+* ``scripts/check_margins.py`` takes the 2,000 worst endpoints of sign-off's
+  SS timing (``timing/func/SS/sta.tsv``), computes for each stage the stage
+  slack less the margin less the sign-off slack, and passes a stage when 95%
+  of them are 15 ps or less. An endpoint that a stage does not time counts as
+  outside, and a stage with no margin setting fails.
+
+5.2 Values
+----------
+
+Each margin is the optimism of its stage at margin 0, at the 95th percentile
+of the 2,000 endpoints, less the 15 ps that the specification allows. The
+values are derived below for the slice, from run 012.
+
+==============  ==========================  ===========================  ==========
+Stage           Optimism at margin 0        Derivation                   Margin
+                (95th percentile, run 012)
+==============  ==========================  ===========================  ==========
+placement       +123.4 ps                   see below                    195 ps
+clock tree      +76.0 ps                    76.0 - 15 = 61               62 ps
+global route    -13.8 ps                    below 15 ps                  0 ps
+==============  ==========================  ===========================  ==========
+
+The placement margin could not be taken from the optimism at margin 0. With
+the fitted layer table the placed slack already starts above 110 ps, so a
+margin of 110 ps repaired nothing and left the 95th percentile at +76.5 ps.
+A margin of 175 ps left it at +25.4 ps, and 195 ps takes in that tail. The
+clock tree margin is set 1 ps above its difference.
+
+The top has no margins. After placement its estimate is 258 ps optimistic in
+the median (run 012). On the worst endpoint, ``axi_rdata[136]`` into
+``u_axi.r_data_q[136]``, the capture flop is clocked 78 ps before the mean
+arrival from which the port budgets count, and hold repair later adds two
+``HB4xp67`` delay cells (215 ps) on the input. Placement, with ideal clocks,
+sees neither. No margin has been set for the top.
+
+5.3 Results
+-----------
+
+The margin check of run 013 gave the figures below, as the share of the
+2,000 worst endpoints within 15 ps.
+
+============  =================================  =================================
+Stage         Slice                              Top (no margins)
+============  =================================  =================================
+placement     95.3% (margin 195 ps), pass        8.4% (95th percentile +309.4 ps)
+clock tree    99.9% (margin 62 ps), pass         79.3% (95th percentile +88.5 ps)
+global route  98.7% (margin 0), pass             95.3%, pass
+============  =================================  =================================
+
+The top's placement and clock tree items stand open in ``signoff/pending``.
+
+6 Stages and settings
+=====================
+
+6.1 Stages
+----------
+
+The stages, their scripts and checkpoints are listed below. A stage runs
+again only when the content of one of its inputs changes (a hash stamp in
+``build/LEVEL/stamps``), never on a new date alone.
+
+================  ======================================  =====================================================
+Checkpoint        Scripts                                 Steps
+================  ======================================  =====================================================
+``1_floorplan``   ``floorplan.tcl``,                      outline from the netlist, SRAMs or slices, rows,
+                  ``floorplan_LEVEL.tcl``, ``pins.tcl``,  taps and end caps, ports in the written order,
+                  ``pins_rae.tcl`` (top)                  supply connections
+``2_pdn``         ``pdn.tcl``, ``pdn_LEVEL.tcl``,         M1 and M2 rails, M5 and M6 straps, the level's grid
+                  ``bumps.tcl`` (top)                     above M6 or round the SRAMs, bump sources
+``3_scan_swap``   ``scan_swap.tcl``                       every plain flop swapped for its scan twin, ``SE``
+                                                          on ``scan_en``
+``4_place``       ``place.tcl``, ``scan_stitch.tcl``      timing-driven global placement with ``scan_en`` held
+                                                          at 0, chains and ``scan_en`` tree by location,
+                                                          electrical and setup repair, legalization
+``5_cts``         ``cts.tcl``                             port buffers, clock tree, SRAM clock pins at leaf
+                                                          level, constraints read again, electrical, setup
+                                                          and hold repair at SS and FF
+``6_groute``      ``groute.tcl``                          global route, setup repair on its parasitics
+``7_droute``      ``droute.tcl``                          detailed route in two calls, antenna check
+``7_eco``         ``eco.tcl``                             extraction with the kit's rules, repair of setup,
+                                                          hold and slew on the extracted wires
+``8_finish``      ``finish.tcl``                          fill, final DEF, extraction report
+``final/``        ``merge_gds.py``                        GDS merge, the SRAMs as empty cells
+``views/``        ``views.tcl``                           LEF, netlist, SPEF, then Liberty at SS, TT and FF,
+                                                          each corner in a session of its own
+================  ======================================  =====================================================
+
+Three steps differ from a stock flow and carry over to a next block
+unchanged:
+
+* The SRAM clock pins are taken off the clock net before the tree is built,
+  because the tree builder would give them a tree of their own, clocked well
+  ahead of the registers. Each is then driven by a buffer of its own next to
+  the pin, fed from the same net as the nearest leaf buffer.
+* After the tree is built the flow sets ``::clock_tree_built`` and reads the
+  constraints again, so that the port budgets count from the built tree.
+* Detailed routing runs in two calls. A wire across a slice can only run on
+  M7, and the router's later passes rip up too little of it, so the second
+  call starts again from the standing wires with wide passes.
+
+6.2 Settings
+------------
+
+Each level's settings file is sourced by ``flow/common.tcl`` after the
+defaults. The settings are listed below by stage. The last column says where
+each value comes from: the kit, the flow, the specification, this block's
+floorplan or ports (design), or a measurement on this block's layouts. A next
+block keeps the kit and flow values, takes the specification values from its
+own specification, and derives the floorplan, design and measured values
+again.
+
+=============================  =========================  =========================  =============
+Setting                        Slice                      Top                        From
+=============================  =========================  =========================  =============
+**Floorplan**
+``start_utilization``          0.62                       n/a                        specification
+``aspect_ratio``               1.57                       n/a                        floorplan
+``core_margin``                1.08 um                    1.08 um                    kit (4 rows)
+die grid (``floorplan.tcl``)   0.432 um x 2.16 um         0.432 um x 2.16 um         kit tracks
+``macro_layout``               six SRAMs, MY and R0       n/a                        floorplan
+``macro_halo``,                2.16 um                    2.16 um                    floorplan
+``macro_row_halo``
+``macro_back_gap``             2.16 um                    n/a                        floorplan
+``spine_height``               n/a                        54 um                      specification
+``column_channel``,            n/a                        6.48 um, 8.64 um           floorplan
+``row_channel``
+``slice_edge_gap``             n/a                        2.16 um                    floorplan
+``slice_layout``               n/a                        two rows of three, R0      floorplan
+``pin_groups``, pin order      seven groups               ``pins_rae.tcl``           floorplan
+``pin_layers``                 M5, M3                     M5, M3                     kit tracks
+``pin_step``                   0.108 um                   0.216 um                   floorplan
+``pin_group_gap``              1.728 um                   2.16 um                    floorplan
+``pin_end_margin``             n/a                        20 um                      floorplan
+``tap_distance``               25 um                      25 um                      kit
+**Routing layers**
+``signal_layers``              M2 to M6                   M2 to M7                   specification
+``clock_layers``               M4 to M6                   M4 to M7                   flow
+**Power grid**
+M5 straps                      0.12 um, 5.4 um pitch      0.12 um, 5.4 um pitch      flow
+M6 straps                      0.288 um, 5.4 um pitch     0.288 um, 5.4 um pitch     flow
+M7 strap pairs                 n/a                        0.544 um, 20 um pitch      floorplan
+M8 mesh                        n/a                        1.6 um, 20 um pitch        flow
+M9 mesh                        n/a                        1.6 um                     flow
+``bump_pitch``                 n/a                        50 um                      specification
+``pdn_pin_layer``              M6                         M9                         specification
+**Scan**
+``scan_chains``                8                          8                          specification
+``scan_enable_fanout``         24                         24                         flow
+**Placement**
+``place_density``              0.66                       0.5                        flow
+``place_margin_ps``            195                        0                          measured
+**Clock tree**
+``clock_max_skew``             30 ps                      30 ps                      flow
+``repair_corners``             SS, FF                     SS, FF                     specification
+``extra_port_buffers``         none                       ``scan_clk``               design
+``cts_margin_ps``              62                         0                          measured
+hold margin (``cts.tcl``)      5 ps                       5 ps                       flow
+**Global routing**
+``groute_margin_ps``           0                          0                          measured
+``far_row_max_length_um``      n/a                        175 um                     floorplan
+**Repair of slew**
+``slew_margin_pct``            0                          15%                        measured
+**Routed repair**
+``eco_setup_margin``           0                          0                          flow
+``eco_hold_margin``            5 ps                       5 ps                       measured
+=============================  =========================  =========================  =============
+
+The measured values other than the stage margins come from run 012, as the
+settings files record:
+
+* ``slew_margin_pct``: sign-off read 13 top pins up to 383 ps against the
+  320 ps limit at SS, where the routed repair saw 4.
+* ``eco_hold_margin``: sign-off read a slice input 1.9 ps short at SS and
+  three top inputs up to 1.3 ps short at FF, where the routed repair saw them
+  met.
+* ``far_row_max_length_um``: far-row output routes that jogged 45 to 51 um
+  aside reached 235 um and a 355 ps edge at SS against 320 ps. The bound is
+  handed to the router through a hook in ``tools/hooks``.
+
+6.3 Make variables
+------------------
+
+The make variables that steer the flow are listed below.
+
+====================  ==============================  ===================================================
+Variable              Default                         Use
+====================  ==============================  ===================================================
+``LEVEL``             ``rae_slice``                   level to build
+``THREADS``           8                               threads of every tool call
+``SLICE_VIEWS``       ``abstract``                    slice views that the top reads: the early abstract,
+                                                      or ``views`` of the finished slice
+``ABSTRACT_FROM``     ``5_cts``                       checkpoint of the early abstract
+``GDS_ALLOW_EMPTY``   ``fakeram.*``                   cells that may stay empty in the GDS, because the
+                                                      kit has no SRAM layout
+``PLATFORM_DIR``      ``$FLOW_HOME/platforms/asap7``  kit
+====================  ==============================  ===================================================
+
+7 Starting a new block
+======================
+
+A next block starts from a copy of this repository's ``tech/``, ``flow/``,
+``scripts/``, ``tools/`` and make files and takes these steps.
+
+1. Add the level's name to ``LEVELS`` in the Makefile and in
+   ``tech/make_tech.py``, so that it gets a layer table of its own, and to
+   the synthesis rule in ``tools/``. Write its RTL file list and its
+   constraints by mode, with a flow file. The few places that name this
+   design's hierarchy (the slice's views in ``flow/common.tcl``, the slice
+   master in ``flow/scan_stitch.tcl``) are adapted to the new one.
+2. Write ``flow/settings_LEVEL.tcl`` with every specification and floorplan
+   value of section 6.2 and all margins at 0, and ``flow/floorplan_LEVEL.tcl``
+   and ``flow/pdn_LEVEL.tcl`` for its outline, macros, pins and grid. The
+   level starts on the kit's layer table.
+3. Build the level to a routed, finished layout (``make gds LEVEL=...``) and
+   run ``signoff run --only slack,electrical`` on it, which gives the SS
+   extraction and the timer's endpoint slacks.
+4. Fit the level's layer table (section 4.3), commit the CSV, and build the
+   level again.
+5. Judge the new layout with sign-off and ``make check-rc``, then read each
+   stage's optimism from ``make check-margins`` at margin 0 and set the
+   margins as in section 5.2. A placement margin must be checked on a new
+   build, because setup repair only acts where the estimate falls below the
+   margin.
+6. Repeat steps 3 to 5 until both checks pass on the same layout.
