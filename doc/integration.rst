@@ -6,180 +6,476 @@
 Putney-RAE Integration Notes
 =============================
 
-Putney-RAE is delivered as a hardened top level (``rae``) that contains six
-copies of one hardened slice (``rae_slice``). The chip places ``rae`` as one
-macro beside the transport and DMA block, with every signal pin on its south
-edge. The slice views are delivered as well, for flat timing of the chip.
-Sizes, budgets and their derivations are given in the specification, and
-ports, records and registers in the interface specification.
-
-1 Views
-=======
-
-The views below are built by the Makefile from a clean checkout, from the
-final routed databases of each level. No measured view exists yet, and the
-runs that make them will be listed in runs/.
-
-===================  ===================================  ===================================
-View                 ``rae``                              ``rae_slice``
-===================  ===================================  ===================================
-GDS                  whole unit, slices merged            one slice
-LEF abstract         signal pins on the south edge,       signal pins on the south edge,
-                     signals on M1 to M7, supply on M9    M7 left free, supply pins on M6
-Liberty              SS, TT and FF                        SS, TT and FF
-Verilog netlist      routed, scan stitched                routed, scan stitched
-SPEF                 top nets, slices excluded            one slice, read once per instance
-SDC                  func and shift                       func and shift
-===================  ===================================  ===================================
-
-The Liberty corners are listed below. Each corner's view is written in a
-session of its own, from constraints without a driving cell on the clock
-port, so the fast view carries fast delays and no driver delay is counted
-twice.
-
-======  ========  ===========  ================================
-Corner  Voltage   Temperature  Use
-======  ========  ===========  ================================
-SS      0.63 V    100 C        setup and hold, with 5% OCV
-TT      0.70 V    25 C         power
-FF      0.77 V    0 C          hold, with 5% OCV
-======  ========  ===========  ================================
-
-The SRAM views of the kit are typical only, so every SS and FF figure that
-passes through a macro rests on a derated typical model and is an estimate.
-
-2 Placement and pins
-====================
-
-The top is a rectangle of about 660 by 340 um. All 1,789 signal pins stand on
-the south edge, grouped by interface and in bit order, in the order of the
-transport and DMA block. The request and response groups sit near the centre
-in front of the dispatcher and merger, and the AXI groups toward the two ends
-in front of the arbiter. The interface specification, section 12, gives the
-order group by group for both levels. The chip's wiring to these pins must
-keep that order, so that no bus crosses itself at the boundary.
-
-The top routes signals on M1 to M7 and its supply on M8 and M9, so the chip
-routes no signal over the unit.
-
-3 Clocks
+1 Design
 ========
 
-The unit takes two clocks, listed below. They are asynchronous to each other
-and are never active in the same mode.
+Putney-RAE is delivered as a hardened top level (``rae``) that contains six
+copies of one hardened slice (``rae_slice``). The chip places ``rae`` as one
+block beside the transport and DMA block, with every signal pin on its south
+edge. The die is 647.136 by 336.960 um (run 013). The unit runs from one core
+clock of 1.1 GHz, takes requests and invalidations from the transport block,
+returns responses to it and reaches host memory through one AXI4 master.
 
-==============  ======  ========  ================================================
-Port            Mode    Period    Note
-==============  ======  ========  ================================================
-``clk``         func    0.909 ns  core clock, 1.1 GHz
-``scan_clk``    shift   5.0 ns    200 MHz, used only while ``scan_mode`` is high
-==============  ======  ========  ================================================
+Ports, records and registers are given in the Putney-RAE Interface
+Specification, and sizes, budgets and their derivations in the Putney-RAE
+Specification. Every figure below names the run in ``runs/`` that gave it.
+Figures through an SRAM rest on the kit's typical-only SRAM views and are
+estimates.
+
+The slice is signed off (SIGNOFF PASS, run 013). The top is not: its sign-off
+run passed 28 checks and left the static drop open (SIGNOFF OPEN, run C of
+run 013), as section 8 describes.
+
+2 Views
+=======
+
+The Makefile builds the views below from a clean checkout, each from the
+final routed database of its level.
+
+===================  =====================================  =====================================
+View                 ``rae``                                ``rae_slice``
+===================  =====================================  =====================================
+GDS                  whole unit, slices merged              one slice
+                     (``make gds LEVEL=rae``)               (``make gds LEVEL=rae_slice``)
+LEF abstract         signal pins on the south edge on M3    signal pins on the south edge on M3
+                     and M5, routing up to M7, supply pins  and M5, routing up to M6, supply pins
+                     on M9                                  on M6
+Liberty              SS, TT and FF                          SS, TT and FF
+Verilog netlist      routed, scan stitched                  routed, scan stitched
+SPEF                 top nets, slices excluded              one slice, read once per instance
+SDC                  ``func`` and ``shift``                 ``func`` and ``shift``
+===================  =====================================  =====================================
+
+``make views LEVEL=rae_slice`` writes the slice's LEF, Liberty, netlist, SPEF
+and SDC into ``build/rae_slice/views``, and the top of run 013 was built and
+judged on those views. The same target for the top has not been run in a
+recorded run, so no Liberty or LEF view of ``rae`` has been checked yet.
+
+The Liberty corners are listed below. Each corner's view is written in a
+session of its own, from the functional constraints without the driving
+cells, so that the fast view carries fast delays and no driver delay is
+counted twice.
+
+======  ========  ===========  ==========================================
+Corner  Voltage   Temperature  Use
+======  ========  ===========  ==========================================
+SS      0.63 V    100 C        setup and hold, with 5% OCV, and power
+TT      0.70 V    25 C         setup and hold at typical
+FF      0.77 V    0 C          hold, with 5% OCV
+======  ========  ===========  ==========================================
+
+3 Pins
+======
+
+3.1 Order
+---------
+
+All 1,789 signal pins of the top stand on its south edge, in the order of
+``flow/pins_rae.tcl``. The groups form three blocks, each in front of the
+spine logic that serves it: the read side of the AXI arbiter in the west,
+the dispatcher, configuration and merger in the centre, and the write side
+of the arbiter in the east. Inside a group the scalar signals come first in
+the order given, and each bus runs from bit 0 in the west to its top bit in
+the east. The chip's wiring must keep this order, so that no bus crosses
+itself at the boundary.
+
+The groups are listed below from west to east, with the place of their first
+and last pin in the final layout of run 013 (x from the die's west edge).
+
+=============  ==================================================  ======  ==================
+Group          Pins in order                                       Count   x (um)
+=============  ==================================================  ======  ==================
+AXI R          ``axi_rvalid``, ``axi_rready``, ``axi_rid``,        525     19.980 to 133.164
+               ``axi_rresp``, ``axi_rlast``, ``axi_rdata``
+AXI AR         ``axi_arvalid``, ``axi_arready``, ``axi_arid``,     99      135.549 to 156.717
+               ``axi_araddr``, ``axi_arlen``, ``axi_arsize``,
+               ``axi_arburst``, ``axi_arlock``, ``axi_arcache``,
+               ``axi_arprot``, ``axi_arqos``
+invalidation   ``inv_valid``, ``inv_ready``, ``inv_addr``          66      269.916 to 283.941
+request        ``req_valid``, ``req_ready``, ``req_data``          258     286.332 to 341.829
+control        ``clk``, ``scan_clk``, ``rst_n``, ``scan_mode``,    13      344.220 to 346.812
+               ``scan_en``, ``scan_in``
+response       ``rsp_valid``, ``rsp_ready``, ``rsp_data``          130     349.173 to 377.052
+scan out       ``scan_out``                                        8       469.884 to 471.393
+AXI AW         ``axi_awvalid``, ``axi_awready``, ``axi_awid``,     99      473.772 to 494.940
+               ``axi_awaddr``, ``axi_awlen``, ``axi_awsize``,
+               ``axi_awburst``, ``axi_awlock``, ``axi_awcache``,
+               ``axi_awprot``, ``axi_awqos``
+AXI B          ``axi_bvalid``, ``axi_bready``, ``axi_bid``,        12      497.313 to 499.692
+               ``axi_bresp``
+AXI W          ``axi_wvalid``, ``axi_wready``, ``axi_wlast``,      579     502.065 to 626.913
+               ``axi_wstrb``, ``axi_wdata``
+=============  ==================================================  ======  ==================
+
+The Interface Specification, section 12.1, lists the groups in another
+order. The layout follows the order above. ``make check-floorplan`` holds
+every signal pin to the south edge, but no script checks the order itself.
+
+3.2 Layers
+----------
+
+Consecutive pins alternate between M5 and M3 with a step of 0.216 um, so each
+layer carries a pin every 0.432 um, and a gap of 2.16 um separates the
+groups. The west and east blocks end 20 um from the die's corners, and the
+centre block is centred on the die. The top routes its signals on M1 to M7
+and its supply on M8 and M9, so the chip routes no signal over the unit.
+
+4 Clocks and modes
+==================
+
+The unit has two clocks, listed below. They are asynchronous to each other,
+each runs in one mode only, and the unit never times one against the other.
+
+==============  ======  ========  ===============  ========================================
+Port            Mode    Period    Uncertainty      Note
+==============  ======  ========  ===============  ========================================
+``clk``         func    0.909 ns  27 ps setup,     core clock, 1.1 GHz
+                                  8 ps hold
+``scan_clk``    shift   5.0 ns    27 ps setup,     200 MHz, used only while ``scan_mode``
+                                  8 ps hold        is high
+==============  ======  ========  ===============  ========================================
 
 ``rae_clock_mux`` at the top selects ``scan_clk`` while ``scan_mode`` is high
 and drives one tree for the top's registers and the six slice clock pins. The
-top's tree is balanced against the slices' own insertion delay, so the chip
-balances only to the ``clk`` pin of ``rae``, whose insertion delay is in the
-top's Liberty. ``scan_mode`` must change only while both clocks are stopped,
-to avoid a short pulse at the mux output.
+chip drives one clock pin of ``rae`` in each mode. ``scan_mode`` must change
+only while both clocks are stopped, to avoid a short pulse at the mux output.
 
-4 Reset
+Sign-off holds each mode's static inputs by case analysis, as listed below.
+The chip must hold the same values in functional mode.
+
+=====  ==================================================  =========================================
+Mode   Held                                                Effect
+=====  ==================================================  =========================================
+func   ``scan_mode`` 0, ``scan_en`` 0, ``scan_clk`` 0      ``clk`` and the reset synchronizer are
+                                                           selected, and every flop loads its data
+shift  ``scan_mode`` 1, ``scan_en`` 1, ``clk`` 0,          ``scan_clk`` is selected, every flop
+       ``rst_n`` 1                                         loads its scan input, and the reset is
+                                                           held inactive through the shift
+=====  ==================================================  =========================================
+
+``scan_in`` is unused in functional mode and should be tied low.
+
+5 Timing at the ports
+=====================
+
+5.1 Budgets
+-----------
+
+The port budgets are the delays that the chip may use outside the unit. They
+count from the mean arrival of the mode's clock at the unit's registers, and
+each holds in both directions of its interface. Every top port is registered
+next to its pin, so the unit adds no combinational path between its pins.
+The budgets of each mode are listed below, with the minimum delay in every
+case 0.
+
+=============================  ============================================  =========  =========
+Ports                          Interface                                     func       shift
+=============================  ============================================  =========  =========
+``req_*``                      request                                       410 ps     2,500 ps
+``rsp_*``                      response                                      365 ps     2,500 ps
+``axi_*``                      AXI4 master                                   455 ps     2,500 ps
+``inv_*``                      invalidation                                  455 ps     2,500 ps
+``scan_in``, ``scan_out``      scan chains                                   455 ps     2,500 ps
+``scan_en``                    scan enable                                   held at 0  held at 1
+``rst_n``                      reset                                         see below  held at 1
+=============================  ============================================  =========  =========
+
+The functional budgets of the four interfaces are the specification's. The
+shift budget is 50% of the 5 ns period. The scan ports carry no data in
+functional mode and get the AXI budget there, so that no port is left without
+a delay. The constraints
+that hold these budgets are ``constraints/rae_func.sdc`` and
+``constraints/rae_shift.sdc``, and sign-off holds them to the limits in
+``signoff/rae.limits.toml`` and ``signoff/rae.toml``.
+
+Each input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and each output with
+a load of 4 fF. An output that drives more is slower than sign-off assumed,
+so the chip's first cell on each output belongs next to the pin. ``rst_n``
+is bounded to 909 ps from the pin to the first stage of the reset
+synchronizer and has no hold check, because the synchronizer takes any
+arrival time.
+
+5.2 Timing model
+----------------
+
+Each level's Liberty view is a timing model written from its routed layout
+and extracted parasitics, with the functional constraints. The top's own
+sign-off times each slice through the slice's view, and the flat timing of
+the top times the slices with their own cells and wires. Sign-off and flat
+timing of run 013 gave the figures below.
+
+==============================  ==========================================================
+Figure                          Value (run 013)
+==============================  ==========================================================
+top setup, func                 +10.6 ps SS, +137.7 ps TT, +205.9 ps FF
+top setup, shift                0 ps at every corner (the lockup latches borrow)
+top hold                        +17.6 ps SS, +10.8 ps TT, +5.8 ps FF
+top electrical                  13 of 13 items at every corner
+slice setup and hold            +74.9 ps setup (SS), +7.7 ps hold (FF)
+slice clock latency and skew    229 ps and 25.0 ps (SS)
+flat timing, func               +42.8 ps setup (SS), +18.8 ps hold (SS), +5.9 ps hold (FF)
+slice view against flat         within 3.4 ps through slice pins (9.4 ps in shift mode
+                                at FF, with 2.2 ns of slack)
+==============================  ==========================================================
+
+A chip that times the unit flat reads each level's netlist and SPEF, with the
+slice's SPEF once for each instance (``u_slice_0`` to ``u_slice_5``), and the
+top's SDC of the mode. The slice's own port budgets (input 320 ps and output
+215 ps in functional mode, from ``signoff/rae_slice.toml``) apply only inside
+the unit.
+
+6 Reset
 =======
+
+6.1 Length and sequence
+-----------------------
 
 ``rst_n`` is asynchronous and active low. It must be the same signal as the
-AXI interconnect's ARESETn for the unit's host port, because the unit
-abandons every outstanding AXI transaction at a reset and relies on the
+ARESETn of the AXI interconnect that serves the unit's host port, because the
+unit abandons every outstanding AXI transaction at a reset and relies on the
 interconnect to do the same. It must be held low for at least 16 cycles of
-``clk`` while ``clk`` runs. The interface specification, section 10, derives
+``clk`` while ``clk`` runs. The Interface Specification, section 10, derives
 that length.
 
-The unit synchronizes ``rst_n`` in two stages before its logic sees it, so
-its top logic enters and leaves reset 2 to 3 cycles after the pin changes
-(interface specification, section 10). Between the fall of ``rst_n`` and the
-synchronized assertion the unit's AXI valid outputs can still be high while
-ARESETn is already low. The interconnect, being in reset, does not act on
-them, but a protocol checker on this port will report them. Release needs no
-synchronization by the chip.
+A two-stage synchronizer makes the core reset, which is registered again
+before each slice. The logic enters reset 2 to 3 cycles after ``rst_n``
+falls and leaves it 2 to 3 cycles after ``rst_n`` rises. The chip needs no
+synchronizer of its own on the release. The functional logic runs on one
+clock, so no reset affects one clock domain alone.
 
-5 Host memory port
-==================
+6.2 Ports during and after reset
+--------------------------------
 
-The AXI4 master issues single-beat reads of one 64-byte line and single-beat
-writes of one 8-byte word. The interconnect must support the outstanding
-transactions below, or the unit falls short of its rate, though it stays
-correct.
+The outputs are listed below for the time in reset, from the synchronized
+assertion to the synchronized release, and for the time after it.
 
-==================  ==========================  ====================================
-Transaction         Outstanding                 IDs
-==================  ==========================  ====================================
-read                ``IOT_DEPTH`` per slice     ARID = {slice, IOT entry}, unique
-                    (36 at a depth of 6)        among open reads, any return order
-write               128 per slice (768 in all)  AWID = {slice, 0}, one per slice,
-                                                B in issue order per ID
-==================  ==========================  ====================================
+==================================  ===========  ===============================================
+Output                              In reset     After the release
+==================================  ===========  ===============================================
+``req_ready``                       low          high within 16 cycles
+``inv_ready``                       low          high for one cycle when an invalidation has
+                                                 been applied, from the rise of ``req_ready``
+``rsp_valid``                       low          low until a request is answered
+``axi_arvalid``, ``axi_awvalid``,   low          low until a line read or a write-through
+``axi_wvalid``
+``axi_rready``, ``axi_bready``      low          high from the synchronized release
+payload outputs                     no meaning   valid with their valid signal
+==================================  ===========  ===============================================
 
-The rate of 909 M requests per second holds with a write latency of up to 128
-``clk`` cycles from AW accepted to B. Reads of up to 128 cycles are covered by
-the line buffers, and the miss rate is bounded by ``IOT_DEPTH`` (specification,
-section 2.2). RREADY and BREADY are high outside reset, so
-the interconnect never holds an R or B beat for the unit. The AXI attributes
-(AxCACHE, AxPROT, AxQOS) come from the configuration register ``AXI_ATTR``
-and are the same for reads and writes.
+Inputs are ignored in reset. A request or invalidation that is held valid
+across a reset is taken after the release. Operations in flight at a reset
+get no response, and host memory keeps its contents. After the reset the
+cache, the in-flight table, the queues and the replay table are empty, and
+the registers hold their reset values.
 
-6 Scan
+6.3 Outputs while rst_n is low
+------------------------------
+
+While ``rst_n`` is low, every valid and ready output of the top
+(``req_ready``, ``rsp_valid``, ``inv_ready``, ``axi_arvalid``,
+``axi_rready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``) is forced
+low combinationally from ``rst_n``, ahead of the synchronizer. These outputs
+therefore fall with ``rst_n`` itself, whether ``clk`` runs or not, and the
+interconnect sees no valid from the unit while ARESETn is low. After
+``rst_n`` rises they stay low until the synchronized release, as in
+section 6.2.
+
+6.4 Scan mode
+-------------
+
+In scan mode the synchronizer is bypassed and ``rst_n`` acts directly as a
+synchronous reset, under the tester's control. It must be held high during
+shift.
+
+7 Scan
 ======
 
-The unit is full scan with synchronous reset, and its eight chains are
-connected at the top as listed below. The lockup latches at each boundary
-between the levels are inside the unit, so the chip connects the chains
-directly to its own scan controller.
+7.1 Chains
+----------
 
-================  ===============================================================
-Port              Connection
-================  ===============================================================
-``scan_in[k]``    chain k: the top's segment k, then chain k of slices 0 to 5
-``scan_out[k]``   end of chain k
-``scan_en``       shift enable for every scan flip-flop and clock gate test enable
-``scan_mode``     selects ``scan_clk`` and bypasses the reset synchronizer
-``scan_clk``      shift and capture clock in scan mode
-================  ===============================================================
+The unit is full scan with synchronous reset and has eight chains. Chain k
+runs from ``scan_in[k]`` through chain k of ``u_slice_0`` to ``u_slice_5`` in
+turn and then through the top's own segment k to ``scan_out[k]``. A
+``DLLx1_ASAP7_75t_R`` lockup latch stands ahead of each slice's chain and
+ahead of the top's segment, seven in each chain, so the chip connects the
+chains directly to its scan controller. The latches are open in the low phase
+of the clock and add no shift cycle.
 
-In scan mode ``rst_n`` reaches the logic without synchronization, so the
-tester controls it. It must be held high during shift. Every scan port has
-50% of the 5 ns period outside the unit.
+The scan flops have only an inverting output, so each stage inverts, and a
+chain with an odd number of flops returns its input inverted. The chains are
+stitched by location in every build, so their lengths follow the placement.
+The lengths of run 013 are listed below, as measured by the scan shift
+simulation.
 
-7 Power
+=========  ==================  ====================  ================  ========
+Chain      Slice chain         Top segment (flops)   Top chain         Inverts
+           (flops)                                   (shift cycles)
+=========  ==================  ====================  ================  ========
+0          1,879               1,760                 13,034            no
+1          1,880               1,761                 13,041            yes
+2          1,880               1,760                 13,040            no
+3          1,880               1,761                 13,041            yes
+4          1,880               1,760                 13,040            no
+5          1,880               1,761                 13,041            yes
+6          1,880               1,760                 13,040            no
+7          1,880               1,761                 13,041            yes
+=========  ==================  ====================  ================  ========
+
+A top chain is its top segment plus the six slices' chains of the same index.
+One load of the longest chain takes 13,041 cycles of ``scan_clk``, which is
+65.2 us at 200 MHz.
+
+7.2 Shift
+---------
+
+The tester enters scan mode with both clocks stopped, then sets
+``scan_mode`` and ``rst_n`` high and holds ``clk`` low. ``scan_en`` high
+selects the scan inputs of every flop and the test enable of every clock
+gate. Data is launched and captured on the rising edge of ``scan_clk``, and
+each scan port has 2.5 ns, half the period, outside the unit. Sign-off holds
+``scan_en`` constant in both modes, so its changes are not timed there. The
+layout flow times it with a setup of five core periods (4.5 ns), within one
+shift period, so it must change at least one ``scan_clk`` period before the
+edge that uses it.
+
+``make scan-check`` shifted every chain of both levels in the gate-level
+netlists of run 013 without timing, and all 8 chains passed at each level
+(15,553 bits checked in the slice and 104,850 at the top). Capture cycles,
+a capture mode's timing and fault coverage have not been checked.
+
+8 Power
 =======
 
-The unit has one supply, VDD at 0.63 V at the SS corner, and ground VSS. The
-top's grid is a mesh on M8 and M9, and its supply pins are its M9 straps. The
-chip must feed each rail from the bump array over the unit at a pitch of
-50 um per rail, because the top's IR analysis models its sources there.
+8.1 Power
+---------
 
-Static IR drop is limited to 3% of each rail, shared as 1.0% inside each
-slice and 2.0% in the top's mesh. The chip's own drop down to the bumps is
-outside that 3%. Each of the 36 SRAMs is counted at 1.5 mW, 54 mW in all. In
-the top's analysis each slice is a load of its own signed-off power from its
-own sign-off run, SRAMs and logic together.
+The unit has one supply, VDD at 0.63 V at SS, and ground VSS. Power is
+taken at SS with the activity of the testbench's workload run, which offers
+a request every cycle (1,099.6 M requests a second, run 013). The figures
+are listed below.
 
-8 Static inputs
-===============
+=============================  ==========  ==============================================
+Item                           Power       Source
+=============================  ==========  ==============================================
+one slice                      36.5 mW     run 013, with 27.6 mW in the six SRAMs
+six slices                     219.2 mW    6 x 36.53 mW
+whole unit                     234.3 mW    run 013, with each slice at its own run's power
+top's own logic                15.1 mW     234.3 - 219.2 mW
+supply current at 0.63 V       372 mA      234.3 mW / 0.63 V
+=============================  ==========  ==============================================
 
-The integrator must hold the inputs below constant in functional mode.
+8.2 Supply grid and bumps
+-------------------------
 
-=============  ========  =========================================================
-Input          Value     Reason
-=============  ========  =========================================================
-``scan_mode``  0         selects ``clk`` and the reset synchronizer
-``scan_en``    0         normal capture and clock gates under their own enables
-``scan_in``    0         unused in functional mode
-``scan_clk``   stopped   not selected, and not timed against ``clk``
-=============  ========  =========================================================
+The top's grid is a mesh of M8 straps (1.6 um, pairs every 20 um) and M9
+straps (1.6 um, pairs every 50 um). Its supply pins are the M9 straps. Over
+each slice, vertical M7 strap pairs every 20 um join the slice's M6 straps to
+the M8 mesh.
 
-9 Boundary timing
-=================
+The chip must feed each rail from its bump array at the points below, where
+the top's static drop analysis places its sources. The points are generated
+by ``flow/bumps.tcl`` in the power grid stage and kept in
+``signoff/rae_power.toml`` (``make power-sources``). Each rail has a bump
+every 50 um in both directions on its own M9 straps, and the VDD and VSS
+columns are 25 um apart.
 
-The chip's paths to and from the unit's pins must fit the port budgets of the
-interface specification, section 13. The budgets count from the mean clock arrival at
-the unit's port registers, and each holds in both directions. Every port is
-registered next to its pin, so the unit adds no combinational path between
-its pins.
+======  ========  =================================  ==========================
+Rail    Sources   x (um)                             y (um)
+======  ========  =================================  ==========================
+VDD     84        51.08 to 601.08, every 50 (12)     25 to 325, every 50 (7)
+VSS     91        26.08 to 626.08, every 50 (13)     25 to 325, every 50 (7)
+======  ========  =================================  ==========================
+
+8.3 Static drop
+---------------
+
+Static IR drop is limited to 3% of each rail in total. The drops of the two
+levels add, so the limit is shared between them, and the chip's own drop
+down to the bumps is outside that 3%. Each SRAM is counted at 1.5 mW, and in
+the top's analysis each slice is a load of its own signed-off power. The
+shares and the drops of run 013 are listed below.
+
+=======  =======  =========  ========================  ========================
+Level    Share    At 0.63 V  VDD (run 013)             VSS (run 013)
+=======  =======  =========  ========================  ========================
+slice    1.0%     6.3 mV     0.56%                     0.52%
+top      2.0%     12.6 mV    6.6% (41.6 mV in          5.6% (35.5 mV in
+                             ``u_slice_4``)            ``u_slice_2``)
+sum      3%       18.9 mV    7.16%                     6.15%
+=======  =======  =========  ========================  ========================
+
+The slice meets its share, and the top does not. The drop is worst inside the
+slices, where each slice's current enters the top's grid. Trial grids in
+run 013 with denser M8 and M9 straps (4.0%) and with M7 pairs every 10 um
+(2.9%) cut it, but neither reached 2.0%, and both moved the far row's routes
+enough to break slew items. The item stands open in ``signoff/pending``.
+
+9 Host memory port
+==================
+
+9.1 Transactions
+----------------
+
+The AXI4 master issues single-beat reads of one 64-byte line and single-beat
+writes of one 8-byte word, with the fields of the Interface Specification,
+section 6. The interconnect must support the outstanding transactions below,
+or the unit falls short of its rate, though it stays correct.
+
+==================  ==========================  =========================================
+Transaction         Outstanding                 IDs
+==================  ==========================  =========================================
+read                ``IOT_DEPTH`` per slice     ARID = {slice, IOT entry}, unique among
+                    (36 at a depth of 6)        open reads, R beats in any order
+write               128 per slice (768 in all)  AWID = {slice, 0}, one per slice, B in
+                                                issue order for each ID
+==================  ==========================  =========================================
+
+The rate of 909 M requests per second holds with a write latency of up to
+128 ``clk`` cycles from AW accepted to B. The testbench's workload run gave
+1,099.6 M requests a second with read and write latencies of 128 cycles
+(run 013). Reads of up to 128 cycles are
+covered by the line buffers, and the miss rate is bounded by ``IOT_DEPTH``
+(Putney-RAE Specification, section 2.2). The AXI attributes (AxCACHE,
+AxPROT, AxQOS) come from the configuration register ``AXI_ATTR`` and are the
+same for reads and writes.
+
+9.2 The interconnect's part
+---------------------------
+
+The interconnect is reset with the unit from the same ``rst_n`` (ARESETn),
+and must deliver no beat of a transaction that was open at a reset. It may
+return R and B beats at any time outside reset, because ``axi_rready`` and
+``axi_bready`` are then high and every fill and write response already has
+its place. A failed read or write must set bit 1 of RRESP or BRESP, which is
+the only response bit that the unit reads. The unit also ignores
+``axi_rlast`` and ``axi_bid[4:0]``, and it never sends a W beat before its
+AW.
+
+10 What the chip provides
+=========================
+
+The chip must provide the items below.
+
+=========================  ================================================================
+Item                       Requirement
+=========================  ================================================================
+core clock                 ``clk`` at 1.1 GHz within the 27 ps of setup and 8 ps of hold
+                           uncertainty, stopped while ``scan_mode`` changes
+scan clock                 ``scan_clk`` at 200 MHz in scan mode only, low otherwise
+reset                      ``rst_n`` shared with the interconnect's ARESETn, low for at
+                           least 16 ``clk`` cycles with ``clk`` running
+static inputs              ``scan_mode``, ``scan_en`` and ``scan_in`` low in functional mode
+port timing                every path to and from the pins within the budgets of
+                           section 5.1, driven by a cell no weaker than ``BUFx2`` and loading
+                           each output with no more than 4 fF
+pin order                  wiring in the order of section 3.1, and no signal over the unit
+supply                     VDD and VSS bumps at the points of section 8.2, with the chip's
+                           own drop outside the unit's 3%
+AXI interconnect           the outstanding reads and writes, ordering and reset of
+                           section 9
+invalidation source        ``inv_valid`` and ``inv_addr`` held until ``inv_ready``, and the
+                           invalidation of a line sent only after the host's write to it
+                           has completed (Interface Specification, section 7)
+scan controller            eight chains of the lengths and polarity of section 7.1, shifted
+                           at up to 200 MHz
+=========================  ================================================================
