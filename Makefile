@@ -251,3 +251,4 @@ include ci.mk
 include scan.mk
 include signoff.mk
 include flat.mk
+include handoff.mk
