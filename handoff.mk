@@ -1,8 +1,8 @@
 # ==============================================================================
-# handoff.mk : integration views of both levels
+# handoff.mk : integration views of both levels and the top's model check
 # ==============================================================================
 
-.PHONY: handoff handoff-top-views
+.PHONY: handoff handoff-top-views check-model check-model-bad
 
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK    ?= $(BUILD_DIR)/handoff-work
@@ -108,3 +108,76 @@ handoff: $(HANDOFF_WORK)/rae_slice.done $(HANDOFF_WORK)/rae.done
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --signoff-run $(SIGNOFF_RUN) \
 	    --level rae_slice $(HANDOFF_SLICE) --level rae $(HANDOFF_TOP) --out $(HANDOFF_DIR)/manifest.txt
 
+# ------------------------------------------------------------------------------
+# Model check
+# ------------------------------------------------------------------------------
+# The top's Liberty model of each mode is timed with that mode's constraints
+# and compared at the ports with the full analysis of the top's layout, both
+# from the hand-off files.
+MODEL_DIR       ?= $(BUILD_DIR)/check_model
+MODEL_MODES     ?= $(HANDOFF_MODES)
+MODEL_CORNERS   := SS FF
+MODEL_GROUPS    ?= req_* rsp_* inv_* axi_ar* axi_aw* axi_w* axi_r* axi_b* scan_*
+# The model's arcs are tables that the model writer samples at its own slew
+# and load points. 10 ps, about 1% of the period, covers their interpolation
+# and stays well below the 50 ps shift that the bad case must show.
+MODEL_TOLERANCE ?= 10
+MODEL_HANDOFF    = $(HANDOFF_DIR)/rae
+MODEL_LOGS       = $(MODEL_DIR)/logs
+
+# model_lib: mode, corner
+model_lib = $(MODEL_HANDOFF)/rae_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+
+# model_session: part, mode, corner, folder, model Liberty
+define model_session
+	CORNER=$(3) MODEL_MODE=$(2) MODEL_PART=$(1) MODEL_DIR=$(4) MODEL_GROUPS='$(MODEL_GROUPS)' \
+	MODEL_SDC=$(MODEL_HANDOFF)/rae_$(2).sdc MODEL_LIB=$(5) MODEL_WRAPPER=$(MODEL_DIR)/rae_model.v \
+	TOP_NETLIST=$(MODEL_HANDOFF)/rae.v TOP_SPEF=$(MODEL_HANDOFF)/rae_$(3).spef \
+	SLICE_LIB=$(HANDOFF_DIR)/rae_slice/rae_slice_$(3).lib \
+	    $(PNR) scripts/check_model.tcl > $(MODEL_LOGS)/$(notdir $(4))_$(1)_$(2)_$(3).log 2>&1
+endef
+
+check-model: $(HANDOFF_WORK)/rae_slice.done $(HANDOFF_WORK)/rae.done
+	@rm -rf $(MODEL_DIR)
+	@mkdir -p $(MODEL_LOGS)
+	python3 scripts/check_model.py wrapper --netlist $(MODEL_HANDOFF)/rae.v --out $(MODEL_DIR)/rae_model.v
+	@$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(foreach part,layout model, \
+	    echo "check-model: $(part) $(mode) $(corner)"; \
+	    $(call model_session,$(part),$(mode),$(corner),$(MODEL_DIR),$(call model_lib,$(mode),$(corner))) \
+	        || { tail -n 20 $(MODEL_LOGS)/$(notdir $(MODEL_DIR))_$(part)_$(mode)_$(corner).log; exit 1; };)))
+	python3 scripts/check_model.py compare --dir $(MODEL_DIR) --modes "$(MODEL_MODES)" \
+	    --groups "$(MODEL_GROUPS)" --tolerance $(MODEL_TOLERANCE) --out $(MODEL_DIR)/summary.txt
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+# A missing model, a model whose arcs are 50 ps slow, a group that loses its
+# paths and a missing report must each fail.
+MODEL_BAD = $(MODEL_DIR)/bad
+
+check-model-bad:
+	@test -f $(MODEL_DIR)/layout_func_SS.rpt -a -f $(MODEL_DIR)/layout_func_FF.rpt \
+	    || { echo "check-model-bad: run check-model first"; exit 1; }
+	@rm -rf $(MODEL_BAD)
+	@mkdir -p $(MODEL_BAD)
+	cp $(MODEL_DIR)/layout_func_SS.rpt $(MODEL_DIR)/layout_func_FF.rpt $(MODEL_BAD)/
+	! $(call model_session,model,func,SS,$(MODEL_BAD),$(MODEL_BAD)/none.lib)
+	grep -q "missing input .*none.lib" $(MODEL_LOGS)/bad_model_func_SS.log
+	for corner in SS FF; do \
+	    python3 scripts/check_model.py shift --lib $(MODEL_HANDOFF)/rae_$$corner.lib --ps 50 \
+	        --out $(MODEL_BAD)/rae_$$corner.lib || exit 1; \
+	done
+	$(call model_session,model,func,SS,$(MODEL_BAD),$(MODEL_BAD)/rae_SS.lib)
+	$(call model_session,model,func,FF,$(MODEL_BAD),$(MODEL_BAD)/rae_FF.lib)
+	! python3 scripts/check_model.py compare --dir $(MODEL_BAD) --modes func --groups "$(MODEL_GROUPS)" \
+	    --tolerance $(MODEL_TOLERANCE) > $(MODEL_BAD)/shifted.txt
+	grep -q "func SS setup req_\* inputs: .* off by -50" $(MODEL_BAD)/shifted.txt
+	cp $(MODEL_DIR)/model_func_SS.rpt $(MODEL_DIR)/model_func_FF.rpt $(MODEL_BAD)/
+	sed -i -E 's/^(inv_\* +[a-z]+ +[a-z]+) .*/\1 none/' $(MODEL_BAD)/model_func_SS.rpt
+	! python3 scripts/check_model.py compare --dir $(MODEL_BAD) --modes func --groups "$(MODEL_GROUPS)" \
+	    --tolerance $(MODEL_TOLERANCE) > $(MODEL_BAD)/no_path.txt
+	grep -q "func SS setup inv_\* inputs: no path in the model" $(MODEL_BAD)/no_path.txt
+	rm $(MODEL_BAD)/model_func_FF.rpt
+	! python3 scripts/check_model.py compare --dir $(MODEL_BAD) --modes func --groups "$(MODEL_GROUPS)" \
+	    --tolerance $(MODEL_TOLERANCE) > $(MODEL_BAD)/missing.txt
+	grep -q "missing report .*model_func_FF.rpt" $(MODEL_BAD)/missing.txt

@@ -1,0 +1,213 @@
+# ==============================================================================
+# check_model.tcl : port slack of the top's layout or its model
+# ==============================================================================
+
+set model_dir $::env(MODEL_DIR)
+set part      $::env(MODEL_PART)
+set corner    $::env(CORNER)
+set mode      $::env(MODEL_MODE)
+set groups    $::env(MODEL_GROUPS)
+
+set_thread_count $::env(THREADS)
+file mkdir $model_dir
+
+proc need {path} {
+    if {$path eq "" || ![file exists $path]} {
+        error "model check: missing input '$path'"
+    }
+    return $path
+}
+
+proc tech {name} {
+    if {![info exists ::env(TECH_$name)] || $::env(TECH_$name) eq ""} {
+        error "model check: technology set-up gives no TECH_$name"
+    }
+    return $::env(TECH_$name)
+}
+
+set sdc [need $::env(MODEL_SDC)]
+if {$part eq "layout"} {
+    set inputs [list [need $::env(TOP_NETLIST)] [need $::env(TOP_SPEF)] [need $::env(SLICE_LIB)]]
+} elseif {$part eq "model"} {
+    set layout_report [need $model_dir/layout_${mode}_$corner.rpt]
+    set inputs [list [need $::env(MODEL_LIB)] [need $::env(MODEL_WRAPPER)] $layout_report]
+} else {
+    error "model check: unknown part $part"
+}
+
+set report $model_dir/${part}_${mode}_$corner.rpt
+set handle [open $report w]
+puts $handle "model check: $part, mode $mode, corner $corner"
+puts $handle "\n==== inputs"
+foreach path [concat $inputs $sdc] {
+    puts $handle $path
+}
+close $handle
+
+proc line {text} {
+    set handle [open $::report a]
+    puts $handle $text
+    close $handle
+}
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+foreach lib [concat [tech LIB_$corner] [tech MACRO_LIBS_$corner]] {
+    read_liberty [need $lib]
+}
+
+if {$part eq "layout"} {
+    read_liberty $::env(SLICE_LIB)
+    read_verilog $::env(TOP_NETLIST)
+    link_design rae
+    read_spef $::env(TOP_SPEF)
+
+    # The port budgets count from the tree's mean arrival, which needs the
+    # parasitics read first.
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+} else {
+    read_liberty $::env(MODEL_LIB)
+    read_verilog $::env(MODEL_WRAPPER)
+    link_design rae_model
+    read_sdc $sdc
+}
+
+# ------------------------------------------------------------------------------
+# Clock reference
+# ------------------------------------------------------------------------------
+# The budgets count from the clock arrival at a reference register near the
+# mean of the top's registers, early or late as each check takes it. The model
+# has no registers, so its port delays are moved by the arrivals that the
+# layout gives at that register.
+set clock_name [get_name [lindex [all_clocks] 0]]
+
+if {$part eq "layout"} {
+    set reference [lindex [at_mean_arrival $clock_name] end]
+    with_output_to_variable text {report_arrival $reference}
+    if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "model check: no clock arrival at [get_full_name $reference]"
+    }
+} else {
+    set_propagated_clock [all_clocks]
+    set early ""
+    set handle [open $layout_report]
+    foreach text [split [read $handle] \n] {
+        regexp "^$clock_name +reference early (-?\[0-9.\]+) late (-?\[0-9.\]+)" $text -> early late
+    }
+    close $handle
+    if {$early eq ""} {
+        error "model check: $layout_report gives no reference arrival of $clock_name"
+    }
+}
+
+line "\n==== clocks"
+line [format "%-10s reference early %.1f late %.1f" $clock_name $early $late]
+
+# Slack offset of the model's paths: an input starts at the reference, and
+# an output is required relative to it.
+if {$part eq "layout"} {
+    set offset(from,max) 0.0
+    set offset(from,min) 0.0
+    set offset(to,max)   0.0
+    set offset(to,min)   0.0
+} else {
+    set offset(from,max) [expr {-$late}]
+    set offset(from,min) $early
+    set offset(to,max)   $early
+    set offset(to,min)   [expr {-$late}]
+}
+
+# ------------------------------------------------------------------------------
+# Port groups
+# ------------------------------------------------------------------------------
+# Paths as the timer reports them: slack, the credit for clock reconvergence,
+# whether the endpoint is a latch that borrows time, and both ends.
+proc report_paths {args} {
+    with_output_to_variable text {report_checks {*}$args -digits 3}
+    set paths {}
+    foreach block [lrange [split [string map [list Startpoint: \x01] $text] \x01] 1 end] {
+        set start ""
+        set end   ""
+        set slack ""
+        set crpr  0.0
+        regexp {^\s*(\S+)} $block -> start
+        regexp {Endpoint: (\S+)} $block -> end
+        regexp {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $block -> slack
+        regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $block -> crpr
+        if {$start eq "" || $end eq "" || $slack eq ""} {
+            error "model check: unparsed path report '[string range $block 0 200]'"
+        }
+        set borrows [string match "*time borrowed from endpoint*" $block]
+        lappend paths [list $slack [expr {abs($crpr)}] $borrows $start $end]
+    }
+    return $paths
+}
+
+# A path into a latch that borrows time counts by the path that leaves the
+# latch, because only that one can run out of time.
+set search_depth 20
+
+proc group_worst {ports delay direction} {
+    global search_depth
+    if {![llength $ports]} {
+        return {}
+    }
+    set paths [report_paths -$direction $ports -path_delay $delay -sort_by_slack \
+                   -group_path_count $search_depth -endpoint_path_count 1]
+    set worst {}
+    foreach path $paths {
+        lassign $path slack crpr borrows start end
+        if {$borrows} {
+            set outputs [get_pins -of_objects [get_cells $end] -filter "direction == output"]
+            set onward [lindex [lsort -real -index 0 [report_paths -through $outputs -path_delay $delay \
+                                                          -sort_by_slack -group_path_count 1]] 0]
+            if {![llength $onward]} {
+                error "model check: no path leaves the latch $end"
+            }
+            lassign $onward slack crpr
+            set end "$end -> [lindex $onward 4]"
+        }
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack $crpr $start $end]
+        }
+    }
+    # Paths beyond the search are no worse than the last one searched, which a
+    # latch may have left behind the worst found so far.
+    if {[llength $paths] >= $search_depth && [lindex $worst 0] > [lindex $paths end 0]} {
+        error "model check: the $search_depth worst paths leave the worst slack undecided"
+    }
+    return $worst
+}
+
+set data_inputs [all_inputs -no_clocks]
+
+line "\n==== groups"
+line [format "%-10s %-9s %-5s %10s %8s  %s" group direction delay slack crpr "startpoint -> endpoint"]
+foreach group $groups {
+    set ports(from) {}
+    set ports(to)   {}
+    foreach port [get_ports -quiet $group] {
+        if {[get_property $port direction] eq "output"} {
+            lappend ports(to) $port
+        } elseif {[lsearch -exact $data_inputs $port] >= 0} {
+            lappend ports(from) $port
+        }
+    }
+    foreach {direction name} {from input to output} {
+        foreach delay {max min} {
+            set worst [group_worst $ports($direction) $delay $direction]
+            if {![llength $worst]} {
+                line [format "%-10s %-9s %-5s %10s" $group $name $delay none]
+                continue
+            }
+            lassign $worst slack crpr start end
+            set slack [expr {$slack + $offset($direction,$delay)}]
+            line [format "%-10s %-9s %-5s %10.1f %8.1f  %s -> %s" $group $name $delay $slack $crpr $start $end]
+        }
+    }
+}
+
+line "\n==== end"
