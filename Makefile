@@ -54,7 +54,7 @@ endif
 # Stage inputs
 # ------------------------------------------------------------------------------
 COMMON := flow/common.tcl flow/settings_$(LEVEL).tcl $(SDC_DIR)/$(LEVEL)_flow.sdc \
-          $(SDC_DIR)/$(LEVEL)_func.sdc $(TECH_SS) $(FLOW_HOOK_FILES)
+          $(SDC_DIR)/$(LEVEL)_func.sdc $(TECH_SS)
 
 FLOORPLAN_IN := $(NETLIST) $(COMMON) \
                 flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/pins.tcl
@@ -66,9 +66,9 @@ PDN_IN       := $(OUT)/1_floorplan.odb $(COMMON) flow/pdn.tcl flow/pdn_$(LEVEL).
 SCAN_SWAP_IN := $(OUT)/2_pdn.odb $(COMMON) flow/scan_swap.tcl
 PLACE_IN     := $(OUT)/3_scan_swap.odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl
 CTS_IN       := $(OUT)/4_place.odb $(COMMON) flow/cts.tcl
-GROUTE_IN    := $(OUT)/5_cts.odb $(COMMON) flow/groute.tcl
-DROUTE_IN    := $(OUT)/6_groute.odb $(COMMON) flow/droute.tcl
-ECO_IN       := $(OUT)/7_droute.odb $(COMMON) flow/eco.tcl
+GROUTE_IN    := $(OUT)/5_cts.odb $(COMMON) flow/groute.tcl $(filter %/net_lengths.tcl,$(FLOW_HOOK_FILES))
+DROUTE_IN    := $(OUT)/6_groute.odb $(COMMON) flow/droute.tcl $(filter %/net_lengths.tcl,$(FLOW_HOOK_FILES))
+ECO_IN       := $(OUT)/7_droute.odb $(COMMON) flow/eco.tcl $(FLOW_HOOK_FILES)
 FINISH_IN    := $(OUT)/7_eco.odb $(COMMON) flow/finish.tcl
 VIEWS_IN     := $(OUT)/8_finish.odb $(COMMON) $(TECH_VIEW) flow/views.tcl
 ABSTRACT_IN  := $(OUT)/$(ABSTRACT_FROM).odb $(COMMON) $(TECH_VIEW) flow/views.tcl

@@ -37,25 +37,45 @@ define signoff_step
 	    | tee -a $(SIGNOFF_RUN)/summary.txt
 endef
 
+# The steps run side by side where their inputs allow: the layout checks
+# while the slice is judged, and the top's judgement once the slice's report
+# is there, because the top's run reads it. SIGNOFF_FLAGS=--release judges
+# both levels against the release bars.
+SIGNOFF_JOBS  ?= 3
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@mkdir -p $(SIGNOFF_RUN)
 	@: > $(SIGNOFF_RUN)/summary.txt
-	$(call signoff_step,build-rae_slice,-,$(SIGNOFF_MAKE) gds views LEVEL=rae_slice)
-	$(call signoff_step,build-rae,-,$(SIGNOFF_MAKE) gds LEVEL=rae)
-	$(call signoff_step,signoff-rae_slice,-,signoff run signoff/rae_slice.toml -j $(THREADS) --out $(SIGNOFF_RUN)/rae_slice)
-	$(call signoff_step,signoff-rae,-,signoff run signoff/rae.toml -j $(THREADS) --out $(SIGNOFF_RUN)/rae)
-	$(call signoff_step,check-floorplan,check-floorplan,$(SIGNOFF_MAKE) check-floorplan)
-	$(call signoff_step,check-slvt,check-slvt,$(SIGNOFF_MAKE) check-slvt)
-	$(call signoff_step,check-ir,check-ir,$(SIGNOFF_MAKE) check-ir)
-	$(call signoff_step,check-rc-rae_slice,check-rc,$(SIGNOFF_MAKE) check-rc LEVEL=rae_slice)
-	$(call signoff_step,check-rc-rae,check-rc,$(SIGNOFF_MAKE) check-rc LEVEL=rae)
-	$(call signoff_step,check-margins-rae_slice,check-margins,$(SIGNOFF_MAKE) check-margins LEVEL=rae_slice)
-	$(call signoff_step,check-margins-rae,check-margins,$(SIGNOFF_MAKE) check-margins LEVEL=rae)
-	$(call signoff_step,scan-check,scan-check,$(SIGNOFF_MAKE) scan-check)
-	$(call signoff_step,xcheck,xcheck,$(SIGNOFF_MAKE) xcheck)
-	$(call signoff_step,flat-timing,flat-timing,$(SIGNOFF_MAKE) flat-timing)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps
 	@! grep -q -E '^\S+ +(FAIL|STALE|ERROR) ' $(SIGNOFF_RUN)/summary.txt || \
 	    { echo "make signoff: failed, see $(SIGNOFF_RUN)/summary.txt"; exit 1; }
+
+SIGNOFF_STEPS := build-rae_slice build-rae signoff-rae_slice signoff-rae \
+                 check-floorplan check-slvt scan-check xcheck flat-timing check-model \
+                 check-rc-rae_slice check-margins-rae_slice check-rc-rae check-margins-rae check-ir
+
+.PHONY: signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
+signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
+
+step-build-rae_slice:
+	$(call signoff_step,build-rae_slice,-,$(SIGNOFF_MAKE) gds views LEVEL=rae_slice)
+step-build-rae: step-build-rae_slice
+	$(call signoff_step,build-rae,-,$(SIGNOFF_MAKE) gds LEVEL=rae)
+step-signoff-rae_slice: step-build-rae_slice
+	$(call signoff_step,signoff-rae_slice,-,signoff run signoff/rae_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN)/rae_slice)
+step-signoff-rae: step-build-rae step-signoff-rae_slice
+	$(call signoff_step,signoff-rae,-,signoff run signoff/rae.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN)/rae)
+
+step-check-floorplan step-check-slvt step-scan-check step-xcheck step-flat-timing step-check-model: step-build-rae
+	$(call signoff_step,$(subst step-,,$@),$(subst step-,,$@),$(SIGNOFF_MAKE) $(subst step-,,$@))
+
+step-check-rc-rae_slice step-check-margins-rae_slice: step-signoff-rae_slice
+	$(call signoff_step,$(subst step-,,$@),$(subst -rae_slice,,$(subst step-,,$@)),$(SIGNOFF_MAKE) $(subst -rae_slice,,$(subst step-,,$@)) LEVEL=rae_slice)
+step-check-rc-rae step-check-margins-rae: step-signoff-rae
+	$(call signoff_step,$(subst step-,,$@),$(subst -rae,,$(subst step-,,$@)),$(SIGNOFF_MAKE) $(subst -rae,,$(subst step-,,$@)) LEVEL=rae)
+step-check-ir: step-signoff-rae
+	$(call signoff_step,check-ir,check-ir,$(SIGNOFF_MAKE) check-ir)
 
 # ------------------------------------------------------------------------------
 # Dumps from the layout, for the level in LEVEL

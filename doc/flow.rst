@@ -54,7 +54,8 @@ the other five SRAM views         each corner
 ``dont_use.txt``                  don't-use list (section 3.1)                every layout stage
 ``dont_use_synth.txt``            don't-use list, scan flops and delay cells  synthesis
 ``clock_cells.txt``               clock tree buffers, root first              clock tree stage
-``hold_cells.txt``                hold repair cells                           every layout stage
+``hold_cells.txt``                hold repair cells                           hold repair
+``delay_cells.txt``               delay cells of every flavour                every layout stage
 ``layer_rc.tcl``                  the kit's layer table                       a level that the set-up does
                                                                               not list
 ``layer_rc_rae_slice.tcl``,       each level's layer table (section 4)        layout stages of that level,
@@ -73,8 +74,8 @@ The set-up makes the changes listed below. Everything else is the kit's.
   libraries, so no tool that reads them can pick it.
 * Synthesis is also barred from the scan flops, which the scan swap puts in
   after the floorplan, and from the delay cells, which only hold repair uses.
-* The clock tree is limited to five LVT buffers, and five RVT cells are kept
-  for hold repair alone (section 3).
+* The clock tree is limited to five LVT buffers, and hold repair to seven
+  RVT cells (section 3).
 * The layer table of each level takes the fitted R and C of section 4 for
   the layers that the level routes.
 * The SRAMs get their typical view at every corner. The constraints derate
@@ -139,9 +140,9 @@ all flavours
 3.2 Clock tree and hold lists
 -----------------------------
 
-The two lists below are written by ``tech/make_tech.py`` from the constants
-``CLOCK_CELLS`` and ``HOLD_CELLS`` at the head of the script. It checks that
-each cell exists and is not barred.
+The lists below are written by ``tech/make_tech.py`` from the constants
+``CLOCK_CELLS``, ``HOLD_CELLS`` and ``DELAY_CELLS`` at the head of the
+script. It checks that each cell exists and is not barred.
 
 ================  ===================================================  ======================================
 List              Cells                                                Use
@@ -150,15 +151,19 @@ clock tree        ``BUFx12f``, ``BUFx16f``, ``BUFx8``, ``BUFx6f``,     the tree 
                   ``BUFx4``, all ``_ASAP7_75t_L``                      first as root buffer, in LVT, which
                                                                        the specification leaves
                                                                        unrestricted
-hold repair       ``HB1xp67``, ``HB2xp67``, ``HB3xp67``, ``HB4xp67``,  kept for hold repair, in RVT, the
-                  ``BUFx2``, all ``_ASAP7_75t_R``                      slowest flavour
+hold repair       ``HB1xp67``, ``HB2xp67``, ``HB3xp67``, ``HB4xp67``,  the only cells that hold repair may
+                  ``BUFx2``, ``BUFx3``, ``BUFx4``, all                 add, in RVT, the slowest flavour; the
+                  ``_ASAP7_75t_R``                                     buffers drive the larger loads
+delay cells       ``HB1xp67`` to ``HB4xp67`` in RVT, LVT and SLVT      barred outside hold repair
 ================  ===================================================  ======================================
 
-Every layout stage reads the hold list as don't-use, so placement, setup
-repair and the routed repair never pick these cells. The clock tree stage
-releases them just before its hold repair, which keeps 5 ps of hold in hand
-at SS and FF. That repair may also use any other buffer that is not barred.
-The routed repair runs with the list barred again.
+Every layout stage reads the delay cells as don't-use, so placement, setup
+repair and design repair never add them, and setup repair cannot swap a delay
+cell to a faster flavour. Hold repair, after the tree (5 ps in hand at SS and
+FF) and on the routed database (``eco_hold_margin``), runs with every buffer
+outside the hold list barred (``begin_hold_repair`` in ``flow/common.tcl``).
+After each hold repair the log lists the cells added or resized by master,
+and the count of cells added outside the list.
 
 3.3 Cells named in the scripts
 ------------------------------
