@@ -100,6 +100,30 @@ module rae
   assign scan_out = 8'd0;
 
   // ---------------------------------------------------------------------------
+  // Handshake outputs in reset
+  // ---------------------------------------------------------------------------
+  // rst_n is also the interconnect's ARESETn, and the logic sees it only after
+  // u_reset_sync. Every valid and ready output is gated by the pin itself, so
+  // it drops as rst_n falls and no transfer is offered or taken in between.
+  logic core_req_ready;
+  logic core_rsp_valid;
+  logic core_inv_ready;
+  logic core_axi_awvalid;
+  logic core_axi_wvalid;
+  logic core_axi_bready;
+  logic core_axi_arvalid;
+  logic core_axi_rready;
+
+  assign req_ready   = rst_n & core_req_ready;
+  assign rsp_valid   = rst_n & core_rsp_valid;
+  assign inv_ready   = rst_n & core_inv_ready;
+  assign axi_awvalid = rst_n & core_axi_awvalid;
+  assign axi_wvalid  = rst_n & core_axi_wvalid;
+  assign axi_bready  = rst_n & core_axi_bready;
+  assign axi_arvalid = rst_n & core_axi_arvalid;
+  assign axi_rready  = rst_n & core_axi_rready;
+
+  // ---------------------------------------------------------------------------
   // Slice-facing nets
   // ---------------------------------------------------------------------------
   logic [SLICES-1:0]                     slice_req_valid;
@@ -153,7 +177,7 @@ module rae
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .req_valid       (req_valid),
-    .req_ready       (req_ready),
+    .req_ready       (core_req_ready),
     .req_data        (req_data),
     .slice_req_valid (slice_req_valid),
     .slice_req_ready (slice_req_ready),
@@ -198,7 +222,7 @@ module rae
     .own_valid       (own_valid),
     .own_ready       (own_ready),
     .own_data        (own_data),
-    .rsp_valid       (rsp_valid),
+    .rsp_valid       (core_rsp_valid),
     .rsp_ready       (rsp_ready),
     .rsp_data        (rsp_data)
   );
@@ -232,7 +256,7 @@ module rae
     .slice_inv_valid  (slice_inv_valid),
     .slice_inv_ready  (slice_inv_ready),
     .slice_inv_line   (slice_inv_line),
-    .axi_awvalid      (axi_awvalid),
+    .axi_awvalid      (core_axi_awvalid),
     .axi_awready      (axi_awready),
     .axi_awid         (axi_awid),
     .axi_awaddr       (axi_awaddr),
@@ -243,16 +267,16 @@ module rae
     .axi_awcache      (axi_awcache),
     .axi_awprot       (axi_awprot),
     .axi_awqos        (axi_awqos),
-    .axi_wvalid       (axi_wvalid),
+    .axi_wvalid       (core_axi_wvalid),
     .axi_wready       (axi_wready),
     .axi_wdata        (axi_wdata),
     .axi_wstrb        (axi_wstrb),
     .axi_wlast        (axi_wlast),
     .axi_bvalid       (axi_bvalid),
-    .axi_bready       (axi_bready),
+    .axi_bready       (core_axi_bready),
     .axi_bid          (axi_bid),
     .axi_bresp        (axi_bresp),
-    .axi_arvalid      (axi_arvalid),
+    .axi_arvalid      (core_axi_arvalid),
     .axi_arready      (axi_arready),
     .axi_arid         (axi_arid),
     .axi_araddr       (axi_araddr),
@@ -264,12 +288,12 @@ module rae
     .axi_arprot       (axi_arprot),
     .axi_arqos        (axi_arqos),
     .axi_rvalid       (axi_rvalid),
-    .axi_rready       (axi_rready),
+    .axi_rready       (core_axi_rready),
     .axi_rid          (axi_rid),
     .axi_rdata        (axi_rdata),
     .axi_rresp        (axi_rresp),
     .inv_valid        (inv_valid),
-    .inv_ready        (inv_ready),
+    .inv_ready        (core_inv_ready),
     .inv_addr         (inv_addr)
   );
 
