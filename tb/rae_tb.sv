@@ -1119,7 +1119,7 @@ module rae_tb;
     resets_done++;
   endfunction
 
-  // Ports are checked quiet from the fourth edge that sees rst_n low until the
+  // Ports are checked quiet from the first edge that sees rst_n low until the
   // second edge after it rises, the widest window of a 2 to 3 cycle synchronizer.
   // The readies of the AXI responses must be high from the third edge on.
   function automatic void monitor_reset();
@@ -1133,7 +1133,7 @@ module rae_tb;
       reset_rise = cycle;
       ready_after_reset = 0;
     end
-    quiet = (reset_low && cycle >= reset_fall + 4) || (!reset_low && cycle <= reset_rise + 2);
+    quiet = reset_low || cycle <= reset_rise + 2;
     running = !reset_low && reset_rise != NEVER && cycle >= reset_rise + 3;
 
     // req_ready within 16 cycles of the release
@@ -1164,6 +1164,20 @@ module rae_tb;
       scoreboard_reset();
     end
   endfunction
+
+  // Handshake outputs while rst_n is low
+  // Sampled 1 ps after each clock edge and after rst_n falls, so that a fall
+  // in mid-cycle must clear the ports before the next edge of clk.
+  wire [7:0] handshake_out = {req_ready, rsp_valid, inv_ready, axi_arvalid, axi_awvalid, axi_wvalid,
+                              axi_rready, axi_bready};
+
+  always @(posedge clk or negedge clk or negedge rst_n) begin
+    #0.001;
+    if (!rst_n && handshake_out !== 8'b0) begin
+      fail($sformatf("handshake output active with rst_n low: req_ready %b rsp_valid %b inv_ready %b arvalid %b awvalid %b wvalid %b rready %b bready %b",
+                     req_ready, rsp_valid, inv_ready, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
+    end
+  end
 
   // ===========================================================================
   // Request driver and response monitor
