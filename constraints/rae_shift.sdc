@@ -19,7 +19,9 @@ set_case_analysis 0 [get_ports clk]
 # Shift mode holds scan_en high, so every flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
 # The tester holds rst_n inactive through the shift. The reset paths end on
-# D pins, which no flop loads while scan_en is high.
+# D pins, which no flop loads while scan_en is high. The same constant holds
+# open the AND gates from rst_n to the valid and ready outputs, so the pin has
+# no path to a port in this mode.
 set_case_analysis 1 [get_ports rst_n]
 
 # -----------------------------------------------------------------------------
