@@ -93,20 +93,19 @@ if {[llength $scan_data] > 0} {
 # -----------------------------------------------------------------------------
 # Reset
 # -----------------------------------------------------------------------------
-# rst_n is asynchronous. Its only register is the first stage of rae_sync, and
-# it also gates the valid and ready outputs through one AND gate each. It is
-# bounded to one period from the pin instead of being timed to clk, and it has
-# no hold check, because the synchronizer absorbs any arrival time and the
-# gated ports fall once, with the interconnect already in reset. The zero
+# rst_n is asynchronous and its only register is the first stage of rae_sync.
+# It is bounded to one period from the pin instead of being timed to clk, and
+# it has no hold check, because the synchronizer absorbs any arrival time and
+# the gated ports below fall with the interconnect already in reset. The zero
 # input delay only gives the path a launch clock, without which its endpoint
 # counts as unconstrained.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The gated ports keep their output budget on the path from rst_n, so a fall
-# of the pin reaches them within 909 ps less that budget (454 ps for AXI).
-# Their paths from registers stay timed to clk as above.
-set reset_gated [get_ports {req_ready rsp_valid inv_ready axi_awvalid axi_wvalid axi_bready
-                            axi_arvalid axi_rready}]
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated
+# rst_n also gates each valid and ready output through one AND gate. That
+# path keeps the port's output budget, so a fall of the pin reaches the port
+# within 909 ps less that budget (454 ps for AXI). Its paths from registers
+# stay timed to clk as above.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {req_ready rsp_valid inv_ready
+    axi_awvalid axi_wvalid axi_bready axi_arvalid axi_rready}]
