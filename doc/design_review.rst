@@ -13,8 +13,9 @@ The architecture was reviewed before any design work by reviewers who had only
 the requirements and the architecture. They worked concrete cases through it
 and recomputed its budgets, and they reported only faults that they could
 show, each with its failing case (R1 to R13). A second reading of the
-architecture against the requirements gave six more cases (S1 to S6). Every
-fix below is now part of the specification or the interface specification.
+architecture against the requirements gave six more cases (S1 to S6). A review
+of the frozen RTL gave R14, on the reset of the AXI master. Every fix below is
+now part of the specification or the interface specification.
 
 No bench, model or flow run had been recorded when this table was written.
 Each entry names the testbench run (by its plusarg), protocol model or flow run
@@ -144,6 +145,15 @@ S6    The top's IR analysis had no source for   medium    Each slice's own signe
       the mesh.                                           block's power from its own run by
                                                           default, and the top fails without that
                                                           run.
+
+R14   rst_n is also the interconnect's          high      Each valid and ready output of the top    +test=reset (the eight valid
+      ARESETn, but the valid and ready outputs            is the AND of rst_n and its register, so  and ready outputs checked low
+      followed the synchronized core reset.               it falls with the pin. The registers      while rst_n is low, after each
+      After rst_n fell, ARVALID, AWVALID and              still reset synchronously through the     clock edge and after a fall in
+      WVALID could stay high for 2 to 3                   synchronizer, the pin's only register.    mid-cycle). The RTL before the
+      cycles, and req_ready and inv_ready                 This changed the RTL after freeze.        fix fails it.
+      could take a transfer that the reset
+      then dropped.
 ====  ========================================  ========  ========================================  ==============================
 
 2 Points left to the design

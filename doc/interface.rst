@@ -388,11 +388,35 @@ latest, with edge 0 the accepting edge).
 interconnect, which resets with the unit. A two-stage synchronizer makes the
 core reset. Its assertion reaches the logic 2 to 3 cycles after ``rst_n``
 falls, and its release 2 to 3 cycles after ``rst_n`` rises. The logic is in
-reset from the synchronized assertion to the synchronized release. During that
-time every ready output and every valid output is low, so no port accepts or
-offers a transfer, and inputs are ignored. Between the fall of ``rst_n`` and
-the synchronized assertion the unit can still drive a valid, and the
-interconnect, already in reset, must ignore it.
+reset from the synchronized assertion to the synchronized release, and inputs
+are ignored during that time.
+
+The valid and ready outputs below are gated by ``rst_n`` itself, not by the
+core reset. Each one is low whenever ``rst_n`` is low, from the fall of the
+pin (also in mid-cycle) until the synchronized release, because the register
+behind it is cleared before the pin rises.
+
+=================  ===========================
+Output             Link
+=================  ===========================
+``req_ready``      request
+``rsp_valid``      response
+``inv_ready``      invalidation
+``axi_awvalid``    AXI write address
+``axi_wvalid``     AXI write data
+``axi_bready``     AXI write response
+``axi_arvalid``    AXI read address
+``axi_rready``     AXI read data
+=================  ===========================
+
+No port therefore offers or takes a transfer while ``rst_n`` is low, as AXI4
+requires of ARVALID, AWVALID and WVALID during ARESETn. The path from
+``rst_n`` to these outputs is combinational. A fall of the pin reaches them
+within one period of ``clk`` less the port's output budget, so they are low at
+the first edge of ``clk`` that is one full period after the fall. In the cycles
+before the synchronized assertion the logic may still take a request or an
+invalidation internally. That transfer never completed at the port and is
+dropped by the reset, so the sender must offer it again after the reset.
 
 A reset abandons every outstanding AXI transaction, so no beat of one arrives
 after it. Operations in flight at the reset get no response. Host memory keeps

@@ -317,7 +317,25 @@ flip-flop of both levels is in reset at once, and a margin for the
 interconnect's own reset and the clock tree. The interface specification,
 section 10, gives the derivation.
 
-What each reset does is listed below. While a reset is asserted no port
+Because ``rst_n`` is also ARESETn, the valid and ready outputs must fall with
+the pin and not 2 to 3 cycles later with the core reset. Each of the eight
+(``req_ready``, ``rsp_valid``, ``inv_ready`` and the five AXI valid and ready
+outputs) is the AND of ``rst_n`` and its own register in ``rae``, so the port
+drops as soon as the pin falls, while the registers still reset through
+``rae_sync``. A synchronizer that asserts asynchronously was rejected for
+two reasons:
+
+* The kit's scan flip-flops have no asynchronous reset, and the flow replaces
+  every flip-flop with one, so such a synchronizer would have to stay out of
+  scan as an exception.
+* ``rst_n`` would reach the reset pins of its two stages as well as the first
+  stage's data input, so the reset would no longer fit the synchronizer
+  scheme that the crossing check holds it to.
+
+With the gates, ``rst_n`` reaches no new register, only output ports. The
+constraints bound each such path to one period less the port's output budget.
+
+What each reset does is listed below. While ``rst_n`` is low no port
 accepts a transfer (``req_ready``, ``inv_ready`` and every AXI ready output
 low) and no valid is driven. Operations in flight get no response, and every
 outstanding AXI transaction is abandoned, because the interconnect is reset by
