@@ -1084,6 +1084,7 @@ module rae_tb;
   longint unsigned reset_rise = NEVER;
   int              resets_done = 0;
   bit              ready_after_reset = 0;
+  bit [2:0]        valid_at_fall = 0;
 
   function automatic void scoreboard_reset();
     ops.delete();
@@ -2859,6 +2860,7 @@ module rae_tb;
   task automatic pulse_reset(bit memory_too);
     #(period_ns * real'($urandom_range(90, 10)) / 100.0);
     reset_memory_too = memory_too;
+    valid_at_fall |= {axi_arvalid, axi_awvalid, axi_wvalid};
     rst_n = 0;
     #(period_ns * 16.0);
     rst_n = 1;
@@ -2886,6 +2888,11 @@ module rae_tb;
         2: u_memory.aw_hold = 1;
         3: post(make_request(CONFIG_WRITE, 64'(REG_AXI_ATTR), 64'h3F5, 0));
         4: set_ready(30, 30, 30);
+        // AR, AW and W held valid into the reset
+        5: begin
+          uncache(pool[0]);
+          set_ready(0, 0, 0);
+        end
         default: ;
       endcase
       post(random_atomic(pool[0]));
@@ -2917,6 +2924,9 @@ module rae_tb;
     sweep_replay_reset();
     sweep_ways();
     $display("NOTE %0d resets in traffic", resets_done - 1);
+    if (valid_at_fall != 3'b111) begin
+      fail($sformatf("no reset fell with each AXI valid high (arvalid, awvalid, wvalid seen %b)", valid_at_fall));
+    end
   endtask
 
   task automatic run_random();
