@@ -2888,10 +2888,11 @@ module rae_tb;
         2: u_memory.aw_hold = 1;
         3: post(make_request(CONFIG_WRITE, 64'(REG_AXI_ATTR), 64'h3F5, 0));
         4: set_ready(30, 30, 30);
-        // AR, AW and W held valid into the reset
+        // AR, AW and W held valid into the reset. The read is of a line
+        // that no write holds back.
         5: begin
-          uncache(pool[0]);
           set_ready(0, 0, 0);
+          post(random_atomic(line_at(1, 60, 6)));
         end
         default: ;
       endcase
