@@ -1084,6 +1084,7 @@ module rae_tb;
   longint unsigned reset_rise = NEVER;
   int              resets_done = 0;
   bit              ready_after_reset = 0;
+  bit [2:0]        valid_at_fall = 0;
 
   function automatic void scoreboard_reset();
     ops.delete();
@@ -1119,7 +1120,7 @@ module rae_tb;
     resets_done++;
   endfunction
 
-  // Ports are checked quiet from the fourth edge that sees rst_n low until the
+  // Ports are checked quiet from the first edge that sees rst_n low until the
   // second edge after it rises, the widest window of a 2 to 3 cycle synchronizer.
   // The readies of the AXI responses must be high from the third edge on.
   function automatic void monitor_reset();
@@ -1133,7 +1134,7 @@ module rae_tb;
       reset_rise = cycle;
       ready_after_reset = 0;
     end
-    quiet = (reset_low && cycle >= reset_fall + 4) || (!reset_low && cycle <= reset_rise + 2);
+    quiet = reset_low || cycle <= reset_rise + 2;
     running = !reset_low && reset_rise != NEVER && cycle >= reset_rise + 3;
 
     // req_ready within 16 cycles of the release
@@ -1164,6 +1165,20 @@ module rae_tb;
       scoreboard_reset();
     end
   endfunction
+
+  // Handshake outputs while rst_n is low
+  // Sampled 1 ps after each clock edge and after rst_n falls, so that a fall
+  // in mid-cycle must clear the ports before the next edge of clk.
+  wire [7:0] handshake_out = {req_ready, rsp_valid, inv_ready, axi_arvalid, axi_awvalid, axi_wvalid,
+                              axi_rready, axi_bready};
+
+  always @(posedge clk or negedge clk or negedge rst_n) begin
+    #0.001;
+    if (!rst_n && handshake_out !== 8'b0) begin
+      fail($sformatf("handshake output active with rst_n low: req_ready %b rsp_valid %b inv_ready %b arvalid %b awvalid %b wvalid %b rready %b bready %b",
+                     req_ready, rsp_valid, inv_ready, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
+    end
+  end
 
   // ===========================================================================
   // Request driver and response monitor
@@ -2845,6 +2860,7 @@ module rae_tb;
   task automatic pulse_reset(bit memory_too);
     #(period_ns * real'($urandom_range(90, 10)) / 100.0);
     reset_memory_too = memory_too;
+    valid_at_fall |= {axi_arvalid, axi_awvalid, axi_wvalid};
     rst_n = 0;
     #(period_ns * 16.0);
     rst_n = 1;
@@ -2872,6 +2888,12 @@ module rae_tb;
         2: u_memory.aw_hold = 1;
         3: post(make_request(CONFIG_WRITE, 64'(REG_AXI_ATTR), 64'h3F5, 0));
         4: set_ready(30, 30, 30);
+        // AR, AW and W held valid into the reset. The read is of a line
+        // that no write holds back.
+        5: begin
+          set_ready(0, 0, 0);
+          post(random_atomic(line_at(1, 60, 6)));
+        end
         default: ;
       endcase
       post(random_atomic(pool[0]));
@@ -2903,6 +2925,9 @@ module rae_tb;
     sweep_replay_reset();
     sweep_ways();
     $display("NOTE %0d resets in traffic", resets_done - 1);
+    if (valid_at_fall != 3'b111) begin
+      fail($sformatf("no reset fell with each AXI valid high (arvalid, awvalid, wvalid seen %b)", valid_at_fall));
+    end
   endtask
 
   task automatic run_random();
