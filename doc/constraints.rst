@@ -180,13 +180,18 @@ scan_en 0 (func), 1 (shift)                both levels   the flops load their da
 rst_n 1 (shift)                            top           the tester holds the reset inactive through the shift
 scan_clk 0 (func), clk 0 (shift)           top           the port drives only the deselected input of the clock mux
 ``rst_n`` maximum delay, no hold check     top func      asynchronous reset into the first stage of ``rae_sync``
+``rst_n`` to the gated valid and ready     top func      the AND gate on each valid and ready output drops it
+ports, maximum delay                                     within one period less the port's output budget
 no setup check into scan data pins         top func      scan_en is held at 0, so ``SI``, lockup ``D`` and slice
                                                          ``scan_in`` pins carry no data; hold stays checked
 =========================================  ============  ===========================================================
 
 The reset is bounded to 909 ps from the pin with ``-ignore_clock_latency``,
 so the synchronizer sees it within a cycle, and it has no hold check, because
-the synchronizer absorbs any arrival time. A zero input delay gives the path a launch clock, without which
+the synchronizer absorbs any arrival time. The same bound, less the port's
+output budget, holds the path from the pin through the AND gate on each
+valid and ready output (454 ps for the AXI ports), and those paths need no
+hold check either, because the interconnect is in reset when they switch. A zero input delay gives the path a launch clock, without which
 its endpoint counts as unconstrained. In shift mode ``rst_n`` bypasses
 ``rae_sync`` and is held at 1 by case analysis, because the tester keeps it
 inactive through the shift and its paths end on D pins, which no flop loads

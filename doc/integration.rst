@@ -275,10 +275,12 @@ While ``rst_n`` is low, every valid and ready output of the top
 (``req_ready``, ``rsp_valid``, ``inv_ready``, ``axi_arvalid``,
 ``axi_rready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``) is forced
 low combinationally from ``rst_n``, ahead of the synchronizer. These outputs
-therefore fall with ``rst_n`` itself, whether ``clk`` runs or not, and the
-interconnect sees no valid from the unit while ARESETn is low. After
-``rst_n`` rises they stay low until the synchronized release, as in
-section 6.2.
+therefore fall with ``rst_n`` itself, whether ``clk`` runs or not, within one
+period less the port's output budget (454 ps for the AXI ports), and the
+interconnect sees no valid from the unit while ARESETn is low. No transfer is
+accepted while ``rst_n`` is low, so a request or invalidation offered then
+must be held or offered again after the release. After ``rst_n`` rises the
+outputs stay low until the synchronized release, as in section 6.2.
 
 6.4 Scan mode
 -------------

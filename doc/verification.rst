@@ -108,9 +108,12 @@ whose lines stay installed
 every request answered (watchdog)               4
 ==============================================  =================================
 
-The reset check treats the ports as quiet from the fourth rising edge that
+The reset check treats the ports as quiet from the first rising edge that
 samples ``rst_n`` low until the second edge after the edge that first samples
 it high, which is the widest window that a 2 to 3 cycle synchronizer allows.
+A second check samples every valid and ready output 1 ps after each rising
+edge and 1 ps after each fall of ``rst_n`` (which the testbench drops at 10%
+to 90% of a cycle), and fails on any of them high while ``rst_n`` is low.
 ``axi_rready`` and ``axi_bready`` must be high from the third edge after that
 first high sample, and ``req_ready`` must be seen high at one of the 16 edges
 that follow it.
