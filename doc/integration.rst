@@ -107,9 +107,8 @@ AXI W          ``axi_wvalid``, ``axi_wready``, ``axi_wlast``,      579     502.0
                ``axi_wstrb``, ``axi_wdata``
 =============  ==================================================  ======  ==================
 
-The Interface Specification, section 12.1, lists the groups in another
-order. The layout follows the order above. ``make check-floorplan`` holds
-every signal pin to the south edge, but no script checks the order itself.
+``make check-floorplan`` holds every signal pin to the south edge, but no
+script checks the order itself.
 
 3.2 Layers
 ----------

@@ -514,40 +514,41 @@ lines go to consecutive slices and every set of a slice is used.
 --------
 
 Every top pin lies on the south edge. The groups below are placed from west to
-east, each in front of the spine logic that serves it. Inside a group, bits of
-a bus run in ascending order from west to east, and the scalar signals of the
-group precede its buses in the order of section 2.
+east in three blocks, each in front of the spine logic that serves it. Inside
+a group, the scalar signals come first and the bits of a bus run in ascending
+order from west to east.
 
 =====  ============================================  =========================
 Order  Group                                         Spine logic in front
 =====  ============================================  =========================
-1      AXI read address ``axi_ar*``                  west AXI arbiter (reads)
-2      AXI read data ``axi_r*``                      west AXI arbiter (fills)
+1      AXI read data ``axi_r*``                      west AXI arbiter (fills)
+2      AXI read address ``axi_ar*``                  west AXI arbiter (reads)
 3      invalidation ``inv_*``                        dispatcher
 4      request ``req_*``                             dispatcher
-5      clocks, reset and test                        clock mux, reset synchronizer
+5      clocks, reset and test inputs                 clock mux, reset synchronizer
 6      response ``rsp_*``                            merger
-7      AXI write address ``axi_aw*``                 east AXI arbiter (writes)
-8      AXI write data ``axi_w*``                     east AXI arbiter (writes)
+7      scan outputs ``scan_out``                     top scan segments
+8      AXI write address ``axi_aw*``                 east AXI arbiter (writes)
 9      AXI write response ``axi_b*``                 east AXI arbiter (writes)
+10     AXI write data ``axi_w*``                     east AXI arbiter (writes)
 =====  ============================================  =========================
 
 12.2 Slice
 ----------
 
-The slice pins are grouped by interface near the middle of the south edge, in
-the order below from west to east, with buses in ascending bit order.
+The slice pins are grouped by interface along the south edge, in the order
+below from west to east, with buses in ascending bit order.
 
 =====  ============================================
 Order  Group
 =====  ============================================
-1      line read ``rd_*`` and fill ``fill_*``
-2      write-through ``wr_*`` and write response ``wrsp_*``
-3      invalidation ``inv_*``
-4      request ``req_*``
+1      fill ``fill_*``
+2      line read ``rd_*``
+3      request ``req_*``
+4      clock, reset, test, configuration ``cfg_*`` and ``idle``
 5      response ``rsp_*``
-6      configuration ``cfg_*``, ``idle``
-7      clock, reset and test
+6      invalidation ``inv_*``
+7      write-through ``wr_*`` and write response ``wrsp_*``
 =====  ============================================
 
 13 Timing at the ports
@@ -572,9 +573,9 @@ scan (shift mode)                 every port                  2.5 ns
 =======
 
 Every flip-flop is a scan flip-flop with a synchronous reset. The top has
-eight chains. Chain k runs from ``scan_in[k]`` through the top's segment k and
-then through chain k of slices 0 to 5, with a lockup latch at each level
-boundary, to ``scan_out[k]``. ``scan_mode`` selects ``scan_clk`` for every
+eight chains. Chain k runs from ``scan_in[k]`` through chain k of slices 0 to
+5 and then through the top's segment k to ``scan_out[k]``, with a lockup
+latch ahead of each slice's chain and ahead of the top's segment. ``scan_mode`` selects ``scan_clk`` for every
 register and bypasses the reset synchronizer. ``scan_en`` enables the shift
 and the test enable of every clock gate. In functional mode ``scan_mode`` and
 ``scan_en`` must be held low.

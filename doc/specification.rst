@@ -360,9 +360,9 @@ never read before a valid bit sets.
 --------
 
 The design is full scan with synchronous reset. The top has eight chains.
-Chain k runs from ``scan_in[k]`` through the top's segment k and then through
-chain k of slices 0 to 5 in turn to ``scan_out[k]``, with a lockup latch at
-each boundary between the levels. Each slice has eight chains, stitched by
+Chain k runs from ``scan_in[k]`` through chain k of slices 0 to 5 in turn and
+then through the top's segment k to ``scan_out[k]``, with a lockup latch ahead
+of each slice's chain and ahead of the top's segment. Each slice has eight chains, stitched by
 location after placement, and drives ``scan_out`` low in its RTL. Clock gates
 use the kit's integrated clock gate through ``rae_clock_gate`` with the test
 enable on ``scan_en``, at both levels (IOT entries, line buffers, wide
