@@ -131,9 +131,9 @@ proc flow_hook {name} {
     }
 }
 
-# Nets driven by a hardened block in the upper half of the die: at the top,
-# the far row's outputs, which cross the near row on M7.
-proc far_row_output_nets {} {
+# Signal nets at the pins of the hardened blocks in the upper half of the
+# die: at the top, the far row's nets, which cross the near row on M7.
+proc far_row_nets {direction} {
     set block [ord::get_db_block]
     set area  [$block getDieArea]
     set middle [expr {([$area yMin] + [$area yMax]) / 2}]
@@ -147,21 +147,29 @@ proc far_row_output_nets {} {
             continue
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend nets [[$iterm getNet] getName]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+                continue
+            }
+            if {($direction eq "output" && [$iterm isOutputSignal]) ||
+                ($direction eq "input" && [$iterm isInputSignal])} {
+                lappend nets [$net getName]
             }
         }
     }
-    return $nets
+    return [lsort -unique $nets]
 }
 
-# Length bound of the far row's output nets, handed to the router's hook
+# Length bound of the far row's output nets and layers of its input nets,
+# handed to the router's hook
 proc limit_far_row_nets {} {
     if {![info exists ::far_row_max_length_um]} {
         return
     }
-    set ::far_row_nets [far_row_output_nets]
+    set ::far_row_nets       [far_row_nets output]
+    set ::far_row_input_nets [far_row_nets input]
     puts "far row: [llength $::far_row_nets] output nets, at most $::far_row_max_length_um um each"
+    puts "far row: [llength $::far_row_input_nets] input nets, on $::far_row_input_layers"
     flow_hook net_lengths
 }
 

@@ -92,9 +92,11 @@ set groute_margin_ps      0
 # ------------------------------------------------------------------------------
 # Design rule repair
 # ------------------------------------------------------------------------------
-# Slew is repaired 15 % inside its limit: sign-off read 13 pins up to 383 ps
-# against 320 ps at SS where the routed repair saw 4 (run 012).
-set slew_margin_pct       15
+# Slew is repaired 25 % inside its limit. The routed repair's own extraction
+# reads the far row's long input nets about 20 % faster than sign-off's SPEF
+# of the same wires: net26543 into u_slice_3/req_data[72], 240 um, 281 ps
+# against 344 ps (limit 320 ps, run 018). Run 012 had seen 383 ps at 15 %.
+set slew_margin_pct       25
 
 # ------------------------------------------------------------------------------
 # Routed repair
@@ -112,3 +114,8 @@ set eco_hold_margin       5
 # 355 ps edge at SS against the 320 ps limit (run 012), so the router is asked
 # to keep each of these nets within this length.
 set far_row_max_length_um 175
+
+# The far row's input nets keep to M4 to M7. Left to the router, a net into
+# u_slice_4/req_data[255] ran mostly on M2 and M3 and read 350 ps of slew at
+# sign-off against 320 ps (run 018).
+set far_row_input_layers  M4-M7
