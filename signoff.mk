@@ -2,7 +2,7 @@
 # signoff.mk : full rebuild, sign-off runs and the project's own checks
 # ==============================================================================
 
-.PHONY: signoff own-checks stage-slacks rc-estimates \
+.PHONY: signoff own-checks stage-slacks rc-estimates ir-spread \
         check-slvt check-ir check-rc check-margins \
         own-checks-bad check-slvt-bad check-ir-bad check-rc-bad check-margins-bad
 
@@ -84,8 +84,31 @@ rc-estimates:
 check-slvt:
 	python3 scripts/check_slvt.py --def rae_slice $(call FINAL_DEF,rae_slice) --def rae $(call FINAL_DEF,rae)
 
-check-ir:
-	python3 scripts/check_ir.py --slice $(SIGNOFF_RUN)/rae_slice/report.json --top $(SIGNOFF_RUN)/rae/report.json
+# The sign-off loads each slice's whole current at its centre. This analysis
+# runs the same engine with each slice replaced by tiles on its M6 supply
+# straps, each with the power of the slice's cells under it.
+IR_SPREAD_DIR := $(BUILD_DIR)/rae/checks/ir_spread
+IR_ANALYSIS   ?= openroad -threads 1 -no_splash -no_init -exit
+
+ir-spread:
+	@rm -rf $(IR_SPREAD_DIR)
+	python3 scripts/ir_tiles.py --slice-def $(call FINAL_DEF,rae_slice) --slice-lef $(SLICE_LEF) \
+	    --cell-lefs $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) \
+	    --slice-power $(SIGNOFF_RUN)/rae_slice/power/instances.tsv \
+	    --slice-report $(SIGNOFF_RUN)/rae_slice/report.json --slice-limits signoff/rae_slice.limits.toml \
+	    --top-power $(SIGNOFF_RUN)/rae/power/instances.tsv --sources signoff/rae_power.toml \
+	    --liberty $(TECH_LIB_SS) --out $(IR_SPREAD_DIR)
+	@status=0; pids=; \
+	for net in VDD VSS; do \
+	    NET=$$net IR_SPREAD_DIR=$(IR_SPREAD_DIR) TOP_DEF=$(call FINAL_DEF,rae) \
+	        $(IR_ANALYSIS) scripts/ir_spread.tcl > $(IR_SPREAD_DIR)/$$net.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0 || { tail -n 20 $(IR_SPREAD_DIR)/*.log; exit 1; }
+
+check-ir: ir-spread
+	python3 scripts/check_ir.py --slice $(SIGNOFF_RUN)/rae_slice/report.json --top $(SIGNOFF_RUN)/rae/report.json \
+	    --spread $(IR_SPREAD_DIR)
 
 check-rc: rc-estimates
 	python3 scripts/check_rc.py --level $(LEVEL) --def $(call FINAL_DEF,$(LEVEL)) \
@@ -128,13 +151,18 @@ check-slvt-bad:
 	$(call expect_failure,python3 scripts/check_slvt.py --def rae $(BAD)/check_slvt_bad/rae.def, \
 	    $(BUILD_DIR)/checks_bad/slvt_missing.txt,FAIL +missing input)
 
-# VDD drops 1.25 % in the slice and 1.9 % at the top
+# VDD drops 1.25 % in the slice and 2.381 % at the top with the slices
+# spread; then a spread analysis that is not there
 check-ir-bad:
 	@mkdir -p $(BUILD_DIR)/checks_bad
 	$(call expect_failure,python3 scripts/check_ir.py --slice $(BAD)/check_ir_bad/rae_slice.json \
-	    --top $(BAD)/check_ir_bad/rae.json,$(BUILD_DIR)/checks_bad/ir.txt,both +VDD +FAIL +3.150 %)
+	    --top $(BAD)/check_ir_bad/rae.json --spread $(BAD)/check_ir_bad/spread, \
+	    $(BUILD_DIR)/checks_bad/ir.txt,rae +VDD +FAIL +2.381 %)
+	grep -q -E "both +VDD +FAIL +3.631 %" $(BUILD_DIR)/checks_bad/ir.txt
+	grep -q -E "rae +VSS +PASS" $(BUILD_DIR)/checks_bad/ir.txt
 	$(call expect_failure,python3 scripts/check_ir.py --slice $(BAD)/check_ir_bad/rae_slice.json \
-	    --top $(BAD)/check_ir_bad/rae_missing.json,$(BUILD_DIR)/checks_bad/ir_missing.txt,FAIL +missing input)
+	    --top $(BAD)/check_ir_bad/rae.json --spread $(BAD)/check_ir_bad/spread_missing, \
+	    $(BUILD_DIR)/checks_bad/ir_missing.txt,FAIL +missing input)
 
 # M2 capacitance 7.7 % high in the table, two of four nets 30 % off
 check-rc-bad:
