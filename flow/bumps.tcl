@@ -2,8 +2,8 @@
 # bumps.tcl : supply sources on the M9 straps
 # ==============================================================================
 
-# Each rail's M9 straps stand one bump pitch apart. A source is put on every
-# strap at every bump pitch along it, for static drop analysis at sign-off.
+# A bump covers the whole group of its rail's M9 straps, so a source is put
+# on every strap at each bump row, for static drop analysis at sign-off.
 set sources {}
 foreach net_name {VDD VSS} {
     set points {}

@@ -5,18 +5,21 @@
 # ------------------------------------------------------------------------------
 # Straps and mesh
 # ------------------------------------------------------------------------------
-# One VDD and one VSS M9 strap every bump pitch, half a pitch apart, so each
-# rail's bumps land on its own straps.
-set m9_spacing [expr {$bump_pitch / 2 - $pdn_m9_width}]
-set m9_offset  [expr {$bump_pitch / 2}]
+# Each rail's M9 straps stand in groups, one group every bump pitch and the
+# two rails' groups half a pitch apart. A bump covers its whole group.
 set m8_spacing [expr {$pdn_m8_pitch / 2 - $pdn_m8_width}]
 
 add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing \
-    -pitch $pdn_m7_pitch -offset [expr {$pdn_m7_pitch / 2}]
+    -pitch $pdn_m7_pitch -offset $pdn_m7_offset
 add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing $m8_spacing \
     -pitch $pdn_m8_pitch -offset [expr {$pdn_m8_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing $m9_spacing \
-    -pitch $bump_pitch -offset $m9_offset
+foreach net_name {VDD VSS} rail_offset [list 0 [expr {$bump_pitch / 2}]] {
+    for {set strap 0} {$strap < $pdn_m9_group} {incr strap} {
+        set offset [expr {$pdn_bump_offset + $rail_offset + $strap * $pdn_m9_group_pitch}]
+        add_pdn_stripe -grid core -layer M9 -nets $net_name -width $pdn_m9_width \
+            -pitch $bump_pitch -offset $offset
+    }
+}
 
 # pdngen's default V6 and V8 arrays break the deck's cut spacing, so both
 # connections get an explicit cut pitch.

@@ -54,10 +54,17 @@ set pdn_m6_pitch          5.4
 set pdn_m6_offset         0.513
 set pdn_m7_width          0.544
 set pdn_m7_spacing        0.192
-set pdn_m7_pitch          20.0
-set pdn_m8_width          1.6
-set pdn_m8_pitch          20.0
-set pdn_m9_width          1.6
+# The M7 pitch is one eleventh of the slice pitch, so every slice meets the
+# same V6 columns, the outer ones 5.5 um from the ends of its M6 straps.
+set pdn_m7_pitch          19.596
+set pdn_m7_offset         8.2
+set pdn_m8_width          2.0
+set pdn_m8_pitch          10.0
+set pdn_m9_width          2.0
+# Each bump lands on a group of three M9 straps of its rail
+set pdn_m9_group          3
+set pdn_m9_group_pitch    5.0
+set pdn_bump_offset       10.0
 set bump_pitch            50.0
 
 # ------------------------------------------------------------------------------
