@@ -137,22 +137,91 @@ slice uses nothing above M6, so the top keeps M7 over the slices.
 
 The top repeats the slice grid in its own rows and adds the levels below.
 
-=========  ===========  ==========  ==========  =============================
-Layer      Direction    Width       Pitch       Connection
-=========  ===========  ==========  ==========  =============================
-M7         vertical     0.544 um    20 um pair  V6 to the slices' M6 straps
-M8         horizontal   1.6 um      20 um pair  V7 to M7
-M9         vertical     1.6 um      50 um pair  V8 to M8, bumps
-=========  ===========  ==========  ==========  =============================
+=========  ===========  ==========  ============================  ==============================
+Layer      Direction    Width       Pitch (each rail)             Connection
+=========  ===========  ==========  ============================  ==============================
+M7         vertical     0.544 um    19.596 um                     V6 to the slices' M6 straps
+M8         horizontal   2.0 um      10 um                         V7 to M7
+M9         vertical     2.0 um      groups of three 5 um apart,   V8 to M8, bumps
+                                    a group every 50 um
+=========  ===========  ==========  ============================  ==============================
 
-The M7 pairs take about 20 of the 64 nm tracks in every 20 um, which leaves
-the far row's nets most of M7 over the near row. V6 and V8 arrays are given a
-cut pitch of 0.078 um and 0.114 um, because the default arrays break the cut
-spacing rules. The VDD and VSS M9 straps of a pair stand half a bump pitch
-apart, so each rail's bumps, 50 um apart in both directions, land on its own
-straps. The flow writes the bump positions as sources for static drop
-analysis in ``build/rae/reports/power_sources.toml`` (84 for VDD and 91 for
-VSS in the run).
+4.1 Currents
+------------
+
+The grid is sized from the sign-off power of run 013. Each slice draws
+36.53 mW, or 58.0 mA at 0.63 V, over its 209.1 by 133.9 um outline, which
+is 2.07 uA per um2 on average. Each SRAM draws 4.6 mW (7.3 mA) over its
+16.7 by 84 um outline, 5.2 uA per um2. The whole top draws 234.3 mW, or
+372 mA on each rail. Each rail's bumps stand 50 um apart in both
+directions, so a bump over a slice feeds 2,500 um2, which is 5.2 mA.
+
+4.2 Drop by layer
+-----------------
+
+A strap that collects a current j per um from the area beside it and is
+fed at both ends of a length L drops j R L\ :sup:`2` / 8 at its middle, and
+j R L\ :sup:`2` / 2 at the far end when it is fed from one end only. R is
+the sheet resistance over the width, with 0.401 ohm per square for M7 to
+M9 and 0.380 for M6. The table below applies this to each layer at the
+slices' average current, with the first grid (run 013) for comparison.
+
+=====  ==========================  ==========  =========  ======  =======  =======================
+Layer  Straps                      R (ohm/um)  j (uA/um)  L (um)  Drop     First grid
+=====  ==========================  ==========  =========  ======  =======  =======================
+M9     3 x 2.0 um in each group    0.067       104        50      0.34%    1 x 1.6 um: 1.29%
+M8     2.0 um every 10 um          0.201       21         50      0.21%    1.6 um every 20 um: 0.51%
+M7     0.544 um every 19.6 um      0.737       41         10      0.06%    L = 20 um: 0.24%
+M6     0.288 um every 5.4 um       1.319       11         19.6    0.11%    L = 20 um: 0.12%
+=====  ==========================  ==========  =========  ======  =======  =======================
+
+The sum, 0.7%, leaves room for the places where the current is denser or
+is fed from one side. The first of them is the die edge. With the bump
+array set 10 um in from the west edge, no M8 strap runs more than 36 um
+beyond the last group of its rail, which drops 0.43% (2.1% with the first
+grid's 51 um and 20 um pairs). The second is the ends of the slice straps.
+The M7 pitch is one eleventh of the slice pitch (215.568 um), so every
+slice sees the same V6 columns, and the first and last VDD columns stand
+5.5 um from the ends of its M6 straps. Over an SRAM, where a strap carries
+28 uA per um, a 20 um end fed from one side drops 7.4 mV (1.2%), and
+5.5 um drops 0.35 mV.
+
+Each bump lands on all three straps of its rail's group, so the flow puts
+a source on each strap at every bump point. The V8 arrays have 17 by 18
+cuts and carry at most 1.0 mA each (run 014). The die holds 33 M7 pairs against 32 in
+the first grid, so the far row's nets keep nearly all of their M7 tracks
+over the near row. The V6
+and V8 arrays are given a cut pitch of 0.078 um and 0.114 um, because the
+default arrays break the cut spacing rules. The flow writes the bump
+points as sources for static drop analysis in
+``build/rae/reports/power_sources.toml``, and ``make power-sources`` copies
+them to ``signoff/rae_power.toml``.
+
+4.3 Static drop
+---------------
+
+The sign-off loads each slice's whole current at one node in its centre,
+which puts a third of the drop on the slice's own M6 pins near that node
+(run 014). The project's ``check-ir`` therefore also runs the analysis
+with each slice replaced by tiles on its M6 supply straps, each with the
+power of the slice's cells and SRAMs under it, and judges that figure
+against the top's 2.0% and, with the slice's own figure added, against 3%.
+
+The figures of both grids are listed below. The first grid is that of run
+013, the present one that of run 014.
+
+=====  =====================  =====================  =====================
+Rail   Grid                   Sign-off (one load)    Spread (with slice)
+=====  =====================  =====================  =====================
+VDD    first                  6.60%                  7.02% (7.58%)
+VDD    present                1.85%                  1.04% (1.60%)
+VSS    first                  5.63%                  3.68% (4.20%)
+VSS    present                1.80%                  1.12% (1.64%)
+=====  =====================  =====================  =====================
+
+In the present grid a VDD M7 column runs 0.016 um from each slice's centre
+line, so the sign-off's single load enters the M7 straps through V6 at
+once. The spread figure does not depend on that.
 
 5 Scan
 ======

@@ -96,10 +96,76 @@ block's current over all its pin vias. It is therefore not the engine that
 the sign-off uses, and ``check-ir`` runs OpenROAD's analysis, which gives
 the sign-off figure exactly.
 
-5 Not checked
+5 Grid
+======
+
+The grid above M6 was changed as the floorplan document derives it:
+
+* M9: each rail's single 1.6 um strap every 50 um became a group of three
+  2.0 um straps 5 um apart, with a bump source on each strap. The bump
+  array moved 10 um in from the west edge, so that no rail's M8 runs more
+  than 36 um past its last group;
+* M8: 2.0 um straps every 10 um for each rail, in place of 1.6 um every
+  20 um;
+* M7: the pitch became 19.596 um, one eleventh of the slice pitch, so that
+  every slice meets the same V6 columns, the outer ones 5.5 um from the
+  ends of its M6 straps. A 4 um group pitch on M9 lost the middle strap of
+  each group in the grid generator, so 5 um is used.
+
+A trial of each step on the power grid stage alone (the top's own cells
+left out) read, on VDD, 7.02% for the first grid, 2.14% with the M8 change
+and two M9 straps a group (at the 4 um group pitch), 1.94% with three, and
+1.04% with the M7 pitch as well. The remaining hot spot before
+the M7 change was the east end of each slice's straps over its replay SRAM,
+where the last V6 column stood 19.6 um from the strap's end.
+
+The top was then built in the working build folder from the flow of this
+commit (``make THREADS=4 -o build/rae_slice/views/rae_slice.lef -o
+build/rae_slice/views/rae_slice_SS.lib gds LEVEL=rae SLICE_VIEWS=views``,
+about 7 minutes), on the slice of run 013, and judged with ``signoff run
+signoff/rae.toml --only ir,slack,electrical -j 2 --out build/so-ir-1`` (14
+minutes) and ``make check-ir``.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 586 s
+   PASS  slack        36 of 36 items passed, 587 s
+   FAIL  ir           2 of 3 items passed, 839 s
+         fail pending/*: nothing fails under the pending row rae:ir: remove the row
+   drop/VDD pass 1.8505 % (at most 2), 11.7 mV at u_slice_5 (539.136, 265.497)
+   drop/VSS pass 1.8008 % (at most 2), 11.3 mV at u_slice_4 (323.568, 265.113)
+   rae        VDD       PASS  1.038 % (limit 2 %), slices spread over their supply pins
+   rae        VSS       PASS  1.116 % (limit 2 %), slices spread over their supply pins
+   both       VDD       PASS  1.599 % (limit 3 %)
+   both       VSS       PASS  1.639 % (limit 3 %)
+
+The figures before and after are listed below.
+
+==============================  ==========================  ==========================
+Figure                          Run 013, run C              Run 014
+==============================  ==========================  ==========================
+static drop, sign-off           6.60% VDD, 5.63% VSS        1.85% VDD, 1.80% VSS
+static drop, spread             7.02% VDD, 3.68% VSS        1.04% VDD, 1.12% VSS
+spread with the slice's drop    7.58% VDD, 4.20% VSS        1.60% VDD, 1.64% VSS
+setup slack, func               +10.6 ps SS                 +11.8 ps SS
+hold slack, func                +5.8 ps FF                  +11.4 ps FF
+worst slew                      (13 of 13 items pass)       277.6 ps at SS against
+                                                            320 ps, 13 of 13 items
+far-row nets over 175 um        28                          247
+router DRC markers              0                           0
+==============================  ==========================  ==========================
+
+The ir check failed only on its pending row, which no longer has a failing
+item under it. The far-row output nets now miss their 175 um length bound
+far more often, because the M7 straps moved under them. Their slew still
+passes with 42 ps to spare.
+
+6 Not checked
 =============
 
 Current density is not judged, since the kit gives no limit. The spread
 analysis leaves out the drop inside the slice below its M6 pins, which the
 slice's own sign-off run covers (0.56% on VDD, 0.52% on VSS), and ``check-ir``
-adds that figure.
+adds that figure. The new layout was not run through DRC, LVS, routing,
+grid or the other sign-off checks, so the wider M8 and M9 straps and their
+V8 arrays are not yet judged against the kit's rules.
