@@ -166,6 +166,9 @@ passes with 42 ps to spare.
 Current density is not judged, since the kit gives no limit. The spread
 analysis leaves out the drop inside the slice below its M6 pins, which the
 slice's own sign-off run covers (0.56% on VDD, 0.52% on VSS), and ``check-ir``
-adds that figure. The new layout was not run through DRC, LVS, routing,
-grid or the other sign-off checks, so the wider M8 and M9 straps and their
-V8 arrays are not yet judged against the kit's rules.
+adds that figure. A second run, ``signoff run signoff/rae.toml --only
+grid,routing,lvs -j 2 --out build/so-ir-2`` (19 minutes), passed grid (7 of
+7 items), routing (6 of 6) and LVS (7 of 7, metal and vias traced to the
+cells' pins) on the new layout. DRC and the other sign-off checks were not
+run on it, so the wider M8 and M9 straps and their V8 arrays are not yet
+judged against the kit's spacing and density rules.
