@@ -113,6 +113,13 @@ set slew_margin_pct       25
 # met (run 012).
 set eco_hold_margin       5
 
+# Setup is repaired on the extracted wires with 40 ps in hand. The routed
+# repair's own extraction reads long far-row wires faster than sign-off's
+# SPEF of the same wires: u_slice_3/req_ready into a dispatcher clock gate
+# met by 36.6 ps in the repair's view and missed by 8.4 ps on the SPEF, most
+# of it in one BUFx3 driving a far-row net (87.5 against 123.1 ps, run 018).
+set eco_setup_margin      40
+
 # ------------------------------------------------------------------------------
 # Far row
 # ------------------------------------------------------------------------------
