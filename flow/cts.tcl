@@ -81,6 +81,7 @@ set clock_cells [read_list [tech CLOCK_CELLS]]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_cells -root_buf [lindex $clock_cells 0] \
     -max_skew $clock_max_skew
+source [file dirname [info script]]/scan_order.tcl
 
 # ------------------------------------------------------------------------------
 # Macro clock pins on the register tree

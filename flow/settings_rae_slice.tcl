@@ -71,6 +71,8 @@ set scan_enable_buffer    BUFx6f_ASAP7_75t_R
 set scan_enable_trunk     BUFx12f_ASAP7_75t_R
 set scan_out_buffer       BUFx6f_ASAP7_75t_R
 set scan_enable_fanout    24
+# Chains are ordered again by clock tree leaf once the tree is built
+set scan_order_by_leaf    1
 
 # ------------------------------------------------------------------------------
 # Placement
