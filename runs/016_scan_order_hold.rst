@@ -88,11 +88,11 @@ than the bands of the location stitch did.
 3 Results
 =========
 
-The slice was rebuilt from the same netlist and placement
-(``make THREADS=4 gds LEVEL=rae_slice``) before the step was tied to its
-setting. The tree stage of commit 3873c39 was run again on the same placed
-database and wrote a DEF equal byte for byte to that build's, so the layout
-is the one that commit gives. The figures below compare the two layouts.
+The slice was rebuilt from the same netlist with the flow of commit 3873c39
+(``make THREADS=4 gds LEVEL=rae_slice``). A first build, made before the
+step was tied to its setting, gave a final DEF equal byte for byte, and the
+sign-off runs below were made on it. The figures below compare the two
+layouts.
 Hold buffers are counted by name, and a buffer counts as a scan buffer when
 everything that it drives, through other buffers, is a scan input. Cells
 exclude fill, decap and tap cells, and the slacks and power come from
