@@ -65,7 +65,7 @@ endif
 PDN_IN       := $(OUT)/1_floorplan.odb $(COMMON) flow/pdn.tcl flow/pdn_$(LEVEL).tcl $(if $(filter rae,$(LEVEL)),flow/bumps.tcl)
 SCAN_SWAP_IN := $(OUT)/2_pdn.odb $(COMMON) flow/scan_swap.tcl
 PLACE_IN     := $(OUT)/3_scan_swap.odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl
-CTS_IN       := $(OUT)/4_place.odb $(COMMON) flow/cts.tcl
+CTS_IN       := $(OUT)/4_place.odb $(COMMON) flow/cts.tcl flow/scan_order.tcl
 GROUTE_IN    := $(OUT)/5_cts.odb $(COMMON) flow/groute.tcl $(filter %/net_lengths.tcl,$(FLOW_HOOK_FILES))
 DROUTE_IN    := $(OUT)/6_groute.odb $(COMMON) flow/droute.tcl $(filter %/net_lengths.tcl,$(FLOW_HOOK_FILES))
 ECO_IN       := $(OUT)/7_droute.odb $(COMMON) flow/eco.tcl $(FLOW_HOOK_FILES)
