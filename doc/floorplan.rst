@@ -233,7 +233,12 @@ by location after global placement. The flops of a level are cut into eight
 strips of equal count from west to east. Each chain climbs the west half of
 its strip and comes down the east half, and the stage nearest to what follows
 the segment is moved to its end. No chain ends on the first stage of
-``rae_sync``.
+``rae_sync``. In the slice, once the clock tree is built, each chain is
+ordered again by clock-tree leaf (``flow/scan_order.tcl``): its flops are
+grouped by leaf net and the leaves by clock gate, in their location order,
+with the chain's ends, length, lockup latches and inversion kept. Neighbours
+on one leaf need no hold delay on their shift path (runs/016). The top keeps
+its location order.
 
 The chain structure is given in the following table.
 

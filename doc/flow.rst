@@ -391,9 +391,10 @@ Checkpoint        Scripts                                 Steps
 ``4_place``       ``place.tcl``, ``scan_stitch.tcl``      timing-driven global placement with ``scan_en`` held
                                                           at 0, chains and ``scan_en`` tree by location,
                                                           electrical and setup repair, legalization
-``5_cts``         ``cts.tcl``                             port buffers, clock tree, SRAM clock pins at leaf
-                                                          level, constraints read again, electrical, setup
-                                                          and hold repair at SS and FF
+``5_cts``         ``cts.tcl``, ``scan_order.tcl``         port buffers, clock tree, SRAM clock pins at leaf
+                                                          level, slice chains ordered by leaf, constraints
+                                                          read again, electrical, setup and hold repair at
+                                                          SS and FF
 ``6_groute``      ``groute.tcl``                          global route, setup repair on its parasitics
 ``7_droute``      ``droute.tcl``                          detailed route in two calls, antenna check
 ``7_eco``         ``eco.tcl``                             extraction with the kit's rules, repair of setup,

@@ -304,7 +304,8 @@ of the clock and add no shift cycle.
 
 The scan flops have only an inverting output, so each stage inverts, and a
 chain with an odd number of flops returns its input inverted. The chains are
-stitched by location in every build, so their lengths follow the placement.
+stitched by location in every build, and the slice's are ordered again by
+clock-tree leaf, so their lengths follow the placement.
 The lengths of run 013 are listed below, as measured by the scan shift
 simulation.
 

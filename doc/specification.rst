@@ -363,7 +363,7 @@ The design is full scan with synchronous reset. The top has eight chains.
 Chain k runs from ``scan_in[k]`` through chain k of slices 0 to 5 in turn and
 then through the top's segment k to ``scan_out[k]``, with a lockup latch ahead
 of each slice's chain and ahead of the top's segment. Each slice has eight chains, stitched by
-location after placement, and drives ``scan_out`` low in its RTL. Clock gates
+location after placement and ordered by clock-tree leaf after the tree, and drives ``scan_out`` low in its RTL. Clock gates
 use the kit's integrated clock gate through ``rae_clock_gate`` with the test
 enable on ``scan_en``, at both levels (IOT entries, line buffers, wide
 pipeline and interface registers).

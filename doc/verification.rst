@@ -750,8 +750,9 @@ because the SRAM views are typical only.
 13 Scan shift and four-state runs
 =================================
 
-Each level has eight scan chains, stitched by location after global placement,
-so they exist only in the layout databases. The slice's scan flops have only
+Each level has eight scan chains, stitched by location after global placement
+(and in the slice ordered again by clock-tree leaf after the tree), so they
+exist only in the layout databases. The slice's scan flops have only
 an inverting output, and at the top each chain runs through the six slices'
 chains of the same index and the top's own segment, with a lockup latch at
 each boundary. In scan mode (``scan_mode`` high) the clock select passes
