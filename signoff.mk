@@ -40,9 +40,11 @@ endef
 # The steps run side by side where their inputs allow: the layout checks
 # while the slice is judged, and the top's judgement once the slice's report
 # is there, because the top's run reads it. SIGNOFF_FLAGS=--release judges
-# both levels against the release bars.
-SIGNOFF_JOBS  ?= 3
-SIGNOFF_FLAGS ?=
+# both levels against the release bars, and SIGNOFF_THREADS sets the
+# sign-off runs' jobs apart from the layout's thread count.
+SIGNOFF_JOBS    ?= 3
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_FLAGS   ?=
 
 signoff:
 	@mkdir -p $(SIGNOFF_RUN)
@@ -63,9 +65,9 @@ step-build-rae_slice:
 step-build-rae: step-build-rae_slice
 	$(call signoff_step,build-rae,-,$(SIGNOFF_MAKE) gds LEVEL=rae)
 step-signoff-rae_slice: step-build-rae_slice
-	$(call signoff_step,signoff-rae_slice,-,signoff run signoff/rae_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN)/rae_slice)
+	$(call signoff_step,signoff-rae_slice,-,signoff run signoff/rae_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN)/rae_slice)
 step-signoff-rae: step-build-rae step-signoff-rae_slice
-	$(call signoff_step,signoff-rae,-,signoff run signoff/rae.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN)/rae)
+	$(call signoff_step,signoff-rae,-,signoff run signoff/rae.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN)/rae)
 
 step-check-floorplan step-check-slvt step-scan-check step-xcheck step-flat-timing step-check-model: step-build-rae
 	$(call signoff_step,$(subst step-,,$@),$(subst step-,,$@),$(SIGNOFF_MAKE) $(subst step-,,$@))
