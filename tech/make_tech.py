@@ -386,12 +386,15 @@ def write_layer_rc(kit, out, table, name="layer_rc.tcl"):
         lines.append(f"set_layer_rc -via {via:<3} -resistance {vias[via]:.5e}")
     lines.append("")
     lines.append("# Wire estimates")
-    signal = fitted.get("signal", wires["signal"])
-    lines.append(f"set_wire_rc -signal -resistance {signal[0]:.5e} -capacitance {signal[1]:.5e}")
-    if "clock" in fitted:
-        clock = fitted["clock"]
-        lines.append(f"set_wire_rc -clock  -resistance {clock[0]:.5e} -capacitance {clock[1]:.5e}")
-    else:
+    for use in ("signal", "clock"):
+        if f"{use}_h" in fitted and f"{use}_v" in fitted:
+            across, down = fitted[f"{use}_h"], fitted[f"{use}_v"]
+            lines.append(f"set_wire_rc -{use:<6} -h_resistance {across[0]:.5e} -h_capacitance {across[1]:.5e} "
+                         f"-v_resistance {down[0]:.5e} -v_capacitance {down[1]:.5e}")
+    if "signal_h" not in fitted:
+        signal = wires["signal"]
+        lines.append(f"set_wire_rc -signal -resistance {signal[0]:.5e} -capacitance {signal[1]:.5e}")
+    if "clock_h" not in fitted:
         lines.append("# The kit's clock figure (51 ohm/um) is for M2 and M3. The tree is routed from M4 up.")
         lines.append("set_wire_rc -clock  -layer M5")
     write_if_changed(out / name, "\n".join(lines) + "\n")
@@ -551,7 +554,57 @@ def least_squares(rows, targets, weights):
     return solution
 
 
-def fit(kit, pairs, minimum_length):
+def layer_directions(kit):
+    directions = {}
+    current = None
+    for line in (kit / "lef" / "asap7_tech_1x_201209.lef").read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            current = words[1]
+        elif current and words[:1] == ["DIRECTION"]:
+            directions[current] = words[1].rstrip(";").lower()
+        elif words[:1] == ["END"]:
+            current = None
+    return directions
+
+
+def read_segments(path):
+    """Extracted wire per net, use and layer: segments, um, ohm, fF."""
+    rows = []
+    ended = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("# end"):
+                ended = True
+            if line.startswith("#") or line.startswith("net\t"):
+                continue
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 8:
+                fail(f"{path}: unparsed line: {line.strip()[:60]}")
+            net, use, layer, count, length, resistance, capacitance, ground = words
+            rows.append((net, use, layer, int(count), float(length), float(resistance),
+                         float(capacitance), float(ground)))
+    if not ended or not rows:
+        fail(f"{path}: no segments, or the file is cut short")
+    return rows
+
+
+def segment_capacitance(kit, segment_paths):
+    """Extracted wire of each use and layer: length in um, C in fF, nets."""
+    directions = layer_directions(kit)
+    totals = {}
+    for path in segment_paths:
+        for net, use, layer, _, length, _, capacitance, _ in read_segments(path):
+            if layer not in directions:
+                continue
+            entry = totals.setdefault((use, layer), [0.0, 0.0, set()])
+            entry[0] += length
+            entry[1] += capacitance
+            entry[2].add(net)
+    return totals
+
+
+def fit(kit, pairs, minimum_length, segment_paths):
     cuts = via_layers_from_lef(kit)
     samples = []
     for def_path, spef_path in pairs:
@@ -568,44 +621,62 @@ def fit(kit, pairs, minimum_length):
     if not samples:
         fail("no routed nets to fit")
 
+    # Resistance is linear in each net's layer lengths and via counts, so a
+    # fit over nets is exact.
     layers = sorted({layer for lengths, *_ in samples for layer in lengths},
                     key=lambda layer: int(layer[1:]))
     via_layers = sorted({cut for _, vias, *_ in samples for cut in vias})
     length_rows = [[lengths.get(layer, 0.0) for layer in layers] for lengths, *_ in samples]
     via_rows = [[vias.get(cut, 0) for cut in via_layers] for _, vias, *_ in samples]
-    capacitance = [sample[3] for sample in samples]
     resistance = [sample[4] for sample in samples]
-
-    # Relative weights, so that short and long nets count alike.
-    c_weights = 1.0 / numpy.maximum(numpy.array(capacitance), 1e-6)
     r_weights = 1.0 / numpy.maximum(numpy.array(resistance), 1e-6)
-    c_fit = least_squares(length_rows, capacitance, c_weights)
-    r_fit = least_squares([a + b for a, b in zip(length_rows, via_rows)], resistance, r_weights)
+    r_fit = dict(zip(layers, least_squares([a + b for a, b in zip(length_rows, via_rows)], resistance,
+                                           r_weights)))
+
+    # Capacitance is not fitted over nets: layers that share nets make such a
+    # fit trade one layer against another (M2 against M3 by 8 % between two
+    # layouts). Each layer's unit C is the extracted C of its own segments
+    # over their length.
+    segments = segment_capacitance(kit, segment_paths)
+    directions = layer_directions(kit)
+
+    def unit(keys):
+        length = sum(segments[key][0] for key in keys)
+        capacitance = sum(segments[key][1] for key in keys)
+        nets = set().union(*(segments[key][2] for key in keys))
+        return length, capacitance, len(nets)
 
     table = []
-    totals = numpy.array(length_rows).sum(axis=0)
-    for index, layer in enumerate(layers):
-        table.append((layer, r_fit[index], c_fit[index], int(sum(1 for row in length_rows if row[index] > 0)),
-                      totals[index]))
-    for kind, flag in (("signal", False), ("clock", True)):
-        chosen = [row for row, sample in zip(length_rows, samples) if sample[2] == flag]
-        if not chosen:
-            continue
-        lengths = numpy.array(chosen).sum(axis=0)
-        share = lengths / lengths.sum()
-        table.append((kind, float(share @ r_fit[:len(layers)]), float(share @ c_fit), len(chosen),
-                      float(lengths.sum())))
+    for layer in layers:
+        keys = [key for key in segments if key[1] == layer]
+        length, capacitance, nets = unit(keys)
+        if length <= 0:
+            fail(f"no extracted segment on {layer}")
+        table.append((layer, r_fit[layer], capacitance / length, nets, length))
+
+    # Placement has no layers, so its wire takes the mean of the layers that
+    # the router used for that kind of net, in that direction.
+    for use in ("signal", "clock"):
+        for direction in ("h", "v"):
+            keys = [key for key in segments if key[0] == use and key[1] in r_fit
+                    and directions[key[1]][0] == direction]
+            length, capacitance, nets = unit(keys)
+            if length <= 0:
+                continue
+            resistance = sum(r_fit[key[1]] * segments[key][0] for key in keys) / length
+            table.append((f"{use}_{direction}", resistance, capacitance / length, nets, length))
     return table
 
 
-def write_fitted_table(path, table, pairs):
+def write_fitted_table(path, table, pairs, segment_paths):
     negative = [row[0] for row in table if row[1] <= 0 or row[2] <= 0]
     if negative:
         fail(f"fit gave a non-positive value on {', '.join(negative)}; add routed nets on those layers")
     sources = " ".join(f"{Path(d).name}+{Path(s).name}" for d, s in pairs)
+    segments = " ".join(Path(path).name for path in segment_paths)
     buffer = io.StringIO()
     buffer.write("# Generated by tech/make_tech.py --fit from OpenRCX extraction of routed "
-                 f"databases: {sources}\n")
+                 f"databases: R from {sources}, C from {segments}\n")
     writer = csv.writer(buffer, lineterminator="\n")
     writer.writerow(["layer", "resistance_kohm_per_um", "capacitance_ff_per_um", "nets", "wire_um"])
     for layer, resistance, capacitance, nets, length in table:
@@ -659,6 +730,8 @@ def main():
     parser.add_argument("--fit", nargs=2, action="append", metavar=("DEF", "SPEF"),
                         help="routed DEF and its OpenRCX SPEF of the level in --level; "
                              "rewrites tech/layer_rc_fitted_LEVEL.csv")
+    parser.add_argument("--segments", action="append", metavar="TSV",
+                        help="extracted segments of the same layouts (scripts/rc_segments.py)")
     parser.add_argument("--level", choices=LEVELS, help="level whose table --fit writes")
     parser.add_argument("--fit-min-length", type=float, default=20.0)
     parser.add_argument("--table", type=Path, help="table that --fit writes, in place of the level's")
@@ -673,8 +746,11 @@ def main():
     if arguments.fit:
         if not arguments.level and not arguments.table:
             fail("--fit needs --level or --table")
-        table = fit(kit, arguments.fit, arguments.fit_min_length)
-        write_fitted_table(arguments.table or fitted_table(arguments.level), table, arguments.fit)
+        if not arguments.segments:
+            fail("--fit needs --segments")
+        table = fit(kit, arguments.fit, arguments.fit_min_length, arguments.segments)
+        write_fitted_table(arguments.table or fitted_table(arguments.level), table, arguments.fit,
+                           arguments.segments)
 
     with ProcessPoolExecutor(max_workers=max(1, min(arguments.jobs, len(CORNERS)))) as pool:
         results = list(pool.map(merge_corner, [kit] * len(CORNERS), CORNERS, [out] * len(CORNERS)))
