@@ -2,7 +2,7 @@
 # signoff.mk : full rebuild, sign-off runs and the project's own checks
 # ==============================================================================
 
-.PHONY: signoff own-checks stage-slacks rc-estimates \
+.PHONY: signoff own-checks stage-slacks rc-estimates rc-segments fit-rc \
         check-slvt check-ir check-rc check-margins \
         own-checks-bad check-slvt-bad check-ir-bad check-rc-bad check-margins-bad
 
@@ -78,6 +78,23 @@ rc-estimates:
 	STAGE=$(FINAL_STAGE) CHECK_DIR=$(CHECK_DIR) $(PNR) scripts/rc_estimates.tcl > $(CHECK_DIR)/rc_estimates.log 2>&1 \
 	    || { tail -n 20 $(CHECK_DIR)/rc_estimates.log; exit 1; }
 
+# Extraction with the sign-off rules, summed per net and layer
+RC_LEFS = $(TECH_TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(if $(filter rae,$(LEVEL)),$(SLICE_LEF))
+
+rc-segments:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/segments.tsv
+	openroad -python -exit scripts/rc_segments.py --def $(call FINAL_DEF,$(LEVEL)) --lef $(RC_LEFS) \
+	    --kit $(or $(TECH_KIT),$(PLATFORM_DIR)) --out $(CHECK_DIR)/segments.tsv > $(CHECK_DIR)/rc_segments.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/rc_segments.log; exit 1; }
+
+# Fits the level's layer table to its final routed layout and sign-off
+# extraction. The table is committed, and the next layout is judged by it.
+fit-rc: rc-segments
+	python3 tech/make_tech.py --out $(TECH_DIR) --level $(LEVEL) \
+	    --fit $(call FINAL_DEF,$(LEVEL)) $(SIGNOFF_RUN)/$(LEVEL)/parasitics/$(SIGNOFF_SLOW).spef \
+	    --segments $(CHECK_DIR)/segments.tsv
+
 # ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
@@ -87,12 +104,13 @@ check-slvt:
 check-ir:
 	python3 scripts/check_ir.py --slice $(SIGNOFF_RUN)/rae_slice/report.json --top $(SIGNOFF_RUN)/rae/report.json
 
-check-rc: rc-estimates
+check-rc: rc-estimates rc-segments
 	python3 scripts/check_rc.py --level $(LEVEL) --def $(call FINAL_DEF,$(LEVEL)) \
 	    --extracted $(SIGNOFF_RUN)/$(LEVEL)/parasitics/$(SIGNOFF_SLOW).spef \
+	    --segments $(CHECK_DIR)/segments.tsv \
 	    --estimate placement $(CHECK_DIR)/placement.spef \
 	    --estimate global_route $(CHECK_DIR)/global_route.spef \
-	    --layer-rc $(TECH_LAYER_RC) --kit $(or $(TECH_KIT),$(PLATFORM_DIR))
+	    --layer-rc $(TECH_LAYER_RC) --kit $(or $(TECH_KIT),$(PLATFORM_DIR)) --json $(CHECK_DIR)/rc.json
 
 check-margins: stage-slacks
 	python3 scripts/check_margins.py --level $(LEVEL) \
@@ -136,14 +154,20 @@ check-ir-bad:
 	$(call expect_failure,python3 scripts/check_ir.py --slice $(BAD)/check_ir_bad/rae_slice.json \
 	    --top $(BAD)/check_ir_bad/rae_missing.json,$(BUILD_DIR)/checks_bad/ir_missing.txt,FAIL +missing input)
 
-# M2 capacitance 7.7 % high in the table, two of four nets 30 % off
+# M2 capacitance 7.7 % low in the table, two of four nets 30 % off; then
+# segments that leave out one of the four extracted nets
 check-rc-bad:
 	@mkdir -p $(BUILD_DIR)/checks_bad
 	$(call expect_failure,python3 scripts/check_rc.py --level rae_slice --def $(BAD)/check_rc_bad/rae_slice.def \
-	    --extracted $(BAD)/check_rc_bad/extracted.spef --estimate placement $(BAD)/check_rc_bad/placement.spef \
+	    --extracted $(BAD)/check_rc_bad/extracted.spef --segments $(BAD)/check_rc_bad/segments.tsv \
+	    --estimate placement $(BAD)/check_rc_bad/placement.spef \
 	    --layer-rc $(BAD)/check_rc_bad/layer_rc.tcl --kit $(or $(TECH_KIT),$(PLATFORM_DIR)),$(BUILD_DIR)/checks_bad/rc.txt,M2 C +FAIL)
 	grep -q -E "placement C +FAIL +50.0 %" $(BUILD_DIR)/checks_bad/rc.txt
 	grep -q -E "M3 C +PASS" $(BUILD_DIR)/checks_bad/rc.txt
+	$(call expect_failure,python3 scripts/check_rc.py --level rae_slice --def $(BAD)/check_rc_bad/rae_slice.def \
+	    --extracted $(BAD)/check_rc_bad/extracted.spef --segments $(BAD)/check_rc_bad/segments_short.tsv \
+	    --estimate placement $(BAD)/check_rc_bad/extracted.spef \
+	    --layer-rc $(BAD)/check_rc_bad/layer_rc.tcl --kit $(or $(TECH_KIT),$(PLATFORM_DIR)),$(BUILD_DIR)/checks_bad/rc_segments.txt,segments +FAIL +75.00 %)
 
 # Stage slacks 30 to 46 ps optimistic at three of five endpoints, and a
 # stage without a margin
