@@ -2,7 +2,7 @@
 # signoff.mk : full rebuild, sign-off runs and the project's own checks
 # ==============================================================================
 
-.PHONY: signoff own-checks stage-slacks rc-estimates rc-segments fit-rc \
+.PHONY: signoff own-checks stage-slacks rc-estimates rc-segments fit-rc correlation \
         check-slvt check-ir check-rc check-margins \
         own-checks-bad check-slvt-bad check-ir-bad check-rc-bad check-margins-bad
 
@@ -111,6 +111,21 @@ check-rc: rc-estimates rc-segments
 	    --estimate placement $(CHECK_DIR)/placement.spef \
 	    --estimate global_route $(CHECK_DIR)/global_route.spef \
 	    --layer-rc $(TECH_LAYER_RC) --kit $(or $(TECH_KIT),$(PLATFORM_DIR)) --json $(CHECK_DIR)/rc.json
+
+# Tables of doc/correlation.rst from the RC and margin checks of both levels.
+# A failing check still leaves its figures, so only a missing figure stops
+# the tables. RUN names the run record of the layouts.
+COMMIT ?= $(shell git rev-parse --short HEAD)
+
+correlation:
+	@test -n "$(RUN)" || { echo "correlation: give RUN, the run record of these layouts"; exit 1; }
+	@for level in $(LEVELS); do \
+	    rm -f $(BUILD_DIR)/$$level/checks/rc.json $(BUILD_DIR)/$$level/checks/margins.txt; \
+	    $(SIGNOFF_MAKE) check-rc LEVEL=$$level; \
+	    $(SIGNOFF_MAKE) check-margins LEVEL=$$level | tee $(BUILD_DIR)/$$level/checks/margins.txt; \
+	done; true
+	python3 scripts/correlation_tables.py --build $(BUILD_DIR) --run $(RUN) --commit $(COMMIT) \
+	    --out doc/correlation_tables.rst
 
 check-margins: stage-slacks
 	python3 scripts/check_margins.py --level $(LEVEL) \
