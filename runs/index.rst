@@ -31,4 +31,6 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 012     rae         sign-off     0            0              +5.8    0         0      647 x 337 um     012_limits_margins_rc.rst
 013     rae_slice   sign-off     +74.9        0              +7.7    0         0      209 x 134 um     013_full_signoff.rst
 013     rae         sign-off     +10.6        0              +5.8    0         0      647 x 337 um     013_full_signoff.rst
+015     rae_slice   slack group  +52.4        0              +7.5    0         0      209 x 134 um     015_rc_correlation.rst
+015     rae         slack group  +33.4        0              +3.6    2         0      647 x 337 um     015_rc_correlation.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
