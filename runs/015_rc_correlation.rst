@@ -158,6 +158,23 @@ undocumented defaults and on each layout's mean crowding, and was left out.
 On layout C, clock nets read +27.8% (slice) and +29.5% (top) in the median
 after global routing, and 9.4% and 15.7% of them are within 15%.
 
+The top's nets of layout C are split below by where they run, with the
+share within 15% and the median error.
+
+==============================  ======  ==============  ==============
+Class of net                    Nets    Placement       Global route
+==============================  ======  ==============  ==============
+spine, no slice pin             12,522  72.7% (-5.5%)   75.6% (-1.2%)
+to or from a near-row slice     1,858   70.2% (-2.0%)   69.8% (+2.0%)
+to or from a far-row slice      3,522   24.5% (+5.7%)   26.1% (+21.7%)
+clock                           554     36.6% (+19.7%)  15.7% (+29.5%)
+==============================  ======  ==============  ==============
+
+The far-row nets run 88% of their length on M7 in the median. Their guides
+are 8% longer than the routed wire, and global routing prices their M7 at
+the layer's mean, while in the median they carry 0.139 fF/um against
+0.151 for M7 as a whole.
+
 4.3 Timing of a slice build
 ---------------------------
 
