@@ -57,7 +57,7 @@ net's share of coupling capacitance (correlation -0.84 in the slice and
 -0.54 at the top, after global routing), which depends on its neighbours. Priced with its own routed length on each layer,
 a net of layout A lies within 15% of extraction for 63.4% of the slice's nets
 and 73.3% of the top's, so no per-layer table reaches 95%. The tool's
-rule-based estimate (``set_extraction_rules_file``) gave 67.7% and 71.5% on
+own estimate from the extraction rules gave 67.7% and 71.5% on
 the slice and 61.1% and 66.6% at the top, but it ignores the fitted table
 altogether, which the specification asks for, and was not taken.
 
