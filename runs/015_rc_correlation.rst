@@ -226,8 +226,11 @@ is +62.3 ps on top B and +48.3 ps on top C, against 15 ps.
 Layouts B and C had sign-off runs of the slack group only; their electrical,
 routing and DRC checks were not run. The top's detailed routing took 489 s
 on B and 475 s on C against 115 s on A, because the first router call left
-about 800 shorts on M7 over the near row, which the second call cleared. The
-cause of these shorts was not looked for. Top C's global route left two
+about 800 shorts on M7 over the near row, which the second call cleared. A
+further top built with the tables of commit 45975fe but without the hook
+routed in 167 s, with no violation left after its first call, so the shorts
+come with the crowding factor's removal. How the factor steers the router
+was not looked for. Top C's global route left two
 gcell edges over capacity in the spine, which detailed routing cleared. The stage margins in the settings
 were not changed, and the top's placement and clock-tree margins, open since
 run 013, stay open. The placement estimate at the top leaves out 60 of the
