@@ -67,7 +67,6 @@ proc read_technology {{corners ""}} {
 
 proc read_rc {} {
     source [tech LAYER_RC]
-    flow_hook wire_estimates
 }
 
 proc read_list {path} {
