@@ -28,5 +28,7 @@ Layout flow                ``flow.rst``              technology set-up, cell lis
                                                      margins and settings for the next blocks
 Integration notes          ``integration.rst``       views, pins, port timing, clocks, reset, scan,
                                                      power and host port for the chip
+Correlation                ``correlation.rst``       layer R and C against extraction, pre-route
+                                                     capacitance and stage margins of both levels
 Design review              ``design_review.rst``     review findings, fixes and covering runs
 =========================  ========================  ===================================================
