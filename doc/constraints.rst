@@ -228,7 +228,7 @@ puts the reference pins on the port delays.
 8 Checks made
 =============
 
-The six files were read in laypnr 0.25.0 and in OpenSTA 3.1.0 against the
+The six files were read in the layout tool and in OpenSTA 3.1.0 against the
 first synthesized netlists of both levels. Both tools read them without an
 error, and ``check_setup`` reported nothing in functional mode. In shift mode
 OpenSTA reports the registers behind clock gates as unclocked, because a gate
