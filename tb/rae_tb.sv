@@ -33,6 +33,7 @@ module rae_tb;
 
   logic clk = 0;
   logic scan_clk = 0;
+  bit   clk_stopped = 0;
   logic rst_n = 0;
   logic scan_mode = 0;
   logic scan_en = 0;
@@ -106,7 +107,7 @@ module rae_tb;
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = period_ns - high_ns;
     forever begin
-      #(low_ns) clk = 1;
+      #(low_ns) clk = !clk_stopped;
       #(high_ns) clk = 0;
     end
   end
@@ -2341,6 +2342,298 @@ module rae_tb;
   endtask
 
   // ===========================================================================
+  // Held ways, arbiter turns and reset state
+  // ===========================================================================
+
+  // Port watch for the cases below: acceptance cycle and slice of every
+  // request, the slice of every response in order, the longest wait, and
+  // the slice of every AW in order.
+  bit              watch_on = 0;
+  longint unsigned watch_accepted[logic [47:0]];
+  int              watch_slice[logic [47:0]];
+  int              watch_order[$];
+  int              watch_wait_max = 0;
+  int              aw_order[$];
+
+  always @(posedge clk) begin
+    request_t    request;
+    response_t   response;
+    logic [47:0] key;
+    if (watch_on && req_valid && req_ready) begin
+      request = request_t'(req_data);
+      key = {request.qpn, request.psn};
+      watch_accepted[key] = cycle;
+      watch_slice[key] = slice_of(line_of(request.address));
+    end
+    if (watch_on && rsp_valid === 1 && rsp_ready) begin
+      response = response_t'(rsp_data);
+      key = {response.qpn, response.psn};
+      if (watch_accepted.exists(key)) begin
+        watch_order.push_back(watch_slice[key]);
+        if (int'(cycle - watch_accepted[key]) > watch_wait_max) begin
+          watch_wait_max = int'(cycle - watch_accepted[key]);
+        end
+        watch_accepted.delete(key);
+      end
+    end
+    if (watch_on && axi_awvalid === 1 && axi_awready) begin
+      aw_order.push_back(int'(axi_awid[7:5]));
+    end
+  end
+
+  task automatic watch_start();
+    watch_accepted.delete();
+    watch_slice.delete();
+    watch_order.delete();
+    aw_order.delete();
+    watch_wait_max = 0;
+    watch_on = 1;
+  endtask
+
+  // Responses are held back while every slice queues eight answers on one
+  // line, then released. The merger takes the three columns in turn and each
+  // column alternates between its near and far slice, so while every slice
+  // still has answers queued each one must send one response in every six.
+  task automatic case_merge_turns();
+    longint unsigned lines[SLICES];
+    int              last[SLICES];
+    int              sent[SLICES];
+    int              slice;
+
+    set_memory(20, 20, 20, 40);
+    for (int s = 0; s < SLICES; s++) begin
+      lines[s] = line_at(s, 61, 12);
+      send(make_request(FETCH_ADD, word_address(lines[s], 0), 1, 0));
+      last[s] = -1;
+      sent[s] = 0;
+    end
+    drain();
+
+    watch_start();
+    rsp_hold = 1;
+    for (int k = 0; k < 8 * SLICES; k++) begin
+      send(make_request(FETCH_ADD, word_address(lines[k % SLICES], k / SLICES), 1, 0));
+    end
+    while (send_queue.size() > 0 || req_valid) begin
+      @(posedge clk);
+    end
+    wait_cycles(60);
+    rsp_hold = 0;
+    drain();
+    watch_on = 0;
+
+    if (watch_order.size() != 8 * SLICES) begin
+      fail($sformatf("merge turns: %0d of %0d responses seen", watch_order.size(), 8 * SLICES));
+    end
+    foreach (watch_order[k]) begin
+      if (k >= 4 * SLICES) begin
+        break;
+      end
+      slice = watch_order[k];
+      if (k - last[slice] > SLICES) begin
+        fail($sformatf("merge turns: response %0d of the released queue is slice %0d's first after %0d others",
+                       k, slice, k - last[slice] - 1));
+      end
+      last[slice] = k;
+      sent[slice]++;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (sent[s] < 4) begin
+        fail($sformatf("merge turns: slice %0d sent %0d of the first %0d released responses", s, sent[s],
+                       4 * SLICES));
+      end
+    end
+    $display("NOTE case: merge turns over %0d held responses", 8 * SLICES);
+  endtask
+
+  // After a reset the write arbiter starts again from column 0. Before the
+  // reset the last write comes from slice 0, in column 0. After it, a
+  // failing compare-swap on line X of slice 1 holds back the lookup of a
+  // fetch-add on line Y of slice 1, sent two cycles later, by one cycle. Its
+  // write then meets the write of a fetch-add in slice 0 sent right after it,
+  // and slice 0 must win. At the other spacings slice 1 writes first.
+  task automatic case_write_turn_after_reset();
+    longint unsigned lines[3];
+    request_t        request;
+
+    set_memory(20, 20, 20, 20);
+    lines[0] = line_at(1, 62, 12);
+    lines[1] = line_at(1, 63, 12);
+    lines[2] = line_at(0, 62, 12);
+    quiesce();
+    send(make_request(FETCH_ADD, word_address(lines[2], 7), 1, 0));
+    quiesce();
+    pulse_reset(0);
+    wait_cycles(20);
+
+    foreach (lines[k]) begin
+      request = make_request(COMPARE_SWAP, word_address(lines[k], 0), 1, ~model_word(word_address(lines[k], 0) >> 3));
+      send(request);
+    end
+    drain();
+
+    watch_start();
+    request = make_request(COMPARE_SWAP, word_address(lines[0], 0), 1, ~model_word(word_address(lines[0], 0) >> 3));
+    send(request);
+    send(make_request(FETCH_ADD, word_address(lines[1], 1), 1, 0), -1, 0, 2);
+    send(make_request(FETCH_ADD, word_address(lines[2], 1), 1, 0));
+    quiesce();
+    watch_on = 0;
+    if (aw_order.size() != 2) begin
+      fail($sformatf("write turn after reset: %0d writes, expected 2", aw_order.size()));
+    end else if (aw_order[0] != 0) begin
+      fail($sformatf("write turn after reset: slice %0d wrote before slice 0 when both met the fresh arbiter",
+                     aw_order[0]));
+    end
+    $display("NOTE case: write arbiter turn after reset, AW slices %p", aw_order);
+  endtask
+
+  // In scan mode every register runs on scan_clk, and rst_n acts directly.
+  // With clk stopped, a reset given on rst_n must take req_ready low and
+  // release it again within 16 shift cycles.
+  task automatic case_scan_clock();
+    int waited;
+
+    quiesce();
+    @(negedge clk);
+    clk_stopped = 1;
+    scan_mode = 1;
+    fork
+      begin
+        while (scan_mode) begin
+          #2.5 scan_clk = !scan_clk;
+        end
+        scan_clk = 0;
+      end
+    join_none
+
+    repeat (4) @(posedge scan_clk);
+    rst_n = 0;
+    repeat (8) @(posedge scan_clk);
+    if (req_ready !== 0) begin
+      fail("scan mode: req_ready still high after 8 shift cycles of reset");
+    end
+    rst_n = 1;
+    waited = 0;
+    while (req_ready !== 1 && waited < 16) begin
+      @(posedge scan_clk);
+      waited++;
+    end
+    if (req_ready !== 1) begin
+      fail("scan mode: req_ready not high within 16 shift cycles of the release");
+    end
+
+    rst_n = 0;
+    @(negedge scan_clk);
+    scan_mode = 0;
+    #5.0;
+    clk_stopped = 0;
+    wait_cycles(16);
+    rst_n = 1;
+    wait_cycles(20);
+    $display("NOTE case: reset and release in scan mode on scan_clk, req_ready after %0d shift cycles", waited);
+  endtask
+
+  // A stream of hits on 24 lines of one slice, or on four hot lines of one
+  // slice, keeps several lookups or chained operations waiting at once. The
+  // table serves them in turn, so no request waits longer than the backlog
+  // ahead of it at one operation every two cycles, plus the hit latency. At
+  // most 12 requests are ahead (dispatch register, input queue of 4, input
+  // register and 6 table entries), which gives 36 cycles, rounded up to 40.
+  localparam int STREAM_WAIT_LIMIT = 40;
+
+  task automatic case_stream_turns();
+    longint unsigned lines[$];
+    int              slices[$];
+    int              slice;
+
+    set_memory(20, 20, 20, 40);
+    slices = '{0, 1, 4};
+    foreach (slices[n]) begin
+      slice = slices[n];
+      lines.delete();
+      while (lines.size() < 24) begin
+        lines.push_back(line_at(slice, 24 + lines.size() % 6, 12 + lines.size() / 6));
+        send(make_request(FETCH_ADD, word_address(lines[$], 0), 1, 0));
+      end
+      drain();
+
+      watch_start();
+      for (int k = 0; k < 240; k++) begin
+        send(make_request(FETCH_ADD, word_address(lines[(k * 7) % 24], k % 8), 1, 0));
+      end
+      drain();
+      for (int k = 0; k < 240; k++) begin
+        send(make_request(FETCH_ADD, word_address(lines[k % 4], k % 8), 1, 0));
+      end
+      drain();
+      watch_on = 0;
+      $display("NOTE stream turns, slice %0d: longest wait %0d cycles", slice, watch_wait_max);
+      if (watch_wait_max > STREAM_WAIT_LIMIT) begin
+        fail($sformatf("stream turns: a request in slice %0d waited %0d cycles, more than %0d", slice,
+                       watch_wait_max, STREAM_WAIT_LIMIT));
+      end
+    end
+  endtask
+
+  // Three hits and one install can hold every way of a set while a second
+  // install of that set picks its victim. Lines A, B and C fill three ways of
+  // a set and D and E miss into it with 30-cycle reads. A, B and C are then
+  // hit back to back, each with one successor, so that their chains are
+  // still busy when the fills land. At a start 39 cycles after the misses
+  // the install of E finds all four ways held and must wait for a chain to
+  // end. The start is swept around that point. The chain of C takes record 4
+  // behind D, E, A and B, and its successor writes its row after the fill of
+  // E would have been written, so a way taken from a busy chain shows up in
+  // the values read back afterwards.
+  task automatic case_install_while_set_held();
+    longint unsigned lines[$];
+    int              slices[$];
+    int              starts[$];
+    int              slice;
+
+    set_memory(30, 30, 20, 40);
+    slices = '{3, 1};
+    starts = '{36, 37, 38, 39, 40, 41};
+    foreach (slices[n]) begin
+      slice = slices[n];
+      foreach (starts[m]) begin
+        lines.delete();
+        while (lines.size() < 6) begin
+          lines.push_back(line_at(slice, 5 + m, 12 + lines.size()));
+        end
+        for (int k = 0; k < 4; k++) begin
+          send(make_request(FETCH_ADD, word_address(lines[k], 0), 1, 0));
+        end
+        drain();
+
+        u_memory.read_latency_line[lines[4]] = 30;
+        u_memory.read_latency_line[lines[5]] = 30;
+        send(make_request(FETCH_ADD, word_address(lines[4], 1), 1, 0));
+        send(make_request(FETCH_ADD, word_address(lines[5], 1), 1, 0));
+        wait_cycles(starts[m]);
+        send(make_request(FETCH_ADD, word_address(lines[0], 2), 1, 0));
+        send(make_request(FETCH_ADD, word_address(lines[1], 2), 1, 0));
+        send(make_request(FETCH_ADD, word_address(lines[2], 2), 1, 0));
+        send(make_request(FETCH_ADD, word_address(lines[0], 3), 1, 0));
+        send(make_request(FETCH_ADD, word_address(lines[1], 3), 1, 0));
+        send(make_request(FETCH_ADD, word_address(lines[2], 3), 1, 0));
+        drain();
+
+        foreach (lines[k]) begin
+          for (int word = 0; word < 4; word++) begin
+            send(make_request(FETCH_ADD, word_address(lines[k], word), 1, 0));
+          end
+        end
+        drain();
+      end
+    end
+    u_memory.read_latency_line.delete();
+    quiesce();
+    $display("NOTE case: install into a set with every way held, 6 starts in slices 3 and 1");
+  endtask
+
+  // ===========================================================================
   // Runs
   // ===========================================================================
 
@@ -2452,6 +2745,8 @@ module rae_tb;
       end
     end
     drain();
+    case_install_while_set_held();
+    case_stream_turns();
   endtask
 
   task automatic run_misses();
@@ -2730,6 +3025,8 @@ module rae_tb;
     config_write(REG_AXI_ATTR, 64'(AXI_ATTR_RESET));
     config_read(REG_AXI_ATTR);
     drain();
+    case_write_turn_after_reset();
+    case_scan_clock();
   endtask
 
   task automatic run_backpressure();
@@ -2778,6 +3075,7 @@ module rae_tb;
       drain();
     end
     case_merge_behind_hold();
+    case_merge_turns();
 
     // Full in-flight table and input queue behind slow reads
     set_memory(400, 400, 20, 60);
