@@ -158,3 +158,67 @@ section 12.
 
 Later work that changes the architecture is reviewed in the same way, and its
 findings are added to this table.
+
+3 Findings from verification
+============================
+
+Coverage and the mutant check of sign-off showed the weaknesses below in the
+testbench. Each mutant stands for a fault that the runs would not have seen.
+None of them needed a change of the RTL, because the victim choice that no
+run reached turned out to be reachable. The severity is that of the fault
+that the mutant models. The cases are described in the Putney-RAE Verification Plan,
+section 3.1.
+
+The findings and the cases that now cover them are listed below.
+
+====  ========================================  ========  ========================================  ==============================
+ID    Failing case                              Severity  Fix, or reason for none                   Covered by
+====  ========================================  ========  ========================================  ==============================
+V1    No run reached the last victim choice,    medium    Reachable: three hits with successors     +test=chains (install into a
+      where the two least recent ways and the             and one install hold all four ways when   set with every way held), 4
+      next choice are all held. An install                a second install of the set picks its     installs that find no way
+      that finds every way held must wait in              victim. A directed case now does this,    free
+      its line buffer.                                    so the logic stays.
+
+V2    The tag slot arbiter's pointer bit 2      low       The table must serve waiting lookups and  +test=chains (stream turns,
+      inverted, or its pointer never moving,              installs in turn. A stream of hits on 24  limit 40 cycles)
+      lets later lookups pass a waiting one.              lines of one slice now bounds every wait
+      A lookup waited 73 and 164 cycles                   by the slice's backlog.
+      behind a stream of hits, against 29.
+
+V3    The execute slot arbiter's pointer bit    low       None. The arbiter still serves every      open survivor (verification
+      2 kept out of its update in slice 1                 ready operation within two turns, and     plan, section 8.2)
+      gives entry 2 an extra turn after                   the order of operations on different
+      entries 3 to 5.                                     lines is free. The longest wait in the
+                                                          stream case rose from 29 to 30 cycles.
+
+V4    The clock select stuck at the             high      None in the testbench yet. A case that    scan shift simulation of the
+      functional clock leaves every register              stops ``clk`` and resets the unit on      netlists; open survivor
+      without a clock in scan mode. No run                ``scan_clk`` catches it, but the          (verification plan, section
+      enters scan mode.                                   sign-off bench check fails a run that     8.2)
+                                                          toggles a clock whose period the top's
+                                                          design description leaves out, as it
+                                                          does for ``scan_clk``.
+
+V5    The write arbiter's last column kept      low       A freshly reset arbiter starts from       +test=config (write turn
+      through reset changes which slice                   column 0. The config run makes the first  after reset)
+      writes first when two columns meet right            two writes after a reset meet, with the
+      after a reset.                                      last write before it from column 0.
+
+V6    The pseudo-LRU bits of set 2 of slice 1   none      None. No output can show it, because the  open survivor (verification
+      keep their value through reset.                     victim choice reads the pseudo-LRU bits   plan, section 8.2)
+                                                          only when every way is valid, and the
+                                                          four installs that fill a set after a
+                                                          reset write all three bits first.
+
+V7    The merger's far-row turn of column 0     medium    While every slice has answers queued,     +test=backpressure (merge
+      frozen lets one slice of the column                 each must send one response in every      turns)
+      drain its whole queue before the other.             six. The backpressure run now holds and
+                                                          releases 48 answers of six slices.
+
+V8    The set of chain record 4 in slice 3      high      The held-ways case puts a successor on    +test=chains (install into a
+      cleared outside reset lets an install               record 4 whose row is written after the   set with every way held)
+      take a way that a busy chain still                  other install's line, and reads every
+      writes, and the chain's next write                  word back.
+      corrupts the new line.
+====  ========================================  ========  ========================================  ==============================

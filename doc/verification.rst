@@ -132,8 +132,10 @@ Run                 Stimulus                                 Covers
                     swap (success and failure) and           hit checked against 12 cycles
                     duplicate, one at a time
 ``chains``          chains table, hit after hit at           same word, other word, same row,
-                    distances 1 to 6, a hot line mixed with  cold-line chains, R8, model case 2.3
-                    hits on three other lines per slice
+                    distances 1 to 6, a hot line mixed with  cold-line chains, R8, model case 2.3,
+                    hits on three other lines per slice;     install with every way held, turns of
+                    the held-ways and stream cases of        waiting lookups and chained
+                    section 3.1                              operations
 ``misses``          seven lines in two sets per slice,       evictions, R1, R2, line read held back
                     fills returned youngest first, then      by the write of an evicted line and by
                     random; hits on two lines of a set       each tracked line, victim order, way
@@ -158,13 +160,15 @@ Run                 Stimulus                                 Covers
 ``config``          config table, barrier right behind a     S1, R7, S5, flush under traffic with
                     request on every slice, a request 1 to   host writes in the barrier, replay
                     4 cycles after a configuration request   enable switched under traffic, held
-                    with reads and writes open, AXI_ATTR     request
+                    with reads and writes open, AXI_ATTR     request, write arbiter after reset
                     write with AWREADY held low, flushes,
-                    replay enable switched
+                    replay enable switched, the write turn
+                    case of section 3.1
 ``backpressure``    ready signals random, rsp_ready random   R9, reordered R beats, response
                     and held low, eviction with AWREADY      back-pressure, full IOT and input
-                    held low, 24 operations on one word of   queue, write merge
-                    each slice behind a held AWREADY, 64
+                    held low, 24 operations on one word of   queue, write merge, merger turns
+                    each slice behind a held AWREADY, the
+                    merge turns case of section 3.1, 64
                     misses behind 400-cycle reads
 ``errors``          errors table, failed reads on            REQUEST_ERROR, MEMORY_ERROR, STATUS
                     alternate in-flight entries of every     bits, invalidation by a failed write,
@@ -189,6 +193,54 @@ The workload's figure counts the responses in a window of 4,000 cycles that
 starts 300 cycles into the traffic, divided by the window's length at the
 run's period. The latency run's figure is the largest latency of 96 hits,
 counted from the accepting edge to the edge after which ``rsp_valid`` is high.
+
+3.1 Cases on held ways, turns and reset state
+---------------------------------------------
+
+The cases below were added for the point that no run reached and for the
+mutants that survived the sign-off runs (section 8.2). A port watch of their
+own records each request's acceptance cycle and slice, the slice of each
+response and of each AW in order, and the longest wait. The tasks in
+``tb/rae_tb.sv`` are named after the cases (``case_install_while_set_held``,
+``case_stream_turns``, ``case_merge_turns`` and
+``case_write_turn_after_reset``).
+
+========================  ================  ============================================  ==========================================
+Case                      Run               Stimulus                                      Check
+========================  ================  ============================================  ==========================================
+install while set held    ``chains``        in slices 3 and 1, lines A, B and C fill a    values of every word of the six lines; at
+                                            set, D and E miss into it with 30-cycle       some starts the install of E finds all
+                                            reads, then A, B, C and one successor each    four ways held and waits
+                                            back to back, 36 to 41 cycles after the
+                                            misses
+stream turns              ``chains``        in slices 0, 1 and 4, 240 hits over 24        no request waits more than 40 cycles from
+                                            lines, then 240 hits over four hot lines      acceptance to response
+merge turns               ``backpressure``  responses held while each slice queues eight  among the first 24 released responses each
+                                            answers on one line, then released            slice sends one in every six, and at least
+                                                                                          four
+write turn after reset    ``config``        last write before a reset from slice 0;       the first AW after the reset is slice 0's
+                                            after it, a failing compare-swap and two
+                                            cycles later a fetch-add in slice 1, then a
+                                            fetch-add in slice 0, whose writes meet at
+                                            the write arbiter
+========================  ================  ============================================  ==========================================
+
+The wait limit of the stream case is the backlog that can stand ahead of a
+request in one slice, at most 12 requests (the dispatch register, the input
+queue of four, the input register and six table entries), served at one
+every two cycles, plus the 12-cycle hit latency. That gives 36 cycles,
+rounded up to 40. The limit holds only if the table serves its waiting
+lookups and chained operations in turn. The longest wait seen is 29 cycles
+with seeds 1 to 5.
+
+The starts and read latencies of the held-ways case were found by a sweep,
+with a probe in a scratch copy of the RTL that reported every install taking
+the last victim choice. In the chains run the probe reported that choice four
+times, twice in each slice, each time with all four ways held. The chain of C
+takes record 4 behind D, E, A and B, and its successor writes C's row after
+the line of E would have been written into a way taken from it. In the write turn
+case, spacings of 0, 1 and 3 cycles let slice 1 write first, and only the
+spacing of 2 makes the two writes meet.
 
 4 Allowed outcomes
 ==================
@@ -350,112 +402,118 @@ unknown once reset has ended.
 =========
 
 The figures below come from the sign-off command with the RTL of commit
-``5e5e32e``, which later commits have not changed. The mutant figures use the
-testbench of commit ``ddac10a``, and the run and coverage figures that of
-commit ``e838110``, which adds the case of section 8.3 to the misses run.
+``5e5e32e``, which later commits have not changed. The slice's figures use the
+testbench of commit ``1d1a9c7``, and the top's that of commit ``580c484``.
+Commit ``1d1a9c7`` also held a scan mode case in the config run, which
+commit ``580c484`` took out again (section 8.2). No slice mutant was caught
+by the config run, so the slice's mutant figures hold for both. The slice's
+coverage was not measured again without that case.
 
 8.1 Runs
 --------
 
-Each run's result and simulation time, from
-``signoff run signoff/rae_slice.toml --only lock,design,bench,coverage``, are
-listed below. The top configuration gives the same results. The eleven runs
-take 22.7 s together (``rtl_simulation_s``), against the limit of 40 s.
+Each run's result and wall time, from
+``signoff run signoff/rae.toml --only lock,design,bench,mutants,coverage``,
+are listed below. The slice configuration gives the same results. The eleven
+runs take 16.1 s together (``rtl_simulation_s``, 15.8 s in the slice's run),
+against the limit of 40 s.
 
 ==================  ======  ========  ==============================================
 Run                 Result  Time (s)  Note
 ==================  ======  ========  ==============================================
-``workload``        pass    1.21      ``FIGURE atomic_mops 1099.6``
-``latency``         pass    0.53      ``FIGURE hit_latency_cycles 11``
-``chains``          pass    0.65
-``misses``          pass    4.50      tracker, replacement and address sweeps
-``invalidate``      pass    3.02
-``replay``          pass    1.02
-``config``          pass    2.38
-``backpressure``    pass    1.63      merge behind a held AWREADY
-``errors``          pass    1.70      failed read with every entry in every chain
-``reset``           pass    3.77
-``random +seed=1``  pass    2.56
+``workload``        pass    0.79      ``FIGURE atomic_mops 1099.6``
+``latency``         pass    0.30      ``FIGURE hit_latency_cycles 11``
+``chains``          pass    0.91      held-ways and stream cases
+``misses``          pass    2.62      tracker, replacement and address sweeps
+``invalidate``      pass    2.49
+``replay``          pass    0.63
+``config``          pass    1.68      write turn after reset
+``backpressure``    pass    1.19      merge behind a held AWREADY, merge turns
+``errors``          pass    1.18      failed read with every entry in every chain
+``reset``           pass    2.80
+``random +seed=1``  pass    1.59
 ==================  ======  ========  ==============================================
 
 8.2 Mutants
 -----------
 
 The mutant figures of both levels are listed below. Each comes from
-``signoff run CONFIG --only lock,design,bench,mutants``. The slice draws its
-mutants in the module ``rae_slice``, which every slice instance of the
-testbench runs, and the top draws them in the flattened design, where a mutant
-sits in one slice instance.
+``signoff run CONFIG --only lock,design,bench,mutants,coverage -j 2``. The
+slice draws its mutants in the module ``rae_slice``, which every slice
+instance of the testbench runs, and the top draws them in the flattened
+design, where a mutant sits in one slice instance.
 
 =====  =======  ===================================  ====  =========
 Level  Draw     Caught                               Bar   Time (s)
 =====  =======  ===================================  ====  =========
-slice  all      28 of 30                             26    740
-slice  control  19 of 20 (3 more proved equivalent)  14
-top    all      27 of 30 (2 more proved equivalent)  26    1,729
-top    control  17 of 20                             14
+slice  all      30 of 30 (1 more proved equivalent)  26    588
+slice  control  20 of 20 (3 more proved equivalent)  14
+top    all      28 of 30 (2 more proved equivalent)  26    1,609
+top    control  19 of 20                             14
 =====  =======  ===================================  ====  =========
 
-Both levels pass both bars. The times are those of the check on three cores.
-The check still reports a failure at each level, because the open item for
-mutants no longer has a failure to stand for. Before the sweeps of
-section 3 were added to the misses, errors and backpressure runs, the same
-commands caught 25 of 30 at each level. The mutants that the new sweeps catch
-are listed below, each with the run that now fails on it. Each was also made
-by hand in a copy of the RTL, and the run failed in the same way.
+Before the cases of section 3.1 the same draws caught 29 of 30 and 19 of 20
+in the slice, and 27 of 30 and 17 of 20 at the top. The mutants that the new
+cases catch are listed below, each with the run that now fails on it. Each
+was also run by hand, with the mutated design that the sign-off command wrote
+for its own check and the new testbench, and the run failed as listed. The
+unmutated design passed every run there.
 
 =====  ============================================  ================  ===========================================
 Level  Mutant                                        Run               Failure
 =====  ============================================  ================  ===========================================
-slice  line match of tracker line 14 stuck at 0      ``misses``        line read while a write of the line waits
-slice  pseudo-LRU of set 63 read from set 59         ``misses``        evicted line not read again
-slice  pseudo-LRU update of set 58 stuck at 0        ``misses``        hit read its line again
-slice  valid bit of set 31, way 2 cleared by a hit   ``misses``        hit read its line again
-slice  entry 1 left out of the failed chain 4        ``errors``        OK where MEMORY_ERROR is due
-top    line bit 24 of entry 4 lost in slice 5        ``misses``        AWID of another slice
-top    every merged write also queued, slice 0       ``backpressure``  watchdog
+slice  tag slot arbiter, pointer bit 2 inverted      ``chains``        stream turns: a request waited 73 cycles
+                                                                       in each of slices 0, 1 and 4, against 40
+slice  tag slot arbiter, pointer never updated       ``chains``        stream turns: a request waited 164 cycles
+       (control)
+top    write arbiter's last column kept through      ``config``        write turn after reset: slice 1 wrote
+       reset                                                           before slice 0
+top    far-row turn of the response merger           ``backpressure``  merge turns: slice 3 sent none of the first
+       inverted (control)                                              24 released responses
+top    set of chain record 4 in slice 3 cleared      ``chains``        wrong values on the line installed beside
+       outside reset (control)                                         the chain, read back after the case
 =====  ============================================  ================  ===========================================
 
-The survivors are listed below. No test at the ports can catch them, for the
-reasons given.
+The survivors are listed below with the reason that no test catches them.
 
 =====  ============================================  ==================================================
 Level  Mutant                                        Reason
 =====  ============================================  ==================================================
-slice  tag slot arbiter, pointer bit 2 inverted      changes only which waiting lookup or install of
-       (all), and its update enable inverted         another line takes the tag stage first, and the
-       (control)                                     order of different lines is free
-slice  set condition stuck at 0 in the clear of      the clear no longer waits for the set condition
-       the valid bit of set 61, way 3                to be low, but an install and an invalidation
-                                                     never share the hit stage, so no output changes;
-                                                     the proof did not finish in its time
-top    execute arbiter of slice 1, pointer bit 2     order of chained operations of different lines
-top    clock mux select stuck at 0                   acts only in scan mode, which the bench never
-                                                     enters; the scan shift simulation covers it
-top    AXI write column pointer keeps its value      order of writes of different slices, which is
-       through reset                                 free
-top    pseudo-LRU bits of slice 1 keep their value   the four installs that make a set full write
-       through reset (control)                       every pseudo-LRU bit, so the value before them
-                                                     is never read
-top    far-row turn of the response merger inverted  order of responses of different slices
-       (control)
-top    set of chain record 4 in slice 3 held at 0    reachable, but needs record 4 busy on a hit
-       (control)                                     while an install in the same set picks its
-                                                     victim; no run makes five chains busy in that
-                                                     way
+top    execute slot arbiter of slice 1, bit 2 kept   entry 2 gets one extra turn after a grant to
+       out of the pointer update                     entries 3 to 5, but every ready operation is still
+                                                     served within two turns. The order of operations
+                                                     on different lines is free, and the longest wait
+                                                     in the stream case rose only from 29 to 30 cycles.
+top    clock select stuck at ``clk``                 acts only in scan mode. A case that stops ``clk``,
+                                                     sets ``scan_mode``, runs ``scan_clk`` at 5 ns and
+                                                     resets the unit catches it (``req_ready`` stayed
+                                                     high through the reset), but the sign-off bench
+                                                     check then failed with "period_ns is null; the
+                                                     runs applied 5.0 ns", because ``designs/rae.json``
+                                                     gives ``scan_clk`` no period. The case can go back
+                                                     into the config run once that period is stated.
+top    pseudo-LRU bits of set 2 of slice 1 kept      no output can show it. The victim choice reads
+       through reset (control)                       the bits only when no way is both invalid and
+                                                     free of chains. No chain holds an invalid way
+                                                     when a victim is chosen, so every way is then
+                                                     valid, and after a reset each way became valid
+                                                     by an install. Each install writes bit 0 and the
+                                                     bit of its pair, so the four installs write all
+                                                     three bits before the first read. The proof of
+                                                     the check did not finish in its time.
 =====  ============================================  ==================================================
 
 8.3 Coverage
 ------------
 
-The coverage figures of both levels are listed below. Each comes from
-``signoff run CONFIG --only lock,design,bench,coverage``.
+The coverage figures of both levels are listed below. Each comes from the
+same commands as section 8.2.
 
 =====  ======================  ======================  ==========
 Level  Lines                   Branches                Excluded
 =====  ======================  ======================  ==========
-slice  99.5% (624 of 627)      99.5% (197 of 198)      none
-top    99.7% (1,098 of 1,101)  99.7% (394 of 395)      5 points
+slice  100% (627 of 627)       100% (198 of 198)       none
+top    100% (1,101 of 1,101)   100% (395 of 395)       5 points
 =====  ======================  ======================  ==========
 
 The top excludes the scan mode arms of the reset select in ``rae`` and of the
@@ -463,15 +521,13 @@ clock mux, which the scan shift simulation runs, and the default item of the
 slice hash, which no residue reaches. Each exclusion in ``signoff/rae.toml``
 gives its reason.
 
-The one point that no run reaches at either level is the last victim choice
-of ``rtl/rae_pipe.sv`` (lines 242 to 246), taken when the two least recent
-ways and the next choice are all held by chains in flight. Three hits of other
-lines can be in flight in one set, and they never hold the ways in that order.
-A fourth held way needs a chain that stays busy while a lookup passes it,
-which the issue rules make rare. The misses run now installs a line while
-hits on three ways of its set are in flight, over 40 offsets in slices 0 and
-3, which reaches the choice before it but not this one. The point is not
-excluded, because it has not been shown to be unreachable.
+The last victim choice of ``rtl/rae_pipe.sv`` (lines 242 to 246), taken when
+the two least recent ways and the next choice are all held by chains in
+flight, was reached by no run before the held-ways case of section 3.1.
+Three hits of other lines can be in flight in one set, and an install that
+takes the tag stage while they hold their ways holds a fourth. A second
+install of the set then finds every way held. The case reaches this in
+slices 3 and 1, so the choice is reachable and stays in the RTL.
 
 9 Open RTL faults
 =================
@@ -485,15 +541,21 @@ waited at the dispatcher's head, was fixed in that commit.
 
 The items below are not checked by the testbench.
 
-* Scan mode and the shift clock. The scan shift simulation covers them.
+* Scan mode and the shift clock. The scan shift simulation covers them on the
+  netlists (section 8.2 gives the case that would cover the clock select in
+  the RTL).
 * The values seen by operations that overlap a host write, which are accepted
   as either the model value or the host value until the word is quiet.
 * Reset from a random register state in the RTL runs. The gate-level runs of
   sign-off start from random states.
-* The arbiters' order and the data bank schedule, except through the values
-  and latencies that they produce.
+* The arbiters' exact order and the data bank schedule, except through the
+  values and latencies that they produce, the wait limit of the stream case
+  and the turns checked by the merge and write turn cases (section 3.1).
 * The pseudo-LRU choice while chains hold ways, except through values. The
-  replacement sweep checks it with one request per set in flight.
+  replacement sweep checks it with one request per set in flight, and the
+  held-ways case reaches it with every way held.
+* The pseudo-LRU state right after a reset, which no output can show
+  (section 8.2).
 * The write merge beyond a run of same-word writes behind a held AWREADY,
   which must give fewer writes than operations.
 * Write errors mixed with other traffic on the same word, and write errors in
