@@ -166,8 +166,8 @@ Coverage and the mutant check of sign-off showed the weaknesses below in the
 testbench. Each mutant stands for a fault that the runs would not have seen.
 None of them needed a change of the RTL, because the victim choice that no
 run reached turned out to be reachable. The severity is that of the fault
-that the mutant models. The cases are described in the Putney-RAE Verification Plan,
-section 3.1.
+that the mutant models. The cases are described in the Putney-RAE
+Verification Plan, section 3.1.
 
 The findings and the cases that now cover them are listed below.
 
