@@ -117,16 +117,6 @@ output_ns = [0.0, 0.455]
 # Coverage
 # ------------------------------------------------------------------------------
 [[coverage.exclude]]
-module = "rae"
-text   = ["scan_mode ? rst_n"]
-reason = "scan mode only: the testbench holds scan_mode low as functional mode requires, and the scan shift simulation takes the direct reset"
-
-[[coverage.exclude]]
-module = "rae_clock_mux"
-text   = ["select ? clock_1"]
-reason = "scan mode only: scan_clk is selected when scan_mode is high, which the scan shift simulation covers"
-
-[[coverage.exclude]]
 module = "rae_hash"
 text   = ["default: slice"]
 reason = "the residue modulo 3 is never 3, so no line address leads to the default item"

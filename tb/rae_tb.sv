@@ -33,6 +33,7 @@ module rae_tb;
 
   logic clk = 0;
   logic scan_clk = 0;
+  bit   clk_stopped = 0;
   logic rst_n = 0;
   logic scan_mode = 0;
   logic scan_en = 0;
@@ -106,7 +107,7 @@ module rae_tb;
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = period_ns - high_ns;
     forever begin
-      #(low_ns) clk = 1;
+      #(low_ns) clk = !clk_stopped;
       #(high_ns) clk = 0;
     end
   end
@@ -2502,6 +2503,52 @@ module rae_tb;
     $display("NOTE case: write arbiter turn after reset, AW slices %p", aw_order);
   endtask
 
+  // In scan mode every register runs on scan_clk, and rst_n acts directly.
+  // With clk stopped, a reset given on rst_n must take req_ready low and
+  // release it again within 16 shift cycles.
+  task automatic case_scan_clock();
+    int waited;
+
+    quiesce();
+    @(negedge clk);
+    clk_stopped = 1;
+    scan_mode = 1;
+    fork
+      begin
+        while (scan_mode) begin
+          #2.5 scan_clk = !scan_clk;
+        end
+        scan_clk = 0;
+      end
+    join_none
+
+    repeat (4) @(posedge scan_clk);
+    rst_n = 0;
+    repeat (8) @(posedge scan_clk);
+    if (req_ready !== 0) begin
+      fail("scan mode: req_ready still high after 8 shift cycles of reset");
+    end
+    rst_n = 1;
+    waited = 0;
+    while (req_ready !== 1 && waited < 16) begin
+      @(posedge scan_clk);
+      waited++;
+    end
+    if (req_ready !== 1) begin
+      fail("scan mode: req_ready not high within 16 shift cycles of the release");
+    end
+
+    rst_n = 0;
+    @(negedge scan_clk);
+    scan_mode = 0;
+    #5.0;
+    clk_stopped = 0;
+    wait_cycles(16);
+    rst_n = 1;
+    wait_cycles(20);
+    $display("NOTE case: reset and release in scan mode on scan_clk, req_ready after %0d shift cycles", waited);
+  endtask
+
   // A stream of hits on 24 lines of one slice, or on four hot lines of one
   // slice, keeps several lookups or chained operations waiting at once. The
   // table serves them in turn, so no request waits longer than the backlog
@@ -2548,11 +2595,12 @@ module rae_tb;
   // install of that set picks its victim. Lines A, B and C fill three ways of
   // a set and D and E miss into it with 30-cycle reads. A, B and C are then
   // hit back to back, each with one successor, so that their chains are
-  // still busy when the fills land. At some starts of the sweep the install
-  // of E finds all four ways held and must wait for a chain to end. The
-  // chain of C takes record 4 behind D, E, A and B, and its successor writes
-  // its row after the fill of E would have been written, so a way taken from
-  // a busy chain shows up in the values read back afterwards.
+  // still busy when the fills land. At a start 39 cycles after the misses
+  // the install of E finds all four ways held and must wait for a chain to
+  // end. The start is swept around that point. The chain of C takes record 4
+  // behind D, E, A and B, and its successor writes its row after the fill of
+  // E would have been written, so a way taken from a busy chain shows up in
+  // the values read back afterwards.
   task automatic case_install_while_set_held();
     longint unsigned lines[$];
     int              slices[$];
@@ -2993,6 +3041,7 @@ module rae_tb;
     config_read(REG_AXI_ATTR);
     drain();
     case_write_turn_after_reset();
+    case_scan_clock();
   endtask
 
   task automatic run_backpressure();
