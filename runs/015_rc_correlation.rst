@@ -237,3 +237,8 @@ run 013, stay open. The placement estimate at the top leaves out 60 of the
 nets longer than 20 um on C, which count as misses. The clock nets' and
 far-row nets' errors and the spread stand as open items of the pre-route
 target.
+
+The crowding hook was dropped after this run, before the layouts of run 019
+were built: with it the top's first detailed-routing call left about 800 M7
+shorts, and its global-route stage became optimistic. The refitted tables
+and the per-direction placement values were kept.
