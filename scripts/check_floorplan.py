@@ -191,8 +191,8 @@ def macro_boxes(layout, sizes, masters):
 def trace_chains(layout, first_stage):
     """Follow each chain from scan_in[k] to scan_out[k] through the placed nets.
 
-    Repair may put buffers or inverter pairs between a stage and the next, so
-    the walk passes through them as well.
+    Repair may put buffers or inverter pairs between a stage and the next,
+    the kit's clock inverters among them, so the walk passes through them.
     """
     pin_net = {}
     for net, terms in layout.nets.items():
@@ -208,7 +208,7 @@ def trace_chains(layout, first_stage):
                 yield inst, "Q", "lockup"
             elif pin == f"scan_in[{k}]" and master == "rae_slice":
                 yield inst, f"scan_out[{k}]", "slice"
-            elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+            elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master):
                 yield inst, "Y", "buffer"
 
     chains = []
