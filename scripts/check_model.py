@@ -10,7 +10,7 @@ from pathlib import Path
 
 SECTIONS = ["inputs", "clocks", "groups", "end"]
 PARTS = ["layout", "model"]
-DIRECTIONS = ["input", "output"]
+DIRECTIONS = ["input", "output", "through"]
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 
 # Setup is judged at the slow corner and hold at the fast one
@@ -114,7 +114,7 @@ def read_report(path):
         if len(fields) == 4 and fields[3] == "none":
             groups[tuple(fields[:3])] = None
             continue
-        match = re.fullmatch(r"(\S+)\s+(input|output)\s+(max|min)\s+" + NUMBER + r"\s+" + NUMBER
+        match = re.fullmatch(r"(\S+)\s+(input|output|through)\s+(max|min)\s+" + NUMBER + r"\s+" + NUMBER
                              + r"\s+(\S+ -> .+)", line.strip())
         if not match:
             raise Unread(f"{path}: unparsed group line '{line}'")

@@ -150,15 +150,27 @@ proc report_paths {args} {
 # latch, because only that one can run out of time.
 set search_depth 20
 
-proc group_worst {ports delay direction} {
+# A path from an input port to an output port (the reset's gated valid and
+# ready ports) has a maximum delay without clock latency, so no reference
+# arrival applies to it. Such paths are kept apart as the kind "through",
+# and the clocked paths of a port are searched behind them.
+proc group_worst {ports delay direction {kind clocked}} {
     global search_depth
     if {![llength $ports]} {
         return {}
     }
     set paths [report_paths -$direction $ports -path_delay $delay -sort_by_slack \
-                   -group_path_count $search_depth -endpoint_path_count 1]
-    set worst {}
+                   -group_path_count $search_depth -endpoint_path_count 5]
+    set input_names [lmap port [all_inputs] {get_full_name $port}]
+    set kept {}
     foreach path $paths {
+        set from_port [expr {[lindex $path 3] in $input_names}]
+        if {$direction eq "from" || ($kind eq "through") == $from_port} {
+            lappend kept $path
+        }
+    }
+    set worst {}
+    foreach path $kept {
         lassign $path slack crpr borrows start end
         if {$borrows} {
             set outputs [get_pins -of_objects [get_cells $end] -filter "direction == output"]
@@ -196,15 +208,17 @@ foreach group $groups {
             lappend ports(from) $port
         }
     }
-    foreach {direction name} {from input to output} {
+    foreach {direction name kind} {from input clocked to output clocked to through through} {
         foreach delay {max min} {
-            set worst [group_worst $ports($direction) $delay $direction]
+            set worst [group_worst $ports($direction) $delay $direction $kind]
             if {![llength $worst]} {
                 line [format "%-10s %-9s %-5s %10s" $group $name $delay none]
                 continue
             }
             lassign $worst slack crpr start end
-            set slack [expr {$slack + $offset($direction,$delay)}]
+            if {$kind eq "clocked"} {
+                set slack [expr {$slack + $offset($direction,$delay)}]
+            }
             line [format "%-10s %-9s %-5s %10.1f %8.1f  %s -> %s" $group $name $delay $slack $crpr $start $end]
         }
     }
