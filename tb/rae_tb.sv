@@ -2505,7 +2505,10 @@ module rae_tb;
 
   // In scan mode every register runs on scan_clk, and rst_n acts directly.
   // With clk stopped, a reset given on rst_n must take req_ready low and
-  // release it again within 16 shift cycles.
+  // release it again within 16 shift cycles. rst_n also gates req_ready, so
+  // the port is low during the reset whatever the registers do, and the
+  // registers are seen to take the reset by req_ready staying low just
+  // after the release.
   task automatic case_scan_clock();
     int waited;
 
@@ -2529,6 +2532,10 @@ module rae_tb;
       fail("scan mode: req_ready still high after 8 shift cycles of reset");
     end
     rst_n = 1;
+    #1;
+    if (req_ready !== 0) begin
+      fail("scan mode: req_ready high at the release, so the registers took no reset on scan_clk");
+    end
     waited = 0;
     while (req_ready !== 1 && waited < 16) begin
       @(posedge scan_clk);
