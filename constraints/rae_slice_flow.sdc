@@ -13,3 +13,15 @@ unset_case_analysis [get_ports scan_en]
 # setup check gets five core periods (4.5 ns), within one shift period.
 set_multicycle_path -setup 5 -from [get_ports scan_en]
 set_multicycle_path -hold  4 -from [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Clock before the tree
+# -----------------------------------------------------------------------------
+# Sign-off derates every clock path by 5 % early and late, and a path gets no
+# credit for the part of the tree that its launch and capture flops do not
+# share. Until the tree is built the clock is ideal, so the setup uncertainty
+# carries 10 % of the insertion delay (229 ps at SS) on top of the 27 ps.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set clock_insertion_ps 229
+    set_clock_uncertainty -setup [expr {27 + 0.10 * $clock_insertion_ps}] [get_clocks clk]
+}
