@@ -88,13 +88,13 @@ set extra_port_buffers    {scan_clk}
 # over the 2,000 worst endpoints, less the 15 ps allowed. In run 017, build
 # T3, those percentiles were 188.6 ps after placement, 152.6 ps after the
 # tree and 72.6 ps after global routing. Placement keeps 170 ps, because a
-# build at 174 ps was left with 7,700 violations after seven rounds of
+# build at 174 ps was left with 7,512 violations after seven rounds of
 # detailed routing. The clock tree keeps the 144 ps that T3 was built with,
-# because a smaller margin leaves more to the later repairs. The margins are
-# large because hold repair puts about 200 ps of delay cells (at SS) on every
-# input, twice what the flow constraints allow for, and because the routed
-# repair slows the fill data fan-out along the spine to mend slew on its
-# extracted wires.
+# because a smaller margin leaves more to the later repairs. Build T5 passed
+# all three at these margins. They are large because hold repair puts about
+# 200 ps of delay cells (at SS) on every input, twice what the flow
+# constraints allow for, and because the routed repair slows the fill data
+# fan-out along the spine to mend slew on its extracted wires.
 set place_margin_ps       170
 set cts_margin_ps         144
 set groute_margin_ps      58
