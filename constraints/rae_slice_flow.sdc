@@ -36,4 +36,8 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set sram_hold_delay_ps [expr {round(2.5 * (1.10 * 50 + 8 + 5 - 30))}]
     set_clock_uncertainty -setup [expr {$setup_uncertainty_ps + $sram_hold_delay_ps}] \
         [get_pins {*.u_macro/clk}]
+} else {
+    # A pin's uncertainty outlives the clock when the constraints are read
+    # again after the tree, so it is taken off here.
+    unset_clock_uncertainty -setup [get_pins {*.u_macro/clk}]
 }
