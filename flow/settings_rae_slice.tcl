@@ -78,9 +78,9 @@ set scan_enable_fanout    24
 set place_density         0.66
 # Stage margins: repair at each stage aims this far above zero. With the
 # allowances of the flow SDC, the stage's slack less sign-off's at the 95th
-# percentile of the 2,000 worst endpoints was 26.4 ps after placement,
-# 17.4 ps after the tree and -6.4 ps after global routing (run 017, build
-# S7). Builds of one flow moved these by up to 30 ps, so the placement and
+# percentile of the 2,000 worst endpoints was 34.7 ps after placement,
+# 28.7 ps after the tree and -1.1 ps after global routing (run 017, build
+# S8). Builds of one flow moved these by up to 30 ps, so the placement and
 # clock tree margins stay more than that above the 95th percentile less the
 # 15 ps allowed. Global routing needs none.
 set place_margin_ps       60
