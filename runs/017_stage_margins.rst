@@ -18,13 +18,14 @@ way as ``8_finish`` with ideal clocks and estimates, so that the difference
 is what the stages after placement changed. With propagated clocks and the
 SPEF every endpoint came within 1.6 ps of sign-off in the median.
 
-The changes of section 3 were then built in separate build folders, seven
-times for the slice (S1 to S7) and five times for the top (T1 to T5). The
-top was built on the slice views of run 013, with ``make THREADS=2 -o
+The changes of section 3 were then built in separate build folders, eight
+times for the slice (S1 to S8) and six times for the top (T1 to T6). T1 to
+T5 were built on the slice views of run 013, with ``make THREADS=2 -o
 build/rae_slice/views/rae_slice.lef -o build/rae_slice/views/rae_slice_SS.lib
 gds LEVEL=rae SLICE_VIEWS=views``. Each layout was judged by ``signoff run
 ... --only slack,electrical -j 2`` into its own output folder, and ``make
-check-margins`` was pointed at that folder with ``SIGNOFF_RUN``.
+check-margins`` was pointed at that folder with ``SIGNOFF_RUN``. T6 was
+built the same way as T5 on the views of S7.
 
 2 Causes
 ========
@@ -93,8 +94,12 @@ clocks as to the wire estimate of the spine's long nets, which reaches
   (setting ``post_place_repair``). The top keeps size-down, because without
   it the loads that placement had made larger on the far row's output nets
   broke the slew limit (T1 and T2 below).
+* After the tree the SRAMs' pin uncertainty is taken off again, because it
+  outlives the clock when the constraints are read again, and the clock
+  tree stage's repair of S7 still saw 145 ps on the SRAM inputs.
 * The margins were set from the builds with the final flow. The slice's
-  come from S7 and the top's from T3, and T5 checked the top's.
+  come from S7 and were checked by S8, and the top's come from T3 and were
+  checked by T5 and T6.
 
 4 Builds
 ========
@@ -115,14 +120,17 @@ S4     60, 46, 0          94.4 %, +23.7 ps     99.9 %, -13.7 ps     99.8 %, +0.2
 S5     60, 46, 0 (a)      97.0 %, +7.3 ps      84.7 %, +29.1 ps     99.7 %, -2.4 ps      +72.8 ps   +5.8 ps  13 of 13
 S6     70, 46, 0          93.4 %, +28.4 ps     99.5 %, -7.1 ps      99.5 %, +1.9 ps      +53.5 ps   +6.1 ps  13 of 13
 S7     60, 46, 0 (b)      97.5 %, -33.6 ps     99.8 %, -28.6 ps     99.7 %, -6.4 ps      +85.0 ps   +7.5 ps  13 of 13
+S8     60, 46, 0 (c)      97.8 %, -25.3 ps     99.8 %, -17.3 ps     99.7 %, -1.1 ps      +55.5 ps   +7.6 ps  13 of 13
 T1     150, 60, 0         93.3 %, +22.7 ps     77.1 %, +130.3 ps    90.3 %, +71.3 ps     +28.7 ps   +8.1 ps  1 pin over
 T2     158, 176, 57       94.2 %, +27.1 ps     96.5 %, -17.3 ps     95.7 %, +4.4 ps      +44.5 ps   +5.8 ps  11 pins over
 T3     170, 144, 47 (a)   94.3 %, +18.6 ps     95.5 %, +8.6 ps      94.1 %, +25.6 ps     +38.9 ps   +8.7 ps  13 of 13
 T4     174, 144, 58 (a)   not routed
 T5     170, 144, 58 (a)   95.5 %, +14.1 ps     96.8 %, -4.9 ps      97.9 %, -3.0 ps      +36.9 ps   +7.3 ps  13 of 13
+T6     170, 144, 58 (d)   92.7 %, +27.7 ps     94.5 %, +19.5 ps     96.4 %, +4.9 ps      +28.2 ps   +3.1 ps  13 of 13
 =====  =================  ===================  ===================  ===================  =========  =======  ==============
 
 (a) Size-down allowed after placement. (b) With the SRAM allowance.
+(c) The committed flow. (d) On the views of S7.
 
 The slice's shares move by up to 10 points between builds of one flow whose
 margins differ by 10 ps, because the window of the 2,000 worst endpoints is
@@ -152,7 +160,7 @@ clean.
 5 Before and after
 ==================
 
-The margin check gave the figures below before (run 013) and after (S7 and
+The margin check gave the figures below before (run 013) and after (S8 and
 T5). Shares are of the 2,000 worst endpoints within 15 ps, with the 95th
 percentile of the optimism less the margin. Timed under the flow SDC, the
 run 013 layouts give 97.8 % (-10.6 ps) after placement in the slice and
@@ -161,18 +169,25 @@ run 013 layouts give 97.8 % (-10.6 ps) after placement in the slice and
 ==========  ============  ===============================  ===============================
 Level       Stage         Before                           After
 ==========  ============  ===============================  ===============================
-slice       placement     195 ps: 95.3 %, +12.3 ps         60 ps: 97.5 %, -33.6 ps
-slice       clock tree    62 ps: 99.9 %, -19.1 ps          46 ps: 99.8 %, -28.6 ps
-slice       global route  0 ps: 98.7 %, 0.0 ps             0 ps: 99.7 %, -6.4 ps
+slice       placement     195 ps: 95.3 %, +12.3 ps         60 ps: 97.8 %, -25.3 ps
+slice       clock tree    62 ps: 99.9 %, -19.1 ps          46 ps: 99.8 %, -17.3 ps
+slice       global route  0 ps: 98.7 %, 0.0 ps             0 ps: 99.7 %, -1.1 ps
 top         placement     0 ps: 8.4 %, +309.4 ps           170 ps: 95.5 %, +14.1 ps
 top         clock tree    0 ps: 79.3 %, +88.5 ps           144 ps: 96.8 %, -4.9 ps
 top         global route  0 ps: 95.3 %, +14.8 ps           58 ps: 97.9 %, -3.0 ps
 ==========  ============  ===============================  ===============================
 
-The slice's sign-off setup slack rose from +74.9 to +85.0 ps and its hold
-slack stayed at +7.5 ps (was +7.7 ps). It has 61,053 cells against 59,674,
-18,053 um2 of cell area against 17,976 um2, and 6.1 % SLVT cells against
-3.2 %.
+The slice's sign-off setup slack fell from +74.9 to +55.5 ps, at
+``u_tag.u_macro/addr_in[4]``, and its hold slack is +7.6 ps (was +7.7 ps).
+S7 read +85.0 ps only because its clock tree stage still repaired the SRAM
+inputs against 145 ps of uncertainty. S8 has 60,918 cells against 59,674,
+18,048 um2 of cell area against 17,976 um2, and 6.0 % SLVT cells against
+3.2 %. The top's T5 has a worst flop slack of +36.9 ps against +10.6 ps and
+hold of +7.3 ps against +5.8 ps.
+
+T6 shows that the top's margins hold with little to spare. On the views of
+S7, with the same top flow as T5, placement fell to 92.7 % and the clock
+tree to 94.5 %.
 
 6 Open and not checked
 ======================
@@ -197,7 +212,11 @@ The top's margins carry causes that its own files can't remove:
 * The pre-route wire estimate of the spine's long nets is up to 100 ps
   optimistic at the 95th percentile.
 
-In the slice, 35 to 73 output ports stay 60 to 120 ps optimistic after
+The router's first run on S8 stopped with exit status 1 in its fourth
+round (41 violations left, its log cut off), and a second run from the same
+global routes finished clean. Nothing was changed in between.
+
+In the slice, 24 to 73 output ports stay 60 to 120 ps optimistic after
 placement, because their port buffers are put in by the clock tree stage.
 The description of the margin check in the layout flow datasheet (section
 5) still names the functional constraints and the margins of run 012.

@@ -31,6 +31,6 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 012     rae         sign-off     0            0              +5.8    0         0      647 x 337 um     012_limits_margins_rc.rst
 013     rae_slice   sign-off     +74.9        0              +7.7    0         0      209 x 134 um     013_full_signoff.rst
 013     rae         sign-off     +10.6        0              +5.8    0         0      647 x 337 um     013_full_signoff.rst
-017     rae_slice   sign-off     +85.0        0              +7.5    1         0      209 x 134 um     017_stage_margins.rst
+017     rae_slice   sign-off     +55.5        0              +7.6    1         0      209 x 134 um     017_stage_margins.rst
 017     rae         sign-off     0 (+36.9)    0              +7.3    1         0      647 x 337 um     017_stage_margins.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
