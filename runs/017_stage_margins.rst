@@ -19,13 +19,13 @@ is what the stages after placement changed. With propagated clocks and the
 SPEF every endpoint came within 1.6 ps of sign-off in the median.
 
 The changes of section 3 were then built in separate build folders, eight
-times for the slice (S1 to S8) and six times for the top (T1 to T6). T1 to
+times for the slice (S1 to S8) and seven times for the top (T1 to T7). T1 to
 T5 were built on the slice views of run 013, with ``make THREADS=2 -o
 build/rae_slice/views/rae_slice.lef -o build/rae_slice/views/rae_slice_SS.lib
 gds LEVEL=rae SLICE_VIEWS=views``. Each layout was judged by ``signoff run
 ... --only slack,electrical -j 2`` into its own output folder, and ``make
 check-margins`` was pointed at that folder with ``SIGNOFF_RUN``. T6 was
-built the same way as T5 on the views of S7.
+built the same way as T5 on the views of S7, and T7 on those of S8.
 
 2 Causes
 ========
@@ -127,10 +127,11 @@ T3     170, 144, 47 (a)   94.3 %, +18.6 ps     95.5 %, +8.6 ps      94.1 %, +25.
 T4     174, 144, 58 (a)   not routed
 T5     170, 144, 58 (a)   95.5 %, +14.1 ps     96.8 %, -4.9 ps      97.9 %, -3.0 ps      +36.9 ps   +7.3 ps  13 of 13
 T6     170, 144, 58 (d)   92.7 %, +27.7 ps     94.5 %, +19.5 ps     96.4 %, +4.9 ps      +28.2 ps   +3.1 ps  13 of 13
+T7     183, 149, 58 (e)   not routed
 =====  =================  ===================  ===================  ===================  =========  =======  ==============
 
 (a) Size-down allowed after placement. (b) With the SRAM allowance.
-(c) The committed flow. (d) On the views of S7.
+(c) The committed flow. (d) On the views of S7. (e) On the views of S8.
 
 The slice's shares move by up to 10 points between builds of one flow whose
 margins differ by 10 ps, because the window of the 2,000 worst endpoints is
@@ -187,7 +188,10 @@ hold of +7.3 ps against +5.8 ps.
 
 T6 shows that the top's margins hold with little to spare. On the views of
 S7, with the same top flow as T5, placement fell to 92.7 % and the clock
-tree to 94.5 %.
+tree to 94.5 %. T7 raised them by what T6 lacked, to 183 and 149 ps, and
+like T4 it was stopped after five rounds of detailed routing that each left
+about 8,000 violations. Above a placement margin of 170 ps the top has not
+routed, so its margins stay at 170, 144 and 58 ps.
 
 6 Open and not checked
 ======================
