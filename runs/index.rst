@@ -34,8 +34,8 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 014     rae         sign-off     +11.8        0              +11.4   0         0      647 x 337 um     014_top_ir_diagnosis.rst
 015     rae_slice   slack group  +52.4        0              +7.5    0         0      209 x 134 um     015_rc_correlation.rst
 015     rae         slack group  +33.4        0              +3.6    2         0      647 x 337 um     015_rc_correlation.rst
-016     rae_slice   sign-off     +48.0        0              +10.4   0         0      209 x 134 um     016_scan_order_hold.rst
-017     rae_slice   sign-off     +55.5        0              +7.6    1         0      209 x 134 um     017_stage_margins.rst
-017     rae         sign-off     0 (+36.9)    0              +7.3    1         0      647 x 337 um     017_stage_margins.rst
-018     rae         sign-off     0 (shift)    0              +7.4    0         0      647 x 337 um     018_hold_cells_slew.rst
+016     rae_slice   slack group  +48.0        0              +10.4   0         0      209 x 134 um     016_scan_order_hold.rst
+017     rae_slice   slack group  +55.5        0              +7.6    1         0      209 x 134 um     017_stage_margins.rst
+017     rae         slack group  0 (+36.9)    0              +7.3    1         0      647 x 337 um     017_stage_margins.rst
+018     rae         slack group  0 (shift)    0              +7.4    0         0      647 x 337 um     018_hold_cells_slew.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
