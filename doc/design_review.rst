@@ -17,10 +17,8 @@ architecture against the requirements gave six more cases (S1 to S6). A review
 of the frozen RTL gave R14, on the reset of the AXI master. Every fix below is
 now part of the specification or the interface specification.
 
-No bench, model or flow run had been recorded when this table was written.
-Each entry names the testbench run (by its plusarg), protocol model or flow run
-that covers it, and an entry that needs a stage the flow has not reached is
-marked planned. Results are recorded in runs/.
+Each entry names the testbench run (by its plusarg), protocol model or flow
+run that covers it. Results are recorded in runs/.
 
 The findings and their fixes are listed below.
 
@@ -85,25 +83,25 @@ R9    A line read overtook a write-through      medium    The tracker covers eac
       under AWREADY back-pressure, two fetch-             response, and a line read waits while     under AWREADY back-pressure)
       adds on one counter both returned 100.              the tracker holds a write to its line.
 
-R10   The top grid could not reach the slices'  high      Vertical M7 strap pairs over each slice   planned: top grid and global
-      M6 straps. M6 and M8 are both                       join the slice's M6 straps to the top's   route run, then the top's grid
-      horizontal, so stacked vias would need              M8 mesh, taking about 210 of the 3,280    and IR checks
+R10   The top grid could not reach the slices'  high      Vertical M7 strap pairs over each slice   sign-off grid, routing and ir
+      M6 straps. M6 and M8 are both                       join the slice's M6 straps to the top's   checks of the top, and
+      horizontal, so stacked vias would need              M8 mesh, taking about 210 of the 3,280    check-ir (runs/014, run 019)
       walls across M7 that cut the far-row                M7 tracks over a slice.
       nets.
 
-R11   The slice cell area was below its own     medium    Slice cells about 8,900 um2 and core      planned: first synthesis and
-      floor. 19,000 scan flip-flops take 6,926            about 28,200 um2 (210 by 134 um). Top     floorplan, floorplan target
-      um2, so 8,500 um2 of cells in a 27,500              about 660 by 340 um with a spine of at    script
+R11   The slice cell area was below its own     medium    Slice cells about 8,900 um2 and core      make check-floorplan (start
+      floor. 19,000 scan flip-flops take 6,926            about 28,200 um2 (210 by 134 um). Top     utilization, aspect ratio,
+      um2, so 8,500 um2 of cells in a 27,500              about 660 by 340 um with a spine of at    spine), run 019
       um2 core is 63.5%, not 62%.                         least 54 um.
 
 R12   The size target counts placed cells.      medium    IOT_DEPTH is set from the measured        first synthesis (runs/001):
-      Hold buffers and the clock tree add                 count. Even at 6 the unit synthesizes     6 entries, 48,607 cells a
-      about 9,000 to 11,000 cells a slice, so             to 321,000 cells, so 6 is used and the    slice; tree buffers still to
-      IOT_DEPTH 16 lands near 340,000.                    planned size is corrected.                be counted
+      Hold buffers and the clock tree add                 count. Even at 6 the unit synthesizes     6 entries; placed cells of
+      about 9,000 to 11,000 cells a slice, so             to 321,000 cells, so 6 is used and the    both levels in the sign-off
+      IOT_DEPTH 16 lands near 340,000.                    planned size is corrected.                placement check, run 019
 
-R13   The data-read-to-ALU cycle is about 940   medium    SLVT on the word select and adder, or a   planned: placed timing at SS
-      ps in LVT against 882 ps.                           register after the word select that uses  of the first trial netlist
-                                                          one spare latency cycle.
+R13   The data-read-to-ALU cycle is about 940   medium    SLVT on the word select and adder, or a   sign-off slack of the slice
+      ps in LVT against 882 ps.                           register after the word select that uses  at SS, and make check-slvt,
+                                                          one spare latency cycle.                  run 019
 
 S1    A request accepted one cycle before a     high      Each slice drives a registered idle       +test=config (request in
       configuration write is still in the                 output that covers its input register     transit at the barrier)
@@ -139,11 +137,11 @@ S5    A flush that cleared the replay valid     medium    A flush clears the cac
       although host memory already holds its
       result.
 
-S6    The top's IR analysis had no source for   medium    Each slice's own signed-off power, SRAMs  planned: the slice's full
-      the slices' current, so it could pass               and logic, is its load in the top's IR    sign-off run, then the top's
+S6    The top's IR analysis had no source for   medium    Each slice's own signed-off power, SRAMs  the slice's power report in
+      the slices' current, so it could pass               and logic, is its load in the top's IR    the top's ir check, and the
       with only the top's own cells loading               analysis. Sign-off takes a hardened
-      the mesh.                                           block's power from its own run by
-                                                          default, and the top fails without that
+      the mesh.                                           block's power from its own run by         slice's per-instance power in
+                                                          default, and the top fails without that   check-ir, run 019
                                                           run.
 
 R14   rst_n is also the interconnect's          high      Each valid and ready output of the top    +test=reset (the eight valid
@@ -202,13 +200,12 @@ V3    The execute slot arbiter's pointer bit    low       None. The arbiter stil
       entries 3 to 5.                                     lines is free. The longest wait in the
                                                           stream case rose from 29 to 30 cycles.
 
-V4    The clock select stuck at the             high      None in the testbench yet. A case that    scan shift simulation of the
-      functional clock leaves every register              stops ``clk`` and resets the unit on      netlists; open survivor
-      without a clock in scan mode. No run                ``scan_clk`` catches it, but the          (verification plan, section
-      enters scan mode.                                   sign-off bench check fails a run that     8.2)
-                                                          toggles a clock whose period the top's
-                                                          design description leaves out, as it
-                                                          does for ``scan_clk``.
+V4    The clock select stuck at the             high      The config run stops ``clk``, sets        +test=config (scan-mode
+      functional clock leaves every register              ``scan_mode`` and resets the unit on      reset)
+      without a clock in scan mode. No run                ``scan_clk`` at 5 ns; the top's design
+      entered scan mode.                                  description states that period. Since
+                                                          rst_n gates ``req_ready``, the case
+                                                          wants it low just after the release.
 
 V5    The write arbiter's last column kept      low       A freshly reset arbiter starts from       +test=config (write turn
       through reset changes which slice                   column 0. The config run makes the first  after reset)
@@ -231,4 +228,57 @@ V8    The set of chain record 4 in slice 3      high      The held-ways case put
       take a way that a busy chain still                  other install's line, and reads every
       writes, and the chain's next write                  word back.
       corrupts the new line.
+====  ========================================  ========  ========================================  ==============================
+
+4 Findings from closure
+=======================
+
+The closure work on the layouts of run 013 showed the faults below in the
+flow, the constraints and the project's own checks. Each was fixed at its
+cause where the flow allows, and the layouts of run 019 carry the fixes.
+
+The findings and the runs that cover them are listed below.
+
+====  ========================================  ========  ========================================  ==============================
+ID    Failing case                              Severity  Fix, or reason for none                   Covered by
+====  ========================================  ========  ========================================  ==============================
+C1    The top's drop analysis loads each        high      The grid above M6 was derived from the    runs/014; sign-off ir of the
+      slice's whole current at its centre,                currents (three 2.0 um M9 straps a rail   top and check-ir (slices
+      and the grid above M6 was too thin for              under each bump, 2.0 um M8 every 10 um,   spread over their straps),
+      58 mA a slice (6.6% against 2.0%).                  M7 at one eleventh of the slice pitch).   run 019
+
+C2    The per-layer C fit over nets traded M2   medium    Each layer's C comes from its extracted   runs/015; make check-rc, run
+      against M3 by up to 8% between layouts.             segments; placement prices wires by       019 (pre-route share open)
+                                                          direction.
+
+C3    Hold repair picked any buffer, 1,386      low       Hold repair takes only the hold list,     runs/018; the hold repair
+      BUFx3 and BUFx4 and nine SLVT cells in              with every other buffer barred while it   lines of the stage logs, run
+      the slice.                                          runs; the delay cells are barred          019
+                                                          elsewhere.
+
+C4    3,411 of the slice's 4,515 hold buffers   medium    The slice's chains are ordered again by   runs/016; make scan-check,
+      sat on shift paths between flops of                 clock-tree leaf after the tree.           run 019
+      different clock-tree branches.
+
+C5    The routed repair's own extraction reads  high      The top's slew margin is 25%, its far     runs/018; sign-off slack and
+      long far-row wires faster than sign-off             row's input nets keep to M4 to M7, and    electrical of the top, run
+      (281 against 344 ps of slew, 36.6                   its routed repair keeps 40 ps of setup    019
+      against -8.4 ps of setup).                          in hand.
+
+C6    The stage estimates are optimistic by     medium    None in the release flow. Run 017 found   runs/017; make check-margins,
+      up to 309 ps at the top's inputs (hold              the causes and margins that passed on     run 019 (open)
+      cells and derates that placement cannot             trial builds, after the layouts of run
+      see).                                               019 were fixed.
+
+C7    A rebuilt GDS differed from the judged    low       The GDS is written without time stamps.   two merges of one layout gave
+      one in its header time stamps.                                                                identical files (commit
+                                                                                                    4082466)
+
+C8    The floorplan check stopped at the        low       The chain walk follows the kit's clock    make check-floorplan, run 019
+      kit's clock inverters, which repair had             inverters too.
+      put on three scan_out paths.
+
+C9    The model check compared the reset's      low       Paths from an input port to an output     make check-model, run 019
+      unclocked port-to-port paths with a                 port are compared apart, without
+      clock reference offset.                             offsets.
 ====  ========================================  ========  ========================================  ==============================
