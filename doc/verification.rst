@@ -21,8 +21,10 @@ readings of the specification.
 
 The testbench has eleven runs, selected by ``+test=NAME``. Each run prints
 ``BENCH PASS`` or ``BENCH FAIL`` as its last line. The clock period comes from
-``+period_ns`` (0.909 ns unless given), and ``scan_mode``, ``scan_en`` and
-``scan_clk`` are held low throughout.
+``+period_ns`` (0.909 ns unless given). ``scan_mode``, ``scan_en`` and
+``scan_clk`` are held low, except in the scan-mode reset case of the config
+run, which stops ``clk``, sets ``scan_mode`` and resets the unit on
+``scan_clk`` at 5 ns.
 
 2 Testbench
 ===========
@@ -404,13 +406,13 @@ unknown once reset has ended.
 8 Results
 =========
 
-The figures below come from the sign-off command with the RTL of commit
-``5e5e32e``, which later commits have not changed. The slice's figures use the
-testbench of commit ``1d1a9c7``, and the top's that of commit ``580c484``.
-Commit ``1d1a9c7`` also held a scan mode case in the config run, which
-commit ``580c484`` took out again (section 8.2). No slice mutant was caught
-by the config run, so the slice's mutant figures hold for both. The slice's
-coverage was not measured again without that case.
+The figures below come from the sign-off command in ``make signoff`` at
+commit ``1ebb76e`` (run 019), whose RTL holds the reset gating of the top's
+valid and ready outputs (design review, finding R14) and whose testbench holds
+the cases of section 3.1 and the scan-mode reset case. The run times of
+section 8.1 and the hand runs of section 8.2 are from the testbench of
+commits ``1d1a9c7`` (slice) and ``580c484`` (top), before the scan-mode case
+was put back.
 
 8.1 Runs
 --------
@@ -440,19 +442,19 @@ Run                 Result  Time (s)  Note
 8.2 Mutants
 -----------
 
-The mutant figures of both levels are listed below. Each comes from
-``signoff run CONFIG --only lock,design,bench,mutants,coverage -j 2``. The
-slice draws its mutants in the module ``rae_slice``, which every slice
-instance of the testbench runs, and the top draws them in the flattened
-design, where a mutant sits in one slice instance.
+The mutant figures of both levels are listed below. Each comes from the
+sign-off runs of run 019 (``make signoff``, ``-j 8``). The slice draws its
+mutants in the module ``rae_slice``, which every slice instance of the
+testbench runs, and the top draws them in the flattened design, where a
+mutant sits in one slice instance.
 
 =====  =======  ===================================  ====  =========
 Level  Draw     Caught                               Bar   Time (s)
 =====  =======  ===================================  ====  =========
-slice  all      30 of 30 (1 more proved equivalent)  26    588
-slice  control  20 of 20 (3 more proved equivalent)  14
-top    all      28 of 30 (2 more proved equivalent)  26    1,609
-top    control  19 of 20                             14
+slice  all      30 of 30 (1 more proved equivalent)  85%   1,058
+slice  control  20 of 20 (3 more proved equivalent)  70%
+top    all      29 of 30 (2 more proved equivalent)  85%   1,821
+top    control  19 of 20                             70%
 =====  =======  ===================================  ====  =========
 
 Before the cases of section 3.1 the same draws caught 29 of 30 and 19 of 20
@@ -473,6 +475,8 @@ top    write arbiter's last column kept through      ``config``        write tur
        reset                                                           before slice 0
 top    far-row turn of the response merger           ``backpressure``  merge turns: slice 3 sent none of the first
        inverted (control)                                              24 released responses
+top    clock select stuck at ``clk``                 ``config``        scan-mode reset: ``req_ready`` high at the
+                                                                       release of a reset on ``scan_clk``
 top    set of chain record 4 in slice 3 cleared      ``chains``        wrong values on the line installed beside
        outside reset (control)                                         the chain, read back after the case
 =====  ============================================  ================  ===========================================
@@ -487,14 +491,6 @@ top    execute slot arbiter of slice 1, bit 2 kept   entry 2 gets one extra turn
                                                      served within two turns. The order of operations
                                                      on different lines is free, and the longest wait
                                                      in the stream case rose only from 29 to 30 cycles.
-top    clock select stuck at ``clk``                 acts only in scan mode. A case that stops ``clk``,
-                                                     sets ``scan_mode``, runs ``scan_clk`` at 5 ns and
-                                                     resets the unit catches it (``req_ready`` stayed
-                                                     high through the reset), but the sign-off bench
-                                                     check then failed with "period_ns is null; the
-                                                     runs applied 5.0 ns", because ``designs/rae.json``
-                                                     gives ``scan_clk`` no period. The case can go back
-                                                     into the config run once that period is stated.
 top    pseudo-LRU bits of set 2 of slice 1 kept      no output can show it. The victim choice reads
        through reset (control)                       the bits only when no way is both invalid and
                                                      free of chains. No chain holds an invalid way
@@ -515,14 +511,14 @@ same commands as section 8.2.
 =====  ======================  ======================  ==========
 Level  Lines                   Branches                Excluded
 =====  ======================  ======================  ==========
-slice  100% (627 of 627)       100% (198 of 198)       none
-top    100% (1,101 of 1,101)   100% (395 of 395)       5 points
+slice  100%                    100%                    none
+top    100%                    100%                    1 point
 =====  ======================  ======================  ==========
 
-The top excludes the scan mode arms of the reset select in ``rae`` and of the
-clock mux, which the scan shift simulation runs, and the default item of the
-slice hash, which no residue reaches. Each exclusion in ``signoff/rae.toml``
-gives its reason.
+The top excludes the default item of the slice hash, which no residue
+reaches, with its reason in ``signoff/rae.toml``. The scan-mode arms of the
+reset select and the clock mux are reached by the scan-mode reset case and
+are no longer excluded.
 
 The last victim choice of ``rtl/rae_pipe.sv`` (lines 242 to 246), taken when
 the two least recent ways and the next choice are all held by chains in
@@ -544,9 +540,8 @@ waited at the dispatcher's head, was fixed in that commit.
 
 The items below are not checked by the testbench.
 
-* Scan mode and the shift clock. The scan shift simulation covers them on the
-  netlists (section 8.2 gives the case that would cover the clock select in
-  the RTL).
+* Scan shift in the RTL. The scan shift simulation covers it on the
+  netlists, and the config run covers only a reset in scan mode.
 * The values seen by operations that overlap a host write, which are accepted
   as either the model value or the host value until the word is quiet.
 * Reset from a random register state in the RTL runs. The gate-level runs of
