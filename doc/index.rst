@@ -31,4 +31,6 @@ Integration notes          ``integration.rst``       views, pins, port timing, c
 Correlation                ``correlation.rst``       layer R and C against extraction, pre-route
                                                      capacitance and stage margins of both levels
 Design review              ``design_review.rst``     review findings, fixes and covering runs
+Release notes              ``release.rst``           release 1.0: commit, verdicts, hand-off contents
+                                                     and known limits
 =========================  ========================  ===================================================

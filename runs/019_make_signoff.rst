@@ -117,3 +117,20 @@ layouts (38 lines, work tree clean at commit ``51a8ec1``, which differs from
 ``1ebb76e`` in documents and ``runs/signoff.csv`` only), and ``make
 correlation RUN=019`` wrote ``doc/correlation_tables.rst``. The pictures in
 ``doc/pictures`` are of these layouts.
+
+5 Release runs
+==============
+
+With the record of this run committed (commit ``51a8ec1``, which changes no
+input of the layouts), ``signoff run --release`` ran on both levels in the
+run's build folder, the slice with ``-j 7`` and the top with ``-j 8`` side by
+side, the top reading the slice's report of section 1. Both passed, the
+record check now comparing the figures with ``runs/signoff.csv``. The
+verdict lines are in ``runs/reports/019_release.txt``.
+
+.. code-block:: text
+
+   SIGNOFF PASS rae_slice: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS rae: 30 passed; not applicable: frozen, antenna, rebuilt,
+   faults
