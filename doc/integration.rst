@@ -22,8 +22,10 @@ Specification. Every figure below names the run in ``runs/`` that gave it.
 Figures through an SRAM rest on the kit's typical-only SRAM views and are
 estimates.
 
-Both levels are signed off: one ``make signoff`` from a clean checkout gave
-SIGNOFF PASS for the slice and for the top (run 019).
+One ``make signoff`` from a clean checkout gave SIGNOFF PASS for the slice
+and for the top (run 019), but the design is not signed off, because two of
+the project's own checks (RC correlation and stage margins) failed on those
+layouts. The README's status section lists them.
 
 2 Views
 =======

@@ -21,6 +21,12 @@ and the release runs were made on them at commit ``51a8ec1``, which adds
 only the record of that run's figures (``runs/signoff.csv``) and documents.
 ``make handoff`` wrote the hand-off views from the same layouts.
 
+Release 1.0 is not signed off. The specification counts a design as signed
+off when one ``make signoff`` gives SIGNOFF PASS at every level and every own
+check passes. The sign-off command passed at both levels, but two own checks
+failed on these layouts: the RC correlation (``check-rc``) and the stage
+margins (``check-margins``). Section 4 gives their figures and causes.
+
 2 Verdicts
 ==========
 
