@@ -29,5 +29,8 @@ write_def $build_dir/final/$level.def
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file [tech RCX_RULES]
+set spef $build_dir/reports/8_finish.spef
+extract_parasitics -ext_model_file [tech RCX_RULES]
+write_spef $spef
+read_spef $spef
 report_stage 8_finish

@@ -15,7 +15,10 @@ set report   $build_dir/reports/clock_tree_${stage}_$corner.rpt
 load_stage $stage
 set_propagated_clock [all_clocks]
 if {[string match {[78]_*} $stage]} {
-    extract_parasitics -for_timing -ext_model_file [tech RCX_RULES]
+    set spef $build_dir/reports/clock_tree_${stage}_$corner.spef
+    extract_parasitics -ext_model_file [tech RCX_RULES]
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
