@@ -2,7 +2,7 @@
 # handoff.mk : integration views of both levels and the top's model check
 # ==============================================================================
 
-.PHONY: handoff handoff-top-views check-model check-model-bad
+.PHONY: handoff handoff-top-views check-model check-model-bad check-handoff-sdc check-handoff-sdc-bad
 
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK    ?= $(BUILD_DIR)/handoff-work
@@ -18,7 +18,7 @@ HANDOFF_TOP     := $(BUILD_DIR)/rae
 # the flow. Its inputs are hashed in a recipe instead of being prerequisites,
 # because the stage rules of the level in LEVEL would otherwise take them
 # through the flow again.
-HANDOFF_SLICE_IN := $(HANDOFF_SLICE)/final/rae_slice.gds \
+HANDOFF_SLICE_IN := $(HANDOFF_SLICE)/8_finish.odb $(HANDOFF_SLICE)/final/rae_slice.gds \
                     $(addprefix $(HANDOFF_SLICE)/views/rae_slice,.lef .v .spef) \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/views/rae_slice_$(corner).lib) \
                     $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/rae_slice_$(mode).sdc)
@@ -56,7 +56,6 @@ $(HANDOFF_WORK)/rae_slice.done: $(HANDOFF_WORK)/rae_slice.sha
 	    cp $(HANDOFF_SLICE)/views/rae_slice_$$corner.lib $(HANDOFF_DIR)/rae_slice/ && \
 	    cp $(HANDOFF_SLICE)/views/rae_slice.spef $(HANDOFF_DIR)/rae_slice/rae_slice_$$corner.spef || exit 1; \
 	done
-	cp $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/rae_slice_$(mode).sdc) $(HANDOFF_DIR)/rae_slice/
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -77,7 +76,6 @@ $(HANDOFF_WORK)/rae.done: $(HANDOFF_WORK)/rae.sha
 	    cp $(HANDOFF_TOP_WORK)/rae_$$corner.lib $(HANDOFF_TOP_WORK)/rae_shift_$$corner.lib $(HANDOFF_DIR)/rae/ && \
 	    cp $(HANDOFF_TOP_WORK)/rae.spef $(HANDOFF_DIR)/rae/rae_$$corner.spef || exit 1; \
 	done
-	cp $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/rae_$(mode).sdc) $(HANDOFF_DIR)/rae/
 	touch $@
 
 handoff-top-views:
@@ -100,11 +98,88 @@ endif
 	done
 
 # ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# The project's SDC files take the port reference register from a helper of
+# the sign-off command, which chip integration does not have. The hand-off
+# copy of each mode names the register that the helper picks on the finished
+# layout and is otherwise unchanged.
+HANDOFF_SDC_WORK      := $(HANDOFF_WORK)/sdc
+HANDOFF_SDC_TOLERANCE ?= 0.1
+
+# handoff_sdc: part, level, source SDC, output setting, log name
+define handoff_sdc
+	HANDOFF_SDC_PART=$(1) LEVEL=$(2) HANDOFF_SDC_SOURCE=$(3) $(4) \
+	HANDOFF_SDC_LAYOUT=$(BUILD_DIR)/$(2)/8_finish.odb HANDOFF_SDC_SPEF=$(HANDOFF_DIR)/$(2)/$(2)_SS.spef \
+	HANDOFF_SLICE_DIR=$(HANDOFF_DIR)/rae_slice \
+	    $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_SDC_WORK)/$(5).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_SDC_WORK)/$(5).log; exit 1; }
+endef
+
+# handoff_sdc_compare: label, project report, hand-off report
+define handoff_sdc_compare
+	HANDOFF_SDC_PART=compare HANDOFF_SDC_LABEL="$(1)" HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+	PROJECT_REPORT=$(2) HANDOFF_REPORT=$(3) tclsh scripts/handoff_sdc.tcl
+endef
+
+$(HANDOFF_WORK)/%_sdc.done: $(HANDOFF_WORK)/%.done scripts/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_SDC_WORK)
+	@$(foreach mode,$(HANDOFF_MODES), \
+	    echo "$*: hand-off SDC, $(mode)"; \
+	    $(call handoff_sdc,write,$*,$(SDC_DIR)/$*_$(mode).sdc,HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$*/$*_$(mode).sdc,write_$*_$(mode));)
+	touch $@
+
+# Both files of each mode are timed on the finished layout at SS and FF, and
+# every worst slack and port slack must agree.
+HANDOFF_SDC_TIMED := $(foreach level,rae_slice rae,$(addprefix $(level)_,$(HANDOFF_MODES)))
+
+check-handoff-sdc: $(HANDOFF_WORK)/rae_slice_sdc.done $(HANDOFF_WORK)/rae_sdc.done
+	@rm -f $(HANDOFF_SDC_WORK)/*.rpt $(HANDOFF_SDC_WORK)/*.txt
+	@$(foreach level,rae_slice rae,$(foreach mode,$(HANDOFF_MODES), \
+	    echo "check-handoff-sdc: $(level) $(mode)"; \
+	    $(call handoff_sdc,time,$(level),$(SDC_DIR)/$(level)_$(mode).sdc, \
+	        HANDOFF_SDC_REPORT=$(HANDOFF_SDC_WORK)/$(level)_$(mode)_project.rpt,time_$(level)_$(mode)_project); \
+	    $(call handoff_sdc,time,$(level),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc, \
+	        HANDOFF_SDC_REPORT=$(HANDOFF_SDC_WORK)/$(level)_$(mode)_handoff.rpt,time_$(level)_$(mode)_handoff);))
+	@status=0; \
+	for item in $(HANDOFF_SDC_TIMED); do \
+	    $(call handoff_sdc_compare,$$item,$(HANDOFF_SDC_WORK)/$${item}_project.rpt,$(HANDOFF_SDC_WORK)/$${item}_handoff.rpt) \
+	        > $(HANDOFF_SDC_WORK)/$$item.txt 2>&1 || status=1; \
+	    tail -n 1 $(HANDOFF_SDC_WORK)/$$item.txt | tee -a $(HANDOFF_SDC_WORK)/summary.txt; \
+	done; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "check-handoff-sdc: $$verdict" | tee -a $(HANDOFF_SDC_WORK)/summary.txt; \
+	exit $$status
+
+# A hand-off SDC whose reference is another register of the slice, a report
+# cut before its end and a missing report must each fail.
+HANDOFF_SDC_BAD = $(HANDOFF_SDC_WORK)/bad
+
+check-handoff-sdc-bad:
+	@test -f $(HANDOFF_SDC_WORK)/rae_slice_func_project.rpt \
+	    || { echo "check-handoff-sdc-bad: run check-handoff-sdc first"; exit 1; }
+	@rm -rf $(HANDOFF_SDC_BAD)
+	@mkdir -p $(HANDOFF_SDC_BAD)
+	$(call handoff_sdc,time,rae_slice,tests/cases/handoff_sdc_bad/rae_slice_func.sdc, \
+	    HANDOFF_SDC_REPORT=$(HANDOFF_SDC_BAD)/wrong_pin.rpt,bad/time_wrong_pin)
+	! $(call handoff_sdc_compare,wrong pin,$(HANDOFF_SDC_WORK)/rae_slice_func_project.rpt,$(HANDOFF_SDC_BAD)/wrong_pin.rpt) \
+	    > $(HANDOFF_SDC_BAD)/wrong_pin.txt
+	grep -q "^FAIL wrong pin SS/setup/port/req_valid: .* off by" $(HANDOFF_SDC_BAD)/wrong_pin.txt
+	head -n 100 $(HANDOFF_SDC_WORK)/rae_slice_func_handoff.rpt > $(HANDOFF_SDC_BAD)/cut.rpt
+	! $(call handoff_sdc_compare,cut,$(HANDOFF_SDC_WORK)/rae_slice_func_project.rpt,$(HANDOFF_SDC_BAD)/cut.rpt) \
+	    > $(HANDOFF_SDC_BAD)/cut.txt 2>&1
+	grep -q "stops before its end line" $(HANDOFF_SDC_BAD)/cut.txt
+	! $(call handoff_sdc_compare,missing,$(HANDOFF_SDC_WORK)/rae_slice_func_project.rpt,$(HANDOFF_SDC_BAD)/none.rpt) \
+	    > $(HANDOFF_SDC_BAD)/missing.txt 2>&1
+	grep -q "missing input .*none.rpt" $(HANDOFF_SDC_BAD)/missing.txt
+	@echo "check-handoff-sdc-bad: PASS"
+
+# ------------------------------------------------------------------------------
 # Manifest
 # ------------------------------------------------------------------------------
 # Rewritten on every call, because the commit and the state of the work tree
 # are part of it.
-handoff: $(HANDOFF_WORK)/rae_slice.done $(HANDOFF_WORK)/rae.done
+handoff: $(HANDOFF_WORK)/rae_slice.done $(HANDOFF_WORK)/rae.done check-handoff-sdc
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --signoff-run $(SIGNOFF_RUN) \
 	    --level rae_slice $(HANDOFF_SLICE) --level rae $(HANDOFF_TOP) --out $(HANDOFF_DIR)/manifest.txt
 
