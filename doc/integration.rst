@@ -193,7 +193,68 @@ is bounded to 909 ps from the pin to the first stage of the reset
 synchronizer and has no hold check, because the synchronizer takes any
 arrival time.
 
-5.2 Timing model
+5.2 Hand-off constraints
+------------------------
+
+The SDC files of the hand-off (``make handoff``, in ``build/handoff/LEVEL``)
+are the project's SDC files of each level and mode with one change. The
+project's files take the port reference from ``at_mean_arrival``, a helper of
+the sign-off command that returns the clock pin of the register whose arrival
+is nearest the mean arrival of the mode's clock at the level's registers. A
+chip flow does not have that helper, so the hand-off file names the pin
+literally in its ``-reference_pin`` option and leaves every other line as it
+is. ``scripts/handoff_sdc.tcl`` writes each file from the level's finished
+layout (``8_finish.odb``) and its extraction, in a session that loads the SS
+and FF corners together and reads the project's SDC. The header of the file
+says that it is generated and from what.
+
+The reference pins written for the layouts of run 019 are listed below.
+
+=============  ===========  ===============================================================================
+Level          Modes        Reference pin
+=============  ===========  ===============================================================================
+``rae_slice``  func, shift  ``u_miss.u_write_queue.u_queue.gen_entry[6].gen_gated.value[119]$_DFF_P_/CLK``
+``rae``        func, shift  ``u_dispatch.gen_entry[3].entry_q[84]$_DFF_P_/CLK``
+=============  ===========  ===============================================================================
+
+``make check-handoff-sdc``, which ``make handoff`` runs before it writes the
+manifest, times the finished layout of each level and mode twice in such a
+session, once with each file. It compares the worst setup and hold slack of
+every path group and the setup and hold slack through every port, at SS and
+at FF. It fails when a figure differs by more than 0.1 ps, when a port or group
+is timed with one file only, and on a missing, cut or unread report.
+``make check-handoff-sdc-bad`` runs the comparison on a slice SDC whose
+reference is another register (``tests/cases/handoff_sdc_bad``), on a report
+cut short and on a missing report, and passes only when each fails.
+
+The results of both targets at commit ``dfe0e22``, on the layouts of run 019,
+are listed below. Both targets ran in 38 s together with four threads.
+
+============================  ========================  ==============================================
+Case                          Items compared            Result
+============================  ========================  ==============================================
+``rae_slice`` func, shift     4,744 each                pass, largest difference 0.000 ps
+``rae`` func, shift           7,168 each                pass, largest difference 0.000 ps
+slice, wrong reference pin    4,744                     fail as expected, 4,627 items off, up to
+                                                        20.0 ps
+cut and missing report        none                      fail as expected
+============================  ========================  ==============================================
+
+The reference register depends on the corners that a session loads. Sign-off
+times one corner a session, and there it picks a register for each corner (in
+run 019, ``u_axi.aw_q[46]`` at SS and ``u_axi.rd_column_q[39]`` at FF for the
+top in functional mode). The layout tool, which measures the arrivals in its
+own way, can pick yet another register for the same corner. A port's slack
+moves with the choice by more than the spread of the arrivals, because the
+clock path that the reference shares with the port's register is credited as
+common path. In a hand run of the same comparison with one corner a session,
+on the same layouts, the project's SDC and the hand-off SDC differed by up to
+27.3 ps at a single port (``rae`` at SS, ``axi_awcache[3]``, with a common
+path credit of 65.5 ps against 38.6 ps), by 18.0 ps in the slice, and by
+2.2 ps in the worst hold slack of the slice. The hand-off SDC should therefore
+be read with SS and FF loaded together, as it was checked.
+
+5.3 Timing model
 ----------------
 
 Each level's Liberty view is a timing model written from its routed layout
