@@ -64,7 +64,8 @@ File                           Content                                         M
 ``LEVEL_{SS,TT,FF}.lib``       functional timing model, one corner a session,  ``flow/views.tcl``
                                from constraints without drivers
 ``rae_shift_{SS,TT,FF}.lib``   the top's scan shift model                      ``flow/views.tcl``
-``LEVEL_{func,shift}.sdc``     constraints as signed off                       copy of ``constraints/``
+``LEVEL_{func,shift}.sdc``     constraints as signed off, with the port        ``scripts/handoff_sdc.tcl`` from
+                               reference pin written out                       ``8_finish.odb``
 ``manifest.txt``               size, sha256, commit and sign-off verdict of    ``scripts/handoff_manifest.py``
                                each file (in ``build/handoff/``)
 =============================  ==============================================  ====================================
