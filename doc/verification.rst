@@ -487,10 +487,13 @@ The survivors are listed below with the reason that no test catches them.
 Level  Mutant                                        Reason
 =====  ============================================  ==================================================
 top    execute slot arbiter of slice 1, bit 2 kept   entry 2 gets one extra turn after a grant to
-       out of the pointer update                     entries 3 to 5, but every ready operation is still
-                                                     served within two turns. The order of operations
-                                                     on different lines is free, and the longest wait
-                                                     in the stream case rose only from 29 to 30 cycles.
+       out of the pointer update                     entries 3 to 5, which breaks the round-robin order
+                                                     that the pipeline description states for the
+                                                     chain scheduler. That order runs over IOT entries,
+                                                     and no port shows it (section 8.4). Every ready
+                                                     operation is still served within two turns, and
+                                                     the longest wait in the stream case rose only
+                                                     from 29 to 30 cycles.
 top    pseudo-LRU bits of set 2 of slice 1 kept      no output can show it. The victim choice reads
        through reset (control)                       the bits only when no way is both invalid and
                                                      free of chains. No chain holds an invalid way
@@ -528,6 +531,26 @@ takes the tag stage while they hold their ways holds a fourth. A second
 install of the set then finds every way held. The case reaches this in
 slices 3 and 1, so the choice is reachable and stays in the RTL.
 
+8.4 Arbiter order
+-----------------
+
+The pipeline description states that the chain scheduler fills the free
+execute cycles with ready chained operations in round-robin order, and
+``rae_arbiter`` gives the turn after a grant to the next requesting entry
+above it. The order is taken over IOT entries. The description does not state
+which free entry a new operation takes, and the interface specification lets
+operations on different lines execute and be answered in any order. A check
+at the ports would therefore rest on the allocation of the RTL and not on the
+specification. A check of the grants inside the design is not made, because
+the testbench never looks inside the design, as the sign-off command requires
+of a bench. The first survivor of section 8.2 is kept listed for this reason.
+No testbench change was made for it.
+
+The second survivor is kept with its argument. No proof was attempted,
+because the argument needs an invariant between the chain records of the IOT
+and the valid bits of the pipeline, which a proof of ``rae_pipe`` alone with
+free inputs would not hold.
+
 9 Open RTL faults
 =================
 
@@ -546,9 +569,11 @@ The items below are not checked by the testbench.
   as either the model value or the host value until the word is quiet.
 * Reset from a random register state in the RTL runs. The gate-level runs of
   sign-off start from random states.
-* The arbiters' exact order and the data bank schedule, except through the
-  values and latencies that they produce, the wait limit of the stream case
-  and the turns checked by the merge and write turn cases (section 3.1).
+* The arbiters' exact order, which for the execute, tag and read arbiters
+  runs over IOT entries that no port shows (section 8.4), and the data bank
+  schedule, except through the values and latencies that they produce, the
+  wait limit of the stream case and the turns checked by the merge and write
+  turn cases (section 3.1).
 * The pseudo-LRU choice while chains hold ways, except through values. The
   replacement sweep checks it with one request per set in flight, and the
   held-ways case reaches it with every way held.
