@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff.mk : integration views of both levels and the top's model check
+# handoff.mk : integration views of both levels and their checks
 # ==============================================================================
 
 .PHONY: handoff handoff-top-views check-model check-model-bad check-handoff-sdc check-handoff-sdc-bad

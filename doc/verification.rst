@@ -546,10 +546,10 @@ the testbench never looks inside the design, as the sign-off command requires
 of a bench. The first survivor of section 8.2 is kept listed for this reason.
 No testbench change was made for it.
 
-The second survivor is kept with its argument. No proof was attempted,
-because the argument needs an invariant between the chain records of the IOT
-and the valid bits of the pipeline, which a proof of ``rae_pipe`` alone with
-free inputs would not hold.
+The second survivor is kept with its argument. No proof was attempted. The
+argument rests on an invariant between the chain records of the IOT and the
+valid bits of the pipeline, so a proof would need the whole slice and not
+``rae_pipe`` alone.
 
 9 Open RTL faults
 =================
