@@ -188,7 +188,8 @@ handoff: $(HANDOFF_WORK)/rae_slice.done $(HANDOFF_WORK)/rae.done check-handoff-s
 # ------------------------------------------------------------------------------
 # The top's Liberty model of each mode is timed with that mode's constraints
 # and compared at the ports with the full analysis of the top's layout, both
-# from the hand-off files.
+# from the hand-off files. The constraints are the project's, because the
+# model has no register for the hand-off SDC's reference pin.
 MODEL_DIR       ?= $(BUILD_DIR)/check_model
 MODEL_MODES     ?= $(HANDOFF_MODES)
 MODEL_CORNERS   := SS FF
@@ -206,7 +207,7 @@ model_lib = $(MODEL_HANDOFF)/rae_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 # model_session: part, mode, corner, folder, model Liberty
 define model_session
 	CORNER=$(3) MODEL_MODE=$(2) MODEL_PART=$(1) MODEL_DIR=$(4) MODEL_GROUPS='$(MODEL_GROUPS)' \
-	MODEL_SDC=$(MODEL_HANDOFF)/rae_$(2).sdc MODEL_LIB=$(5) MODEL_WRAPPER=$(MODEL_DIR)/rae_model.v \
+	MODEL_SDC=$(SDC_DIR)/rae_$(2).sdc MODEL_LIB=$(5) MODEL_WRAPPER=$(MODEL_DIR)/rae_model.v \
 	TOP_NETLIST=$(MODEL_HANDOFF)/rae.v TOP_SPEF=$(MODEL_HANDOFF)/rae_$(3).spef \
 	SLICE_LIB=$(HANDOFF_DIR)/rae_slice/rae_slice_$(3).lib \
 	    $(PNR) scripts/check_model.tcl > $(MODEL_LOGS)/$(notdir $(4))_$(1)_$(2)_$(3).log 2>&1
