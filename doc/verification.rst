@@ -546,6 +546,14 @@ the testbench never looks inside the design, as the sign-off command requires
 of a bench. The first survivor of section 8.2 is kept listed for this reason.
 No testbench change was made for it.
 
+The order is reached by the existing runs. In a hand run at commit
+``622a6f2``, a checker of the grant order was bound into every
+``rae_arbiter`` of a scratch build, outside the testbench, with the mutation
+applied to the execute slot arbiter of every slice in a scratch copy of the
+RTL. The chains run stopped at 1.52 us on a grant to entry 2 after a grant to
+entry 3, with entries 2 and 5 requesting, in slice 0. On the unchanged RTL the
+checker stayed silent in all eleven runs, and each printed ``BENCH PASS``.
+
 The second survivor is kept with its argument. No proof was attempted. The
 argument rests on an invariant between the chain records of the IOT and the
 valid bits of the pipeline, so a proof would need the whole slice and not
