@@ -12,6 +12,7 @@ SYNTH_RUN := gatesyn tools/synth.tcl
 PNR       := laypnr -threads $(THREADS) -no_splash -no_init -exit
 SIM       := poppy
 XSIM      := poppy sim -nospecify --seed 1
+ORDER_SIM := poppy sim -nospecify --seed 1 --threads $(THREADS)
 GATE_SIM  := poppy sim -nospecify --seed 1 --threads $(THREADS)
 EQCHECK   := eqcheck
 
