@@ -2,7 +2,7 @@
 # ci.mk : checks run at every landing
 # ==============================================================================
 
-.PHONY: ci ci-bench ci-early ci-checks check-flow check-flow-bad
+.PHONY: ci ci-bench ci-early ci-checks check-flow check-flow-bad arbiter-order arbiter-order-bad
 
 ci: ci-bench ci-flow check-flow ci-early ci-equiv ci-checks
 
@@ -39,5 +39,21 @@ check-flow-bad:
 	    test $${PIPESTATUS[0]} -ne 0
 	grep -q "^FAIL.*rae_slice.place_setup" $(BUILD_DIR)/check_flow_bad.txt
 
+# Grant order of every arbiter
+# The testbench never looks inside the design, so the round-robin order of the
+# arbiters is checked here by a checker bound into them, beside the bench.
+ARBITER_ORDER_RUNS ?= chains backpressure
+
+arbiter-order:
+	SIM="$(ORDER_SIM)" BUILD_DIR=$(BUILD_DIR) sh tb/checks/arbiter_order.sh $(ARBITER_ORDER_RUNS)
+
+arbiter-order-bad:
+	SIM="$(ORDER_SIM)" BUILD_DIR=$(BUILD_DIR) sh tb/checks/arbiter_order.sh --mutant $(ARBITER_ORDER_RUNS) \
+	    | tee $(BUILD_DIR)/arbiter_order_mutant.txt; test $${PIPESTATUS[0]} -ne 0
+	grep -q "^arbiter-order: FAIL chains (exit 1, [1-9]" $(BUILD_DIR)/arbiter_order_mutant.txt
+	grep -q "u_exec_arbiter.u_order: last grant" $(BUILD_DIR)/arbiter_order/mutant/chains.log
+	! grep "_arbiter.u_order: last grant" $(BUILD_DIR)/arbiter_order/mutant/chains.log | grep -v u_exec_arbiter
+
 # The project's own checks fail on a bad input
-ci-checks: check-floorplan-bad check-flow-bad own-checks-bad scan-check-bad xcheck-bad
+ci-checks: check-floorplan-bad check-flow-bad own-checks-bad scan-check-bad xcheck-bad \
+           arbiter-order arbiter-order-bad
