@@ -42,6 +42,12 @@ endef
 $(eval $(call handoff_stamp,rae_slice,$(HANDOFF_SLICE_IN)))
 $(eval $(call handoff_stamp,rae,$(HANDOFF_TOP_IN)))
 
+# The hand-off SDC files also read the layout that sign-off judged, and its
+# extraction and timer set-up of each corner.
+$(foreach level,rae_slice rae,$(eval $(call handoff_stamp,$(level)_sdc,$(BUILD_DIR)/$(level)/final/$(level).def \
+    $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RUN)/$(level)/parasitics/$(corner).spef \
+        $(foreach mode,$(HANDOFF_MODES),$(addprefix $(SIGNOFF_RUN)/$(level)/timing/$(mode)/$(corner)/sta.,tcl tsv))))))
+
 # ------------------------------------------------------------------------------
 # Slice
 # ------------------------------------------------------------------------------
@@ -102,18 +108,26 @@ endif
 # ------------------------------------------------------------------------------
 # The project's SDC files take the port reference register from a helper of
 # the sign-off command, which chip integration does not have. The hand-off
-# copy of each mode names the register that the helper picks on the finished
-# layout and is otherwise unchanged.
+# file of each mode and corner names the register that the helper picks when
+# sign-off times that corner alone, and is otherwise unchanged. The sessions
+# run in OpenROAD, the timer of sign-off, on the sign-off run's extraction,
+# because the layout tool and the flow's extraction each pick other registers.
 HANDOFF_SDC_WORK      := $(HANDOFF_WORK)/sdc
 HANDOFF_SDC_TOLERANCE ?= 0.1
+HANDOFF_SDC_JOBS      ?= $(THREADS)
+HANDOFF_STA           ?= openroad -threads 1 -no_splash -no_init -exit
+HANDOFF_SDC_ITEMS     := $(foreach level,rae_slice rae,$(foreach mode,$(HANDOFF_MODES), \
+                             $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
+HANDOFF_SDC_REPORTS   := $(foreach item,$(HANDOFF_SDC_ITEMS),$(HANDOFF_SDC_WORK)/$(item)_handoff.rpt)
 
-# handoff_sdc: part, level, source SDC, output setting, log name
+# handoff_sdc: part, level, mode, corner, source SDC, report, log name, more settings
 define handoff_sdc
-	HANDOFF_SDC_PART=$(1) LEVEL=$(2) HANDOFF_SDC_SOURCE=$(3) $(4) \
-	HANDOFF_SDC_LAYOUT=$(BUILD_DIR)/$(2)/8_finish.odb HANDOFF_SDC_SPEF=$(HANDOFF_DIR)/$(2)/$(2)_SS.spef \
-	HANDOFF_SLICE_DIR=$(HANDOFF_DIR)/rae_slice \
-	    $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_SDC_WORK)/$(5).log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_SDC_WORK)/$(5).log; exit 1; }
+	@mkdir -p $(HANDOFF_SDC_WORK)/bad
+	HANDOFF_SDC_PART=$(1) LEVEL=$(2) CORNER=$(4) HANDOFF_SDC_SOURCE=$(strip $(5)) HANDOFF_SDC_REPORT=$(strip $(6)) $(8) \
+	HANDOFF_SDC_LAYOUT=$(BUILD_DIR)/$(2)/final/$(2).def HANDOFF_SDC_SPEF=$(SIGNOFF_RUN)/$(2)/parasitics/$(4).spef \
+	HANDOFF_SDC_FACTS=$(SIGNOFF_RUN)/$(2)/timing/$(3)/$(4) HANDOFF_SLICE_DIR=$(HANDOFF_DIR)/rae_slice HANDOFF_SDC_THREADS=1 \
+	    $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_SDC_WORK)/$(strip $(7)).log 2>&1 \
+	    || { rm -f $(strip $(6)); tail -n 20 $(HANDOFF_SDC_WORK)/$(strip $(7)).log; exit 1; }
 endef
 
 # handoff_sdc_compare: label, project report, hand-off report
@@ -122,27 +136,31 @@ define handoff_sdc_compare
 	PROJECT_REPORT=$(2) HANDOFF_REPORT=$(3) tclsh scripts/handoff_sdc.tcl
 endef
 
-$(HANDOFF_WORK)/%_sdc.done: $(HANDOFF_WORK)/%.done scripts/handoff_sdc.tcl
-	@mkdir -p $(HANDOFF_SDC_WORK)
-	@$(foreach mode,$(HANDOFF_MODES), \
-	    echo "$*: hand-off SDC, $(mode)"; \
-	    $(call handoff_sdc,write,$*,$(SDC_DIR)/$*_$(mode).sdc,HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$*/$*_$(mode).sdc,write_$*_$(mode));)
-	touch $@
+# The writer's session also times the project's SDC, and a second session
+# times the hand-off file.
+define handoff_sdc_item
+$(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_project.rpt: $(HANDOFF_WORK)/$(1).done $(HANDOFF_WORK)/$(1)_sdc.sha \
+        scripts/handoff_sdc.tcl $(SDC_DIR)/$(1)_$(2).sdc
+	@echo "$(1): hand-off SDC, $(2) $(3)"
+	$(call handoff_sdc,write,$(1),$(2),$(3),$(SDC_DIR)/$(1)_$(2).sdc,$(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_project.rpt, \
+	    write_$(1)_$(2)_$(3),HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc)
 
-# Both files of each mode are timed on the finished layout at SS and FF, and
-# every worst slack and port slack must agree.
-HANDOFF_SDC_TIMED := $(foreach level,rae_slice rae,$(addprefix $(level)_,$(HANDOFF_MODES)))
+$(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_handoff.rpt: $(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_project.rpt
+	@echo "check-handoff-sdc: $(1) $(2) $(3)"
+	$(call handoff_sdc,time,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_handoff.rpt, \
+	    time_$(1)_$(2)_$(3))
+endef
 
-check-handoff-sdc: $(HANDOFF_WORK)/rae_slice_sdc.done $(HANDOFF_WORK)/rae_sdc.done
-	@rm -f $(HANDOFF_SDC_WORK)/*.rpt $(HANDOFF_SDC_WORK)/*.txt
-	@$(foreach level,rae_slice rae,$(foreach mode,$(HANDOFF_MODES), \
-	    echo "check-handoff-sdc: $(level) $(mode)"; \
-	    $(call handoff_sdc,time,$(level),$(SDC_DIR)/$(level)_$(mode).sdc, \
-	        HANDOFF_SDC_REPORT=$(HANDOFF_SDC_WORK)/$(level)_$(mode)_project.rpt,time_$(level)_$(mode)_project); \
-	    $(call handoff_sdc,time,$(level),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc, \
-	        HANDOFF_SDC_REPORT=$(HANDOFF_SDC_WORK)/$(level)_$(mode)_handoff.rpt,time_$(level)_$(mode)_handoff);))
+$(foreach level,rae_slice rae,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_sdc_item,$(level),$(mode),$(corner))))))
+
+# Every worst slack and port slack of each file must agree with the project's
+# SDC in the same corner.
+check-handoff-sdc: $(HANDOFF_WORK)/rae_slice.done $(HANDOFF_WORK)/rae.done
+	@$(MAKE) --no-print-directory -j $(HANDOFF_SDC_JOBS) $(HANDOFF_SDC_REPORTS)
+	@rm -f $(HANDOFF_SDC_WORK)/summary.txt
 	@status=0; \
-	for item in $(HANDOFF_SDC_TIMED); do \
+	for item in $(HANDOFF_SDC_ITEMS); do \
 	    $(call handoff_sdc_compare,$$item,$(HANDOFF_SDC_WORK)/$${item}_project.rpt,$(HANDOFF_SDC_WORK)/$${item}_handoff.rpt) \
 	        > $(HANDOFF_SDC_WORK)/$$item.txt 2>&1 || status=1; \
 	    tail -n 1 $(HANDOFF_SDC_WORK)/$$item.txt | tee -a $(HANDOFF_SDC_WORK)/summary.txt; \
@@ -151,25 +169,24 @@ check-handoff-sdc: $(HANDOFF_WORK)/rae_slice_sdc.done $(HANDOFF_WORK)/rae_sdc.do
 	echo "check-handoff-sdc: $$verdict" | tee -a $(HANDOFF_SDC_WORK)/summary.txt; \
 	exit $$status
 
-# A hand-off SDC whose reference is another register of the slice, a report
-# cut before its end and a missing report must each fail.
+# The slice's functional SDC with the reference pin of FF, timed at SS, a
+# report cut before its end and a missing report must each fail.
 HANDOFF_SDC_BAD = $(HANDOFF_SDC_WORK)/bad
 
 check-handoff-sdc-bad:
-	@test -f $(HANDOFF_SDC_WORK)/rae_slice_func_project.rpt \
+	@test -f $(HANDOFF_SDC_WORK)/rae_slice_func_SS_project.rpt -a -f $(HANDOFF_SDC_WORK)/rae_slice_func_SS_handoff.rpt \
 	    || { echo "check-handoff-sdc-bad: run check-handoff-sdc first"; exit 1; }
 	@rm -rf $(HANDOFF_SDC_BAD)
-	@mkdir -p $(HANDOFF_SDC_BAD)
-	$(call handoff_sdc,time,rae_slice,tests/cases/handoff_sdc_bad/rae_slice_func.sdc, \
-	    HANDOFF_SDC_REPORT=$(HANDOFF_SDC_BAD)/wrong_pin.rpt,bad/time_wrong_pin)
-	! $(call handoff_sdc_compare,wrong pin,$(HANDOFF_SDC_WORK)/rae_slice_func_project.rpt,$(HANDOFF_SDC_BAD)/wrong_pin.rpt) \
+	$(call handoff_sdc,time,rae_slice,func,SS,tests/cases/handoff_sdc_bad/rae_slice_func.sdc, \
+	    $(HANDOFF_SDC_BAD)/wrong_pin.rpt,bad/time_wrong_pin)
+	! $(call handoff_sdc_compare,wrong pin,$(HANDOFF_SDC_WORK)/rae_slice_func_SS_project.rpt,$(HANDOFF_SDC_BAD)/wrong_pin.rpt) \
 	    > $(HANDOFF_SDC_BAD)/wrong_pin.txt
-	grep -q "^FAIL wrong pin SS/setup/port/req_valid: .* off by" $(HANDOFF_SDC_BAD)/wrong_pin.txt
-	head -n 100 $(HANDOFF_SDC_WORK)/rae_slice_func_handoff.rpt > $(HANDOFF_SDC_BAD)/cut.rpt
-	! $(call handoff_sdc_compare,cut,$(HANDOFF_SDC_WORK)/rae_slice_func_project.rpt,$(HANDOFF_SDC_BAD)/cut.rpt) \
+	grep -q "^FAIL wrong pin SS/setup/port/.* off by" $(HANDOFF_SDC_BAD)/wrong_pin.txt
+	head -n 100 $(HANDOFF_SDC_WORK)/rae_slice_func_SS_handoff.rpt > $(HANDOFF_SDC_BAD)/cut.rpt
+	! $(call handoff_sdc_compare,cut,$(HANDOFF_SDC_WORK)/rae_slice_func_SS_project.rpt,$(HANDOFF_SDC_BAD)/cut.rpt) \
 	    > $(HANDOFF_SDC_BAD)/cut.txt 2>&1
 	grep -q "stops before its end line" $(HANDOFF_SDC_BAD)/cut.txt
-	! $(call handoff_sdc_compare,missing,$(HANDOFF_SDC_WORK)/rae_slice_func_project.rpt,$(HANDOFF_SDC_BAD)/none.rpt) \
+	! $(call handoff_sdc_compare,missing,$(HANDOFF_SDC_WORK)/rae_slice_func_SS_project.rpt,$(HANDOFF_SDC_BAD)/none.rpt) \
 	    > $(HANDOFF_SDC_BAD)/missing.txt 2>&1
 	grep -q "missing input .*none.rpt" $(HANDOFF_SDC_BAD)/missing.txt
 	@echo "check-handoff-sdc-bad: PASS"

@@ -1,9 +1,9 @@
 # =============================================================================
-# rae_slice_func.sdc : slice hand-off constraints with a wrong reference pin
+# rae_slice_func.sdc : slice constraints with the reference pin of FF
 # =============================================================================
-# The generated hand-off SDC of the slice, functional mode, with the reference
-# moved to another register of the clock tree. The check must find port slack
-# that differs from the project's SDC.
+# The slice's functional constraints with the reference pin that sign-off
+# picks at FF. Timed at SS, the check must find port slack that differs from
+# the project's SDC at SS.
 
 # -----------------------------------------------------------------------------
 # Clock
