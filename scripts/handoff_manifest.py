@@ -49,9 +49,10 @@ def origin(level, name):
     if match:
         mode = match.group(1) or "func"
         return f"flow/views.tcl, Liberty part, {mode} mode, {match.group(2)} corner alone"
-    match = re.fullmatch(r"_(func|shift)\.sdc", stem)
+    match = re.fullmatch(r"_(func|shift)_(SS|TT|FF)\.sdc", stem)
     if match:
-        return f"copy of constraints/{name}"
+        return (f"scripts/handoff_sdc.tcl from constraints/{level}_{match.group(1)}.sdc, "
+                f"reference pin of the sign-off run at {match.group(2)} alone")
     raise Unread(f"{level}/{name}: not a hand-off file of {level}")
 
 
