@@ -490,10 +490,11 @@ top    execute slot arbiter of slice 1, bit 2 kept   entry 2 gets one extra turn
        out of the pointer update                     entries 3 to 5, which breaks the round-robin order
                                                      that the pipeline description states for the
                                                      chain scheduler. That order runs over IOT entries,
-                                                     and no port shows it (section 8.4). Every ready
-                                                     operation is still served within two turns, and
-                                                     the longest wait in the stream case rose only
-                                                     from 29 to 30 cycles.
+                                                     and no port shows it. Every ready operation is
+                                                     still served within two turns, and the longest
+                                                     wait in the stream case rose only from 29 to 30
+                                                     cycles. The grant order check of section 8.4
+                                                     catches it.
 top    pseudo-LRU bits of set 2 of slice 1 kept      no output can show it. The victim choice reads
        through reset (control)                       the bits only when no way is both invalid and
                                                      free of chains. No chain holds an invalid way
@@ -535,24 +536,44 @@ slices 3 and 1, so the choice is reachable and stays in the RTL.
 -----------------
 
 The pipeline description states that the chain scheduler fills the free
-execute cycles with ready chained operations in round-robin order, and
-``rae_arbiter`` gives the turn after a grant to the next requesting entry
-above it. The order is taken over IOT entries. The description does not state
-which free entry a new operation takes, and the interface specification lets
-operations on different lines execute and be answered in any order. A check
-at the ports would therefore rest on the allocation of the RTL and not on the
-specification. A check of the grants inside the design is not made, because
-the testbench never looks inside the design, as the sign-off command requires
-of a bench. The first survivor of section 8.2 is kept listed for this reason.
-No testbench change was made for it.
+execute cycles with ready chained operations in round-robin order. In
+``rae_arbiter`` the turn after a grant passes to the next requesting entry
+above the granted one, wrapping to entry 0. The order is taken over IOT
+entries. The description does not state which free entry a new operation
+takes, and the interface specification lets operations on different lines
+execute and be answered in any order, so a check at the ports would rest on
+the allocation of the RTL and not on the specification. The sign-off
+command's testbench never looks inside the design, so the first survivor of
+section 8.2 stays a survivor of its draw.
 
-The order is reached by the existing runs. In a hand run at commit
-``622a6f2``, a checker of the grant order was bound into every
-``rae_arbiter`` of a scratch build, outside the testbench, with the mutation
-applied to the execute slot arbiter of every slice in a scratch copy of the
-RTL. The chains run stopped at 1.52 us on a grant to entry 2 after a grant to
-entry 3, with entries 2 and 5 requesting, in slice 0. On the unchanged RTL the
-checker stayed silent in all eleven runs, and each printed ``BENCH PASS``.
+The order is held by a check of the project's own, beside the testbench.
+``make arbiter-order`` binds the checker ``tb/checks/rae_arbiter_order.sv``
+into every ``rae_arbiter`` (three in each slice, 18 in all) and runs the
+chains and backpressure runs of the testbench on the RTL in the simulator
+named in ``tools/``. At each grant the checker computes the expected entry
+from the previous grant and the request vector, and raises an error on any
+other grant. It starts after the first grant that follows reset. Each checker
+prints its count of checked grants at the end, and the target fails when a
+run fails, when a grant is out of order, when fewer than 18 checkers report,
+or when no grant was checked. ``make arbiter-order-bad`` keeps bit 2 out of
+the pointer update of the execute slot arbiter, in every slice, in a scratch
+copy of the RTL in the build folder, and passes only when the chains run
+fails on a grant of an execute slot arbiter and on no other arbiter. Both
+targets run in CI (``ci-checks``).
+
+The results at commit ``717ecb1`` are listed below. Both targets took 9 s
+together, with four threads.
+
+======================  ================  ==========================================================
+Target                  Run               Result
+======================  ================  ==========================================================
+``arbiter-order``       ``chains``        pass, 3,811 grants checked in 18 arbiters
+``arbiter-order``       ``backpressure``  pass, 2,176 grants checked in 18 arbiters
+``arbiter-order-bad``   ``chains``        fail as expected, 67 grants out of order, the first in
+                                          slice 0 (grant to entry 2 after entry 3, with entries 2,
+                                          4 and 5 requesting)
+``arbiter-order-bad``   ``backpressure``  fail as expected, 6 grants out of order
+======================  ================  ==========================================================
 
 The second survivor is kept with its argument. No proof was attempted. The
 argument rests on an invariant between the chain records of the IOT and the
@@ -577,11 +598,11 @@ The items below are not checked by the testbench.
   as either the model value or the host value until the word is quiet.
 * Reset from a random register state in the RTL runs. The gate-level runs of
   sign-off start from random states.
-* The arbiters' exact order, which for the execute, tag and read arbiters
-  runs over IOT entries that no port shows (section 8.4), and the data bank
-  schedule, except through the values and latencies that they produce, the
-  wait limit of the stream case and the turns checked by the merge and write
-  turn cases (section 3.1).
+* The order of the execute, tag and read arbiters, which runs over IOT
+  entries that no port shows. The grant order check of section 8.4 holds it
+  outside the testbench. The data bank schedule is covered only through the
+  values and latencies that it produces, the wait limit of the stream case
+  and the turns checked by the merge and write turn cases (section 3.1).
 * The pseudo-LRU choice while chains hold ways, except through values. The
   replacement sweep checks it with one request per set in flight, and the
   held-ways case reaches it with every way held.
