@@ -196,63 +196,78 @@ arrival time.
 5.2 Hand-off constraints
 ------------------------
 
-The SDC files of the hand-off (``make handoff``, in ``build/handoff/LEVEL``)
-are the project's SDC files of each level and mode with one change. The
-project's files take the port reference from ``at_mean_arrival``, a helper of
-the sign-off command that returns the clock pin of the register whose arrival
-is nearest the mean arrival of the mode's clock at the level's registers. A
-chip flow does not have that helper, so the hand-off file names the pin
-literally in its ``-reference_pin`` option and leaves every other line as it
-is. ``scripts/handoff_sdc.tcl`` writes each file from the level's finished
-layout (``8_finish.odb``) and its extraction, in a session that loads the SS
-and FF corners together and reads the project's SDC. The header of the file
-says that it is generated and from what.
+The hand-off holds one SDC file for each level, mode and corner
+(``LEVEL_MODE_CORNER.sdc`` in ``build/handoff/LEVEL``, for SS, TT and FF). Each
+is the project's SDC of that level and mode with one change. The project's
+files take the port reference from ``at_mean_arrival``, a helper of the
+sign-off command that returns the clock pin of the register whose arrival is
+nearest the mean arrival of the mode's clock at the level's registers. A chip
+flow does not have that helper, so the hand-off file names the pin literally
+in its ``-reference_pin`` option and leaves every other line as it is.
 
-The reference pins written for the layouts of run 019 are listed below.
+An integrator times each corner in a session of its own and reads the file
+of that corner, as sign-off does. The register depends on the corner, the
+libraries and the extraction that a session loads, and a port's slack moves
+with it by more than the spread of the arrivals, because the clock path that
+the reference shares with the port's register is credited as common path.
+A session that loads several corners together is not covered by any hand-off
+file.
 
-=============  ===========  ===============================================================================
-Level          Modes        Reference pin
-=============  ===========  ===============================================================================
-``rae_slice``  func, shift  ``u_miss.u_write_queue.u_queue.gen_entry[6].gen_gated.value[119]$_DFF_P_/CLK``
-``rae``        func, shift  ``u_dispatch.gen_entry[3].entry_q[84]$_DFF_P_/CLK``
-=============  ===========  ===============================================================================
+``scripts/handoff_sdc.tcl`` writes each file in OpenROAD, the timer of the
+sign-off command, in a session with one corner. The session reads the level's
+final layout, the extraction and the libraries of the sign-off run of that
+layout, and the project's SDC. The pin must equal the reference that the
+sign-off run recorded for the mode and corner, or the writer fails. The
+layout tool was not used for this step, because with the same inputs it
+picked other registers (for the top at SS in functional mode,
+``u_axi.slice_inv_line[255]`` against ``u_axi.aw_q[46]``). The flow's own
+extraction and the merged libraries of the technology set-up also gave other
+registers, the latter in scan shift mode only.
+
+The reference pins written for the layouts of run 019 are listed below. Each
+equals the pin in the sign-off run's effective constraints.
+
+=============  =====  ======  ===============================================
+Level          Mode   Corner  Reference register
+=============  =====  ======  ===============================================
+``rae_slice``  both   SS      ``u_miss.check_line[10]``
+``rae_slice``  both   TT      ``u_iot.gen_chain[5].buffer_q[65]``
+``rae_slice``  both   FF      ``u_iot.gen_chain[2].buffer_q[299]``
+``rae``        func   SS      ``u_axi.aw_q[46]``
+``rae``        func   TT      ``u_axi.gen_fill[1].fill_data[9]``
+``rae``        func   FF      ``u_axi.rd_column_q[39]``
+``rae``        shift  SS      ``u_axi.aw_q[46]``
+``rae``        shift  TT      ``u_axi.rd_column_q[69]``
+``rae``        shift  FF      ``u_axi.gen_fill[4].fill_data[423]``
+=============  =====  ======  ===============================================
 
 ``make check-handoff-sdc``, which ``make handoff`` runs before it writes the
-manifest, times the finished layout of each level and mode twice in such a
-session, once with each file. It compares the worst setup and hold slack of
-every path group and the setup and hold slack through every port, at SS and
-at FF. It fails when a figure differs by more than 0.1 ps, when a port or group
-is timed with one file only, and on a missing, cut or unread report.
-``make check-handoff-sdc-bad`` runs the comparison on a slice SDC whose
-reference is another register (``tests/cases/handoff_sdc_bad``), on a report
-cut short and on a missing report, and passes only when each fails.
+manifest, times the final layout of each level, mode and corner once with the
+project's SDC (in the writer's session) and once with the hand-off file, each
+in such a one-corner session. It compares the worst setup and hold slack of
+every path group and the worst setup and hold slack through every port. It
+fails when a figure differs by more than 0.1 ps, when a port or group is timed
+with one file only, and on a missing, cut or unread report.
+``make check-handoff-sdc-bad`` times the slice's functional SDC with the
+reference pin of FF at SS (``tests/cases/handoff_sdc_bad``), and runs the
+comparison on a report cut short and on a missing report. It passes only when
+each fails. Both targets need the final layouts and the sign-off runs of both
+levels, so they are not part of CI.
 
-The results of both targets at commit ``dfe0e22``, on the layouts of run 019,
-are listed below. Both targets ran in 38 s together with four threads.
+The results of ``make handoff check-handoff-sdc-bad THREADS=4`` on the
+layouts and sign-off runs of run 019 are listed below. The 24 sessions of
+``make handoff`` ran four at a time, on one thread each, and took 5 min 51 s
+in all. ``make check-handoff-sdc-bad`` took 57 s.
 
-============================  ========================  ==============================================
-Case                          Items compared            Result
-============================  ========================  ==============================================
-``rae_slice`` func, shift     4,744 each                pass, largest difference 0.000 ps
-``rae`` func, shift           7,168 each                pass, largest difference 0.000 ps
-slice, wrong reference pin    4,744                     fail as expected, 4,627 items off, up to
-                                                        20.0 ps
-cut and missing report        none                      fail as expected
-============================  ========================  ==============================================
-
-The reference register depends on the corners that a session loads. Sign-off
-times one corner a session, and there it picks a register for each corner (in
-run 019, ``u_axi.aw_q[46]`` at SS and ``u_axi.rd_column_q[39]`` at FF for the
-top in functional mode). The layout tool, which measures the arrivals in its
-own way, can pick yet another register for the same corner. A port's slack
-moves with the choice by more than the spread of the arrivals, because the
-clock path that the reference shares with the port's register is credited as
-common path. In a hand run of the same comparison with one corner a session,
-on the same layouts, the project's SDC and the hand-off SDC differed by up to
-27.3 ps at a single port (``rae`` at SS, ``axi_awcache[3]``, with a common
-path credit of 65.5 ps against 38.6 ps), by 18.0 ps in the slice, and by
-2.2 ps in the worst hold slack of the slice. The hand-off SDC should therefore
-be read with SS and FF loaded together, as it was checked.
+==============================  ==============  ==============================================
+Case                            Items compared  Result
+==============================  ==============  ==============================================
+``rae_slice``, 6 files          2,372 each      pass, largest difference 0.000 ps
+``rae``, 6 files                3,584 each      pass, largest difference 0.000 ps
+slice, reference pin of FF      2,372           fail as expected, 2,349 items off, up to
+timed at SS                                     3.5 ps
+cut and missing report          none            fail as expected
+==============================  ==============  ==============================================
 
 5.3 Timing model
 ----------------

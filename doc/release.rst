@@ -64,16 +64,18 @@ File                           Content                                         M
 ``LEVEL_{SS,TT,FF}.lib``       functional timing model, one corner a session,  ``flow/views.tcl``
                                from constraints without drivers
 ``rae_shift_{SS,TT,FF}.lib``   the top's scan shift model                      ``flow/views.tcl``
-``LEVEL_{func,shift}.sdc``     constraints as signed off, with the port        ``scripts/handoff_sdc.tcl`` from
-                               reference pin written out                       ``8_finish.odb``
+``LEVEL_MODE_CORNER.sdc``      constraints as signed off for each mode (func,  ``scripts/handoff_sdc.tcl`` from
+                               shift) and corner, with the port reference pin  ``final/LEVEL.def`` and the
+                               that sign-off used there written out            sign-off run
 ``manifest.txt``               size, sha256, commit and sign-off verdict of    ``scripts/handoff_manifest.py``
                                each file (in ``build/handoff/``)
 =============================  ==============================================  ====================================
 
-The hand-off constraints source the sign-off command's helper for the port
-budgets (``at_mean_arrival``). An integrator without it needs the reference
-arrivals that ``make check-model`` prints. The netlists hold filler, tap and
-decap instances and no supply pins.
+The hand-off constraints need no helper of the sign-off command. Each file
+names the register from which the port budgets count, as sign-off picked it
+when it timed that corner alone, and must be read in a session with that
+corner only (Putney-RAE Integration Notes, section 5.2). The netlists hold
+filler, tap and decap instances and no supply pins.
 
 4 Known limits
 ==============
