@@ -1,8 +1,8 @@
 # ==============================================================================
-# handoff.mk : integration views of both levels and the top's model check
+# handoff.mk : integration views of both levels and their checks
 # ==============================================================================
 
-.PHONY: handoff handoff-top-views check-model check-model-bad
+.PHONY: handoff handoff-top-views check-model check-model-bad check-handoff-sdc check-handoff-sdc-bad
 
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK    ?= $(BUILD_DIR)/handoff-work
@@ -18,7 +18,7 @@ HANDOFF_TOP     := $(BUILD_DIR)/rae
 # the flow. Its inputs are hashed in a recipe instead of being prerequisites,
 # because the stage rules of the level in LEVEL would otherwise take them
 # through the flow again.
-HANDOFF_SLICE_IN := $(HANDOFF_SLICE)/final/rae_slice.gds \
+HANDOFF_SLICE_IN := $(HANDOFF_SLICE)/8_finish.odb $(HANDOFF_SLICE)/final/rae_slice.gds \
                     $(addprefix $(HANDOFF_SLICE)/views/rae_slice,.lef .v .spef) \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/views/rae_slice_$(corner).lib) \
                     $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/rae_slice_$(mode).sdc)
@@ -42,6 +42,12 @@ endef
 $(eval $(call handoff_stamp,rae_slice,$(HANDOFF_SLICE_IN)))
 $(eval $(call handoff_stamp,rae,$(HANDOFF_TOP_IN)))
 
+# The hand-off SDC files also read the layout that sign-off judged, and its
+# extraction and timer set-up of each corner.
+$(foreach level,rae_slice rae,$(eval $(call handoff_stamp,$(level)_sdc,$(BUILD_DIR)/$(level)/final/$(level).def \
+    $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RUN)/$(level)/parasitics/$(corner).spef \
+        $(foreach mode,$(HANDOFF_MODES),$(addprefix $(SIGNOFF_RUN)/$(level)/timing/$(mode)/$(corner)/sta.,tcl tsv))))))
+
 # ------------------------------------------------------------------------------
 # Slice
 # ------------------------------------------------------------------------------
@@ -56,7 +62,6 @@ $(HANDOFF_WORK)/rae_slice.done: $(HANDOFF_WORK)/rae_slice.sha
 	    cp $(HANDOFF_SLICE)/views/rae_slice_$$corner.lib $(HANDOFF_DIR)/rae_slice/ && \
 	    cp $(HANDOFF_SLICE)/views/rae_slice.spef $(HANDOFF_DIR)/rae_slice/rae_slice_$$corner.spef || exit 1; \
 	done
-	cp $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/rae_slice_$(mode).sdc) $(HANDOFF_DIR)/rae_slice/
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -77,7 +82,6 @@ $(HANDOFF_WORK)/rae.done: $(HANDOFF_WORK)/rae.sha
 	    cp $(HANDOFF_TOP_WORK)/rae_$$corner.lib $(HANDOFF_TOP_WORK)/rae_shift_$$corner.lib $(HANDOFF_DIR)/rae/ && \
 	    cp $(HANDOFF_TOP_WORK)/rae.spef $(HANDOFF_DIR)/rae/rae_$$corner.spef || exit 1; \
 	done
-	cp $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/rae_$(mode).sdc) $(HANDOFF_DIR)/rae/
 	touch $@
 
 handoff-top-views:
@@ -100,11 +104,99 @@ endif
 	done
 
 # ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# The project's SDC files take the port reference register from a helper of
+# the sign-off command, which chip integration does not have. The hand-off
+# file of each mode and corner names the register that the helper picks when
+# sign-off times that corner alone, and is otherwise unchanged. The sessions
+# run in OpenROAD, the timer of sign-off, on the sign-off run's extraction,
+# because the layout tool and the flow's extraction each pick other registers.
+HANDOFF_SDC_WORK      := $(HANDOFF_WORK)/sdc
+HANDOFF_SDC_TOLERANCE ?= 0.1
+HANDOFF_SDC_JOBS      ?= $(THREADS)
+HANDOFF_STA           ?= openroad -threads 1 -no_splash -no_init -exit
+HANDOFF_SDC_ITEMS     := $(foreach level,rae_slice rae,$(foreach mode,$(HANDOFF_MODES), \
+                             $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
+HANDOFF_SDC_REPORTS   := $(foreach item,$(HANDOFF_SDC_ITEMS),$(HANDOFF_SDC_WORK)/$(item)_handoff.rpt)
+
+# handoff_sdc: part, level, mode, corner, source SDC, report, log name, more settings
+define handoff_sdc
+	@mkdir -p $(HANDOFF_SDC_WORK)/bad
+	HANDOFF_SDC_PART=$(1) LEVEL=$(2) CORNER=$(4) HANDOFF_SDC_SOURCE=$(strip $(5)) HANDOFF_SDC_REPORT=$(strip $(6)) $(8) \
+	HANDOFF_SDC_LAYOUT=$(BUILD_DIR)/$(2)/final/$(2).def HANDOFF_SDC_SPEF=$(SIGNOFF_RUN)/$(2)/parasitics/$(4).spef \
+	HANDOFF_SDC_FACTS=$(SIGNOFF_RUN)/$(2)/timing/$(3)/$(4) HANDOFF_SLICE_DIR=$(HANDOFF_DIR)/rae_slice HANDOFF_SDC_THREADS=1 \
+	    $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_SDC_WORK)/$(strip $(7)).log 2>&1 \
+	    || { rm -f $(strip $(6)); tail -n 20 $(HANDOFF_SDC_WORK)/$(strip $(7)).log; exit 1; }
+endef
+
+# handoff_sdc_compare: label, project report, hand-off report
+define handoff_sdc_compare
+	HANDOFF_SDC_PART=compare HANDOFF_SDC_LABEL="$(1)" HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+	PROJECT_REPORT=$(2) HANDOFF_REPORT=$(3) tclsh scripts/handoff_sdc.tcl
+endef
+
+# The writer's session also times the project's SDC, and a second session
+# times the hand-off file.
+define handoff_sdc_item
+$(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_project.rpt: $(HANDOFF_WORK)/$(1).done $(HANDOFF_WORK)/$(1)_sdc.sha \
+        scripts/handoff_sdc.tcl $(SDC_DIR)/$(1)_$(2).sdc
+	@echo "$(1): hand-off SDC, $(2) $(3)"
+	$(call handoff_sdc,write,$(1),$(2),$(3),$(SDC_DIR)/$(1)_$(2).sdc,$(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_project.rpt, \
+	    write_$(1)_$(2)_$(3),HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc)
+
+$(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_handoff.rpt: $(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_project.rpt
+	@echo "check-handoff-sdc: $(1) $(2) $(3)"
+	$(call handoff_sdc,time,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_handoff.rpt, \
+	    time_$(1)_$(2)_$(3))
+endef
+
+$(foreach level,rae_slice rae,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_sdc_item,$(level),$(mode),$(corner))))))
+
+# Every worst slack and port slack of each file must agree with the project's
+# SDC in the same corner.
+check-handoff-sdc: $(HANDOFF_WORK)/rae_slice.done $(HANDOFF_WORK)/rae.done
+	@$(MAKE) --no-print-directory -j $(HANDOFF_SDC_JOBS) $(HANDOFF_SDC_REPORTS)
+	@rm -f $(HANDOFF_SDC_WORK)/summary.txt
+	@status=0; \
+	for item in $(HANDOFF_SDC_ITEMS); do \
+	    $(call handoff_sdc_compare,$$item,$(HANDOFF_SDC_WORK)/$${item}_project.rpt,$(HANDOFF_SDC_WORK)/$${item}_handoff.rpt) \
+	        > $(HANDOFF_SDC_WORK)/$$item.txt 2>&1 || status=1; \
+	    tail -n 1 $(HANDOFF_SDC_WORK)/$$item.txt | tee -a $(HANDOFF_SDC_WORK)/summary.txt; \
+	done; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "check-handoff-sdc: $$verdict" | tee -a $(HANDOFF_SDC_WORK)/summary.txt; \
+	exit $$status
+
+# The slice's functional SDC with the reference pin of FF, timed at SS, a
+# report cut before its end and a missing report must each fail.
+HANDOFF_SDC_BAD = $(HANDOFF_SDC_WORK)/bad
+
+check-handoff-sdc-bad:
+	@test -f $(HANDOFF_SDC_WORK)/rae_slice_func_SS_project.rpt -a -f $(HANDOFF_SDC_WORK)/rae_slice_func_SS_handoff.rpt \
+	    || { echo "check-handoff-sdc-bad: run check-handoff-sdc first"; exit 1; }
+	@rm -rf $(HANDOFF_SDC_BAD)
+	$(call handoff_sdc,time,rae_slice,func,SS,tests/cases/handoff_sdc_bad/rae_slice_func.sdc, \
+	    $(HANDOFF_SDC_BAD)/wrong_pin.rpt,bad/time_wrong_pin)
+	! $(call handoff_sdc_compare,wrong pin,$(HANDOFF_SDC_WORK)/rae_slice_func_SS_project.rpt,$(HANDOFF_SDC_BAD)/wrong_pin.rpt) \
+	    > $(HANDOFF_SDC_BAD)/wrong_pin.txt
+	grep -q "^FAIL wrong pin SS/setup/port/.* off by" $(HANDOFF_SDC_BAD)/wrong_pin.txt
+	head -n 100 $(HANDOFF_SDC_WORK)/rae_slice_func_SS_handoff.rpt > $(HANDOFF_SDC_BAD)/cut.rpt
+	! $(call handoff_sdc_compare,cut,$(HANDOFF_SDC_WORK)/rae_slice_func_SS_project.rpt,$(HANDOFF_SDC_BAD)/cut.rpt) \
+	    > $(HANDOFF_SDC_BAD)/cut.txt 2>&1
+	grep -q "stops before its end line" $(HANDOFF_SDC_BAD)/cut.txt
+	! $(call handoff_sdc_compare,missing,$(HANDOFF_SDC_WORK)/rae_slice_func_SS_project.rpt,$(HANDOFF_SDC_BAD)/none.rpt) \
+	    > $(HANDOFF_SDC_BAD)/missing.txt 2>&1
+	grep -q "missing input .*none.rpt" $(HANDOFF_SDC_BAD)/missing.txt
+	@echo "check-handoff-sdc-bad: PASS"
+
+# ------------------------------------------------------------------------------
 # Manifest
 # ------------------------------------------------------------------------------
 # Rewritten on every call, because the commit and the state of the work tree
 # are part of it.
-handoff: $(HANDOFF_WORK)/rae_slice.done $(HANDOFF_WORK)/rae.done
+handoff: $(HANDOFF_WORK)/rae_slice.done $(HANDOFF_WORK)/rae.done check-handoff-sdc
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --signoff-run $(SIGNOFF_RUN) \
 	    --level rae_slice $(HANDOFF_SLICE) --level rae $(HANDOFF_TOP) --out $(HANDOFF_DIR)/manifest.txt
 
@@ -113,7 +205,8 @@ handoff: $(HANDOFF_WORK)/rae_slice.done $(HANDOFF_WORK)/rae.done
 # ------------------------------------------------------------------------------
 # The top's Liberty model of each mode is timed with that mode's constraints
 # and compared at the ports with the full analysis of the top's layout, both
-# from the hand-off files.
+# from the hand-off files. The constraints are the project's, because the
+# model has no register for the hand-off SDC's reference pin.
 MODEL_DIR       ?= $(BUILD_DIR)/check_model
 MODEL_MODES     ?= $(HANDOFF_MODES)
 MODEL_CORNERS   := SS FF
@@ -131,7 +224,7 @@ model_lib = $(MODEL_HANDOFF)/rae_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 # model_session: part, mode, corner, folder, model Liberty
 define model_session
 	CORNER=$(3) MODEL_MODE=$(2) MODEL_PART=$(1) MODEL_DIR=$(4) MODEL_GROUPS='$(MODEL_GROUPS)' \
-	MODEL_SDC=$(MODEL_HANDOFF)/rae_$(2).sdc MODEL_LIB=$(5) MODEL_WRAPPER=$(MODEL_DIR)/rae_model.v \
+	MODEL_SDC=$(SDC_DIR)/rae_$(2).sdc MODEL_LIB=$(5) MODEL_WRAPPER=$(MODEL_DIR)/rae_model.v \
 	TOP_NETLIST=$(MODEL_HANDOFF)/rae.v TOP_SPEF=$(MODEL_HANDOFF)/rae_$(3).spef \
 	SLICE_LIB=$(HANDOFF_DIR)/rae_slice/rae_slice_$(3).lib \
 	    $(PNR) scripts/check_model.tcl > $(MODEL_LOGS)/$(notdir $(4))_$(1)_$(2)_$(3).log 2>&1

@@ -195,7 +195,83 @@ is bounded to 909 ps from the pin to the first stage of the reset
 synchronizer and has no hold check, because the synchronizer takes any
 arrival time.
 
-5.2 Timing model
+5.2 Hand-off constraints
+------------------------
+
+The hand-off holds one SDC file for each level, mode and corner
+(``LEVEL_MODE_CORNER.sdc`` in ``build/handoff/LEVEL``, for SS, TT and FF). Each
+is the project's SDC of that level and mode with one change. The project's
+files take the port reference from ``at_mean_arrival``, a helper of the
+sign-off command that returns the clock pin of the register whose arrival is
+nearest the mean arrival of the mode's clock at the level's registers. A chip
+flow does not have that helper, so the hand-off file names the pin literally
+in its ``-reference_pin`` option and leaves every other line as it is.
+
+An integrator times each corner in a session of its own and reads the file
+of that corner, as sign-off does. The register depends on the corner, the
+libraries and the extraction that a session loads, and a port's slack moves
+with it by more than the spread of the arrivals, because the clock path that
+the reference shares with the port's register is credited as common path.
+A session that loads several corners together is not covered by any hand-off
+file.
+
+``scripts/handoff_sdc.tcl`` writes each file in OpenROAD, the timer of the
+sign-off command, in a session with one corner. The session reads the level's
+final layout, the extraction and the libraries of the sign-off run of that
+layout, and the project's SDC. The pin must equal the reference that the
+sign-off run recorded for the mode and corner, or the writer fails. The
+layout tool was not used for this step, because with the same inputs it
+picked other registers (for the top at SS in functional mode,
+``u_axi.slice_inv_line[255]`` against ``u_axi.aw_q[46]``). The flow's own
+extraction and the merged libraries of the technology set-up also gave other
+registers, the latter in scan shift mode only.
+
+The reference pins written for the layouts of run 019 are listed below. Each
+equals the pin in the sign-off run's effective constraints.
+
+=============  =====  ======  ===============================================
+Level          Mode   Corner  Reference register
+=============  =====  ======  ===============================================
+``rae_slice``  both   SS      ``u_miss.check_line[10]``
+``rae_slice``  both   TT      ``u_iot.gen_chain[5].buffer_q[65]``
+``rae_slice``  both   FF      ``u_iot.gen_chain[2].buffer_q[299]``
+``rae``        func   SS      ``u_axi.aw_q[46]``
+``rae``        func   TT      ``u_axi.gen_fill[1].fill_data[9]``
+``rae``        func   FF      ``u_axi.rd_column_q[39]``
+``rae``        shift  SS      ``u_axi.aw_q[46]``
+``rae``        shift  TT      ``u_axi.rd_column_q[69]``
+``rae``        shift  FF      ``u_axi.gen_fill[4].fill_data[423]``
+=============  =====  ======  ===============================================
+
+``make check-handoff-sdc``, which ``make handoff`` runs before it writes the
+manifest, times the final layout of each level, mode and corner once with the
+project's SDC (in the writer's session) and once with the hand-off file, each
+in such a one-corner session. It compares the worst setup and hold slack of
+every path group and the worst setup and hold slack through every port. It
+fails when a figure differs by more than 0.1 ps, when a port or group is timed
+with one file only, and on a missing, cut or unread report.
+``make check-handoff-sdc-bad`` times the slice's functional SDC with the
+reference pin of FF at SS (``tests/cases/handoff_sdc_bad``), and runs the
+comparison on a report cut short and on a missing report. It passes only when
+each fails. Both targets need the final layouts and the sign-off runs of both
+levels, so they are not part of CI.
+
+The results of ``make handoff check-handoff-sdc-bad THREADS=4`` on the
+layouts and sign-off runs of run 019 are listed below. The 24 sessions of
+``make handoff`` ran four at a time, on one thread each, and took 5 min 51 s
+in all. ``make check-handoff-sdc-bad`` took 57 s.
+
+==============================  ==============  ==============================================
+Case                            Items compared  Result
+==============================  ==============  ==============================================
+``rae_slice``, 6 files          2,372 each      pass, largest difference 0.000 ps
+``rae``, 6 files                3,584 each      pass, largest difference 0.000 ps
+slice, reference pin of FF      2,372           fail as expected, 2,349 items off, up to
+timed at SS                                     3.5 ps
+cut and missing report          none            fail as expected
+==============================  ==============  ==============================================
+
+5.3 Timing model
 ----------------
 
 Each level's Liberty view is a timing model written from its routed layout
