@@ -99,10 +99,8 @@ set groute_margin_ps      0
 # ------------------------------------------------------------------------------
 # Design rule repair
 # ------------------------------------------------------------------------------
-# Slew is repaired 25 % inside its limit. The routed repair's own extraction
-# reads the far row's long input nets about 20 % faster than sign-off's SPEF
-# of the same wires: net26543 into u_slice_3/req_data[72], 240 um, 281 ps
-# against 344 ps (limit 320 ps, run 018). Run 012 had seen 383 ps at 15 %.
+# Slew is repaired 25 % inside its limit at placement and clock tree. The
+# routed repair has its own margin below. Run 012 had seen 383 ps at 15 %.
 set slew_margin_pct       25
 
 # ------------------------------------------------------------------------------
@@ -113,12 +111,16 @@ set slew_margin_pct       25
 # met (run 012).
 set eco_hold_margin       5
 
-# Setup is repaired on the extracted wires with 40 ps in hand. The routed
-# repair's own extraction reads long far-row wires faster than sign-off's
-# SPEF of the same wires: u_slice_3/req_ready into a dispatcher clock gate
-# met by 36.6 ps in the repair's view and missed by 8.4 ps on the SPEF, most
-# of it in one BUFx3 driving a far-row net (87.5 against 123.1 ps, run 018).
-set eco_setup_margin      40
+# The routed repair reads long wires faster than sign-off does on the same
+# layout, because sign-off's extraction hangs the coupling of a whole wire
+# segment on its far node while the repair's spreads it along the wire. On
+# the layout of run 019 the repair's setup slack was at most 36.9 ps better
+# over the 2,000 worst sign-off endpoints, and its slew 37 % lower at the 95th
+# percentile of nets above 192 ps at sign-off (run 021). Note that the slew
+# margin acts only on nets that break the limit in the repair's own view, and
+# 37 % repaired exactly what 25 % did.
+set eco_setup_margin      37
+set eco_slew_margin_pct   37
 
 # ------------------------------------------------------------------------------
 # Far row

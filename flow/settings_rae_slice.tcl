@@ -97,3 +97,7 @@ set groute_margin_ps      0
 # and flat timing reads hold inside a block some picoseconds worse than the
 # block alone.
 set eco_hold_margin       5
+
+# The slice's routed repair reads its slack 3 to 15 ps worse than sign-off
+# and its port nets' slew within 7 % (run 021), so it needs no slew margin.
+set eco_slew_margin_pct   0
