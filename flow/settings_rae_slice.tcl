@@ -98,6 +98,7 @@ set groute_margin_ps      0
 # block alone.
 set eco_hold_margin       5
 
-# The slice's routed repair reads its slack 3 to 15 ps worse than sign-off
-# and its port nets' slew within 7 % (run 021), so it needs no slew margin.
+# The slice's routed repair reads every one of the 2,000 worst endpoints at
+# least 2.7 ps worse than sign-off (median 15.3 ps), and the slew of its port
+# nets within 7.1 % (run 021), so it needs no slew margin.
 set eco_slew_margin_pct   0
