@@ -116,9 +116,7 @@ set eco_hold_margin       5
 # segment on its far node while the repair's spreads it along the wire. On
 # the layout of run 019 the repair's setup slack was at most 36.9 ps better
 # over the 2,000 worst sign-off endpoints, and its slew 37 % lower at the 95th
-# percentile of nets above 192 ps at sign-off (run 021). Note that the slew
-# margin acts only on nets that break the limit in the repair's own view, and
-# 37 % repaired exactly what 25 % did.
+# percentile of nets above 192 ps at sign-off (run 021).
 set eco_setup_margin      37
 set eco_slew_margin_pct   37
 

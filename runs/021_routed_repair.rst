@@ -126,12 +126,12 @@ above 192 ps at sign-off. Both hold on the layout of run 019.
 
 The rebuilt top repaired exactly what run 019 had repaired. The repair's
 messages are the same but for run times, and the final DEF, which sign-off
-reads, is identical to run 019's. This is because the repair's own worst
-slack (41.8 ps) is above both setup margins, and the larger slew margin
-reached no further nets. The slew margin
-is applied only to nets that break the limit in the repair's own view, so it
-does not reach the far-row nets that only sign-off sees near the limit. The
-slice, rebuilt from its netlist, is also identical to run 019's.
+reads, is identical to run 019's. The repair's own worst slack (41.8 ps) is
+above both setup margins, so setup repair had nothing to do. In the repair's
+view 88 far-row nets were at or above 240 ps before the repair and 94 more
+between 202 and 240 ps, and with either slew margin the repair brought every
+far-row net below 192 ps. The larger margin therefore reached no further
+nets. The slice, rebuilt from its netlist, is also identical to run 019's.
 
 Sign-off's slack and electrical checks passed on the rebuilt top:
 
@@ -158,10 +158,10 @@ sign-off electrical                pass            pass
 5 Not checked
 =============
 
-The margins come from a single layout. On a layout where a far-row net is
-longer, sign-off can still read more slew than the repair's margin allows
-for, because the margin acts only on nets that break the limit in the
-repair's view. The comparison scripts were run by hand and are not part of
-the flow. Sign-off checks other than slack and electrical were not run on
-the rebuilt top, and the slice was not run through sign-off again since its
-layout did not change.
+The margins come from a single layout, on which neither of them changed the
+repair. Across the whole design the repair still leaves one pin at 295.4 ps
+in its own view (``_47606_/A``), above the slew limit less the margin, which
+sign-off reads lower. The comparison scripts were run by hand and are not
+part of the flow. Sign-off checks other than slack and electrical were not
+run on the rebuilt top, and the slice was not run through sign-off again,
+since its layout did not change.
