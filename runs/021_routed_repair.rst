@@ -21,8 +21,7 @@ same worst setup slack as sign-off (+51.0 ps), so it stands for it.
 Setup is compared on the 2,000 worst sign-off endpoints (the repair's slack
 less sign-off's, so a positive value is optimistic). Slew is compared on
 the 3,522 far-row nets that sign-off reads above 20 ps, at the worst load
-pin of each net. The slice was
-compared in the same way on its port nets.
+pin of each net. The slice was compared in the same way on its port nets.
 
 The eco and finish stages were then built again with the changes below from
 the routed database of run 019 (``make gds LEVEL=rae SLICE_VIEWS=views``),
@@ -77,9 +76,9 @@ sign-off's SPEF in the same session         -3.2     0.0      +6.5     0.0%     
 ==========================================  =======  =======  =======  ==========  ==========
 
 Setup figures are in ps. The via resistances that sign-off sets (17.2 ohm on
-V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7) already reach the layout
-tool's extraction by another route, so setting them in the database changed
-nothing. Every variant used the same rules file and model (index 0, the
+V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7) changed nothing when set in
+the database, and the layout tool's resistance is already within 0.3% of
+sign-off's without them. Every variant used the same rules file and model (index 0, the
 only one that it holds).
 
 3 Changes
@@ -108,7 +107,8 @@ Setting (top)            Before     After     Basis on the run 019 layout
 Hold agrees closely. Over the 2,000 worst hold endpoints at FF the repair
 is optimistic by 0.8 ps in the median, 1.7 ps at the 95th percentile and
 3.3 ps at most, and at SS by 1.3, 3.3 and 7.0 ps. Sign-off's worst hold is
-6.0 ps at FF and 19.1 ps at SS, so 5 ps stays.
+6.0 ps at FF and 19.1 ps at SS, so the 7.0 ps at SS cannot cause a miss,
+and 5 ps stays.
 
 The slice shows no such difference. Its repair reads each of the 2,000
 worst endpoints at least 2.7 ps worse than sign-off (median 15.3 ps worse),
