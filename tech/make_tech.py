@@ -671,6 +671,20 @@ def fit(kit, pairs, minimum_length, segment_paths):
     return table
 
 
+def report_refit(previous, table):
+    """Change of each row against the table that the fit replaces, in percent."""
+    worst = 0.0
+    for layer, resistance, capacitance, _, _ in table:
+        if layer not in previous:
+            print(f"fit {layer:<9} new row")
+            continue
+        changes = [100.0 * (new - old) / old for new, old in zip((resistance, capacitance), previous[layer])]
+        if re.fullmatch(r"M\d+", layer):
+            worst = max(worst, *map(abs, changes))
+        print(f"fit {layer:<9} R {changes[0]:+6.2f} %  C {changes[1]:+6.2f} %")
+    print(f"fit: largest layer change {worst:.2f} %")
+
+
 def write_fitted_table(path, table, pairs, segment_paths):
     negative = [row[0] for row in table if row[1] <= 0 or row[2] <= 0]
     if negative:
@@ -753,8 +767,9 @@ def main():
         if not arguments.segments:
             fail("--fit needs --segments")
         table = fit(kit, arguments.fit, arguments.fit_min_length, arguments.segments)
-        write_fitted_table(arguments.table or fitted_table(arguments.level), table, arguments.fit,
-                           arguments.segments)
+        path = arguments.table or fitted_table(arguments.level)
+        report_refit(read_fitted_table(path), table)
+        write_fitted_table(path, table, arguments.fit, arguments.segments)
 
     with ProcessPoolExecutor(max_workers=max(1, min(arguments.jobs, len(CORNERS)))) as pool:
         results = list(pool.map(merge_corner, [kit] * len(CORNERS), CORNERS, [out] * len(CORNERS)))
