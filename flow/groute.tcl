@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 limit_far_row_nets
 
 global_route -verbose -congestion_report_file $build_dir/reports/6_congestion.rpt
+flow_hook groute_estimates
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $groute_margin_ps
 detailed_placement

@@ -20,4 +20,5 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement -spef_file $::env(CHECK_DIR)/placement.spef
 
 global_route
+flow_hook groute_estimates
 estimate_parasitics -global_routing -spef_file $::env(CHECK_DIR)/global_route.spef
