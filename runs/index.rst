@@ -40,4 +40,6 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 018     rae         slack group  0 (shift)    0              +7.4    0         0      647 x 337 um     018_hold_cells_slew.rst
 019     rae_slice   sign-off     +35.6        0              +6.5    0         0      209 x 134 um     019_make_signoff.rst
 019     rae         sign-off     +51.0        0              +6.0    0         0      647 x 337 um     019_make_signoff.rst
+022     rae_slice   slack group  +77.1        0              +4.8    0         0      209 x 134 um     022_rc_refit.rst
+022     rae         slack group  +46.3        0              +5.3    2         0      647 x 337 um     022_rc_refit.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
