@@ -183,7 +183,11 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_pct
-repair_timing -setup -setup_margin $cts_margin_ps
+# Setup repair from here on keeps to the moves that the level's settings
+# allow. Left free, it resized most of the slice's cells for area on paths
+# that met (19,480 threshold voltage swaps) and spent a median 122 ps of the
+# slack that the placed design had shown.
+repair_timing -setup -setup_margin $cts_margin_ps {*}$post_place_repair
 begin_hold_repair
 repair_timing -hold -hold_margin 5
 end_hold_repair 5_cts

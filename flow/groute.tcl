@@ -10,7 +10,7 @@ limit_far_row_nets
 
 global_route -verbose -congestion_report_file $build_dir/reports/6_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $groute_margin_ps
+repair_timing -setup -setup_margin $groute_margin_ps {*}$post_place_repair
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -87,14 +87,29 @@ set place_density         0.5
 # Clock tree
 # ------------------------------------------------------------------------------
 set extra_port_buffers    {scan_clk}
-# No stage margin yet: the placement estimate is 250 ps optimistic in the
-# median (run 012), mostly on AXI inputs into u_axi. Their flops are clocked
-# about 78 ps before the mean arrival that the port budgets count from, and
-# hold repair then puts about 215 ps of delay cells on those inputs; the
-# placement stage sees neither. See signoff/pending.
-set place_margin_ps       0
-set cts_margin_ps         0
-set groute_margin_ps      0
+
+# ------------------------------------------------------------------------------
+# Stage margins
+# ------------------------------------------------------------------------------
+# Each margin is the 95th percentile of the stage's slack less sign-off's,
+# over the 2,000 worst endpoints, less the 15 ps allowed. In run 017, build
+# T3, those percentiles were 188.6 ps after placement, 152.6 ps after the
+# tree and 72.6 ps after global routing. Placement keeps 170 ps, because a
+# build at 174 ps was left with 7,512 violations after seven rounds of
+# detailed routing. The clock tree keeps the 144 ps that T3 was built with,
+# because a smaller margin leaves more to the later repairs. Build T5 passed
+# all three at these margins. They are large because hold repair puts about
+# 200 ps of delay cells (at SS) on every input, twice what the flow
+# constraints allow for, and because the routed repair slows the fill data
+# fan-out along the spine to mend slew on its extracted wires.
+set place_margin_ps       170
+set cts_margin_ps         144
+set groute_margin_ps      58
+
+# Setup repair after placement keeps every threshold voltage and buffer, but
+# may size cells down. Kept at their placed size, the loads of the far row's
+# outputs broke the 320 ps slew limit at sign-off (11 pins, up to 388 ps).
+set post_place_repair     {-skip_vt_swap -skip_buffer_removal}
 
 # ------------------------------------------------------------------------------
 # Design rule repair

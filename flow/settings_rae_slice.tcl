@@ -78,16 +78,20 @@ set scan_order_by_leaf    1
 # Placement
 # ------------------------------------------------------------------------------
 set place_density         0.66
-# Stage margins: repair at each stage aims this far above zero, by which the
-# stage's estimate was optimistic against sign-off at SS for the 95th
-# percentile of the 2,000 worst endpoints, less the 15 ps allowed (run 012,
-# at margin 0: placement +123.4 ps, clock tree +76.0 ps, global routing
-# -13.8 ps). With the fitted layer table the placed slack starts above
-# 110 ps, so a placement margin of 110 ps repaired nothing and left its 95th
-# percentile at +76.5 ps, and 175 ps at +25.4 ps; 195 ps takes in that tail.
-set place_margin_ps       195
-set cts_margin_ps         62
+# Stage margins: repair at each stage aims this far above zero. With the
+# allowances of the flow SDC, the stage's slack less sign-off's at the 95th
+# percentile of the 2,000 worst endpoints was 34.7 ps after placement,
+# 28.7 ps after the tree and -1.1 ps after global routing (run 017, build
+# S8). Builds of one flow moved these by up to 30 ps, so the placement and
+# clock tree margins stay more than that above the 95th percentile less the
+# 15 ps allowed. Global routing needs none.
+set place_margin_ps       60
+set cts_margin_ps         46
 set groute_margin_ps      0
+
+# Setup repair after placement only mends paths below the margin: area
+# recovery there spent the slack that the placement margin counted on.
+set post_place_repair     {-skip_size_down -skip_vt_swap -skip_buffer_removal}
 
 # ------------------------------------------------------------------------------
 # Routed repair

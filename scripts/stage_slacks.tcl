@@ -16,12 +16,15 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # ------------------------------------------------------------------------------
 # Clocks and constraints of the stage
 # ------------------------------------------------------------------------------
-# The functional constraints are read, as at sign-off. From the clock tree on,
-# the port budgets follow the built tree, as they do in the stage itself.
+# The stage's own constraints are read, with the allowances that the flow
+# makes before the tree, and scan_en is held low as in the functional mode
+# that sign-off times. From the clock tree on, the port budgets follow the
+# built tree, as they do in the stage itself.
 if {$stage ne "4_place"} {
     set ::clock_tree_built 1
 }
-read_constraints func
+read_constraints flow
+set_case_analysis 0 [get_ports scan_en]
 if {$stage ne "4_place"} {
     set_propagated_clock [all_clocks]
 }
