@@ -20,6 +20,7 @@ set slew_margin_pct       0
 set place_margin_ps       0
 set cts_margin_ps         0
 set groute_margin_ps      0
+set hold_margin_ps        5
 
 source [file dirname [info script]]/settings_$level.tcl
 
@@ -215,6 +216,48 @@ proc end_hold_repair {stage} {
         puts [format "hold repair %-10s %-26s %+6d  %s" $stage $master [expr {$now - $before}] $listed]
     }
     puts "hold repair $stage: $outside cells added outside the hold list"
+}
+
+# Hold repair keeps several picoseconds more than its margin at the
+# placement stage, and where the slow corner misses by more it picks the cell
+# for that corner. Inputs, which miss hold at SS by 72 ps in the median and at
+# FF by 47 ps, came out 36 ps above the margin at FF (run 020). Each hold cell
+# is therefore given the hold list's master that leaves the least hold slack
+# at or above the margin at every corner, without taking setup slack below
+# zero. Misses that the extracted wires show later are left to the routed
+# repair.
+proc trim_hold_cells {margin} {
+    set masters [read_list [tech HOLD_CELLS]]
+    set changed 0
+    foreach inst [get_cells -quiet hold*] {
+        set name     [get_name $inst]
+        set pin      [get_pins $name/Y]
+        set hold     [get_property $pin slack_min]
+        set setup    [get_property $pin slack_max]
+        set original [get_property $inst ref_name]
+        if {$hold < $margin + 1} {
+            continue
+        }
+        set best $original
+        set best_hold $hold
+        foreach master $masters {
+            if {$master eq $original} {
+                continue
+            }
+            replace_cell $name $master
+            set trial_hold  [get_property $pin slack_min]
+            set trial_setup [get_property $pin slack_max]
+            if {$trial_hold >= $margin && $trial_hold < $best_hold && $trial_setup >= min($setup, 0)} {
+                set best $master
+                set best_hold $trial_hold
+            }
+        }
+        replace_cell $name $best
+        if {$best ne $original} {
+            incr changed
+        }
+    }
+    puts "hold cells trimmed: $changed of [llength [get_cells -quiet hold*]] given a faster master"
 }
 
 proc cell_counts {} {

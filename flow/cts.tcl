@@ -189,7 +189,8 @@ repair_design -slew_margin $slew_margin_pct
 # slack that the placed design had shown.
 repair_timing -setup -setup_margin $cts_margin_ps {*}$post_place_repair
 begin_hold_repair
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin_ps
+trim_hold_cells $hold_margin_ps
 end_hold_repair 5_cts
 detailed_placement
 check_placement -verbose
