@@ -35,6 +35,7 @@ if {$stage ne "4_place"} {
 # Global routes are not kept in the database, so they are made again here.
 if {$stage eq "6_groute"} {
     global_route
+    flow_hook groute_estimates
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
