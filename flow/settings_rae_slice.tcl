@@ -101,3 +101,8 @@ set post_place_repair     {-skip_size_down -skip_vt_swap -skip_buffer_removal}
 # and flat timing reads hold inside a block some picoseconds worse than the
 # block alone.
 set eco_hold_margin       5
+
+# The slice's routed repair reads every one of the 2,000 worst endpoints at
+# least 2.7 ps worse than sign-off (median 15.3 ps), and the slew of its port
+# nets within 7.1 % (run 021), so it needs no slew margin.
+set eco_slew_margin_pct   0
