@@ -218,46 +218,70 @@ proc end_hold_repair {stage} {
     puts "hold repair $stage: $outside cells added outside the hold list"
 }
 
-# Hold repair keeps several picoseconds more than its margin at the
-# placement stage, and where the slow corner misses by more it picks the cell
-# for that corner. Inputs, which miss hold at SS by 72 ps in the median and at
-# FF by 47 ps, came out 36 ps above the margin at FF (run 020). Each hold cell
-# is therefore given the hold list's master that leaves the least hold slack
-# at or above the margin at every corner, without taking setup slack below
-# zero. Misses that the extracted wires show later are left to the routed
-# repair.
+# Hold repair keeps several picoseconds more than its margin on placement
+# estimates, and at the top's inputs, which miss by more at SS than at FF, it
+# sizes the cells for SS and leaves FF about 30 ps above the margin. Each hold
+# cell with slack to spare is therefore taken out where every load keeps the
+# margin, and put back otherwise. The cells that stay then get the smallest
+# master of the hold list that keeps the margin at every corner and takes no
+# setup slack below zero. Misses that only the extracted wires show are left
+# to the routed repair.
 proc trim_hold_cells {margin} {
-    set masters [read_list [tech HOLD_CELLS]]
-    set changed 0
+    set masters {}
+    foreach master [read_list [tech HOLD_CELLS]] {
+        lappend masters [list $master [get_property [lindex [get_lib_cells */$master] 0] area]]
+    }
+    set masters [lsort -real -index 1 $masters]
+
+    # Removal
+    set removed 0
     foreach inst [get_cells -quiet hold*] {
-        set name     [get_name $inst]
-        set pin      [get_pins $name/Y]
-        set hold     [get_property $pin slack_min]
-        set setup    [get_property $pin slack_max]
-        set original [get_property $inst ref_name]
+        set name [get_name $inst]
+        set output [get_pins $name/Y]
+        if {[get_property $output slack_min] < $margin + 1} {
+            continue
+        }
+        set master [get_property $inst ref_name]
+        set input_net [get_name [get_nets -of_objects [get_pins $name/A]]]
+        set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            get_full_name $pin
+        }]
+        remove_buffers [list $name]
+        set worst [tcl::mathfunc::min {*}[lmap pin $loads {get_property [get_pins $pin] slack_min}]]
+        if {$worst >= $margin} {
+            incr removed
+            continue
+        }
+        insert_buffer -net [get_nets $input_net] -load_pins [get_pins $loads] -buffer_cell $master \
+            -buffer_name $name -net_name ${name}_net
+    }
+
+    # Smallest master that keeps the margin
+    set resized 0
+    foreach inst [get_cells -quiet hold*] {
+        set name   [get_name $inst]
+        set output [get_pins $name/Y]
+        set hold   [get_property $output slack_min]
+        set setup  [get_property $output slack_max]
         if {$hold < $margin + 1} {
             continue
         }
+        set original [get_property $inst ref_name]
         set best $original
-        set best_hold $hold
-        foreach master $masters {
-            if {$master eq $original} {
-                continue
-            }
+        foreach entry $masters {
+            set master [lindex $entry 0]
             replace_cell $name $master
-            set trial_hold  [get_property $pin slack_min]
-            set trial_setup [get_property $pin slack_max]
-            if {$trial_hold >= $margin && $trial_hold < $best_hold && $trial_setup >= min($setup, 0)} {
+            if {[get_property $output slack_min] >= $margin && [get_property $output slack_max] >= min($setup, 0)} {
                 set best $master
-                set best_hold $trial_hold
+                break
             }
         }
         replace_cell $name $best
         if {$best ne $original} {
-            incr changed
+            incr resized
         }
     }
-    puts "hold cells trimmed: $changed of [llength [get_cells -quiet hold*]] given a faster master"
+    puts "hold cells trimmed: $removed taken out, $resized resized, [llength [get_cells -quiet hold*]] kept"
 }
 
 proc cell_counts {} {
