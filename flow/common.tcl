@@ -246,7 +246,13 @@ proc trim_hold_cells {margin} {
         set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
             get_full_name $pin
         }]
+        if {[llength $loads] == 0} {
+            continue
+        }
         remove_buffers [list $name]
+        if {[get_cells -quiet $name] ne ""} {
+            continue
+        }
         set worst [tcl::mathfunc::min {*}[lmap pin $loads {get_property [get_pins $pin] slack_min}]]
         if {$worst >= $margin} {
             incr removed
