@@ -91,17 +91,15 @@ set extra_port_buffers    {scan_clk}
 # ------------------------------------------------------------------------------
 # Stage margins
 # ------------------------------------------------------------------------------
-# Each margin is the 95th percentile of the stage's slack less sign-off's,
-# over the 2,000 worst endpoints, less the 15 ps allowed. In run 017, build
-# T3, those percentiles were 188.6 ps after placement, 152.6 ps after the
-# tree and 72.6 ps after global routing. Placement keeps 170 ps, because a
-# build at 174 ps was left with 7,512 violations after seven rounds of
-# detailed routing. The clock tree keeps the 144 ps that T3 was built with,
-# because a smaller margin leaves more to the later repairs. Build T5 passed
-# all three at these margins. They are large because hold repair puts about
-# 200 ps of delay cells (at SS) on every input, twice what the flow
-# constraints allow for, and because the routed repair slows the fill data
-# fan-out along the spine to mend slew on its extracted wires.
+# Each margin keeps the 95th percentile of the stage's slack less sign-off's,
+# over the 2,000 worst endpoints, within the 15 ps allowed. The inputs no
+# longer set them: with the hold cells trimmed to the margin they stay 60 ps
+# or more pessimistic at every stage. The register paths of the spine and
+# the slices' outputs do, and at 80 and 60 ps only 82 % of the endpoints
+# came within 15 ps after placement and 85 % after the tree (run 020, T3 and
+# T5). At 170, 144 and 58 ps build T2 passed at 95.7, 98.8 and 95.3 %.
+# Global routing at 75 ps passed at 96.5 % (T6), but its repair left 14 pins
+# over the slew limit at sign-off, so it stays at 58 ps with no room.
 set place_margin_ps       170
 set cts_margin_ps         144
 set groute_margin_ps      58
