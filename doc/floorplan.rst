@@ -329,3 +329,38 @@ top        647.136 x 336.960 um       218,058.9 um2
 
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
+
+9 Top routing headroom
+======================
+
+The top's signals use M2 to M7, and M8 and M9 carry only the grid. Averaged
+over the die, global routing fills less than half of every layer, so the
+limit lies in a few places and not in the layer totals. The crowded place
+is the near row's south edge (y = 57 um), where the pin escapes of the near
+slices meet the far row's M7 nets on their way down to the spine. Global
+routing reports each gcell against what detailed routing can fill there. In
+build T6 of run 020 (stage margins 170, 144 and 75 ps) 12% of the die was
+above that, at worst 130% at (597.4, 57.0) um below ``u_slice_2``.
+
+The following table gives the global-route demand and capacity of each
+layer in build T6, in tracks over the die.
+
+=====  ==========  ==========  ==========  =====  ========
+Layer  Direction   Capacity    Demand      Usage  Headroom
+=====  ==========  ==========  ==========  =====  ========
+M2     horizontal  1,869,760     555,684   29.7%  70.3%
+M3     vertical    2,302,700     367,797   16.0%  84.0%
+M4     horizontal  1,764,042     709,233   40.2%  59.8%
+M5     vertical    1,665,807     237,466   14.3%  85.7%
+M6     horizontal  1,194,825     450,133   37.7%  62.3%
+M7     vertical    5,536,564     994,574   18.0%  82.0%
+Total              14,333,698  3,314,887   23.1%  76.9%
+=====  ==========  ==========  ==========  =====  ========
+
+A larger placement margin crowds the same edge further. At a placement
+margin of 80 ps (builds T3 and T5) 9.2 to 9.8% of the die was above what
+detailed routing fills, and at 170 ps (T2 and T6) 12 to 15%. At 170 ps on
+the slice views of release 1.0 (build B019) it was 18%, at worst 169% at
+(145.9, 57.0) um below ``u_slice_0``, and detailed routing stalled after
+five iterations at about 930 violations, 807 of them shorts on M7. Run 017
+saw the same at placement margins above 170 ps.
