@@ -40,5 +40,6 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 018     rae         slack group  0 (shift)    0              +7.4    0         0      647 x 337 um     018_hold_cells_slew.rst
 019     rae_slice   sign-off     +35.6        0              +6.5    0         0      209 x 134 um     019_make_signoff.rst
 019     rae         sign-off     +51.0        0              +6.0    0         0      647 x 337 um     019_make_signoff.rst
+020     rae         slack group  +26.7        0              +3.4    0         0      647 x 337 um     020_input_hold_margins.rst
 021     rae         slack group  +51.0        0              +6.0    0         0      647 x 337 um     021_routed_repair.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
