@@ -20,6 +20,7 @@ set slew_margin_pct       0
 set place_margin_ps       0
 set cts_margin_ps         0
 set groute_margin_ps      0
+set hold_margin_ps        5
 
 source [file dirname [info script]]/settings_$level.tcl
 
@@ -215,6 +216,78 @@ proc end_hold_repair {stage} {
         puts [format "hold repair %-10s %-26s %+6d  %s" $stage $master [expr {$now - $before}] $listed]
     }
     puts "hold repair $stage: $outside cells added outside the hold list"
+}
+
+# Hold repair keeps several picoseconds more than its margin on placement
+# estimates, and at the top's inputs, which miss by more at SS than at FF, it
+# sizes the cells for SS and leaves FF about 30 ps above the margin. Each hold
+# cell with slack to spare is therefore taken out where every load keeps the
+# margin, and put back otherwise. The cells that stay then get the smallest
+# master of the hold list that keeps the margin at every corner and takes no
+# setup slack below zero. Misses that only the extracted wires show are left
+# to the routed repair.
+proc trim_hold_cells {margin} {
+    set masters {}
+    foreach master [read_list [tech HOLD_CELLS]] {
+        lappend masters [list $master [get_property [lindex [get_lib_cells */$master] 0] area]]
+    }
+    set masters [lsort -real -index 1 $masters]
+
+    # Removal
+    set removed 0
+    foreach inst [get_cells -quiet hold*] {
+        set name [get_name $inst]
+        set output [get_pins $name/Y]
+        if {[get_property $output slack_min] < $margin + 1} {
+            continue
+        }
+        set master [get_property $inst ref_name]
+        set input_net [get_name [get_nets -of_objects [get_pins $name/A]]]
+        set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            get_full_name $pin
+        }]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        remove_buffers [list $name]
+        if {[get_cells -quiet $name] ne ""} {
+            continue
+        }
+        set worst [tcl::mathfunc::min {*}[lmap pin $loads {get_property [get_pins $pin] slack_min}]]
+        if {$worst >= $margin} {
+            incr removed
+            continue
+        }
+        insert_buffer -net [get_nets $input_net] -load_pins [get_pins $loads] -buffer_cell $master \
+            -buffer_name $name -net_name ${name}_net
+    }
+
+    # Smallest master that keeps the margin
+    set resized 0
+    foreach inst [get_cells -quiet hold*] {
+        set name   [get_name $inst]
+        set output [get_pins $name/Y]
+        set hold   [get_property $output slack_min]
+        set setup  [get_property $output slack_max]
+        if {$hold < $margin + 1} {
+            continue
+        }
+        set original [get_property $inst ref_name]
+        set best $original
+        foreach entry $masters {
+            set master [lindex $entry 0]
+            replace_cell $name $master
+            if {[get_property $output slack_min] >= $margin && [get_property $output slack_max] >= min($setup, 0)} {
+                set best $master
+                break
+            }
+        }
+        replace_cell $name $best
+        if {$best ne $original} {
+            incr resized
+        }
+    }
+    puts "hold cells trimmed: $removed taken out, $resized resized, [llength [get_cells -quiet hold*]] kept"
 }
 
 proc cell_counts {} {

@@ -87,14 +87,27 @@ set place_density         0.5
 # Clock tree
 # ------------------------------------------------------------------------------
 set extra_port_buffers    {scan_clk}
-# No stage margin yet: the placement estimate is 250 ps optimistic in the
-# median (run 012), mostly on AXI inputs into u_axi. Their flops are clocked
-# about 78 ps before the mean arrival that the port budgets count from, and
-# hold repair then puts about 215 ps of delay cells on those inputs; the
-# placement stage sees neither. See signoff/pending.
-set place_margin_ps       0
-set cts_margin_ps         0
-set groute_margin_ps      0
+
+# ------------------------------------------------------------------------------
+# Stage margins
+# ------------------------------------------------------------------------------
+# Each margin keeps the 95th percentile of the stage's slack less sign-off's,
+# over the 2,000 worst endpoints, within the 15 ps allowed. The inputs no
+# longer set them: with the hold cells trimmed to the margin they stay 60 ps
+# or more pessimistic at every stage. The register paths of the spine and
+# the slices' outputs do, and at 80 and 60 ps only 82 % of the endpoints
+# came within 15 ps after placement and 85 % after the tree (run 020, T3 and
+# T5). At 170, 144 and 58 ps build T2 passed at 95.7, 98.8 and 95.3 %.
+# Global routing at 75 ps passed at 96.5 % (T6), but its repair left 14 pins
+# over the slew limit at sign-off, so it stays at 58 ps with no room.
+set place_margin_ps       170
+set cts_margin_ps         144
+set groute_margin_ps      58
+
+# Setup repair after placement keeps every threshold voltage and buffer, but
+# may size cells down. Kept at their placed size, the loads of the far row's
+# outputs broke the 320 ps slew limit at sign-off (11 pins, up to 388 ps).
+set post_place_repair     {-skip_vt_swap -skip_buffer_removal}
 
 # ------------------------------------------------------------------------------
 # Design rule repair
