@@ -6,6 +6,10 @@
 
 ci: ci-bench ci-flow check-flow ci-early ci-equiv ci-checks
 
+# The top is built on the views of the slice's finished layout, as in sign-off,
+# so that CI routes the same top that is signed off.
+ci: export SLICE_VIEWS := views
+
 # Bench at both levels
 ci-bench:
 	signoff run signoff/rae_slice.toml --only lock,design,bench,mutants,coverage
