@@ -148,7 +148,7 @@ proc report_paths {args} {
 
 # A path into a latch that borrows time counts by the path that leaves the
 # latch, because only that one can run out of time.
-set search_depth 20
+set search_depth 50
 
 # A path from an input port to an output port (the reset's gated valid and
 # ready ports) has a maximum delay without clock latency, so no reference
@@ -170,6 +170,7 @@ proc group_worst {ports delay direction {kind clocked}} {
         }
     }
     set worst {}
+    set most_credit 0.0
     foreach path $kept {
         lassign $path slack crpr borrows start end
         if {$borrows} {
@@ -182,13 +183,17 @@ proc group_worst {ports delay direction {kind clocked}} {
             lassign $onward slack crpr
             set end "$end -> [lindex $onward 4]"
         }
-        if {![llength $worst] || $slack < [lindex $worst 0]} {
+        # The model has no reconvergence credit, so the path that it must
+        # match is the one with the least slack once that credit is taken off.
+        if {![llength $worst] || $slack - $crpr < [lindex $worst 0] - [lindex $worst 1]} {
             set worst [list $slack $crpr $start $end]
         }
+        set most_credit [expr {max($most_credit, $crpr)}]
     }
-    # Paths beyond the search are no worse than the last one searched, which a
-    # latch may have left behind the worst found so far.
-    if {[llength $paths] >= $search_depth && [lindex $worst 0] > [lindex $paths end 0]} {
+    # Paths beyond the search have no less slack than the last one searched,
+    # and no more credit than the most seen here is assumed for them.
+    if {[llength $paths] >= $search_depth && [llength $worst] &&
+        [lindex $worst 0] - [lindex $worst 1] > [lindex $paths end 0] - $most_credit} {
         error "model check: the $search_depth worst paths leave the worst slack undecided"
     }
     return $worst
