@@ -282,3 +282,66 @@ C9    The model check compared the reset's      low       Paths from an input po
       unclocked port-to-port paths with a                 port are compared apart, without
       clock reference offset.                             offsets.
 ====  ========================================  ========  ========================================  ==============================
+
+5 Findings of release 1.1
+=========================
+
+The work on the layouts of release 1.0 showed the faults below. Each was
+fixed at its cause where the flow allows, and the layouts of run 023 carry
+the fixes.
+
+The findings and the runs that cover them are listed below.
+
+====  ========================================  ========  ========================================  ==============================
+ID    Failing case                              Severity  Fix, or reason for none                   Covered by
+====  ========================================  ========  ========================================  ==============================
+D1    The README and release notes called       low       The status follows the specification:     README and release notes, run
+      release 1.0 signed off while two own                signed off only when sign-off passes at   023
+      checks failed on its layouts.                       every level and every own check passes.
+
+D2    Hold repair left the top's inputs 34.6    medium    The clock tree stage trims hold cells     runs/020; sign-off hold of
+      ps above their 5 ps margin at FF in the             after repair: each is removed where the   both levels, run 023
+      median, because it picks cells for SS               margin holds without it, else given the
+      and keeps its own wire allowance.                   smallest hold-list master that keeps it.
+
+D3    The stage margins that passed on trial    medium    The pre-tree allowances, repair moves     runs/020; make check-margins,
+      builds were not in the release flow.                and margins (top 170, 144, 58 ps; slice   run 023
+                                                          60, 46, 0 ps) are in the flow, measured
+                                                          on builds of it.
+
+D4    The routed repair's extraction spreads a  high      No extraction option closes the gap. The  runs/021; sign-off slack and
+      wire's coupling along it, and sign-off's            margins (37 ps setup, 37% slew) come      electrical of the top, run 023
+      hangs it on the far node, so long far-              from the measured difference, and the
+      row wires read up to 48% faster in the              eco stage reads its extraction back
+      repair. The eco stage's reports were                before reporting.
+      timed with no wires.
+
+D5    The layer table came from layouts of an   medium    Both tables were refitted on layouts of   runs/022; make check-rc, run
+      earlier flow (slice M6 C -5.6%).                    the release flow. Successive fits still   023 (fit-to-fit spread open)
+                                                          move 2 to 4.6% on some layers with each
+                                                          layout's packing.
+
+D6    The top's global-route estimate scaled    medium    A hook sets the factor to one after       runs/022; make check-rc, run
+      the fitted coupling again by gcell                  global routing, for the estimate only;    023
+      crowding (+24% in the median).                      the router's own route is unchanged.
+
+D7    Clock nets read 22 to 29% high after      low       None. The estimates price the tree's      runs/022 (open in the pre-
+      global routing.                                     nets by layer and ignore a clock wire     route share)
+                                                          value, and the tree's wider spacing
+                                                          lowers real capacitance.
+
+D8    The hand-off SDC sourced the sign-off     medium    make handoff writes an SDC per mode and   make handoff, run 023
+      command's helper for its reference pins.            corner with the reference register
+                                                          written out, and check-handoff-sdc times
+                                                          the layout with both SDCs.
+
+D9    The model check compared paths of least   low       Each group's layout path is the one with  make check-model, run 023
+      raw slack, so the model (without                    the least slack once the credit is taken
+      reconvergence credit) met another                   off.
+      endpoint than the layout.
+
+D10   The execute slot arbiter's pointer-bit    low       An own check binds a grant-order checker  make arbiter-order and
+      mutant survives the sign-off draw,                  into every arbiter and fails on that      arbiter-order-bad in CI
+      because the bench cannot look inside the            mutant.
+      design.
+====  ========================================  ========  ========================================  ==============================
