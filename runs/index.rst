@@ -44,4 +44,6 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 021     rae         slack group  +51.0        0              +6.0    0         0      647 x 337 um     021_routed_repair.rst
 022     rae_slice   slack group  +77.1        0              +4.8    0         0      209 x 134 um     022_rc_refit.rst
 022     rae         slack group  +46.3        0              +5.3    2         0      647 x 337 um     022_rc_refit.rst
+023     rae_slice   sign-off     +100.8       0              +8.5    0         0      209 x 134 um     023_make_signoff.rst
+023     rae         sign-off     +18.0        0              +1.3    0         0      647 x 337 um     023_make_signoff.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
