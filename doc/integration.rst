@@ -23,9 +23,9 @@ Figures through an SRAM rest on the kit's typical-only SRAM views and are
 estimates.
 
 One ``make signoff`` from a clean checkout gave SIGNOFF PASS for the slice
-and for the top (run 019), but the design is not signed off, because two of
-the project's own checks (RC correlation and stage margins) failed on those
-layouts. The README's status section lists them.
+and for the top (run 023, release 1.1), but the design is not signed off,
+because one of the project's own checks (RC correlation) failed on those
+layouts. The README's status section lists it.
 
 2 Views
 =======
@@ -278,20 +278,20 @@ Each level's Liberty view is a timing model written from its routed layout
 and extracted parasitics, with the functional constraints. The top's own
 sign-off times each slice through the slice's view, and the flat timing of
 the top times the slices with their own cells and wires. Sign-off and flat
-timing of run 013 gave the figures below.
+timing of run 023 gave the figures below.
 
 ==============================  ==========================================================
-Figure                          Value (run 013)
+Figure                          Value (run 023)
 ==============================  ==========================================================
-top setup, func                 +10.6 ps SS, +137.7 ps TT, +205.9 ps FF
+top setup, func                 +18.0 ps SS, +160.3 ps TT, +218.3 ps FF
 top setup, shift                0 ps at every corner (the lockup latches borrow)
-top hold                        +17.6 ps SS, +10.8 ps TT, +5.8 ps FF
+top hold                        +15.4 ps SS, +9.8 ps TT, +1.3 ps FF
 top electrical                  13 of 13 items at every corner
-slice setup and hold            +74.9 ps setup (SS), +7.7 ps hold (FF)
-slice clock latency and skew    229 ps and 25.0 ps (SS)
-flat timing, func               +42.8 ps setup (SS), +18.8 ps hold (SS), +5.9 ps hold (FF)
-slice view against flat         within 3.4 ps through slice pins (9.4 ps in shift mode
-                                at FF, with 2.2 ns of slack)
+slice setup and hold            +100.8 ps setup (SS), +8.5 ps hold (FF)
+slice clock latency and skew    230 ps and 24.2 ps (SS)
+flat timing, func               +44.7 ps setup (SS), +15.8 ps hold (SS), +5.0 ps hold (FF)
+slice view against flat         within 5.0 ps through slice pins in func mode (5.9 ps in
+                                shift mode at FF, with 2.1 ns of slack)
 ==============================  ==========================================================
 
 A chip that times the unit flat reads each level's netlist and SPEF, with the
@@ -430,17 +430,17 @@ a capture mode's timing and fault coverage have not been checked.
 
 The unit has one supply, VDD at 0.63 V at SS, and ground VSS. Power is
 taken at SS with the activity of the testbench's workload run, which offers
-a request every cycle (1,099.6 M requests a second, run 019). The figures
+a request every cycle (1,099.6 M requests a second, run 023). The figures
 are listed below.
 
 =============================  ==========  ==============================================
 Item                           Power       Source
 =============================  ==========  ==============================================
-one slice                      36.4 mW     run 019
-six slices                     218.6 mW    6 x 36.44 mW
-whole unit                     233.4 mW    run 019, with each slice at its own run's power
-top's own logic                14.8 mW     233.4 - 218.6 mW
-supply current at 0.63 V       371 mA      233.4 mW / 0.63 V
+one slice                      36.7 mW     run 023
+six slices                     220.3 mW    6 x 36.72 mW
+whole unit                     235.9 mW    run 023, with each slice at its own run's power
+top's own logic                15.6 mW     235.9 - 220.3 mW
+supply current at 0.63 V       374 mA      235.9 mW / 0.63 V
 =============================  ==========  ==============================================
 
 8.2 Supply grid and bumps

@@ -1,34 +1,31 @@
 .. ===========================================================================
-.. release.rst : release notes of Putney-RAE 1.0
+.. release.rst : release notes of Putney-RAE
 .. ===========================================================================
 
-=============================
-Putney-RAE Release 1.0 Notes
-=============================
+=========================
+Putney-RAE Release Notes
+=========================
 
-Putney-RAE 1.0 is the remote atomic execution unit of an 800 Gb/s RDMA
-SmartNIC on ASAP7 at 1.1 GHz, handed to chip integration as the top level
-``rae`` with six placed copies of the hardened slice ``rae_slice``. This
-document gives the commit of the release, the verdicts of both levels, the
-hand-off contents and the known limits.
+Putney-RAE is the remote atomic execution unit of an 800 Gb/s RDMA SmartNIC
+on ASAP7 at 1.1 GHz, handed to chip integration as the top level ``rae``
+with six placed copies of the hardened slice ``rae_slice``. The current
+release is 1.1.
 
-1 Release
-=========
+1 Release 1.1
+=============
 
-Release 1.0 is the design, flow and layouts of commit ``1ebb76e``. Its
-layouts were built from a clean checkout by one ``make signoff`` (run 019),
-and the release runs were made on them at commit ``51a8ec1``, which adds
-only the record of that run's figures (``runs/signoff.csv``) and documents.
-``make handoff`` wrote the hand-off views from the same layouts.
+Release 1.1 is the design, flow and layouts of commit ``36d9a2e``. Its
+layouts were built from a clean checkout by one ``make signoff`` (run 023).
+The release runs were made on them at commit ``57173f4``, which adds the
+record of that run's figures (``runs/signoff.csv``) and removes the stage
+margin row from ``signoff/pending``, and ``make handoff`` and ``make
+correlation RUN=023`` ran on the same layouts. The RTL is that of release
+1.0.
 
-Release 1.0 is not signed off. The specification counts a design as signed
+Release 1.1 is not signed off. The specification counts a design as signed
 off when one ``make signoff`` gives SIGNOFF PASS at every level and every own
-check passes. The sign-off command passed at both levels, but two own checks
-failed on these layouts: the RC correlation (``check-rc``) and the stage
-margins (``check-margins``). Section 4 gives their figures and causes.
-
-2 Verdicts
-==========
+check passes. The sign-off command passed at both levels, and every own
+check passed except the RC correlation (section 3).
 
 The verdicts of both levels are listed below. The own checks are those that
 ``make signoff`` runs beside the sign-off command.
@@ -37,19 +34,19 @@ The verdicts of both levels are listed below. The own checks are those that
 Item                       Slice                             Top
 =========================  ================================  ================================
 ``make signoff``           SIGNOFF PASS, 28 checks           SIGNOFF PASS, 29 checks
-``signoff run --release``  SIGNOFF PASS, 29 checks           SIGNOFF PASS, 30 checks
-setup, hold (func)         +35.6 ps SS, +7.2 ps FF           +51.0 ps SS, +6.0 ps FF
-static IR drop             0.65% VDD, 0.58% VSS              1.85% and 1.80% (sign-off);
-                                                             1.04% and 1.12% spread
-power                      36.4 mW                           233.4 mW for the unit
-own checks passed          floorplan, SLVT, scan shift,      the same, and the spread IR
-                           four-state reset, flat timing,    check (1.69% with the slice's
-                           timing model                      own drop, against 3%)
-own checks open            RC (M6 C -5.6%, pre-route         RC (pre-route share), stage
-                           share), placement margin          margins at all three stages
+``signoff run --release``  RELEASE_SLICE                     RELEASE_TOP
+setup, hold (func)         +100.8 ps SS, +8.5 ps FF          +18.0 ps SS, +1.3 ps FF
+static IR drop             0.83% (sign-off)                  1.86% (sign-off); 1.04% and
+                                                             1.11% spread
+power                      36.7 mW                           235.9 mW for the unit
+own checks passed          floorplan, SLVT, scan shift,      the same, the spread IR check
+                           four-state reset, flat timing,    (1.87% with the slice's own
+                           timing model, stage margins       drop, against 3%)
+own checks open            RC (pre-route share)              RC (M5 C -7.8%, pre-route
+                                                             share)
 =========================  ================================  ================================
 
-3 Hand-off contents
+2 Hand-off contents
 ===================
 
 ``make handoff`` writes the files below into ``build/handoff/LEVEL/`` for
@@ -83,29 +80,74 @@ when it timed that corner alone, and must be read in a session with that
 corner only (Putney-RAE Integration Notes, section 5.2). The netlists hold
 filler, tap and decap instances and no supply pins.
 
-4 Known limits
+3 Known limits
 ==============
 
 The items below are known and stay open. Each stands in ``signoff/pending``
 or in the verification plan with its figure and cause.
 
-* RC correlation: the slice's M6 capacitance in the layer table is 5.6%
-  below extraction (limit 5%), and pre-route capacitance lies within 15% of
-  extraction for 60 to 69% of the nets over 20 um (28% at the top's global
-  route) against 95%. Coupling is most of a net's capacitance, so no
-  per-layer table reaches 95% (runs/015, run 019).
-* Stage margins: the top's placement estimate is optimistic by a 95th
-  percentile of 296 ps, because every input gets hold cells after placement
-  and the derates have no reconvergence credit there; the slice's placement
-  stage holds 85.0% of its endpoints within 15 ps. Settings that passed on
-  trial builds (runs/017) came after the release layouts and are not in the
-  release flow.
-* Two mutants of the top survive: the execute arbiter's pointer bit in one
-  slice (one extra turn, no starvation) and the pseudo-LRU reset, which no
-  output can show (verification plan, section 8.2).
+* RC correlation: the top's M5 capacitance in the layer table is 7.8% below
+  extraction (limit 5%), because the table was fitted on layouts of a flow
+  without the stage margins and hold trimming; every other layer is within
+  3.8%. Successive fits move by 2 to 4.6% with each layout's packing
+  (run 022). Pre-route capacitance lies within 15% of extraction for 52 to
+  64% of the nets over 20 um against 95%, because coupling is most of a
+  net's capacitance (runs/015, run 023).
+* The top's global-route stage reads -19.9 ps under the flow constraints on
+  clock-gate enables fed from a slice's ``req_ready``. The routed repair
+  closes them, and CI lists the stage as open.
+* The top's hold slack at FF is 1.3 ps at sign-off (5.0 ps flat), since hold
+  cells are trimmed to the flow's 5 ps margin and the routed repair reads
+  hold up to 3.3 ps better than sign-off (run 021).
+* The routed repair's extraction spreads a long wire's coupling along it,
+  while sign-off's hangs it on the wire's far end, so the repair reads the
+  far row's long nets up to 48% faster. The repair keeps 37 ps of setup and
+  37% of slew in hand for it (run 021).
+* Two mutants of the top survive the sign-off draw: the execute arbiter's
+  pointer bit in one slice, which the own grant-order check catches, and the
+  pseudo-LRU reset, which no output can show (verification plan, section
+  8.2).
 * The SRAMs have the kit's typical-only views and empty layouts, so every
   figure through an SRAM is an estimate.
 * The sign-off drop analysis loads each slice's current at one node; the
   spread check stands beside it (runs/014).
-* The hand-off SPEF is one extraction for every corner, because the kit has
-  one rule set.
+* The hand-off SPEF is the layout flow's extraction, copied for every
+  corner, because the kit has one rule set. Sign-off extracts on its own.
+
+4 Changes since release 1.0
+===========================
+
+The changes are listed below with the runs that measured them.
+
+* Stage margins: the pre-tree allowances, repair moves and margins of run
+  017 are in the flow (top 170, 144 and 58 ps, slice 60, 46 and 0 ps), and
+  the margin check passes at both levels (run 020, run 023).
+* Hold cells are trimmed after hold repair to the smallest that keeps the
+  5 ps margin at both corners. The top's inputs kept 34.6 ps at FF in the
+  median in release 1.0, and hold cells fell from 6,106 to 2,681 on one tree
+  (run 020).
+* The routed repair reads its extraction back before reporting, and its
+  margins come from the measured difference to sign-off (run 021).
+* Both layer tables were refitted on layouts of the release flow, and the
+  top's global-route estimate no longer scales them by gcell crowding
+  (run 022).
+* The hand-off constraints are written per mode and corner with the
+  reference register resolved, and ``check-handoff-sdc`` shows that they
+  time the layout as the project's constraints do.
+* An own check of the arbiters' grant order (``make arbiter-order``) runs
+  in CI and fails on the surviving arbiter mutant.
+* The model check compares the layout path with the least slack once its
+  reconvergence credit is off, as the model has none.
+* CI builds the top on the slice's finished views, as sign-off does.
+
+5 Release 1.0
+=============
+
+Release 1.0 is the design, flow and layouts of commit ``1ebb76e`` (run
+019), with its release runs at commit ``51a8ec1``. The sign-off command
+passed at both levels (``make signoff`` 28 and 29 checks, ``signoff run
+--release`` 29 and 30), but two own checks failed: the RC correlation (the
+slice's M6 C 5.6% low, pre-route shares of 28 to 69%) and the stage margins
+(slice placement 85.0%, top 11.2%, 81.7% and 87.8%). Release 1.0 is
+therefore not signed off. Its setup and hold were +35.6 and +7.2 ps at the
+slice and +51.0 and +6.0 ps at the top.

@@ -457,6 +457,10 @@ top    all      29 of 30 (2 more proved equivalent)  85%   1,821
 top    control  19 of 20                             70%
 =====  =======  ===================================  ====  =========
 
+The sign-off runs of run 023 (``make signoff`` of release 1.1, the same RTL
+and testbench) gave the same counts, with the same two survivors at the
+top, in 1,164 s (slice) and 2,122 s (top).
+
 Before the cases of section 3.1 the same draws caught 29 of 30 and 19 of 20
 in the slice, and 27 of 30 and 17 of 20 at the top. The mutants that the new
 cases catch are listed below, each with the run that now fails on it. Each
