@@ -313,8 +313,9 @@ slack. It is measured by two scripts, which ``make check-margins LEVEL=...``
 runs once a level has been built and judged by sign-off:
 
 * ``scripts/stage_slacks.tcl`` times each endpoint in the ``4_place``,
-  ``5_cts`` and ``6_groute`` databases with the functional constraints at SS
-  and the stage's own parasitics (placement estimates with ideal clocks,
+  ``5_cts`` and ``6_groute`` databases with the stage's own flow constraints
+  at SS, scan_en held low as in the functional mode, and the stage's own
+  parasitics (placement estimates with ideal clocks,
   placement estimates with the built tree, and new global routes), and writes
   the worst slack of each endpoint.
 * ``scripts/check_margins.py`` takes the 2,000 worst endpoints of sign-off's
@@ -326,47 +327,48 @@ runs once a level has been built and judged by sign-off:
 5.2 Values
 ----------
 
-Each margin is the optimism of its stage at margin 0, at the 95th percentile
-of the 2,000 endpoints, less the 15 ps that the specification allows. The
-values are derived below for the slice, from run 012.
+Before the tree the flow constraints of each level raise the setup
+uncertainty by 10% of the tree's insertion delay at SS (229 ps in the slice,
+512 ps at the top), which stands for the derates on the part of the tree
+that launch and capture do not share. At the top each input's setup budget
+also carries the hold delay that every input gets (109 ps at SS), and in the
+slice the SRAMs' clock pins carry 95 ps more for the hold cells at their
+inputs. After placement setup repair keeps every threshold voltage and
+buffer, and the slice also sizes no cell down (``post_place_repair``).
 
-==============  ==========================  ===========================  ==========
-Stage           Optimism at margin 0        Derivation                   Margin
-                (95th percentile, run 012)
-==============  ==========================  ===========================  ==========
-placement       +123.4 ps                   see below                    195 ps
-clock tree      +76.0 ps                    76.0 - 15 = 61               62 ps
-global route    -13.8 ps                    below 15 ps                  0 ps
-==============  ==========================  ===========================  ==========
+Each margin is then the optimism of its stage, at the 95th percentile of the
+2,000 endpoints, less the 15 ps allowed, with room for the spread between
+builds of one flow. The values and the builds that set them are listed
+below.
 
-The placement margin could not be taken from the optimism at margin 0. With
-the fitted layer table the placed slack already starts above 110 ps, so a
-margin of 110 ps repaired nothing and left the 95th percentile at +76.5 ps.
-A margin of 175 ps left it at +25.4 ps, and 195 ps takes in that tail. The
-clock tree margin is set 1 ps above its difference.
+=============  ============  ===========  =============  ==============================================
+Level          Placement     Clock tree   Global route   Basis
+=============  ============  ===========  =============  ==============================================
+``rae_slice``  60 ps         46 ps        0 ps           run 017 (S7, S8) and run 020 (S1 to S3): 95th
+                                                         percentiles 35, 29 and -1 ps, builds moving
+                                                         up to 30 ps
+``rae``        170 ps        144 ps       58 ps          run 017 (T3, T5) and run 020 (T2, T5, T6); at
+                                                         80 and 60 ps the spine's register paths and
+                                                         the slices' outputs held only 82% and 85%,
+                                                         and above 170 ps the top did not route
+=============  ============  ===========  =============  ==============================================
 
-The top has no margins. After placement its estimate is 258 ps optimistic in
-the median (run 012). On the worst endpoint, ``axi_rdata[136]`` into
-``u_axi.r_data_q[136]``, the capture flop is clocked 78 ps before the mean
-arrival from which the port budgets count, and hold repair later adds two
-``HB4xp67`` delay cells (215 ps) on the input. Placement, with ideal clocks,
-sees neither. No margin has been set for the top.
+The top's global-route margin has no room: 75 ps passed the check but left
+14 pins over the slew limit at sign-off (run 020, build T6).
 
 5.3 Results
 -----------
 
-The margin check of run 013 gave the figures below, as the share of the
-2,000 worst endpoints within 15 ps.
+The margin check of run 023 (release 1.1) gave the figures below, as the
+share of the 2,000 worst endpoints within 15 ps.
 
 ============  =================================  =================================
-Stage         Slice                              Top (no margins)
+Stage         Slice                              Top
 ============  =================================  =================================
-placement     95.3% (margin 195 ps), pass        8.4% (95th percentile +309.4 ps)
-clock tree    99.9% (margin 62 ps), pass         79.3% (95th percentile +88.5 ps)
-global route  98.7% (margin 0), pass             95.3%, pass
+placement     96.7% (margin 60 ps), pass         96.2% (margin 170 ps), pass
+clock tree    99.7% (margin 46 ps), pass         98.5% (margin 144 ps), pass
+global route  99.2% (margin 0), pass             95.3% (margin 58 ps), pass
 ============  =================================  =================================
-
-The top's placement and clock tree items stand open in ``signoff/pending``.
 
 6 Stages and settings
 =====================
