@@ -470,28 +470,35 @@ M9 mesh                        n/a                        1.6 um                
 ``scan_enable_fanout``         24                         24                         flow
 **Placement**
 ``place_density``              0.66                       0.5                        flow
-``place_margin_ps``            195                        0                          measured
+``place_margin_ps``            60                         170                        measured
 **Clock tree**
 ``clock_max_skew``             30 ps                      30 ps                      flow
 ``repair_corners``             SS, FF                     SS, FF                     specification
 ``extra_port_buffers``         none                       ``scan_clk``               design
-``cts_margin_ps``              62                         0                          measured
+``cts_margin_ps``              46                         144                        measured
 hold margin (``cts.tcl``)      5 ps                       5 ps                       flow
 **Global routing**
-``groute_margin_ps``           0                          0                          measured
+``groute_margin_ps``           0                          58                         measured
 ``far_row_max_length_um``      n/a                        175 um                     floorplan
 **Repair of slew**
-``slew_margin_pct``            0                          15%                        measured
+``slew_margin_pct``            0                          25%                        measured
+``eco_slew_margin_pct``        0                          37%                        measured
 **Routed repair**
-``eco_setup_margin``           0                          0                          flow
+``eco_setup_margin``           0                          37 ps                      measured
 ``eco_hold_margin``            5 ps                       5 ps                       measured
 =============================  =========================  =========================  =============
 
-The measured values other than the stage margins come from run 012, as the
-settings files record:
+The measured values other than the stage margins come from runs 012, 018
+and 021, as the settings files record:
 
 * ``slew_margin_pct``: sign-off read 13 top pins up to 383 ps against the
-  320 ps limit at SS, where the routed repair saw 4.
+  320 ps limit at SS, where the routed repair saw 4 (run 012); 25% since
+  run 018.
+* ``eco_setup_margin`` and ``eco_slew_margin_pct``: the routed repair's
+  extraction spreads a long wire's coupling along it, while sign-off's hangs
+  it on the wire's far end. On the layout of run 019 the repair read setup up
+  to 36.9 ps better over the 2,000 worst endpoints and the slew of the far
+  row's slow nets 37% lower at the 95th percentile (run 021).
 * ``eco_hold_margin``: sign-off read a slice input 1.9 ps short at SS and
   three top inputs up to 1.3 ps short at FF, where the routed repair saw them
   met.
