@@ -226,21 +226,21 @@ picked other registers (for the top at SS in functional mode,
 extraction and the merged libraries of the technology set-up also gave other
 registers, the latter in scan shift mode only.
 
-The reference pins written for the layouts of run 019 are listed below. Each
+The reference pins written for the layouts of run 023 are listed below. Each
 equals the pin in the sign-off run's effective constraints.
 
 =============  =====  ======  ===============================================
 Level          Mode   Corner  Reference register
 =============  =====  ======  ===============================================
-``rae_slice``  both   SS      ``u_miss.check_line[10]``
-``rae_slice``  both   TT      ``u_iot.gen_chain[5].buffer_q[65]``
-``rae_slice``  both   FF      ``u_iot.gen_chain[2].buffer_q[299]``
-``rae``        func   SS      ``u_axi.aw_q[46]``
-``rae``        func   TT      ``u_axi.gen_fill[1].fill_data[9]``
-``rae``        func   FF      ``u_axi.rd_column_q[39]``
-``rae``        shift  SS      ``u_axi.aw_q[46]``
-``rae``        shift  TT      ``u_axi.rd_column_q[69]``
-``rae``        shift  FF      ``u_axi.gen_fill[4].fill_data[423]``
+``rae_slice``  both   SS      ``u_response_queue.gen_entry[3].gen_gated.value[112]``
+``rae_slice``  both   TT      ``inv_line_q[0]``
+``rae_slice``  both   FF      ``u_miss.u_tracker.line_address[8][7]``
+``rae``        func   SS      ``u_axi.rd_head_q[117]``
+``rae``        func   TT      ``u_merge.gen_stream[0].skid[2]``
+``rae``        func   FF      ``u_axi.gen_fill[5].fill_data[89]``
+``rae``        shift  SS      ``u_axi.wr_head_q[218]``
+``rae``        shift  TT      ``u_axi.wr_skid_q[607]``
+``rae``        shift  FF      ``u_dispatch.gen_entry[1].entry_q[199]``
 =============  =====  ======  ===============================================
 
 ``make check-handoff-sdc``, which ``make handoff`` runs before it writes the
@@ -257,7 +257,8 @@ each fails. Both targets need the final layouts and the sign-off runs of both
 levels, so they are not part of CI.
 
 The results of ``make handoff check-handoff-sdc-bad THREADS=4`` on the
-layouts and sign-off runs of run 019 are listed below. The 24 sessions of
+layouts and sign-off runs of run 019 are listed below. ``make handoff`` on
+the layouts of run 023 gave the same counts, all within 0.000 ps. The 24 sessions of
 ``make handoff`` ran four at a time, on one thread each, and took 5 min 51 s
 in all. ``make check-handoff-sdc-bad`` took 57 s.
 
