@@ -34,7 +34,7 @@ The verdicts of both levels are listed below. The own checks are those that
 Item                       Slice                             Top
 =========================  ================================  ================================
 ``make signoff``           SIGNOFF PASS, 28 checks           SIGNOFF PASS, 29 checks
-``signoff run --release``  RELEASE_SLICE                     RELEASE_TOP
+``signoff run --release``  SIGNOFF PASS, 29 checks           SIGNOFF PASS, 30 checks
 setup, hold (func)         +100.8 ps SS, +8.5 ps FF          +18.0 ps SS, +1.3 ps FF
 static IR drop             0.83% (sign-off)                  1.86% (sign-off); 1.04% and
                                                              1.11% spread

@@ -124,3 +124,30 @@ The layer tables were not fitted again on these layouts, since a fit
 changes the flow and needs another signing run. The CI-only check of the
 top's global-route stage slack reads -19.9 ps on this flow (listed in
 ``signoff/pending``); the routed repair closes it.
+
+5 After the run
+===============
+
+``make handoff`` wrote the views, the hand-off constraints of each mode and
+corner, and the manifest (46 lines, work tree clean at commit ``57173f4``,
+which differs from ``36d9a2e`` in records and documents only). Its
+constraint check passed on all 12 files, every port and group within
+0.000 ps. ``make correlation RUN=023`` wrote ``doc/correlation_tables.rst``,
+and the pictures in ``doc/pictures`` of the finished layouts are of this run.
+
+With the record of this run committed (commit ``57173f4``, which changes no
+input of the layouts), ``signoff run --release`` ran on both levels in the
+run's build folder, the slice with ``-j 4`` and the top with ``-j 8`` side by
+side, the top reading the slice's report of section 1. The verdict lines
+are in ``runs/reports/023_release.txt``.
+
+.. code-block:: text
+
+   SIGNOFF PASS rae_slice: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS rae: 30 passed; not applicable: frozen, antenna, rebuilt,
+   faults
+
+Both levels passed the release bars, the record check comparing the
+figures with ``runs/signoff.csv``. The slice's run took 60 minutes and the
+top's 67.
