@@ -149,5 +149,5 @@ are in ``runs/reports/023_release.txt``.
    faults
 
 Both levels passed the release bars, the record check comparing the
-figures with ``runs/signoff.csv``. The slice's run took 60 minutes and the
-top's 67.
+figures with ``runs/signoff.csv``. The slice's run took 62 minutes and the
+top's 65.
