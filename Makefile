@@ -32,6 +32,7 @@ NETLIST := $(OUT)/synth/$(LEVEL).v
 SLICE_ABSTRACT := $(BUILD_DIR)/rae_slice/$(SLICE_VIEWS)
 SLICE_LEF      := $(SLICE_ABSTRACT)/rae_slice.lef
 SLICE_LIB      := $(SLICE_ABSTRACT)/rae_slice_SS.lib
+SLICE_FILES    := $(SLICE_LEF) $(foreach corner,SS TT FF,$(SLICE_ABSTRACT)/rae_slice_$(corner).lib)
 
 export LEVEL BUILD_DIR TECH_DIR SDC_DIR PLATFORM_DIR NETLIST THREADS SLICE_LEF SLICE_LIB
 
@@ -55,11 +56,16 @@ endif
 # ------------------------------------------------------------------------------
 COMMON := flow/common.tcl flow/settings_$(LEVEL).tcl $(SDC_DIR)/$(LEVEL)_flow.sdc \
           $(SDC_DIR)/$(LEVEL)_func.sdc $(TECH_SS)
+# Every stage of the top reads the slice's abstract and timing views, so a
+# new view reruns the stages whose databases it can change.
+ifeq ($(LEVEL),rae)
+COMMON += $(SLICE_FILES)
+endif
 
 FLOORPLAN_IN := $(NETLIST) $(COMMON) \
                 flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/pins.tcl
 ifeq ($(LEVEL),rae)
-FLOORPLAN_IN += flow/pins_rae.tcl $(SLICE_LEF) $(SLICE_LIB)
+FLOORPLAN_IN += flow/pins_rae.tcl
 endif
 
 PDN_IN       := $(OUT)/1_floorplan.odb $(COMMON) flow/pdn.tcl flow/pdn_$(LEVEL).tcl $(if $(filter rae,$(LEVEL)),flow/bumps.tcl)
@@ -196,7 +202,7 @@ views-run:
 	done
 
 ifeq ($(LEVEL),rae)
-$(SLICE_LEF) $(SLICE_LIB) &: FORCE
+$(SLICE_FILES) &: FORCE
 	$(MAKE) --no-print-directory $(SLICE_VIEWS) LEVEL=rae_slice
 endif
 
