@@ -99,10 +99,15 @@ set extra_port_buffers    {scan_clk}
 # came within 15 ps after placement and 85 % after the tree (run 020, T3 and
 # T5). At 170, 144 and 58 ps build T2 passed at 95.7, 98.8 and 95.3 %.
 # Global routing at 75 ps passed at 96.5 % (T6), but its repair left 14 pins
-# over the slew limit at sign-off, so it stays at 58 ps with no room.
+# over the slew limit at sign-off, so it stayed at 58 ps with no room. On the
+# layer tables refitted on run 023, 58 ps read 94.95 % after global routing:
+# the optimistic ends are the AXI block's wide head, skid and fill registers
+# fed over long wires from the slices (the worst read 158 ps better at global
+# routing than at sign-off). 66 ps reads 96.3 % on that layout, and stays
+# below the 75 ps that broke slew.
 set place_margin_ps       170
 set cts_margin_ps         144
-set groute_margin_ps      58
+set groute_margin_ps      66
 
 # Setup repair after placement keeps every threshold voltage and buffer, but
 # may size cells down. Kept at their placed size, the loads of the far row's
