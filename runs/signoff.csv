@@ -1,30 +1,30 @@
 name,figure,value
 rae,bench_atomic_mops,1099.6
 rae,bench_hit_latency_cycles,11
-rae,cell_area_um2,9112.37
+rae,cell_area_um2,9122.85
 rae,core_area_um2,34132.1
 rae,die_area_um2,218059
 rae,excepted_endpoints,14216
 rae,exceptions,11
-rae,hold_slack_ns,0.001259
+rae,hold_slack_ns,0.00022
 rae,max_delays_ns,0.909
 rae,period_ns,0.909
-rae,power_mw,235.924
+rae,power_mw,238.624
 rae,setup_slack_ns,0
 rae,synth_cells,35846
 rae,timed_endpoints,53950
-rae,wire_length_um,1.8362e+06
+rae,wire_length_um,1.83078e+06
 rae_slice,bench_atomic_mops,1099.6
 rae_slice,bench_hit_latency_cycles,11
-rae_slice,cell_area_um2,9227.4
+rae_slice,cell_area_um2,9188.11
 rae_slice,core_area_um2,27264.8
 rae_slice,die_area_um2,28001.1
 rae_slice,excepted_endpoints,0
 rae_slice,exceptions,2
-rae_slice,hold_slack_ns,0.008525
+rae_slice,hold_slack_ns,0.003144
 rae_slice,period_ns,0.909
-rae_slice,power_mw,36.7183
-rae_slice,setup_slack_ns,0.100827
+rae_slice,power_mw,37.1478
+rae_slice,setup_slack_ns,0.095311
 rae_slice,synth_cells,48711
 rae_slice,timed_endpoints,62668
-rae_slice,wire_length_um,493544
+rae_slice,wire_length_um,483934
