@@ -8,33 +8,33 @@
 ---------
 
 Unit resistance and capacitance of each routing layer in the level's table are
-compared below with extraction of the final routed layout (run 023, commit
-57173f4).
+compared below with extraction of the final routed layout (run 024, commit
+3450253).
 
 =====  ================  ===========  =======  ===============  ===========  =======  =============
 Layer  R table (ohm/um)  R extracted  R error  C table (fF/um)  C extracted  C error  Share of wire
 =====  ================  ===========  =======  ===============  ===========  =======  =============
-M2     29.72             29.73        0.0%     0.1733           0.1746       -0.8%    13.2%
-M3     31.29             31.30        0.0%     0.1494           0.1478       +1.1%    25.0%
-M4     18.03             18.03        0.0%     0.1769           0.1752       +1.0%    22.1%
-M5     18.98             18.99        0.0%     0.1720           0.1735       -0.9%    24.9%
-M6     11.87             11.87        0.0%     0.1821           0.1855       -1.8%    14.8%
+M2     29.73             29.73        0.0%     0.1746           0.1740       +0.3%    13.4%
+M3     31.30             31.30        0.0%     0.1478           0.1484       -0.4%    25.5%
+M4     18.03             18.03        0.0%     0.1752           0.1764       -0.7%    22.6%
+M5     18.99             18.99        0.0%     0.1735           0.1746       -0.6%    25.0%
+M6     11.87             11.87        0.0%     0.1855           0.1834       +1.1%    13.5%
 =====  ================  ===========  =======  ===============  ===========  =======  =============
 
 The capacitance that placement and global routing estimate for the same layout
-is compared below with extraction, for the 6,287 nets longer than 20 um (run
-023, commit 57173f4). The error is the estimate less the extracted value, in
+is compared below with extraction, for the 6,423 nets longer than 20 um (run
+024, commit 3450253). The error is the estimate less the extracted value, in
 percent of the extracted value.
 
 ==============  ======  =====  ==========  ==============  ======  ======  ======  ======
 Stage           Kind    Nets   Within 15%  5th percentile  25th    Median  75th    95th
 ==============  ======  =====  ==========  ==============  ======  ======  ======  ======
-placement       all     6,287  60.5%       -24.6%          -13.8%  -4.1%   +8.9%   +30.8%
-                signal  5,719  60.8%       -25.0%          -14.9%  -5.9%   +5.9%   +30.7%
-                clock   568    57.7%       -2.8%           +6.2%   +12.7%  +19.6%  +31.1%
-global routing  all     6,287  63.1%       -12.7%          -0.9%   +8.4%   +19.3%  +37.1%
-                signal  5,719  68.5%       -13.1%          -1.9%   +6.7%   +16.2%  +35.2%
-                clock   568    8.5%        +13.1%          +20.2%  +25.5%  +32.3%  +41.5%
+placement       all     6,423  60.0%       -24.9%          -13.9%  -3.7%   +9.6%   +31.7%
+                signal  5,793  61.5%       -25.2%          -15.0%  -5.6%   +6.0%   +31.3%
+                clock   630    46.8%       -0.2%           +9.8%   +15.6%  +21.5%  +33.2%
+global routing  all     6,423  64.4%       -12.1%          -0.8%   +7.9%   +19.2%  +36.6%
+                signal  5,793  70.8%       -12.9%          -1.8%   +6.3%   +15.5%  +34.6%
+                clock   630    6.0%        +13.7%          +22.3%  +27.0%  +32.6%  +39.8%
 ==============  ======  =====  ==========  ==============  ======  ======  ======  ======
 
 The distribution of the error over the estimated nets longer than 20 um is
@@ -43,55 +43,55 @@ given below, as the share of nets in each band of error.
 ==============  ======  ===========  ==========  =========  ==========  ===========  ======
 Stage           < -30%  -30 to -15%  -15 to -5%  -5 to +5%  +5 to +15%  +15 to +30%  > +30%
 ==============  ======  ===========  ==========  =========  ==========  ===========  ======
-placement       0.7%    21.8%        25.2%       20.9%      14.4%       11.6%        5.4%
-global routing  0.0%    3.4%         12.5%       24.6%      26.0%       22.9%        10.6%
+placement       0.6%    22.0%        24.2%       20.8%      15.0%       11.7%        5.6%
+global routing  0.0%    2.9%         12.7%       25.5%      26.2%       22.4%        10.3%
 ==============  ======  ===========  ==========  =========  ==========  ===========  ======
 
 The stage margins are judged below on the 2,000 worst sign-off endpoints at
 SS, by the share whose stage slack less the margin exceeds the sign-off slack
-by at most 15 ps (run 023, commit 57173f4).
+by at most 15 ps (run 024, commit 3450253).
 
 ==============  ===========  ============  ====================  ====================  =======
 Stage           Margin (ps)  Within 15 ps  Median optimism (ps)  95th percentile (ps)  Verdict
 ==============  ===========  ============  ====================  ====================  =======
-placement       60           96.7%         -49.1                 -5.9                  PASS
-clock tree      46           99.7%         -46.6                 -24.6                 PASS
-global routing  0            99.2%         -22.8                 -1.5                  PASS
+placement       80           98.2%         -85.1                 -25.4                 PASS
+clock tree      46           98.8%         -45.8                 -19.4                 PASS
+global routing  0            97.3%         -21.1                 +6.0                  PASS
 ==============  ===========  ============  ====================  ====================  =======
 
 2.2 Top
 -------
 
 Unit resistance and capacitance of each routing layer in the level's table are
-compared below with extraction of the final routed layout (run 023, commit
-57173f4).
+compared below with extraction of the final routed layout (run 024, commit
+3450253).
 
 =====  ================  ===========  =======  ===============  ===========  =======  =============
 Layer  R table (ohm/um)  R extracted  R error  C table (fF/um)  C extracted  C error  Share of wire
 =====  ================  ===========  =======  ===============  ===========  =======  =============
-M2     29.71             29.71        0.0%     0.1959           0.1981       -1.1%    13.7%
-M3     31.28             31.28        0.0%     0.1456           0.1476       -1.3%    9.1%
-M4     18.03             18.03        0.0%     0.2148           0.2215       -3.0%    21.2%
-M5     18.99             18.98        0.0%     0.1576           0.1709       -7.8%    7.7%
-M6     11.87             11.88        0.0%     0.2353           0.2445       -3.8%    17.2%
-M7     12.51             12.51        0.0%     0.1589           0.1591       -0.1%    31.0%
+M2     29.71             29.71        0.0%     0.1981           0.1983       -0.1%    14.0%
+M3     31.28             31.28        0.0%     0.1476           0.1481       -0.3%    9.0%
+M4     18.03             18.03        0.0%     0.2215           0.2201       +0.7%    21.4%
+M5     18.98             18.98        0.0%     0.1709           0.1700       +0.5%    7.6%
+M6     11.88             11.87        0.0%     0.2445           0.2418       +1.1%    17.0%
+M7     12.51             12.51        0.0%     0.1591           0.1586       +0.3%    31.0%
 =====  ================  ===========  =======  ===============  ===========  =======  =============
 
 The capacitance that placement and global routing estimate for the same layout
-is compared below with extraction, for the 20,363 nets longer than 20 um (run
-023, commit 57173f4). The error is the estimate less the extracted value, in
-percent of the extracted value. The placement estimate lacks 49 of the nets,
+is compared below with extraction, for the 20,456 nets longer than 20 um (run
+024, commit 3450253). The error is the estimate less the extracted value, in
+percent of the extracted value. The placement estimate lacks 50 of the nets,
 which count as outside 15% and are left out of the percentiles.
 
 ==============  ======  ======  ==========  ==============  ======  ======  ======  ======
 Stage           Kind    Nets    Within 15%  5th percentile  25th    Median  75th    95th
 ==============  ======  ======  ==========  ==============  ======  ======  ======  ======
-placement       all     20,314  51.8%       -34.8%          -16.6%  -9.8%   +4.7%   +36.6%
-                signal  19,519  52.4%       -35.4%          -16.9%  -10.3%  +1.4%   +35.5%
-                clock   795     40.6%       +2.5%           +10.4%  +18.2%  +27.9%  +43.3%
-global routing  all     20,363  64.3%       -18.5%          -10.8%  -4.3%   +13.7%  +43.8%
-                signal  19,568  66.4%       -18.6%          -11.1%  -4.9%   +9.4%   +41.8%
-                clock   795     12.2%       +11.2%          +20.6%  +29.8%  +39.4%  +55.5%
+placement       all     20,406  60.1%       -30.4%          -13.1%  -6.1%   +7.7%   +41.7%
+                signal  19,731  61.2%       -30.8%          -13.4%  -6.6%   +5.2%   +41.3%
+                clock   675     30.8%       +0.8%           +13.0%  +20.4%  +29.5%  +46.5%
+global routing  all     20,456  65.1%       -17.7%          -8.7%   -0.9%   +16.2%  +46.9%
+                signal  19,781  66.8%       -17.8%          -9.0%   -1.5%   +13.4%  +45.0%
+                clock   675     14.7%       +7.7%           +21.3%  +30.9%  +42.2%  +60.1%
 ==============  ======  ======  ==========  ==============  ======  ======  ======  ======
 
 The distribution of the error over the estimated nets longer than 20 um is
@@ -100,18 +100,18 @@ given below, as the share of nets in each band of error.
 ==============  ======  ===========  ==========  =========  ==========  ===========  ======
 Stage           < -30%  -30 to -15%  -15 to -5%  -5 to +5%  +5 to +15%  +15 to +30%  > +30%
 ==============  ======  ===========  ==========  =========  ==========  ===========  ======
-placement       6.9%    23.6%        33.0%       11.8%      7.2%        10.4%        7.2%
-global routing  1.8%    9.8%         36.0%       20.5%      7.8%        12.8%        11.3%
+placement       5.1%    14.7%        34.0%       18.8%      7.4%        10.7%        9.2%
+global routing  1.8%    7.2%         28.2%       26.0%      10.9%       13.5%        12.4%
 ==============  ======  ===========  ==========  =========  ==========  ===========  ======
 
 The stage margins are judged below on the 2,000 worst sign-off endpoints at
 SS, by the share whose stage slack less the margin exceeds the sign-off slack
-by at most 15 ps (run 023, commit 57173f4).
+by at most 15 ps (run 024, commit 3450253).
 
 ==============  ===========  ============  ====================  ====================  =======
 Stage           Margin (ps)  Within 15 ps  Median optimism (ps)  95th percentile (ps)  Verdict
 ==============  ===========  ============  ====================  ====================  =======
-placement       170          96.2%         -81.8                 +4.2                  PASS
-clock tree      144          98.5%         -140.9                -46.1                 PASS
-global routing  58           95.3%         -53.3                 +13.6                 PASS
+placement       170          98.3%         -83.2                 -14.7                 PASS
+clock tree      144          98.8%         -130.7                -39.9                 PASS
+global routing  66           95.5%         -78.9                 +13.4                 PASS
 ==============  ===========  ============  ====================  ====================  =======

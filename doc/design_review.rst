@@ -286,9 +286,10 @@ C9    The model check compared the reset's      low       Paths from an input po
 5 Findings of release 1.1
 =========================
 
-The work on the layouts of release 1.0 showed the faults below. Each was
-fixed at its cause where the flow allows, and the layouts of run 023 carry
-the fixes.
+The work on the layouts of release 1.0 and on those of run 023 showed the
+faults below. Each was fixed at its cause where the flow allows: the layouts
+of run 023 carry the fixes of D1 to D10, and those of run 024 carry all of
+them.
 
 The findings and the runs that cover them are listed below.
 
@@ -344,4 +345,22 @@ D10   The execute slot arbiter's pointer-bit    low       An own check binds a g
       mutant survives the sign-off draw,                  into every arbiter and fails on that      arbiter-order-bad in CI
       because the bench cannot look inside the            mutant.
       design.
+
+D11   The layer tables of run 023 came from     medium    Both tables were refitted on the          runs/024; make check-rc, run
+      the layouts of run 022, built without               layouts of run 023. The next two builds   024
+      the stage margins and hold trimming, so             read every layer within 1.2% of the new
+      the top's M5 C read 7.8% low on the                 fit.
+      signing layouts.
+
+D12   The top's stages after the floorplan      medium    Every stage of the top holds the slice's  runs/024 (build T1 reran every
+      kept their databases when only the                  abstract and its three timing views       stage on the new views)
+      slice's timing views changed, since the             among its inputs.
+      floorplan alone held them among its
+      inputs and its database came out the
+      same.
+
+D13   On the refitted tables the slice's        medium    The slice's placement margin rose from    runs/024; make check-margins,
+      placement margin and the top's global-              60 to 80 ps and the top's global-route    run 024
+      route margin held 94.95% of the                     margin from 58 to 66 ps, from the
+      endpoints within 15 ps, against 95%.                measured 95th percentiles.
 ====  ========================================  ========  ========================================  ==============================

@@ -344,30 +344,37 @@ below.
 =============  ============  ===========  =============  ==============================================
 Level          Placement     Clock tree   Global route   Basis
 =============  ============  ===========  =============  ==============================================
-``rae_slice``  60 ps         46 ps        0 ps           run 017 (S7, S8) and run 020 (S1 to S3): 95th
+``rae_slice``  80 ps         46 ps        0 ps           run 017 (S7, S8) and run 020 (S1 to S3): 95th
                                                          percentiles 35, 29 and -1 ps, builds moving
-                                                         up to 30 ps
-``rae``        170 ps        144 ps       58 ps          run 017 (T3, T5) and run 020 (T2, T5, T6); at
+                                                         up to 30 ps; placement raised from 60 ps in
+                                                         run 024, where build T1 read 76.4 ps
+``rae``        170 ps        144 ps       66 ps          run 017 (T3, T5) and run 020 (T2, T5, T6); at
                                                          80 and 60 ps the spine's register paths and
                                                          the slices' outputs held only 82% and 85%,
-                                                         and above 170 ps the top did not route
+                                                         and above 170 ps the top did not route;
+                                                         global route raised from 58 ps in run 024,
+                                                         where build T1 read 74.0 ps
 =============  ============  ===========  =============  ==============================================
 
-The top's global-route margin has no room: 75 ps passed the check but left
-14 pins over the slew limit at sign-off (run 020, build T6).
+The top's global-route margin has little room: 75 ps passed the check but
+left 14 pins over the slew limit at sign-off (run 020, build T6). The
+slice's optimistic ends at placement are clock-gate enables and output
+ports, timed against an ideal clock that reaches the gates earlier once the
+tree is built; the top's at global routing are the AXI block's wide head,
+skid and fill registers, fed over long wires from the slices (run 024).
 
 5.3 Results
 -----------
 
-The margin check of run 023 (release 1.1) gave the figures below, as the
+The margin check of run 024 (release 1.1) gave the figures below, as the
 share of the 2,000 worst endpoints within 15 ps.
 
 ============  =================================  =================================
 Stage         Slice                              Top
 ============  =================================  =================================
-placement     96.7% (margin 60 ps), pass         96.2% (margin 170 ps), pass
-clock tree    99.7% (margin 46 ps), pass         98.5% (margin 144 ps), pass
-global route  99.2% (margin 0), pass             95.3% (margin 58 ps), pass
+placement     98.2% (margin 80 ps), pass         98.3% (margin 170 ps), pass
+clock tree    98.8% (margin 46 ps), pass         98.8% (margin 144 ps), pass
+global route  97.3% (margin 0), pass             95.5% (margin 66 ps), pass
 ============  =================================  =================================
 
 6 Stages and settings
@@ -470,7 +477,7 @@ M9 mesh                        n/a                        1.6 um                
 ``scan_enable_fanout``         24                         24                         flow
 **Placement**
 ``place_density``              0.66                       0.5                        flow
-``place_margin_ps``            60                         170                        measured
+``place_margin_ps``            80                         170                        measured
 **Clock tree**
 ``clock_max_skew``             30 ps                      30 ps                      flow
 ``repair_corners``             SS, FF                     SS, FF                     specification
@@ -478,7 +485,7 @@ M9 mesh                        n/a                        1.6 um                
 ``cts_margin_ps``              46                         144                        measured
 hold margin (``cts.tcl``)      5 ps                       5 ps                       flow
 **Global routing**
-``groute_margin_ps``           0                          58                         measured
+``groute_margin_ps``           0                          66                         measured
 ``far_row_max_length_um``      n/a                        175 um                     floorplan
 **Repair of slew**
 ``slew_margin_pct``            0                          25%                        measured

@@ -23,9 +23,9 @@ Figures through an SRAM rest on the kit's typical-only SRAM views and are
 estimates.
 
 One ``make signoff`` from a clean checkout gave SIGNOFF PASS for the slice
-and for the top (run 023, release 1.1), but the design is not signed off,
-because one of the project's own checks (RC correlation) failed on those
-layouts. The README's status section lists it.
+and for the top (run 024, release 1.1), but the design is not signed off,
+because one of the project's own checks (RC correlation, on its pre-route
+share) failed on those layouts. The README's status section lists it.
 
 2 Views
 =======
@@ -226,21 +226,20 @@ picked other registers (for the top at SS in functional mode,
 extraction and the merged libraries of the technology set-up also gave other
 registers, the latter in scan shift mode only.
 
-The reference pins written for the layouts of run 023 are listed below. Each
+The reference pins written for the layouts of run 024 are listed below. Each
 equals the pin in the sign-off run's effective constraints.
 
 =============  =====  ======  ===============================================
 Level          Mode   Corner  Reference register
 =============  =====  ======  ===============================================
-``rae_slice``  both   SS      ``u_response_queue.gen_entry[3].gen_gated.value[112]``
-``rae_slice``  both   TT      ``inv_line_q[0]``
-``rae_slice``  both   FF      ``u_miss.u_tracker.line_address[8][7]``
-``rae``        func   SS      ``u_axi.rd_head_q[117]``
-``rae``        func   TT      ``u_merge.gen_stream[0].skid[2]``
-``rae``        func   FF      ``u_axi.gen_fill[5].fill_data[89]``
-``rae``        shift  SS      ``u_axi.wr_head_q[218]``
-``rae``        shift  TT      ``u_axi.wr_skid_q[607]``
-``rae``        shift  FF      ``u_dispatch.gen_entry[1].entry_q[199]``
+``rae_slice``  both   SS      ``u_input_queue.count[1]``
+``rae_slice``  both   TT      ``u_pipe.w_line_address[37]``
+``rae_slice``  both   FF      ``u_iot.gen_entry[0].compare_q[53]``
+``rae``        both   SS      ``u_dispatch.gen_entry[5].entry_q[224]``
+``rae``        func   TT      ``u_axi.ar_skid_q[34]``
+``rae``        func   FF      ``u_axi.gen_fill[5].fill_data[77]``
+``rae``        shift  TT      ``u_axi.w_skid_q[48]``
+``rae``        shift  FF      ``u_axi.gen_fill[3].fill_data[324]``
 =============  =====  ======  ===============================================
 
 ``make check-handoff-sdc``, which ``make handoff`` runs before it writes the
@@ -258,7 +257,7 @@ levels, so they are not part of CI.
 
 The results of ``make handoff check-handoff-sdc-bad THREADS=4`` on the
 layouts and sign-off runs of run 019 are listed below. ``make handoff`` on
-the layouts of run 023 gave the same counts, all within 0.000 ps. The 24 sessions of
+the layouts of runs 023 and 024 gave the same counts, all within 0.000 ps. The 24 sessions of
 ``make handoff`` ran four at a time, on one thread each, and took 5 min 51 s
 in all. ``make check-handoff-sdc-bad`` took 57 s.
 
@@ -279,19 +278,19 @@ Each level's Liberty view is a timing model written from its routed layout
 and extracted parasitics, with the functional constraints. The top's own
 sign-off times each slice through the slice's view, and the flat timing of
 the top times the slices with their own cells and wires. Sign-off and flat
-timing of run 023 gave the figures below.
+timing of run 024 gave the figures below.
 
 ==============================  ==========================================================
-Figure                          Value (run 023)
+Figure                          Value (run 024)
 ==============================  ==========================================================
-top setup, func                 +18.0 ps SS, +160.3 ps TT, +218.3 ps FF
+top setup, func                 +46.4 ps SS, +184.9 ps TT, +232.5 ps FF
 top setup, shift                0 ps at every corner (the lockup latches borrow)
-top hold                        +15.4 ps SS, +9.8 ps TT, +1.3 ps FF
+top hold                        +12.8 ps SS, +8.4 ps TT, +0.2 ps FF
 top electrical                  13 of 13 items at every corner
-slice setup and hold            +100.8 ps setup (SS), +8.5 ps hold (FF)
-slice clock latency and skew    230 ps and 24.2 ps (SS)
-flat timing, func               +44.7 ps setup (SS), +15.8 ps hold (SS), +5.0 ps hold (FF)
-slice view against flat         within 5.0 ps through slice pins in func mode (5.9 ps in
+slice setup and hold            +95.3 ps setup (SS), +3.1 ps hold (FF)
+slice clock latency and skew    231 ps and 28.3 ps (SS)
+flat timing, func               +50.7 ps setup (SS), +12.5 ps hold (SS), +5.2 ps hold (FF)
+slice view against flat         within 5.0 ps through slice pins in func mode (4.3 ps in
                                 shift mode at FF, with 2.1 ns of slack)
 ==============================  ==========================================================
 
@@ -431,17 +430,17 @@ a capture mode's timing and fault coverage have not been checked.
 
 The unit has one supply, VDD at 0.63 V at SS, and ground VSS. Power is
 taken at SS with the activity of the testbench's workload run, which offers
-a request every cycle (1,099.6 M requests a second, run 023). The figures
+a request every cycle (1,099.6 M requests a second, run 024). The figures
 are listed below.
 
 =============================  ==========  ==============================================
 Item                           Power       Source
 =============================  ==========  ==============================================
-one slice                      36.7 mW     run 023
-six slices                     220.3 mW    6 x 36.72 mW
-whole unit                     235.9 mW    run 023, with each slice at its own run's power
-top's own logic                15.6 mW     235.9 - 220.3 mW
-supply current at 0.63 V       374 mA      235.9 mW / 0.63 V
+one slice                      37.1 mW     run 024
+six slices                     222.9 mW    6 x 37.15 mW
+whole unit                     238.6 mW    run 024, with each slice at its own run's power
+top's own logic                15.7 mW     238.6 - 222.9 mW
+supply current at 0.63 V       379 mA      238.6 mW / 0.63 V
 =============================  ==========  ==============================================
 
 8.2 Supply grid and bumps

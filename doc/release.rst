@@ -14,18 +14,24 @@ release is 1.1.
 1 Release 1.1
 =============
 
-Release 1.1 is the design, flow and layouts of commit ``36d9a2e``. Its
-layouts were built from a clean checkout by one ``make signoff`` (run 023).
-The release runs were made on them at commit ``57173f4``, which adds the
-record of that run's figures (``runs/signoff.csv``) and removes the stage
-margin row from ``signoff/pending``, and ``make handoff`` and ``make
-correlation RUN=023`` ran on the same layouts. The RTL is that of release
-1.0.
+Release 1.1 is the design, flow and layouts of commit ``d0a1b98``. Its
+layouts were built from a clean checkout by one ``make signoff`` (run 024).
+The release runs were made on them at commit ``3450253``, which adds the
+record of that run's figures (``runs/signoff.csv``) and updates the RC row
+of ``signoff/pending``, and ``make handoff`` and ``make correlation
+RUN=024`` ran on the same layouts. The RTL is that of release 1.0.
+
+A first signing run of release 1.1 (run 023, commit ``36d9a2e``) passed the
+sign-off command at both levels, but its RC check read the top's M5
+capacitance 7.8% below extraction, since the layer tables came from the
+layouts of an earlier flow. The tables were refitted on run 023's layouts,
+the two stage margins that the next build read just under 95% were raised,
+and release 1.1 was signed again from a clean checkout (run 024).
 
 Release 1.1 is not signed off. The specification counts a design as signed
 off when one ``make signoff`` gives SIGNOFF PASS at every level and every own
 check passes. The sign-off command passed at both levels, and every own
-check passed except the RC correlation (section 3).
+check passed except the pre-route share of the RC correlation (section 3).
 
 The verdicts of both levels are listed below. The own checks are those that
 ``make signoff`` runs beside the sign-off command.
@@ -35,15 +41,15 @@ Item                       Slice                             Top
 =========================  ================================  ================================
 ``make signoff``           SIGNOFF PASS, 28 checks           SIGNOFF PASS, 29 checks
 ``signoff run --release``  SIGNOFF PASS, 29 checks           SIGNOFF PASS, 30 checks
-setup, hold (func)         +100.8 ps SS, +8.5 ps FF          +18.0 ps SS, +1.3 ps FF
-static IR drop             0.83% (sign-off)                  1.86% (sign-off); 1.04% and
+setup, hold (func)         +95.3 ps SS, +3.1 ps FF           +46.4 ps SS, +0.2 ps FF
+static IR drop             0.56% (sign-off)                  1.88% (sign-off); 1.04% and
                                                              1.11% spread
-power                      36.7 mW                           235.9 mW for the unit
+power                      37.1 mW                           238.6 mW for the unit
 own checks passed          floorplan, SLVT, scan shift,      the same, the spread IR check
-                           four-state reset, flat timing,    (1.87% with the slice's own
-                           timing model, stage margins       drop, against 3%)
-own checks open            RC (pre-route share)              RC (M5 C -7.8%, pre-route
-                                                             share)
+                           four-state reset, flat timing,    (1.60% with the slice's own
+                           timing model, stage margins,      drop, against 3%)
+                           RC per layer (within 1.1%)
+own checks open            RC (pre-route share)              RC (pre-route share)
 =========================  ================================  ================================
 
 2 Hand-off contents
@@ -86,27 +92,27 @@ filler, tap and decap instances and no supply pins.
 The items below are known and stay open. Each stands in ``signoff/pending``
 or in the verification plan with its figure and cause.
 
-* RC correlation: the top's M5 capacitance in the layer table is 7.8% below
-  extraction (limit 5%), because the table was fitted on layouts of a flow
-  without the stage margins and hold trimming; every other layer is within
-  3.8%. Successive fits move by 2 to 4.6% with each layout's packing
-  (run 022). Pre-route capacitance lies within 15% of extraction for 52 to
-  64% of the nets over 20 um against 95%, because coupling is most of a
-  net's capacitance (runs/015, run 023).
-* The top's global-route stage reads -19.9 ps under the flow constraints on
-  clock-gate enables fed from a slice's ``req_ready``. The routed repair
-  closes them, and CI lists the stage as open.
-* The top's hold slack at FF is 1.3 ps at sign-off (5.0 ps flat), since hold
-  cells are trimmed to the flow's 5 ps margin and the routed repair reads
-  hold up to 3.3 ps better than sign-off (run 021).
+* RC correlation, pre-route share: pre-route capacitance lies within 15% of
+  extraction for 60.0 to 65.1% of the nets over 20 um against 95%, because
+  coupling is most of a net's capacitance and no per-layer table follows it
+  (runs/015, run 024); the tree's nets read 27 to 31% high after global
+  routing (run 022). Per-layer R and C are within 1.1% on every layer.
+* The top's hold slack at FF is 0.2 ps at sign-off, on a scan data path in
+  the dispatcher (5.2 ps in the flow's flat timing), since hold cells are
+  trimmed to the flow's 5 ps margin and the routed repair reads hold on its
+  own extraction (run 021, run 024). The slice's is 3.1 ps.
+* The top's global-route margin check passes at 95.5% against 95%, and its
+  margin cannot rise far: 75 ps broke slew in run 020.
 * The routed repair's extraction spreads a long wire's coupling along it,
   while sign-off's hangs it on the wire's far end, so the repair reads the
   far row's long nets up to 48% faster. The repair keeps 37 ps of setup and
   37% of slew in hand for it (run 021).
 * Two mutants of the top survive the sign-off draw: the execute arbiter's
   pointer bit in one slice, which the own grant-order check catches, and the
-  pseudo-LRU reset, which no output can show (verification plan, section
-  8.2).
+  pseudo-LRU reset, which no output can show. In the make signoff call of
+  run 024 one mutant of the slice, proved equivalent in run 023 and in the
+  release run, was left unproved under the proof's CPU limit and counted as
+  a survivor (verification plan, section 8.2).
 * The SRAMs have the kit's typical-only views and empty layouts, so every
   figure through an SRAM is an estimate.
 * The sign-off drop analysis loads each slice's current at one node; the
@@ -120,17 +126,20 @@ or in the verification plan with its figure and cause.
 The changes are listed below with the runs that measured them.
 
 * Stage margins: the pre-tree allowances, repair moves and margins of run
-  017 are in the flow (top 170, 144 and 58 ps, slice 60, 46 and 0 ps), and
-  the margin check passes at both levels (run 020, run 023).
+  017 are in the flow (top 170, 144 and 66 ps, slice 80, 46 and 0 ps), and
+  the margin check passes at both levels (runs 020 and 024).
 * Hold cells are trimmed after hold repair to the smallest that keeps the
   5 ps margin at both corners. The top's inputs kept 34.6 ps at FF in the
   median in release 1.0, and hold cells fell from 6,106 to 2,681 on one tree
   (run 020).
 * The routed repair reads its extraction back before reporting, and its
   margins come from the measured difference to sign-off (run 021).
-* Both layer tables were refitted on layouts of the release flow, and the
-  top's global-route estimate no longer scales them by gcell crowding
-  (run 022).
+* Both layer tables were refitted on layouts of the release flow, twice
+  (runs 022 and 024); the last fit and the layouts built on it agree within
+  1.2% on every layer. The top's global-route estimate no longer scales
+  them by gcell crowding (run 022).
+* Every stage of the top reruns when the slice's abstract or timing views
+  change (run 024).
 * The hand-off constraints are written per mode and corner with the
   reference register resolved, and ``check-handoff-sdc`` shows that they
   time the layout as the project's constraints do.

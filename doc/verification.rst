@@ -457,9 +457,16 @@ top    all      29 of 30 (2 more proved equivalent)  85%   1,821
 top    control  19 of 20                             70%
 =====  =======  ===================================  ====  =========
 
-The sign-off runs of run 023 (``make signoff`` of release 1.1, the same RTL
-and testbench) gave the same counts, with the same two survivors at the
-top, in 1,164 s (slice) and 2,122 s (top).
+The sign-off runs of run 023 (the first ``make signoff`` of release 1.1, the
+same RTL and testbench) gave the same counts, with the same two survivors at
+the top, in 1,164 s (slice) and 2,122 s (top). Those of run 024 gave the
+same at the top, and 29 of 30 in the slice's full draw: its mutant 20
+(``rtl/rae_pipe.sv`` line 315, ``set_valid_q`` stuck at 0), which run 023
+proved equivalent in 15.2 s, left an empty proof log under the command's
+20 s CPU limit while other runs loaded the machine, and so counts as a
+survivor there. The release run of the same layouts proved it equivalent
+again and caught 30 of 30, as in run 023. An equivalent mutant changes no
+output, so no case was added; it is listed with the survivors below.
 
 Before the cases of section 3.1 the same draws caught 29 of 30 and 19 of 20
 in the slice, and 27 of 30 and 17 of 20 at the top. The mutants that the new
@@ -508,6 +515,12 @@ top    pseudo-LRU bits of set 2 of slice 1 kept      no output can show it. The 
                                                      bit of its pair, so the four installs write all
                                                      three bits before the first read. The proof of
                                                      the check did not finish in its time.
+slice  ``set_valid_q`` stuck at 0 in the valid-bit   the sign-off command proved it equivalent to the
+       update (``rtl/rae_pipe.sv`` line 315), the    design in run 023 (15.2 s) and in the release
+       make signoff call of run 024 only             run of run 024; in the make signoff call of run
+                                                     024 the same proof left no result under its 20 s
+                                                     CPU limit. An equivalent mutant changes no
+                                                     output, so no test can catch it.
 =====  ============================================  ==================================================
 
 8.3 Coverage
