@@ -258,3 +258,4 @@ include scan.mk
 include signoff.mk
 include flat.mk
 include handoff.mk
+include eco.mk

@@ -195,11 +195,14 @@ A configuration request (CONFIG_WRITE or CONFIG_READ) names a register by the
 low eight bits of its address field. It is a barrier. The dispatcher stops
 accepting requests, waits until every request that it has sent to a slice has
 been answered and every slice is idle (no request, operation, install,
-queued write-through or outstanding write), and then performs the access. The
-response carries status OK, the opcode, QPN and PSN of the request, and the
-register's value after the access. The response of a configuration request
-therefore follows every response of the requests accepted before it, and every
-host write of those requests has received its write response.
+queued write-through or outstanding write), and then performs the access. From
+revision 1.2 it also waits until the merger holds no response, so that every
+response of the requests accepted before the configuration request has been
+taken on the response port. The response carries status OK, the opcode, QPN
+and PSN of the request, and the register's value after the access. The
+response of a configuration request therefore follows every response of the
+requests accepted before it, and every host write of those requests has
+received its write response.
 
 Because ``req_ready`` is registered, the unit accepts at most one further
 request in the cycle after it accepts a configuration request, and then holds
@@ -211,23 +214,61 @@ request are ignored.
 
 The registers are listed below. Undefined bits read as zero and ignore writes.
 
-======  ==========  ========  =====================================================  ========
-Offset  Name        Bits      Function                                               Reset
-======  ==========  ========  =====================================================  ========
-0x00    AXI_ATTR    3:0       AxCACHE of every AR and AW                             0x2
-                    6:4       AxPROT of every AR and AW                              0x0
-                    11:8      AxQOS of every AR and AW                               0x0
-0x08    CONTROL     0         replay enable                                          1
-                    1         flush: writing 1 clears every cache valid bit of       0
-                              every slice; always reads 0
-0x10    STATUS      0         write error: a write response other than OKAY          0
-                              arrived; sticky, write 1 to clear
-                    1         read error: a read response other than OKAY            0
-                              arrived; sticky, write 1 to clear
-======  ==========  ========  =====================================================  ========
+======  ===========  ========  =====================================================  ========
+Offset  Name         Bits      Function                                               Reset
+======  ===========  ========  =====================================================  ========
+0x00    AXI_ATTR     3:0       AxCACHE of every AR and AW                             0x2
+                     6:4       AxPROT of every AR and AW                              0x0
+                     11:8      AxQOS of every AR and AW                               0x0
+0x08    CONTROL      0         replay enable                                          1
+                     1         flush: writing 1 clears every cache valid bit of       0
+                               every slice; always reads 0
+0x10    STATUS       0         write error: a write response other than OKAY          0
+                               arrived; sticky, write 1 to clear
+                     1         read error: a read response other than OKAY            0
+                               arrived; sticky, write 1 to clear
+0x18    ERROR_COUNT  15:0      responses with status REPLAY_MISS; saturating;         0
+                               any write clears bits 31:0 (revision 1.2)
+                     31:16     responses with status MEMORY_ERROR; saturating         0
+======  ===========  ========  =====================================================  ========
 
 A flush invalidates cached lines only. It keeps the replay table, and every
 later operation reads its line from host memory again.
+
+5.1 Error counts
+----------------
+
+ERROR_COUNT exists from revision 1.2. Each field counts the responses with its
+status that are taken on the response port, at the rising edge of ``clk``
+where ``rsp_valid`` and ``rsp_ready`` are both high. Responses with any other
+status are not counted, including REQUEST_ERROR and every configuration
+response. A field that reads 0xFFFF stays at 0xFFFF until it is cleared.
+A CONFIG_WRITE to 0x18 sets both fields to zero whatever its data, and
+its response carries the value after the clear. Bits 63:32 read zero.
+
+Because the barrier lets every earlier response leave first, a CONFIG_READ of
+0x18 returns exactly the counted responses of the requests that were accepted
+before it and after the last clear or reset, and a clear removes exactly those.
+The one request that can be accepted in the cycle after a configuration
+request executes after the access. Its response is never part of the value
+that the configuration response carries, and it is counted after a clear,
+even when it leaves ahead of the configuration response, whose order against
+it is free.
+
+No response is taken in the cycle in which the access is performed, since the
+merger is empty then. Should a counted response and a clear still fall on the
+same edge, the response is kept and the field reads 1 afterwards, as a new
+error is kept over a clear of STATUS.
+
+A reset sets both fields to zero. The logic is in reset from the synchronized
+assertion of ``rst_n`` (section 10), so responses taken before that edge are
+lost with the reset, and ``rsp_valid`` is low while ``rst_n`` is low, so
+nothing is counted then.
+
+In revision 1.1, 0x18 is an undefined offset. A CONFIG_READ or CONFIG_WRITE to
+it is answered with REQUEST_ERROR and value 0 without waiting at the barrier,
+and responses are not counted. A CONFIG_READ of 0x18 thus tells the two
+revisions apart.
 
 6 Host memory interface
 =======================
@@ -579,3 +620,16 @@ latch ahead of each slice's chain and ahead of the top's segment. ``scan_mode`` 
 register and bypasses the reset synchronizer. ``scan_en`` enables the shift
 and the test enable of every clock gate. In functional mode ``scan_mode`` and
 ``scan_en`` must be held low.
+
+15 Revisions
+============
+
+The revisions of this specification are listed below.
+
+========  ==================================================================
+Revision  Change
+========  ==================================================================
+1.1       released design (layouts of run 024)
+1.2       register ERROR_COUNT at 0x18 (section 5.1); the configuration
+          barrier also waits until the merger holds no response (section 5)
+========  ==================================================================
