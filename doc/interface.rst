@@ -196,9 +196,10 @@ low eight bits of its address field. It is a barrier. The dispatcher stops
 accepting requests, waits until every request that it has sent to a slice has
 been answered and every slice is idle (no request, operation, install,
 queued write-through or outstanding write), and then performs the access. From
-revision 1.2 it also waits until the merger holds no response, so that every
+revision 1.2 it also waits until the merger holds no response and every
+response taken on the port has been counted (section 5.1), so that every
 response of the requests accepted before the configuration request has been
-taken on the response port. The response carries status OK, the opcode, QPN
+taken and counted. The response carries status OK, the opcode, QPN
 and PSN of the request, and the register's value after the access. The
 response of a configuration request therefore follows every response of the
 requests accepted before it, and every host write of those requests has
@@ -239,8 +240,9 @@ later operation reads its line from host memory again.
 ----------------
 
 ERROR_COUNT exists from revision 1.2. Each field counts the responses with its
-status that are taken on the response port, at the rising edge of ``clk``
-where ``rsp_valid`` and ``rsp_ready`` are both high. Responses with any other
+status that are taken on the response port, where ``rsp_valid`` and
+``rsp_ready`` are both high at a rising edge of ``clk``. The field counts such a
+response at the next rising edge. Responses with any other
 status are not counted, including REQUEST_ERROR and every configuration
 response. A field that reads 0xFFFF stays at 0xFFFF until it is cleared.
 A CONFIG_WRITE to 0x18 sets both fields to zero whatever its data, and
@@ -255,10 +257,10 @@ that the configuration response carries, and it is counted after a clear,
 even when it leaves ahead of the configuration response, whose order against
 it is free.
 
-No response is taken in the cycle in which the access is performed, since the
-merger is empty then. Should a counted response and a clear still fall on the
-same edge, the response is kept and the field reads 1 afterwards, as a new
-error is kept over a clear of STATUS.
+No response is taken or counted in the cycle in which the access is performed,
+since the merger is empty and every count is done then. Should a count and a
+clear still fall on the same edge, the count is kept and the field reads 1
+afterwards, as a new error is kept over a clear of STATUS.
 
 A reset sets both fields to zero. The logic is in reset from the synchronized
 assertion of ``rst_n`` (section 10), so responses taken before that edge are
