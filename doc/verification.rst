@@ -247,6 +247,87 @@ the line of E would have been written into a way taken from it. In the write tur
 case, spacings of 0, 1 and 3 cycles let slice 1 write first, and only the
 spacing of 2 makes the two writes meet.
 
+3.2 Error count run
+-------------------
+
+Revision 1.2 of the interface specification adds ERROR_COUNT at offset 0x18
+and makes the configuration barrier wait until every earlier response has been
+taken. The testbench of the ECO follows it as a patch, ``eco/20_tb.patch``,
+which ``make eco-source`` applies to a copy under the build folder, and
+``eco/30_model.patch`` gives the reference model the same register. The
+released testbench is unchanged. With the patch the scoreboard changes as
+follows:
+
+* A read of ERROR_COUNT must return ``{32'b0, MEMORY_ERROR count, REPLAY_MISS
+  count}``, counting the responses taken at the port from requests accepted
+  before it and after the last clear or reset, each field saturated at 0xFFFF.
+  Other statuses and configuration responses are not counted.
+* A write (clear) must be answered with value 0. The request accepted in the
+  cycle after a read or a clear is counted only by later reads, also when its
+  response leaves first.
+* A later acceptance, or the held request's first AXI transfer or response,
+  shows the access done, and every request accepted before the configuration
+  request must have been answered by then. The 12-cycle allowance of section
+  4.4 applies to revision 1.1 only.
+* Rows of the case tables that expect REQUEST_ERROR for an access to 0x18,
+  which a revision 1.1 model wrote, are checked by the scoreboard alone, and
+  the run prints their number.
+
+The run ``+test=error_count`` holds the cases below. Each read and clear is
+checked by the scoreboard and, where the case fixes the count, against the
+count that the run itself expects. While its directed cases run, every line
+read fails, so each request on a line that is not cached ends with
+MEMORY_ERROR, and duplicates of PSNs never sent miss the replay table.
+
+=========================  ==============================================  ===========================================  ==========
+Case                       Stimulus                                        Check                                        Section
+=========================  ==============================================  ===========================================  ==========
+statuses                   OK, REPLAYED, REQUEST_ERROR (two opcodes, an    reads give 0 after the uncounted statuses,   3.4, 4.2,
+                           unaligned address, offsets 0x20 and 0x1C) and   then exactly 7 and 5, then one more each;    5, 5.1
+                           configuration responses, then 7 REPLAY_MISS,    status OK, bits 63:32 zero, never
+                           5 MEMORY_ERROR, and a duplicate ahead of a      REQUEST_ERROR
+                           failing read
+offset decode              read at address ``0xABCD_0000_0000_FF18`` with  the same count as at 0x18                    5
+                           the duplicate flag set
+clear                      write with random data, then new errors         response 0, next read 0, then 3 and 2        5.1
+clear behind held          4 REPLAY_MISS and 2 MEMORY_ERROR, then a clear  clear answered 0 and read answered the       5, 5.1
+responses                  (a read in every third round) and one counted   whole count; the next read counts only the
+                           request behind it, with ``rsp_ready`` held      request behind the access
+                           low for 1 to 12 cycles after the request
+                           behind is presented, then high or at 25%;
+                           12 rounds
+back-pressure              1 to 5 REPLAY_MISS and 0 to 2 MEMORY_ERROR,     as above                                     5, 5.1
+                           then a read or clear and one counted request
+                           behind it, ``rsp_ready`` high or at 40%;
+                           24 rounds
+reset in mid-count         6 REPLAY_MISS and 4 MEMORY_ERROR with their     value 0, then exactly 2 and 1                5.1, 10
+                           responses held or their reads outstanding
+                           (40 cycles), ``rst_n`` low for 16 cycles, a
+                           read or clear presented during the reset and
+                           taken at the first edge with ``req_ready``
+                           high; 4 rounds
+saturation                 65,534 REPLAY_MISS and 65,533 MEMORY_ERROR      0xFFFE and 0xFFFD, then the REPLAY_MISS      5.1
+                           interleaved, then one, two and more of each,    field alone at 0xFFFF, then both, held
+                           then a clear and one REPLAY_MISS                after more errors; 0 after the clear, then
+                                                                           1
+random                     2,000 requests with 4% ERROR_COUNT accesses     every ERROR_COUNT response against the       5, 5.1
+                           (70% reads), 25% duplicates, request errors,    scoreboard
+                           configuration requests, invalidations, 5%
+                           failed reads and ``rsp_ready`` at 70%
+=========================  ==============================================  ===========================================  ==========
+
+The run ends with ``NOTE error_count``, which gives the number of checks
+(ERROR_COUNT responses checked by the scoreboard, and directed values), and
+the number of requests accepted in the cycle after a configuration request
+whose response left before the configuration response. A counted response
+on the same edge as a clear cannot be made at the ports, because no response
+is taken in the cycle of the access, so the run only brings the last counted
+response as close to the access as back-pressure allows.
+
+The saturation case needs 131,070 counted responses, at most one a cycle, so
+it sets the length of the run. Duplicates and failed reads are interleaved to
+keep the response port busy in every cycle.
+
 4 Allowed outcomes
 ==================
 
