@@ -8,6 +8,11 @@ THREADS   := 8
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
 FLOW_HOOK_FILES   := $(wildcard tools/hooks/*.tcl)
 
+# Hooks of the functional ECO, kept apart so that the released stages'
+# inputs stay as they were
+ECO_HOOKS         := $(CURDIR)/tools/eco_hooks
+ECO_HOOK_FILES    := $(wildcard tools/eco_hooks/*.tcl)
+
 SYNTH_RUN := gatesyn tools/synth.tcl
 PNR       := laypnr -threads $(THREADS) -no_splash -no_init -exit
 SIM       := poppy
