@@ -27,7 +27,7 @@ sdc  = ["constraints/rae_shift.sdc"]
 # ------------------------------------------------------------------------------
 [[macro]]
 name   = "rae_slice"
-report = "build/signoff-run/rae_slice/report.json"
+report = "build/signoff-eco/rae_slice/report.json"
 lef    = "build/rae_slice/views/rae_slice.lef"
 gds    = "build/rae_slice/final/rae_slice.gds"
 lib    = { slow = "build/rae_slice/views/rae_slice_SS.lib", typical = "build/rae_slice/views/rae_slice_TT.lib", fast = "build/rae_slice/views/rae_slice_FF.lib" }
@@ -121,3 +121,33 @@ output_ns = [0.0, 0.455]
 module = "rae_hash"
 text   = ["default: slice"]
 reason = "the residue modulo 3 is never 3, so no line address leads to the default item"
+
+# ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+# The ECO starts at the released top's final layout, which make rebuilds from
+# the frozen scripts. The fill is taken out for the edit and put back, so
+# fillers and decaps beside the new cells are replaced; the new flops and
+# their clock gate are added sinks of the released tree.
+[frozen]
+start  = "build/rae/final/rae.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_config.u_count_gate.u_icg", "u_config.count_*", "u_config.u_replay_miss_count.*",
+          "u_config.u_memory_error_count.*"]
+reason = "fill beside the new cells is replaced, and the error counts' flops and clock gate are new sinks of the released tree"
+
+# ------------------------------------------------------------------------------
+# Goals of the ECO
+# ------------------------------------------------------------------------------
+# Bounds derived in the ECO's section of the integration notes
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 900
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 800
