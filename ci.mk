@@ -10,10 +10,13 @@ ci: ci-bench ci-flow check-flow ci-early ci-equiv ci-checks
 # so that CI routes the same top that is signed off.
 ci: export SLICE_VIEWS := views
 
-# Bench at both levels
+# Bench at both levels, and the bench of the ECO's patched copy. Mutants and
+# coverage of the patched copy are drawn in the ECO's release run only.
 ci-bench:
 	signoff run signoff/rae_slice.toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/rae.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) --no-print-directory eco-synth
+	signoff run signoff/rae_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci-eco
 
 # Constraints and taps on the placed layouts
 ci-early:

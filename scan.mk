@@ -57,10 +57,13 @@ scan-check-bad: scan-netlists
 # ------------------------------------------------------------------------------
 # Four-state run
 # ------------------------------------------------------------------------------
+XCHECK_SOURCE ?= .
+XCHECK_WORK   ?= $(BUILD_DIR)/xcheck
+
 xcheck:
-	SIM="$(XSIM)" sh scripts/xcheck.sh latency
+	SIM="$(XSIM)" XCHECK_SOURCE=$(XCHECK_SOURCE) XCHECK_WORK=$(XCHECK_WORK) sh scripts/xcheck.sh latency
 
 xcheck-bad:
-	SIM="$(XSIM)" sh scripts/xcheck.sh --unreset latency | tee $(BUILD_DIR)/xcheck_unreset.txt; \
+	SIM="$(XSIM)" XCHECK_SOURCE=$(XCHECK_SOURCE) XCHECK_WORK=$(XCHECK_WORK) sh scripts/xcheck.sh --unreset latency | tee $(BUILD_DIR)/xcheck_unreset.txt; \
 	    test $${PIPESTATUS[0]} -ne 0
 	grep -q "control output unknown" $(BUILD_DIR)/xcheck_unreset/latency.log

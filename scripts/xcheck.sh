@@ -5,11 +5,12 @@
 
 set -eu
 
-WORK=build/xcheck
+SOURCE=${XCHECK_SOURCE:-.}
+WORK=${XCHECK_WORK:-build/xcheck}
 UNRESET=0
 if [ "${1:-}" = "--unreset" ]; then
     UNRESET=1
-    WORK=build/xcheck_unreset
+    WORK=${XCHECK_WORK:-build/xcheck}_unreset
     shift
 fi
 TEST=${1:-latency}
@@ -45,25 +46,25 @@ fi
 
 # Dispatcher without the settle counter's reset
 # This bad input must leave req_ready unknown after reset.
-DESIGN_FILES=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' rtl/rae.f)
+DESIGN_FILES=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' "$SOURCE/rtl/rae.f" | sed "s|^|$SOURCE/|")
 if [ $UNRESET -eq 1 ]; then
-    sed "/if (!rst_n) begin/{n;/settle_q <= 2'd0;/d}" rtl/rae_dispatch.sv > "$WORK/rae_dispatch.sv"
-    if cmp -s rtl/rae_dispatch.sv "$WORK/rae_dispatch.sv"; then
+    sed "/if (!rst_n) begin/{n;/settle_q <= 2'd0;/d}" "$SOURCE/rtl/rae_dispatch.sv" > "$WORK/rae_dispatch.sv"
+    if cmp -s "$SOURCE/rtl/rae_dispatch.sv" "$WORK/rae_dispatch.sv"; then
         echo "xcheck: FAIL, could not take the settle counter's reset out of the dispatcher"
         exit 1
     fi
-    DESIGN_FILES=$(echo "$DESIGN_FILES" | sed "s|^rtl/rae_dispatch.sv$|$WORK/rae_dispatch.sv|")
+    DESIGN_FILES=$(echo "$DESIGN_FILES" | sed "s|^$SOURCE/rtl/rae_dispatch.sv$|$WORK/rae_dispatch.sv|")
 fi
 
 # File list
 {
-    echo tb/rae_tb_pkg.sv
-    echo tb/rae_tb_memory.sv
-    [ -f rtl/models/fakeram_256x128.sv ] || echo "$WORK/fakeram_256x128.v"
+    echo "$SOURCE/tb/rae_tb_pkg.sv"
+    echo "$SOURCE/tb/rae_tb_memory.sv"
+    [ -f "$SOURCE/rtl/models/fakeram_256x128.sv" ] || echo "$WORK/fakeram_256x128.v"
     echo "$CELL_MODEL"
-    ls rtl/models/*.sv
+    ls "$SOURCE"/rtl/models/*.sv
     echo "$DESIGN_FILES"
-    echo tb/rae_tb.sv
+    echo "$SOURCE/tb/rae_tb.sv"
 } > "$WORK/files.f"
 
 # Four-state run from unknown registers
