@@ -364,3 +364,76 @@ D13   On the refitted tables the slice's        medium    The slice's placement 
       route margin held 94.95% of the                     margin from 58 to 66 ps, from the
       endpoints within 15 ps, against 95%.                measured 95th percentiles.
 ====  ========================================  ========  ========================================  ==============================
+
+6 Findings of release 1.2
+=========================
+
+The plan of the functional ECO (the ECO document and revision 1.2 of the
+interface specification) was reviewed before the RTL patch by a reviewer who
+had no part in it and had only the requirements, the plan and the released
+RTL. The reviewer worked the barrier, clear against count, saturation, reset
+in mid-count, the response port's budget and scan and clock gating through
+it (E1 to E9). The testbench, written from the specification, and the first
+ECO layouts gave V1 to V3.
+
+The findings and the runs that cover them are listed below.
+
+====  ========================================  ========  ========================================  ==============================
+ID    Failing case                              Severity  Fix, or reason for none                   Covered by
+====  ========================================  ========  ========================================  ==============================
+E1    Four released clock gates (dispatcher     medium    The patched netlist keeps every released  sign-off equiv and frozen
+      head and skid, merger own stream) read              gate's name and cell, so the gates pair   clock_tree of the ECO, run 025
+      the access in their enables. A count                by name and only their enable cones
+      pending at T+1 holds the access in 1.2              change. The plan lists them.
+      but not in 1.1, so 120 own-stream bits
+      load differently.
+
+E2    The plan stopped at a slack comparison:   medium    eco-release runs sign-off of the slice    run 025
+      no sign-off run, own checks, proof of               and the ECO top, every own check on the
+      the patched netlist, hand-off or RC                 ECO layout, and the release run; the
+      check on the ECO layout.                            hand-off gains the ECO top.
+
+E3    No test plan for the register;            medium    The testbench's error_count run covers    +test=error_count, run 025
+      saturation needs 65,535 counted                     each count, saturation of each field,
+      responses a field inside the bench's                clears, back-pressure, reset in mid-
+      40 s.                                               count and the first access after reset
+                                                          (verification plan).
+
+E4    The ECO stage's slack comparison had no   medium    The ECO layout is timed on the ECO        make eco-timing, run 025
+      bound, and with run 024's SPEF the                  sign-off's own SPEF of each corner, and
+      changed nets had no parasitics.                     held to the margin check's bound with a
+                                                          margin of zero.
+
+E5    All new flops on chain 0 make it the      low       None: the ECO's brief asks for one        scan shift of the ECO, run 025
+      longest chain (13,074 against 13,041).              chain. A scan load takes 33 more cycles.
+
+E6    A count and a clear can never meet at     low       Section 5.1 says so and marks the RTL's   sign-off mutants of the ECO,
+      the ports, yet the specification gave               outcome as informative; mutants there     run 025
+      an outcome as if they could.                        are counted against the bar's allowance.
+
+E7    The plan named the pin rsp_valid, which   low       The count reads the merger's registered   sign-off crossings of the ECO,
+      carries rst_n into a register without a             valid; section 5.1 says what a reset      run 025; +test=error_count
+      synchronizer.                                       clears.                                   (reset in mid-count)
+
+E8    The goals' bounds came from different     low       Both bounds are derived from one count    sign-off goals of the ECO, run
+      cell counts.                                        of new cells.                             025
+
+E9    From 1.2 every earlier response must be   low       Section 5 states that the transport must  integration notes
+      taken before an access, so a transport              take responses without waiting for
+      whose rsp_ready waits for req_ready                 req_ready.
+      deadlocks.
+
+V1    A CONFIG_WRITE to 0x18 was answered with  high      The read gives zero for a write to 0x18   +test=error_count
+      the counts before the clear, where the              and while a registered clear is pending.
+      specification gives the value after it.
+
+V2    The access path gained the merger's       medium    The idle state and the clear are          ECO stage and sign-off timing,
+      empty detect and the clear fanned out               registered; the barrier waits one cycle   run 025
+      to 36 counter flops (-272 to -820 ps at             more.
+      SS on the first ECO layouts).
+
+V3    A 16-bit increment with its saturation    medium    Each counter is two bytes with            ECO stage and sign-off timing,
+      detect took about 20 gates (-605 ps at              registered all-ones flags, and the        run 025
+      SS with the new gate's clock at 481 ps              count registers cut the path from the
+      slew on an ICGx1).                                  port; the new gate is sized ICGx4.
+====  ========================================  ========  ========================================  ==============================

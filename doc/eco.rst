@@ -29,79 +29,111 @@ The modules that change and what changes in each are listed below.
 Module                 Change
 =====================  ======================================================
 ``rae_pkg``            offset ``CFG_ERROR_COUNT`` (0x18)
-``rae``                decode of a taken response's status from ``rsp_valid``,
-                       ``rsp_ready`` and ``rsp_data[7:4]``; ``response_idle``
-                       from the merger and the counts to the dispatcher
+``rae``                decode of a taken response from the merger's registered
+                       valid (``u_merge.out_valid_q``), ``rsp_ready`` and the
+                       status bits of ``rsp_data``; a register of the merger's
+                       and the counts' idle state to the dispatcher
 ``rae_merge``          output ``empty``: no response in any input, output or
                        skid register
 ``rae_dispatch``       0x18 is a known offset; the barrier also waits for
-                       ``response_idle``
-``rae_config``         two count registers of the taken responses, the
-                       clock gate of the counters, the read of 0x18 and its
-                       clear
+                       the registered idle state
+``rae_config``         a register of each taken status, a register of the
+                       clear, the clock gate of the counters, the read of
+                       0x18 (zero for a write and while a clear is pending)
 ``rae_error_counter``  new: a saturating 16-bit count as two bytes with
-                       registered all-ones flags
+                       registered all-ones flags, each flag loaded from its
+                       byte's next value and cleared by a clear or a reset
 =====================  ======================================================
 
-The patched top has 38 more flip-flops and one more clock gate than the
-released one (14,122 flops and 38 gates in synthesis, against 14,084 and
-37). The registers whose next state changes are those of the dispatcher's
-head, skid and ready (the barrier), the settle count, the configuration
-registers (through the access), and the own stream of the merger (the value
-of 0x18 and the status of its response).
+The patched top has 40 more flip-flops and one more clock gate than the
+released one (14,124 flops and 38 gates in synthesis, against 14,084 and 37):
+two count registers, the clear, the idle state, and 18 for each counter. The
+registers whose next state changes are those of the dispatcher's head, skid
+and ready (the barrier), the settle count, the configuration registers
+(through the access), and the own stream of the merger (the value of 0x18
+and the status of its response). Four released clock gates get new enables:
+the dispatcher's head and skid gates and the merger's own-stream head and
+skid gates, since each enable reads the access. They keep their cells and
+places, and only their enable cones change.
 
-3 Timing at the response port
-=============================
+3 Timing
+========
 
 ``rsp_ready`` has the response port's input budget of 365 ps. The merger
 already uses it in the same cycle for its output register. The new logic
-takes it through one AND gate with the registered ``rsp_valid`` and a decode
-of four registered status bits into one flip-flop per field, so that no
-adder sits behind the port. Each counter is a register-to-register path
-through an 8-bit increment, because the upper byte steps on the registered
-all-ones flag of the lower byte. A count therefore lands one edge after the
-response is taken, and the barrier waits for that edge as well.
+takes it through one AND gate with the merger's registered valid and a decode
+of four registered status bits into one flip-flop per field, so no adder sits
+behind the port. Each counter is a register-to-register path through an
+8-bit increment, because the upper byte steps on the registered all-ones flag
+of the lower byte. A count therefore lands one edge after the response is
+taken, and the barrier waits for that edge as well.
+
+The barrier reads the merger's and the counts' idle state from a register, so
+the merger's state adds no logic to the access path, and the clear reaches
+the counters from a register. A response that enters the merger behind the
+registered idle state can only be a REQUEST_ERROR or a configuration
+response, which are not counted. A read of 0x18 in the cycle after a clear,
+while the registered clear is pending, returns zero.
 
 4 Scan and clock gating
 =======================
 
-The two count registers run on the ungated core clock. The 36 counter flops
-sit behind one new clock gate, enabled by the reset, a clear or a count, with
-``scan_en`` as its test enable like every other gate. The gate is sized
-ICGx4 in SLVT, as the released tree sized its widest gates, because it
-drives its 36 flops without a tree below it. Its clock pin and the two count
+The four control registers run on the ungated core clock. The 36 counter
+flops sit behind one new clock gate, enabled by the reset, the registered
+clear or a count, with ``scan_en`` as its test enable like every other gate.
+The gate opens in reset, so the counters take their synchronous reset. It is
+sized ICGx4 in SLVT, as the released tree sized its widest gates, because it
+drives its flops without a tree below it. Its clock pin and the four control
 registers are new sinks of the released tree, on leaf nets beside them.
 
-All 38 new flops are scan flops. They are appended to chain 0 of the top, in
-name order, between the chain's last released element and the output buffer
-of ``scan_out[0]``. Chain 0 is one of the four chains whose top segment holds
-1,760 flops, so it grows to 1,798 and stays within one flop of 1,761 plus 38.
-The new flops shift on the same clock as their neighbours in the chain, so no
-lockup latch is needed.
+All 40 new flops are scan flops, appended in name order to chain 0 of the top,
+between the chain's last released element and the output buffer of
+``scan_out[0]``. The ECO's brief asks for one chain, and chain 0 is the
+shortest: its whole length grows from 13,034 to 13,074 flops against 13,041
+for the longest other chain, so a scan load takes 33 more cycles. The new
+flops shift on the same clock as their neighbours, so no lockup latch is
+needed.
 
 5 Procedure
 ===========
 
-The ECO runs as one make target after the base build, in these steps:
+``make eco-release`` runs the ECO from a clean checkout in these steps:
 
-1. Rebuild the released layouts from the frozen scripts and compare their
-   final DEFs with the sums of release 1.1 (``eco/released_def.sha256``).
+1. Build the slice and the top from the frozen scripts and compare the final
+   DEFs with the sums of release 1.1 (``eco/released_def.sha256``).
 2. Apply the patches to the copy and synthesize the patched top with the
    release's synthesis script. That netlist is the ECO's synthesized netlist.
 3. Write the released top's netlist and build the patched netlist in its
-   terms (``scripts/eco_netlist.py``): registers keep the released scan flop
-   kinds, scan inputs, lockup latches and chain ends; the new flops become
-   scan flops at the end of chain 0; gates of the patched synthesis are
-   renamed, so that only registers, blocks and ports pair by name.
+   terms (``scripts/eco_netlist.py``): registers, clock gates and lockup
+   latches keep their released cells, scan inputs and chain ends; the new
+   flops become scan flops at the end of chain 0; gates of the patched
+   synthesis are renamed, so that only registers, gates of the clock and
+   blocks pair by name.
 4. On the released database, lock every released cell, take the fill out,
    bring in the patched netlist (the layout tool pairs registers by name,
    copies the fan-in cones whose signals change and removes the gates that
    no longer serve), size the new clock gate, place the new cells in the
    free sites near their loads and drivers, route the changed nets, and
-   repair timing on the new cells alone (``flow/eco_functional.tcl``).
-5. Put the fill back, check antennas, write the DEF and merge the GDS.
-6. Time the ECO layout on the sign-off's extraction, corner by corner, and
-   compare that slack with the sign-off's at the 2,000 worst endpoints.
+   repair timing on the new cells alone (``flow/eco_functional.tcl``). Put
+   the fill back, check antennas, write the DEF and merge the GDS.
+5. Sign off the slice, then the ECO top (``signoff/rae_eco.toml``), whose
+   checks include the bench on the patched RTL and netlist, mutants drawn on
+   the patched copy, equivalence with the patched synthesis and RTL, timing in
+   both modes at every corner, and the frozen layout.
+6. Run the own checks on the ECO layout: scan shift through all eight
+   chains, the four-state reset check on the patched sources, flat timing with
+   the released slice, the SLVT share, per-layer RC at both levels, and the IR
+   spread and split.
+7. Time the ECO layout on the sign-off's own SPEF of each corner
+   (``flow/eco_timing.tcl``) and hold its setup slack to the sign-off's at the
+   2,000 worst endpoints with the stage margin check's bound (15 ps for 95%),
+   with a margin of zero.
+8. Run ``signoff run --release`` on the ECO's configuration, and build the
+   hand-off views of the ECO top (``make handoff-eco``).
+
+The slice's sign-off runs after the layouts are built and before the own
+checks start, so that its CPU-limited proofs run without other jobs on the
+machine.
 
 6 Frozen layout and goals
 =========================
@@ -113,20 +145,23 @@ placement and clock tree. The exceptions are the released gates that the
 change leaves without loads, which are removed, and the new flops and clock
 gate, which are new sinks of the tree.
 
-The goals are derived below from the patched synthesis, before the ECO is run.
+The goals are derived below from one count of new cells, before the ECO is
+run. The patched synthesis brings about 240 new cells: 41 registers and gates
+and about 200 gates of the changed cones.
 
 =================  ======  ==============================================
 Goal               Bound   Derivation
 =================  ======  ==============================================
 cells moved        0       every released cell is locked
-cells added        600     39 registers and gates, about 200 cone gates of
-                           the patched synthesis, repair of up to one cell
-                           for each of them, and margin
-nets rerouted      2,000   about 500 nets whose pins change (two to three
-                           for each new cell), and the neighbours that the
-                           router moves to make way, up to three for each
+cells added        500     240 new cells, repair of up to one cell for
+                           each of them, and margin
+nets rerouted      2,500   two nets with changed pins for each added cell
+                           (1,000), and up to one and a half neighbours for
+                           each that the router moves to make way in the
+                           crowded spine
 =================  ======  ==============================================
 
 Stage margins judge the flow before routing, which the ECO does not rerun.
 The margin check is therefore not run on the ECO layout, and the released
-layout's figures stand for those stages.
+layout's figures stand for those stages. Step 7 holds the ECO stage's own
+timing to the sign-off instead.

@@ -199,7 +199,9 @@ queued write-through or outstanding write), and then performs the access. From
 revision 1.2 it also waits until the merger holds no response and every
 response taken on the port has been counted (section 5.1), so that every
 response of the requests accepted before the configuration request has been
-taken and counted. The response carries status OK, the opcode, QPN
+taken and counted. From revision 1.2 the transport must therefore take
+responses without waiting for ``req_ready``, or a configuration request
+waits for ever. The response carries status OK, the opcode, QPN
 and PSN of the request, and the register's value after the access. The
 response of a configuration request therefore follows every response of the
 requests accepted before it, and every host write of those requests has
@@ -246,26 +248,28 @@ response at the next rising edge. Responses with any other
 status are not counted, including REQUEST_ERROR and every configuration
 response. A field that reads 0xFFFF stays at 0xFFFF until it is cleared.
 A CONFIG_WRITE to 0x18 sets both fields to zero whatever its data, and
-its response carries the value after the clear. Bits 63:32 read zero.
+its response carries the value after the clear, which is zero. Bits 63:32
+read zero.
 
 Because the barrier lets every earlier response leave first, a CONFIG_READ of
 0x18 returns exactly the counted responses of the requests that were accepted
 before it and after the last clear or reset, and a clear removes exactly those.
-The one request that can be accepted in the cycle after a configuration
-request executes after the access. Its response is never part of the value
-that the configuration response carries, and it is counted after a clear,
-even when it leaves ahead of the configuration response, whose order against
-it is free.
+A request accepted in the cycle after a configuration request (section 5)
+executes after the access. Its response is never part of the value that the
+configuration response carries, and it is counted after a clear. The order of
+the two responses on the port is free.
 
-No response is taken or counted in the cycle in which the access is performed,
-since the merger is empty and every count is done then. Should a count and a
-clear still fall on the same edge, the count is kept and the field reads 1
-afterwards, as a new error is kept over a clear of STATUS.
+A count and a clear never fall on the same edge, because the access waits
+until every taken response has been counted, and a request accepted after it
+reaches the response port only after the clear. The statement below is
+informative and cannot be seen at the ports: the count would be kept and the
+field would read 1 afterwards, as a new error is kept over a clear of STATUS.
 
 A reset sets both fields to zero. The logic is in reset from the synchronized
-assertion of ``rst_n`` (section 10), so responses taken before that edge are
-lost with the reset, and ``rsp_valid`` is low while ``rst_n`` is low, so
-nothing is counted then.
+assertion of ``rst_n`` (section 10). Responses taken before that assertion,
+and any that the merger passes on while ``rst_n`` is already low (when
+``rsp_valid`` is low and no transfer takes place), are cleared by it, so a
+read after the reset never includes them.
 
 In revision 1.1, 0x18 is an undefined offset. A CONFIG_READ or CONFIG_WRITE to
 it is answered with REQUEST_ERROR and value 0 without waiting at the barrier,

@@ -146,8 +146,8 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 900
+max    = 500
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 800
+max    = 2500
