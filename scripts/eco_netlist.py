@@ -214,6 +214,13 @@ def main():
             net = out
         return net
 
+    # Released clock gates keep their sizes
+    for name, (master, pins) in released.insts.items():
+        if master.startswith('ICG'):
+            if name not in patched.insts:
+                raise SystemExit(f'eco_netlist: released clock gate {name} is not in the patched netlist')
+            patched.insts[name][0] = master
+
     # Lockup latches first, since flops of the chains read them
     latches = [n for n, (m, p) in released.insts.items() if m.startswith(('DLL', 'DHL'))]
     for name in latches:
