@@ -19,6 +19,7 @@
     "build/eco/source/rtl/rae_clock_mux.sv",
     "build/eco/source/rtl/rae_sync.sv",
     "build/eco/source/rtl/rae_hash.sv",
+    "build/eco/source/rtl/rae_error_counter.sv",
     "build/eco/source/rtl/rae_config.sv",
     "build/eco/source/rtl/rae_dispatch.sv",
     "build/eco/source/rtl/rae_merge.sv",
