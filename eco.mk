@@ -143,21 +143,28 @@ eco-timing:
 # Release 1.2 from a clean checkout
 # ------------------------------------------------------------------------------
 # One call builds the base, checks it against release 1.1, applies the ECO,
-# signs off the slice and the ECO top with the own checks, and ends with the
-# release run of the ECO's configuration. The stage margin check judges the
-# stages before routing, which the ECO does not run again, so it is left out.
+# and signs off the slice and the ECO top with the own checks, recording the
+# figures. The release run of the ECO's configuration follows once the record
+# is committed (eco-release-run). The slice's sign-off starts only once the
+# layouts are built, and the own checks wait for it, so that its CPU-limited
+# proofs run with no other job on the machine. The stage margin check judges
+# the stages before routing, which the ECO does not run again, so it is left
+# out.
+ECO_FLAGS ?= --record
 ECO_STEPS := build-rae_slice build-rae base-check eco-layout signoff-rae_slice signoff-rae_eco \
              check-slvt scan-check xcheck flat-timing check-rc-rae_slice check-rc-rae check-ir eco-timing
 
-.PHONY: eco-tree eco-timing eco-release eco-steps $(addprefix eco-step-,$(ECO_STEPS))
+.PHONY: eco-tree eco-timing eco-release eco-release-run eco-steps $(addprefix eco-step-,$(ECO_STEPS))
 
 eco-release:
 	@mkdir -p $(ECO_RUN)
 	@: > $(ECO_RUN)/summary.txt
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) eco-steps SIGNOFF_RUN=$(ECO_RUN)
-	$(call signoff_step,release-rae_eco,-,signoff run signoff/rae_eco.toml -j $(SIGNOFF_THREADS) --release --out $(ECO_RUN)/release)
 	@! grep -q -E '^\S+ +(FAIL|STALE|ERROR) ' $(ECO_RUN)/summary.txt || \
 	    { echo "make eco-release: failed, see $(ECO_RUN)/summary.txt"; exit 1; }
+
+eco-release-run:
+	signoff run signoff/rae_eco.toml -j $(SIGNOFF_THREADS) --release --out $(ECO_RUN)/release
 
 eco-steps: $(addprefix eco-step-,$(ECO_STEPS))
 
@@ -169,19 +176,23 @@ eco-step-base-check: eco-step-build-rae
 	$(call signoff_step,base-check,-,$(MAKE) --no-print-directory eco-base-check)
 eco-step-eco-layout: eco-step-base-check
 	$(call signoff_step,eco-layout,-,$(SIGNOFF_MAKE) eco-tree LEVEL=rae)
-eco-step-signoff-rae_slice: eco-step-build-rae_slice
-	$(call signoff_step,signoff-rae_slice,-,signoff run signoff/rae_slice.toml -j $(SIGNOFF_THREADS) --out $(ECO_RUN)/rae_slice)
-eco-step-signoff-rae_eco: eco-step-eco-layout eco-step-signoff-rae_slice
-	$(call signoff_step,signoff-rae_eco,-,signoff run signoff/rae_eco.toml -j $(SIGNOFF_THREADS) --out $(ECO_RUN)/rae)
+eco-step-signoff-rae_slice: eco-step-eco-layout
+	$(call signoff_step,signoff-rae_slice,-,signoff run signoff/rae_slice.toml -j $(SIGNOFF_THREADS) $(ECO_FLAGS) --out $(ECO_RUN)/rae_slice)
+eco-step-signoff-rae_eco: eco-step-signoff-rae_slice
+	$(call signoff_step,signoff-rae_eco,-,signoff run signoff/rae_eco.toml -j $(SIGNOFF_THREADS) $(ECO_FLAGS) --out $(ECO_RUN)/rae)
 
-eco-step-check-slvt eco-step-scan-check eco-step-flat-timing: eco-step-eco-layout
+eco-step-check-slvt eco-step-scan-check eco-step-flat-timing: eco-step-signoff-rae_slice
 	$(call signoff_step,$(subst eco-step-,,$@),$(subst eco-step-,,$@),$(ECO_CHECK_MAKE) $(subst eco-step-,,$@))
-eco-step-xcheck: eco-step-eco-layout
+eco-step-xcheck: eco-step-signoff-rae_slice
 	$(call signoff_step,xcheck,xcheck,$(ECO_CHECK_MAKE) xcheck XCHECK_SOURCE=$(ECO_SRC) XCHECK_WORK=$(ECO_RUN)/xcheck)
 eco-step-check-rc-rae_slice: eco-step-signoff-rae_slice
 	$(call signoff_step,check-rc-rae_slice,check-rc,$(ECO_CHECK_MAKE) check-rc LEVEL=rae_slice)
-eco-step-check-rc-rae eco-step-check-ir eco-step-eco-timing: eco-step-signoff-rae_eco
-	$(call signoff_step,$(subst eco-step-,,$@),$(subst eco-step-,,$@),$(if $(filter eco-step-check-rc-rae,$@),$(ECO_CHECK_MAKE) check-rc LEVEL=rae,$(if $(filter eco-step-eco-timing,$@),$(SIGNOFF_MAKE) eco-timing LEVEL=rae SIGNOFF_RUN=$(ECO_RUN),$(ECO_CHECK_MAKE) check-ir)))
+eco-step-check-rc-rae: eco-step-signoff-rae_eco
+	$(call signoff_step,check-rc-rae,check-rc,$(ECO_CHECK_MAKE) check-rc LEVEL=rae)
+eco-step-check-ir: eco-step-signoff-rae_eco
+	$(call signoff_step,check-ir,check-ir,$(ECO_CHECK_MAKE) check-ir)
+eco-step-eco-timing: eco-step-signoff-rae_eco
+	$(call signoff_step,eco-timing,eco-timing,$(SIGNOFF_MAKE) eco-timing LEVEL=rae SIGNOFF_RUN=$(ECO_RUN))
 
 # ------------------------------------------------------------------------------
 # Hand-off of release 1.2
@@ -191,3 +202,16 @@ handoff-eco: eco-tree
 	$(ECO_CHECK_MAKE) handoff HANDOFF_DIR=$(BUILD_DIR)/handoff-eco HANDOFF_WORK=$(BUILD_DIR)/handoff-eco-work
 
 .PHONY: handoff-eco
+
+# ------------------------------------------------------------------------------
+# Pictures of the ECO
+# ------------------------------------------------------------------------------
+eco-picture: $(ECO_LAYOUT)/1_eco.odb flow/eco_picture.py
+	klayout -zz -r flow/eco_picture.py -rd deffile=$(ECO_LAYOUT)/final/rae.def \
+	    -rd changes=$(ECO_LAYOUT)/reports/eco_changes.rpt \
+	    -rd lefs="$(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(SLICE_LEF)" \
+	    -rd out=doc/pictures/rae_eco_cells.png > $(ECO_LAYOUT)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(ECO_LAYOUT)/logs/picture.log; exit 1; }
+	@tail -n 1 $(ECO_LAYOUT)/logs/picture.log
+
+.PHONY: eco-picture
