@@ -8,7 +8,15 @@
 # cells, routes the changed nets and times the result on the given extraction.
 set ::eco_open   [follow_edits]
 set ::eco_nets   [update_netlist $::eco_netlist]
-size_new_clock_gates
+keep_port_buffers
+
+# Setup of the new cones on placement estimates before they are routed,
+# since the patched synthesis left them unrepaired
+hold_released 1
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
+hold_released 0
+
 set ::eco_routed [follow_edits -detailed -extract_args $::extract_args]
 global_route -end_incremental
 puts "functional eco: $::eco_nets nets with other pins"
