@@ -374,7 +374,7 @@ had no part in it and had only the requirements, the plan and the released
 RTL. The reviewer worked the barrier, clear against count, saturation, reset
 in mid-count, the response port's budget and scan and clock gating through
 it (E1 to E9). The testbench, written from the specification, and the first
-ECO layouts gave V1 to V3.
+ECO layouts gave V1 to V4.
 
 The findings and the runs that cover them are listed below.
 
@@ -435,5 +435,11 @@ V2    The access path gained the merger's       medium    The idle state and the
 V3    A 16-bit increment with its saturation    medium    Each counter is two bytes with            ECO stage and sign-off timing,
       detect took about 20 gates (-605 ps at              registered all-ones flags, and the        run 025
       SS with the new gate's clock at 481 ps              count registers cut the path from the
-      slew on an ICGx1).                                  port; the new gate is sized ICGx4.
+      slew on an ICGx1).                                  port.
+
+V4    The counters' new clock gate, sized       medium    The new flops run ungated on the leaf     sign-off clocks of the ECO,
+      ICGx4, drove 36 flops with no tree:                 nets beside them, with enables in their   run 025
+      115.7 ps of clock slew at TT against 60             data paths (ECO document, section 4).
+      ps, and 72 ps of port register skew at
+      SS against 45 ps.
 ====  ========================================  ========  ========================================  ==============================

@@ -38,16 +38,16 @@ Module                 Change
 ``rae_dispatch``       0x18 is a known offset; the barrier also waits for
                        the registered idle state
 ``rae_config``         a register of each taken status, a register of the
-                       clear, the clock gate of the counters, the read of
-                       0x18 (zero for a write and while a clear is pending)
+                       clear, the two counters, and the read of 0x18 (zero
+                       for a write and while a clear is pending)
 ``rae_error_counter``  new: a saturating 16-bit count as two bytes with
                        registered all-ones flags, each flag loaded from its
                        byte's next value and cleared by a clear or a reset
 =====================  ======================================================
 
-The patched top has 40 more flip-flops and one more clock gate than the
-released one (14,124 flops and 38 gates in synthesis, against 14,084 and 37):
-two count registers, the clear, the idle state, and 18 for each counter. The
+The patched top has 40 more flip-flops than the released one (14,124 in
+synthesis, against 14,084) and the same 37 clock gates: two count registers,
+the clear, the idle state, and 18 for each counter. The
 registers whose next state changes are those of the dispatcher's head, skid
 and ready (the barrier), the settle count, the configuration registers
 (through the access), and the own stream of the merger (the value of 0x18
@@ -78,13 +78,15 @@ while the registered clear is pending, returns zero.
 4 Scan and clock gating
 =======================
 
-The four control registers run on the ungated core clock. The 36 counter
-flops sit behind one new clock gate, enabled by the reset, the registered
-clear or a count, with ``scan_en`` as its test enable like every other gate.
-The gate opens in reset, so the counters take their synchronous reset. It is
-sized ICGx4 in SLVT, as the released tree sized its widest gates, because it
-drives its flops without a tree below it. Its clock pin and the four control
-registers are new sinks of the released tree, on leaf nets beside them.
+The 40 new flops run on the ungated core clock, with enables in their data
+paths, and are new sinks of the released tree on the leaf nets beside them.
+A first layout put the 36 counter flops behind one new clock gate (ICGx4),
+whose branch had no tree below it: the sign-off read 115.7 ps of clock slew
+at TT against 60 ps, and the branch's clock arrived 72 ps after the mean of
+the port registers at SS, against 45 ps. A new gate would need its own
+subtree and a tap of the released tree balanced to it, which a routed tree
+does not offer. Ungated, the flops take the leaf nets' balanced latency, and
+they cost well under 0.1% of the unit's power.
 
 All 40 new flops are scan flops, appended in name order to chain 0 of the top,
 between the chain's last released element and the output buffer of
@@ -112,9 +114,12 @@ needed.
 4. On the released database, lock every released cell, take the fill out,
    bring in the patched netlist (the layout tool pairs registers by name,
    copies the fan-in cones whose signals change and removes the gates that
-   no longer serve), size the new clock gate, place the new cells in the
-   free sites near their loads and drivers, route the changed nets, and
-   repair timing on the new cells alone (``flow/eco_functional.tcl``). Put
+   no longer serve), keep input ports behind their released buffers,
+   repair the new cones' setup on placement estimates, place the new cells
+   in the free sites near their loads and drivers, route the changed nets, and
+   repair timing on the extracted wires (``flow/eco_functional.tcl``).
+   Every repair holds the released cells and the released nets whose pins
+   the edit left alone, so it sizes and buffers only the new logic. Put
    the fill back, check antennas, write the DEF and merge the GDS.
 5. Sign off the slice, then the ECO top (``signoff/rae_eco.toml``), whose
    checks include the bench on the patched RTL and netlist, mutants drawn on
@@ -142,12 +147,12 @@ The ECO's sign-off configuration (``signoff/rae_eco.toml``) includes the
 locked limits of the top unchanged. Its ``[frozen]`` table starts at the
 released top's final DEF and keeps ports, pins, pin order, outline,
 placement and clock tree. The exceptions are the released gates that the
-change leaves without loads, which are removed, and the new flops and clock
-gate, which are new sinks of the tree.
+change leaves without loads, which are removed, and the new flops, which are
+new sinks of the tree.
 
 The goals are derived below from one count of new cells, before the ECO is
-run. The patched synthesis brings about 240 new cells: 41 registers and gates
-and about 200 gates of the changed cones.
+run. The patched synthesis brings about 240 new cells: 40 registers and about
+200 gates of the changed cones.
 
 =================  ======  ==============================================
 Goal               Bound   Derivation

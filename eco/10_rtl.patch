@@ -32,15 +32,7 @@
      .own_valid       (own_valid),
      .own_ready       (own_ready),
      .own_data        (own_data),
-@@ -197,6 +205,7 @@
-   rae_config u_config (
-     .clk                 (core_clk),
-     .rst_n               (core_rst_n),
-+    .scan_en             (scan_en),
-     .access_apply        (config_apply),
-     .access_write        (config_write),
-     .access_offset       (config_offset),
-@@ -204,6 +213,9 @@
+@@ -204,6 +212,9 @@
      .access_value        (config_value),
      .write_error         (write_error),
      .read_error          (read_error),
@@ -50,7 +42,7 @@
      .axi_cache           (axi_cache),
      .axi_prot            (axi_prot),
      .axi_qos             (axi_qos),
-@@ -219,6 +231,7 @@
+@@ -219,6 +230,7 @@
      .slice_rsp_ready (slice_rsp_ready),
      .slice_rsp_data  (slice_rsp_data),
      .response_pop    (response_pop),
@@ -58,7 +50,7 @@
      .own_valid       (own_valid),
      .own_ready       (own_ready),
      .own_data        (own_data),
-@@ -227,6 +240,23 @@
+@@ -227,6 +239,23 @@
      .rsp_data        (rsp_data)
    );
  
@@ -84,15 +76,7 @@
    // ---------------------------------------------------------------------------
 --- a/rtl/rae_config.sv
 +++ b/rtl/rae_config.sv
-@@ -7,6 +7,7 @@
- (
-   input  logic              clk,
-   input  logic              rst_n,
-+  input  logic              scan_en,
- 
-   input  logic              access_apply,
-   input  logic              access_write,
-@@ -16,6 +17,9 @@
+@@ -16,6 +16,9 @@
  
    input  logic              write_error,
    input  logic              read_error,
@@ -102,7 +86,7 @@
  
    output logic [3:0]        axi_cache,
    output logic [2:0]        axi_prot,
-@@ -31,10 +35,14 @@
+@@ -31,10 +34,14 @@
    logic        write_error_q;
    logic        read_error_q;
    logic        flush_q;
@@ -117,7 +101,7 @@
    logic [3:0]  cache_after;
    logic [2:0]  prot_after;
    logic [3:0]  qos_after;
-@@ -49,6 +57,7 @@
+@@ -49,6 +56,7 @@
    assign select_attr    = access_write & (access_offset == CFG_AXI_ATTR);
    assign select_control = access_write & (access_offset == CFG_CONTROL);
    assign select_status  = access_write & (access_offset == CFG_STATUS);
@@ -125,7 +109,7 @@
  
    assign cache_after         = select_attr    ? access_data[3:0]  : cache_q;
    assign prot_after          = select_attr    ? access_data[6:4]  : prot_q;
-@@ -65,6 +74,7 @@
+@@ -65,6 +73,7 @@
        CFG_AXI_ATTR: access_value[11:0] = {qos_after, 1'b0, prot_after, cache_after};
        CFG_CONTROL:  access_value[0]    = replay_enable_after;
        CFG_STATUS:   access_value[1:0]  = {read_error_after, write_error_after};
@@ -133,7 +117,7 @@
        default:      access_value       = 64'd0;
      endcase
    end
-@@ -95,6 +105,54 @@
+@@ -95,6 +104,46 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -143,7 +127,6 @@
 +  // ready reaches only a register. The barrier waits until count_idle is high.
 +  logic count_replay_q;
 +  logic count_memory_q;
-+  logic count_clk;
 +
 +  // The clear is registered too, to keep the barrier's path short. A read in
 +  // the next cycle returns zero while the clear is still pending.
@@ -161,15 +144,8 @@
 +
 +  assign count_idle = !count_replay_q & !count_memory_q;
 +
-+  rae_clock_gate u_count_gate (
-+    .clk         (clk),
-+    .enable      (!rst_n | clear_count_q | count_replay_q | count_memory_q),
-+    .test_enable (scan_en),
-+    .gated_clk   (count_clk)
-+  );
-+
 +  rae_error_counter u_replay_miss_count (
-+    .clk   (count_clk),
++    .clk   (clk),
 +    .rst_n (rst_n),
 +    .clear (clear_count_q),
 +    .count (count_replay_q),
@@ -177,7 +153,7 @@
 +  );
 +
 +  rae_error_counter u_memory_error_count (
-+    .clk   (count_clk),
++    .clk   (clk),
 +    .rst_n (rst_n),
 +    .clear (clear_count_q),
 +    .count (count_memory_q),

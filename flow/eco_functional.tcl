@@ -4,8 +4,6 @@
 
 source [file dirname [info script]]/common.tcl
 
-source [file dirname [info script]]/settings_eco.tcl
-
 set eco_dir $::env(ECO_LAYOUT_DIR)
 file mkdir $eco_dir/reports $eco_dir/final
 
@@ -34,26 +32,82 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Edit, placement and routing of the changed nets
 # ------------------------------------------------------------------------------
-# The repair after the edit may size and buffer only the new cells
+# The repairs after the edit may size and buffer only the new cells and the
+# nets that they drive or read: released cells, and released nets whose pins
+# the edit left alone, are held
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc record_net_pins {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL"} {
+            set ::released_pins([$net getName]) [net_pins $net]
+        }
+    }
+}
+
 proc hold_released {flag} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[info exists ::released([$inst getName])] && ![regexp $::fill_pattern [[$inst getMaster] getName]]} {
             $inst setDoNotTouch $flag
         }
     }
-}
-# New clock gates drive their registers directly
-proc size_new_clock_gates {} {
-    set master [[ord::get_db] findMaster $::eco_clock_gate_master]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![info exists ::released([$inst getName])] && [string match ICG* [[$inst getMaster] getName]]} {
-            $inst swapMaster $master
-            puts "functional eco: clock gate [$inst getName] is $::eco_clock_gate_master"
+    set held 0
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[info exists ::released_pins($name)] && $::released_pins($name) eq [net_pins $net]} {
+            $net setDoNotTouch $flag
+            incr held
         }
     }
+    puts "functional eco: [expr {$flag ? {held} : {freed}}] released cells and $held unchanged nets"
 }
+# New gates that read an input port directly are moved behind the port's
+# released buffer (a hold buffer at some ports), as every released reader is
+proc keep_port_buffers {} {
+    set moved 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set buffered ""
+        set readers {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![info exists ::released([$inst getName])]} {
+                lappend readers $iterm
+            } elseif {$buffered eq "" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        set buffered [$output getNet]
+                    }
+                }
+            }
+        }
+        if {$buffered eq "" || ![llength $readers]} {
+            continue
+        }
+        foreach iterm $readers {
+            $iterm disconnect
+            $iterm connect $buffered
+            incr moved
+        }
+    }
+    puts "functional eco: $moved pins of new cells moved behind port buffers"
+}
+
 set build_dir $eco_dir
 
+record_net_pins
 set eco_netlist   $::env(ECO_NETLIST)
 set extract_args  [list -ext_model_file [tech RCX_RULES]]
 set eco_nets ""
@@ -87,6 +141,7 @@ check_antennas -report_file $eco_dir/reports/antennas.rpt
 # Changes against the released layout
 # ------------------------------------------------------------------------------
 set moved   {}
+set resized {}
 set added   {}
 set kinds   [dict create]
 foreach inst [$block getInsts] {
@@ -99,12 +154,16 @@ foreach inst [$block getInsts] {
     if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
         lappend moved $name
     }
+    if {$master ne [[$inst getMaster] getName] && ![regexp $fill_pattern $master]} {
+        lappend resized $name
+    }
     unset released($name)
 }
 set report [open $eco_dir/reports/eco_changes.rpt w]
 puts $report "cells added        [llength $added]"
 puts $report "cells removed      [array size released]"
 puts $report "released moved     [llength $moved]"
+puts $report "released resized   [llength $resized]"
 puts $report "nets with new pins $eco_nets"
 foreach name [lsort $added] {
     set inst [$block findInst $name]
@@ -116,8 +175,11 @@ foreach name [lsort [array names released]] {
 foreach name [lsort $moved] {
     puts $report "moved    $name"
 }
+foreach name [lsort $resized] {
+    puts $report "resized  $name"
+}
 close $report
-puts [exec head -4 $eco_dir/reports/eco_changes.rpt]
+puts [exec head -5 $eco_dir/reports/eco_changes.rpt]
 
 write_db  $eco_dir/1_eco.odb
 write_def $eco_dir/1_eco.def

@@ -132,24 +132,24 @@ reason = "the residue modulo 3 is never 3, so no line address leads to the defau
 [frozen]
 start  = "build/rae/final/rae.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_config.u_count_gate.u_icg", "u_config.count_*", "u_config.clear_count_q*", "response_idle*",
+except = ["u_config.count_*", "u_config.clear_count_q*", "response_idle*",
           "u_config.u_replay_miss_count.*", "u_config.u_memory_error_count.*",
 # removed released gates, written by scripts/eco_frozen_names.py
-          "_43100_", "_43104_", "_43105_", "_43107_", "_43112_", "_43113_",
-          "_43114_", "_43117_", "_43118_", "_43121_", "_43122_", "_57197_",
-          "_57198_", "_57203_", "_57206_", "_57210_", "_57213_", "_57216_",
-          "_57219_", "_57222_", "_57225_", "_57226_", "_57229_", "_57232_",
-          "_57235_", "_57238_", "_57239_", "_57240_", "_57241_", "_57242_",
-          "_57243_", "_57244_", "_57245_", "_57246_", "_57247_", "_57248_",
-          "_57249_", "_57250_", "_57251_", "_57252_", "_57253_", "_57254_",
-          "_57255_", "_57256_", "_57257_", "_58559_", "_58560_", "_58570_",
-          "output21183", "rebuffer17037", "u_merge.gen_stream[6].skid[63]$_DFF_P__12716", "u_merge.gen_stream[6].skid[68]$_DFF_P__12752", "u_merge.gen_stream[6].skid[69]$_DFF_P__12726", "u_merge.gen_stream[6].skid[70]$_DFF_P__12747",
-          "u_merge.gen_stream[6].skid[71]$_DFF_P__12731", "u_merge.gen_stream[6].skid[72]$_DFF_P__12758", "u_merge.gen_stream[6].skid[73]$_DFF_P__12721", "u_merge.gen_stream[6].skid[74]$_DFF_P__12718", "u_merge.gen_stream[6].skid[75]$_DFF_P__12725", "u_merge.gen_stream[6].skid[76]$_DFF_P__12723",
-          "u_merge.gen_stream[6].skid[77]$_DFF_P__12730", "u_merge.gen_stream[6].skid[78]$_DFF_P__12728", "u_merge.gen_stream[6].skid[79]$_DFF_P__12724", "u_merge.gen_stream[6].skid[80]$_DFF_P__12748", "u_merge.gen_stream[6].skid[81]$_DFF_P__12735", "u_merge.gen_stream[6].skid[82]$_DFF_P__12739",
-          "u_merge.gen_stream[6].skid[83]$_DFF_P__12733", "u_merge.gen_stream[6].skid[84]$_DFF_P__12741", "u_merge.gen_stream[6].skid[85]$_DFF_P__12743", "u_merge.gen_stream[6].skid[86]$_DFF_P__12722", "u_merge.gen_stream[6].skid[87]$_DFF_P__12727",
+          "_43104_", "_43105_", "_43107_", "_43112_", "_43113_", "_43114_",
+          "_43117_", "_43119_", "_43121_", "_43122_", "_43123_", "_43128_",
+          "_57197_", "_57198_", "_57201_", "_57203_", "_57206_", "_57210_",
+          "_57216_", "_57222_", "_57225_", "_57226_", "_57232_", "_57235_",
+          "_57238_", "_57239_", "_57240_", "_57241_", "_57242_", "_57243_",
+          "_57244_", "_57245_", "_57246_", "_57247_", "_57248_", "_57249_",
+          "_57250_", "_57251_", "_57252_", "_57253_", "_57254_", "_57255_",
+          "_57256_", "_57257_", "_58465_", "output21183", "rebuffer17037", "u_merge.gen_stream[6].skid[63]$_DFF_P__12716",
+          "u_merge.gen_stream[6].skid[68]$_DFF_P__12752", "u_merge.gen_stream[6].skid[69]$_DFF_P__12726", "u_merge.gen_stream[6].skid[70]$_DFF_P__12747", "u_merge.gen_stream[6].skid[71]$_DFF_P__12731", "u_merge.gen_stream[6].skid[72]$_DFF_P__12758", "u_merge.gen_stream[6].skid[73]$_DFF_P__12721",
+          "u_merge.gen_stream[6].skid[74]$_DFF_P__12718", "u_merge.gen_stream[6].skid[75]$_DFF_P__12725", "u_merge.gen_stream[6].skid[76]$_DFF_P__12723", "u_merge.gen_stream[6].skid[77]$_DFF_P__12730", "u_merge.gen_stream[6].skid[78]$_DFF_P__12728", "u_merge.gen_stream[6].skid[79]$_DFF_P__12724",
+          "u_merge.gen_stream[6].skid[80]$_DFF_P__12748", "u_merge.gen_stream[6].skid[81]$_DFF_P__12735", "u_merge.gen_stream[6].skid[82]$_DFF_P__12739", "u_merge.gen_stream[6].skid[83]$_DFF_P__12733", "u_merge.gen_stream[6].skid[84]$_DFF_P__12741", "u_merge.gen_stream[6].skid[85]$_DFF_P__12743",
+          "u_merge.gen_stream[6].skid[86]$_DFF_P__12722", "u_merge.gen_stream[6].skid[87]$_DFF_P__12727",
 # end of removed released gates
          ]
-reason = "the released gates that the change leaves without loads are removed, and the error counts' flops and clock gate are new sinks of the released tree"
+reason = "the released gates that the change leaves without loads are removed, and the error counts' flops are new sinks of the released tree"
 
 # ------------------------------------------------------------------------------
 # Goals of the ECO
