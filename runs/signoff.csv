@@ -14,6 +14,21 @@ rae,setup_slack_ns,0
 rae,synth_cells,35846
 rae,timed_endpoints,53950
 rae,wire_length_um,1.83078e+06
+rae_eco,bench_atomic_mops,1099.6
+rae_eco,bench_hit_latency_cycles,11
+rae_eco,cell_area_um2,9156.68
+rae_eco,core_area_um2,34132.1
+rae_eco,die_area_um2,218059
+rae_eco,excepted_endpoints,14256
+rae_eco,exceptions,11
+rae_eco,hold_slack_ns,0.000145
+rae_eco,max_delays_ns,0.909
+rae_eco,period_ns,0.909
+rae_eco,power_mw,238.691
+rae_eco,setup_slack_ns,0
+rae_eco,synth_cells,35964
+rae_eco,timed_endpoints,54112
+rae_eco,wire_length_um,1.83498e+06
 rae_slice,bench_atomic_mops,1099.6
 rae_slice,bench_hit_latency_cycles,11
 rae_slice,cell_area_um2,9188.11
