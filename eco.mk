@@ -198,7 +198,10 @@ eco-step-eco-timing: eco-step-signoff-rae_eco
 # Hand-off of release 1.2
 # ------------------------------------------------------------------------------
 # The released slice and the ECO top, from the ECO's tree and sign-off run
-handoff-eco: eco-tree
+# The tree is made in a call with the slice's final views, since the ECO
+# stage's inputs hold them.
+handoff-eco:
+	$(SIGNOFF_MAKE) eco-tree LEVEL=rae
 	$(ECO_CHECK_MAKE) handoff HANDOFF_DIR=$(BUILD_DIR)/handoff-eco HANDOFF_WORK=$(BUILD_DIR)/handoff-eco-work
 
 .PHONY: handoff-eco
