@@ -170,3 +170,19 @@ Stage margins judge the flow before routing, which the ECO does not rerun.
 The margin check is therefore not run on the ECO layout, and the released
 layout's figures stand for those stages. Step 7 holds the ECO stage's own
 timing to the sign-off instead.
+
+7 Results
+=========
+
+The ECO of run 025 met its goals and its frozen layout, as listed below.
+Run 025 gives every other figure.
+
+=================  ======  ===========================================
+Goal               Bound   Run 025
+=================  ======  ===========================================
+cells moved        0       0, and no released cell resized
+cells added        500     363 (40 flops, 31 buffers, 292 gates); 68
+                           released gates removed
+nets rerouted      2,500   1,600, of which 511 have changed pins
+=================  ======  ===========================================
+

@@ -31,6 +31,8 @@ Integration notes          ``integration.rst``       views, pins, port timing, c
 Correlation                ``correlation.rst``       layer R and C against extraction, pre-route
                                                      capacitance and stage margins of both levels
 Design review              ``design_review.rst``     review findings, fixes and covering runs
-Release notes              ``release.rst``           release 1.0: commit, verdicts, hand-off contents
-                                                     and known limits
+Functional ECO 1.2         ``eco.rst``               the ECO of release 1.2: change, timing, scan,
+                                                     procedure, frozen layout and goals
+Release notes              ``release.rst``           releases 1.0 to 1.2: commits, verdicts, hand-off
+                                                     contents and known limits
 =========================  ========================  ===================================================

@@ -558,3 +558,31 @@ invalidation source        ``inv_valid`` and ``inv_addr`` held until ``inv_ready
 scan controller            eight chains of the lengths and polarity of section 7.1, shifted
                            at up to 200 MHz
 =========================  ================================================================
+
+11 Release 1.2
+==============
+
+Release 1.2 is the released top of release 1.1 with a functional ECO that
+adds register ERROR_COUNT at offset 0x18 (Interface Specification, revision
+1.2). The slice, its GDS and its views are those of release 1.1. The ECO
+keeps the top's outline, pins, pin order, placement and clock tree, so the
+chip's floorplan, pin wiring and bumps stand as they are. What changes for the
+chip is listed below.
+
+=========================  ================================================================
+Item                       Change in release 1.2
+=========================  ================================================================
+response port              the transport must take responses without waiting for
+                           ``req_ready``: a configuration access now waits until every
+                           earlier response has been taken, and would otherwise wait for
+                           ever
+configuration barrier      one more cycle after the last response is taken and counted
+scan chain 0               40 more flops at the end of the top's segment, ahead of
+                           ``scan_out[0]``; chain 0 is 13,074 flops long and does not
+                           invert, and the other seven chains are unchanged
+views of the top           GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of the
+                           ECO top, from ``make handoff-eco`` (``build/handoff-eco``)
+=========================  ================================================================
+
+The ECO is described in the Putney-RAE Functional ECO 1.2 document, and its
+sign-off run is run 025.

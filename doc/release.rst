@@ -9,9 +9,57 @@ Putney-RAE Release Notes
 Putney-RAE is the remote atomic execution unit of an 800 Gb/s RDMA SmartNIC
 on ASAP7 at 1.1 GHz, handed to chip integration as the top level ``rae``
 with six placed copies of the hardened slice ``rae_slice``. The current
-release is 1.1.
+release is 1.2.
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 is release 1.1 with a functional ECO of the top that adds
+register ERROR_COUNT at offset 0x18 (Interface Specification, revision 1.2;
+Putney-RAE Functional ECO 1.2). The slice, its GDS and its views are those
+of release 1.1. One ``make eco-release`` from a clean checkout of commit
+``ca87aff`` (run 025) rebuilt both levels from the frozen scripts, found
+their final DEFs equal to run 024's byte for byte, applied the ECO, and
+signed off the slice and the ECO top with the own checks. The record of its
+figures is in commit ``4a8ca30``, on which ``make eco-release-run`` ran the
+release run of the ECO's configuration and ``make handoff-eco`` wrote the
+views.
+
+Release 1.2 is not signed off, for the same reason as release 1.1: the
+sign-off command passed at both levels and every own check passed on the ECO
+layout, except the pre-route share of the RC correlation (section 4).
+
+The verdicts are listed below.
+
+=========================  ================================  ================================
+Item                       Slice (release 1.1 layout)        ECO top
+=========================  ================================  ================================
+``make eco-release``       SIGNOFF PASS, 28 checks           SIGNOFF PASS, 30 checks
+``signoff run --release``  not run (release 1.1 stands)      see run 025, section 8
+frozen layout and goals    n/a                               kept; 0 moved, 363 added,
+                                                             68 removed, 1,600 nets rerouted
+setup, hold (func)         +95.3 ps SS, +3.1 ps FF           +23.0 ps SS, +0.1 ps FF
+static IR drop             0.56%                             1.88%; 1.04% and 1.11% spread,
+                                                             1.60% in all
+own checks passed          SLVT, scan shift, RC per layer    SLVT (8.55%), scan shift (8 of 8,
+                                                             chain 0 13,074 flops), four-state
+                                                             reset on the patched sources,
+                                                             flat timing, IR spread, RC per
+                                                             layer, ECO stage against sign-off
+own checks open            RC (pre-route share)              RC (pre-route share)
+=========================  ================================  ================================
+
+``make handoff-eco`` writes the released slice's views and the ECO top's GDS,
+LEF, Liberty at SS, TT and FF for both modes, netlist, SPEF per corner and SDC
+per mode and corner into ``build/handoff-eco``, with a manifest that names the
+sign-off run that judged each file (``build/signoff-eco``), and its
+``check-handoff-sdc`` passed on all 24 files.
+
+What release 1.2 changes for the chip is in the Integration Notes, section
+11: the transport must take responses without waiting for ``req_ready``, and
+scan chain 0 is 40 flops longer. The ECO's known limits are in section 4.
+
+2 Release 1.1
 =============
 
 Release 1.1 is the design, flow and layouts of commit ``d0a1b98``. Its
@@ -31,7 +79,7 @@ and release 1.1 was signed again from a clean checkout (run 024).
 Release 1.1 is not signed off. The specification counts a design as signed
 off when one ``make signoff`` gives SIGNOFF PASS at every level and every own
 check passes. The sign-off command passed at both levels, and every own
-check passed except the pre-route share of the RC correlation (section 3).
+check passed except the pre-route share of the RC correlation (section 4).
 
 The verdicts of both levels are listed below. The own checks are those that
 ``make signoff`` runs beside the sign-off command.
@@ -52,7 +100,7 @@ own checks passed          floorplan, SLVT, scan shift,      the same, the sprea
 own checks open            RC (pre-route share)              RC (pre-route share)
 =========================  ================================  ================================
 
-2 Hand-off contents
+3 Hand-off contents
 ===================
 
 ``make handoff`` writes the files below into ``build/handoff/LEVEL/`` for
@@ -86,7 +134,7 @@ when it timed that corner alone, and must be read in a session with that
 corner only (Putney-RAE Integration Notes, section 5.2). The netlists hold
 filler, tap and decap instances and no supply pins.
 
-3 Known limits
+4 Known limits
 ==============
 
 The items below are known and stay open. Each stands in ``signoff/pending``
@@ -119,8 +167,19 @@ or in the verification plan with its figure and cause.
   spread check stands beside it (runs/014).
 * The hand-off SPEF is the layout flow's extraction, copied for every
   corner, because the kit has one rule set. Sign-off extracts on its own.
+* Release 1.2: the router moved parts of about 1,100 neighbouring nets whose
+  pins the ECO did not change (1,600 nets rerouted, 511 with changed pins),
+  within the goal of 2,500. Holding them as dont_touch did not stop it.
+* Release 1.2: one mutant of the ECO top survives in new logic, a term of
+  the counts' idle state that the registered idle state makes redundant, so
+  no test can catch it (run 025). The setup slack of the ECO top fell from
+  +46.4 to +23.0 ps, on a released clock gate's enable that the access now
+  reaches.
+* Release 1.2: the bench's runs on the patched RTL take 40.4 s together,
+  at the sign-off's guideline of 40 s, because saturating both counts needs
+  131,070 counted responses.
 
-4 Changes since release 1.0
+5 Changes since release 1.0
 ===========================
 
 The changes are listed below with the runs that measured them.
@@ -149,7 +208,7 @@ The changes are listed below with the runs that measured them.
   reconvergence credit is off, as the model has none.
 * CI builds the top on the slice's finished views, as sign-off does.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the design, flow and layouts of commit ``1ebb76e`` (run

@@ -802,6 +802,28 @@ stands as a key in ``signoff/pending`` (for example ``check-rc``), and such a
 key whose check passes is STALE. The target exits nonzero on any FAIL, STALE
 or ERROR. It is not run in CI.
 
+``make eco-release`` does the same for release 1.2: it rebuilds both levels,
+checks their final DEFs against release 1.1, applies the functional ECO, and
+signs off the slice and the ECO top into ``build/signoff-eco`` with the
+figures recorded. The own checks then run on the ECO layout through a build
+tree (``build/eco-tree``) whose top is the ECO layout and whose slice is the
+released one, so that each check runs unchanged, and the four-state run
+reads the patched sources (``XCHECK_SOURCE``). The stage margin check is left
+out, because the ECO does not run the stages before routing again. In its
+place ``eco-timing`` times the ECO layout on the sign-off's SPEF of each
+corner and holds the setup slack to the sign-off's at the 2,000 worst
+endpoints with a margin of zero. The slice's sign-off runs alone, after the
+layouts and before the own checks, because the sign-off's mutant proofs run
+under a fixed CPU limit (20 s for most) and one of them (15.2 s alone) ran
+out on a loaded machine in run 024. ``make eco-release-run`` is the release
+run of the ECO's configuration, made once the record is committed.
+
+CI applies the ECO patches, synthesizes the patched top and runs its bench on
+the patched RTL (``signoff run signoff/rae_eco.toml --only
+lock,design,bench``). Mutants and coverage of the patched copy, gate-level
+runs from random starts, equivalence, timing, layout checks and the own
+checks of the ECO run only in ``make eco-release`` and the release run.
+
 Each check can also be run alone, for example ``make check-margins
 LEVEL=rae_slice``, once both levels are built and signed off. At the top it
 needs ``SLICE_VIEWS=views``, so that the slice is timed by its final views. The layout dumps
