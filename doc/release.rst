@@ -35,7 +35,7 @@ The verdicts are listed below.
 Item                       Slice (release 1.1 layout)        ECO top
 =========================  ================================  ================================
 ``make eco-release``       SIGNOFF PASS, 28 checks           SIGNOFF PASS, 30 checks
-``signoff run --release``  not run (release 1.1 stands)      see run 025, section 8
+``signoff run --release``  not run (release 1.1 stands)      SIGNOFF PASS, 31 checks
 frozen layout and goals    n/a                               kept; 0 moved, 363 added,
                                                              68 removed, 1,600 nets rerouted
 setup, hold (func)         +95.3 ps SS, +3.1 ps FF           +23.0 ps SS, +0.1 ps FF

@@ -172,3 +172,15 @@ checks shared the machine.
   change (1,600 rerouted in all, against 511 with changed pins). The stage
   destroys and reroutes only the nets whose pins changed; holding the other
   nets as dont_touch did not stop the router (trial of the main build).
+
+8 Release run
+=============
+
+``make eco-release-run`` ran ``signoff run signoff/rae_eco.toml --release``
+on the layouts of this run at commit ``4a8ca30``, which adds the record of
+the figures above, from 08:10 to 09:02: SIGNOFF PASS, 31 checks, with the
+record compared (``runs/reports/025_release.txt``). Its mutant draw left the
+same three survivors. ``make handoff-eco`` ran beside it and wrote the views
+of the released slice and the ECO top, and ``check-handoff-sdc`` passed on
+all 24 files (``runs/reports/025_handoff.txt``).
+
