@@ -49,7 +49,8 @@ own checks passed          SLVT, scan shift, RC per layer    SLVT (8.55%), scan 
 own checks open            RC (pre-route share)              RC (pre-route share)
 =========================  ================================  ================================
 
-``make handoff-eco`` writes the released slice's views and the ECO top's GDS,
+``make handoff-eco`` (run in run 025 as its second call, ``make handoff`` on
+the ECO tree) writes the released slice's views and the ECO top's GDS,
 LEF, Liberty at SS, TT and FF for both modes, netlist, SPEF per corner and SDC
 per mode and corner into ``build/handoff-eco``, with a manifest that names the
 sign-off run that judged each file (``build/signoff-eco``), and its

@@ -180,7 +180,10 @@ checks shared the machine.
 on the layouts of this run at commit ``4a8ca30``, which adds the record of
 the figures above, from 08:10 to 09:02: SIGNOFF PASS, 31 checks, with the
 record compared (``runs/reports/025_release.txt``). Its mutant draw left the
-same three survivors. ``make handoff-eco`` ran beside it and wrote the views
-of the released slice and the ECO top, and ``check-handoff-sdc`` passed on
-all 24 files (``runs/reports/025_handoff.txt``).
+same three survivors. The hand-off ran beside it as the second call of
+``make handoff-eco`` (``make handoff`` on the ECO tree), since the target's
+first call, without the slice's final views, had stopped before it (fixed in
+commit ``8b6496a``). It wrote the views of the released slice and the ECO
+top, and ``check-handoff-sdc`` passed on all 24 files
+(``runs/reports/025_handoff.txt``).
 
