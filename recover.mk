@@ -1,0 +1,147 @@
+# ==============================================================================
+# recover.mk : power recovery of the released layouts
+# ==============================================================================
+
+.PHONY: recover-base-check recover-timing recover-layout recover-gds recover-views recover-tree
+
+# ------------------------------------------------------------------------------
+# Folders
+# ------------------------------------------------------------------------------
+# The recovered levels live in a build tree of their own, with the released
+# technology set-up, so that the flow's checks run on them unchanged. The
+# released levels stay where make builds them.
+REC_TREE   := $(BUILD_DIR)/recovered
+REC_BASE   := $(BUILD_DIR)/signoff-released
+REC_RUN    ?= $(BUILD_DIR)/signoff-recovered
+REC_OUT     = $(REC_TREE)/$(LEVEL)
+
+REC_START_rae_slice  := $(BUILD_DIR)/rae_slice/8_finish.odb
+REC_START_rae        := $(BUILD_DIR)/rae_eco/1_eco.odb
+REC_CONFIG_rae_slice := signoff/rae_slice.toml
+REC_CONFIG_rae       := signoff/rae_eco.toml
+REC_FINAL_rae_slice  := $(BUILD_DIR)/rae_slice/final/rae_slice.def
+REC_FINAL_rae        := $(BUILD_DIR)/rae_eco/final/rae.def
+
+# ------------------------------------------------------------------------------
+# Released ECO layout
+# ------------------------------------------------------------------------------
+# The recovery starts from the ECO of release 1.2 as make rebuilds it, which
+# must equal that release's final DEF byte for byte.
+recover-base-check:
+	@cd $(BUILD_DIR) && sha256sum --check $(CURDIR)/eco/eco_def.sha256
+
+# ------------------------------------------------------------------------------
+# Timing of the released level on sign-off's extraction
+# ------------------------------------------------------------------------------
+# The stage times on the parasitics that sign-off extracts from the released
+# layout, and sets its floors from sign-off's own slack there.
+# The released layouts are inputs here, never targets: a stamp sums them
+# without asking make to bring them up to date, which for the ECO's top
+# would depend on how the slice's views are chosen.
+REC_BASE_IN = $(REC_FINAL_$(LEVEL)) $(REC_CONFIG_$(LEVEL)) $(SDC_DIR)/$(LEVEL)_func.sdc $(SDC_DIR)/$(LEVEL)_shift.sdc
+
+# rec_stamp: stamp, files
+define rec_stamp
+	@mkdir -p $(dir $(1))
+	@for file in $(2); do \
+	    test -f $$file || { echo "recover: missing $$file; build the released levels first"; exit 1; }; \
+	done
+	@sha256sum $(2) | sha256sum | cut -d' ' -f1 > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(LEVEL): $(notdir $(1)) inputs changed"; fi
+endef
+
+$(REC_BASE)/$(LEVEL).sha: FORCE
+	$(call rec_stamp,$@,$(REC_BASE_IN))
+
+$(REC_BASE)/$(LEVEL)/report.json: $(REC_BASE)/$(LEVEL).sha
+	signoff run $(REC_CONFIG_$(LEVEL)) -j $(SIGNOFF_THREADS) --only parasitics,slack --out $(REC_BASE)/$(LEVEL) \
+	    > $(REC_BASE)/$(LEVEL).log 2>&1 || { tail -n 20 $(REC_BASE)/$(LEVEL).log; exit 1; }
+	@test -f $(REC_BASE)/$(LEVEL)/parasitics/SS.spef -a -f $(REC_BASE)/$(LEVEL)/timing/func/SS/sta.tsv \
+	    || { echo "recover: sign-off left no parasitics or timing in $(REC_BASE)/$(LEVEL)"; exit 1; }
+
+recover-timing: $(REC_BASE)/$(LEVEL)/report.json
+
+# ------------------------------------------------------------------------------
+# Recovery stage
+# ------------------------------------------------------------------------------
+# The top is recovered on the recovered slice's views.
+REC_SLICE_VIEWS := $(REC_TREE)/rae_slice/views
+REC_ENV = LEVEL=$(LEVEL) RECOVER_DIR=$(REC_OUT) RECOVER_START=$(REC_START_$(LEVEL)) \
+          RECOVER_SPEF_DIR=$(REC_BASE)/$(LEVEL)/parasitics RECOVER_SIGNOFF_DIR=$(REC_BASE)/$(LEVEL) \
+          $(if $(filter rae,$(LEVEL)),SLICE_LEF=$(REC_SLICE_VIEWS)/rae_slice.lef SLICE_LIB=$(REC_SLICE_VIEWS)/rae_slice_SS.lib)
+
+REC_STAGE_IN = $(REC_START_$(LEVEL)) $(REC_BASE)/$(LEVEL)/report.json flow/common.tcl flow/settings_$(LEVEL).tcl \
+               flow/settings_recover.tcl flow/recover.tcl flow/recover_check.tcl \
+               $(SDC_DIR)/$(LEVEL)_func.sdc $(SDC_DIR)/$(LEVEL)_shift.sdc $(TECH_SS) $(TECH_LIB_FF) $(TECH_MACRO_LIBS_FF) \
+               $(if $(filter rae,$(LEVEL)),$(addprefix $(REC_SLICE_VIEWS)/rae_slice,.lef _SS.lib _FF.lib))
+
+$(REC_OUT)/stamps/recover.sha: $(if $(filter rae,$(LEVEL)),$(REC_SLICE_VIEWS)/.done) $(REC_BASE)/$(LEVEL)/report.json FORCE
+	$(call rec_stamp,$@,$(REC_STAGE_IN))
+
+$(REC_OUT)/1_recover.odb: $(REC_OUT)/stamps/recover.sha
+	@mkdir -p $(REC_OUT)/logs
+	@echo "$(LEVEL): power recovery"
+	@/usr/bin/time -f "$(LEVEL) 1_recover %e s %M kB" -a -o $(REC_OUT)/runtime.txt \
+	    env $(REC_ENV) $(PNR) flow/recover.tcl > $(REC_OUT)/logs/1_recover.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(REC_OUT)/logs/1_recover.log; exit 1; }
+	@for mode in func shift; do \
+	    env $(REC_ENV) RECOVER_MODE=$$mode $(PNR) flow/recover_check.tcl > $(REC_OUT)/logs/1_recover_$$mode.log 2>&1 \
+	        || { rm -f $@; tail -n 30 $(REC_OUT)/logs/1_recover_$$mode.log; exit 1; }; \
+	done
+	@head -n 6 $(REC_OUT)/reports/recover_changes.rpt
+
+# The recovered level in the tree, where the checks look for a finished
+# database and the top's supply sources
+$(REC_OUT)/final/$(LEVEL).gds: $(REC_OUT)/1_recover.odb flow/merge_gds.py
+	@ln -sfn ../tech $(REC_TREE)/tech
+	@ln -sfn 1_recover.odb $(REC_OUT)/8_finish.odb
+	@ln -sfn 1_recover.def $(REC_OUT)/8_finish.def
+	@if [ $(LEVEL) = rae ]; then mkdir -p $(REC_OUT)/reports && \
+	    cp $(BUILD_DIR)/rae/reports/power_sources.tcl $(REC_OUT)/reports/power_sources.tcl; fi
+	klayout -zz -r flow/merge_gds.py \
+	    -rd def=$(REC_OUT)/final/$(LEVEL).def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -rd lef_files="$(abspath $(TECH_TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) \
+	                   $(if $(filter rae,$(LEVEL)),$(REC_SLICE_VIEWS)/rae_slice.lef))" \
+	    -rd gds_files="$(abspath $(TECH_CELL_GDS) $(wildcard $(PLATFORM_DIR)/gds/fakeram*.gds) \
+	                   $(if $(filter rae,$(LEVEL)),$(REC_TREE)/rae_slice/final/rae_slice.gds))" \
+	    > $(REC_OUT)/logs/gds.log 2>&1 || { tail -n 20 $(REC_OUT)/logs/gds.log; exit 1; }
+
+recover-layout: $(REC_OUT)/1_recover.odb
+recover-gds: $(REC_OUT)/final/$(LEVEL).gds
+
+# ------------------------------------------------------------------------------
+# Views of the recovered slice
+# ------------------------------------------------------------------------------
+# Written as the released views are, one session per corner, from the
+# recovered database, but timed on sign-off's extraction of the released
+# wires, which the recovery leaves as they are. The flow's own extraction
+# reads the slice's SRAM inputs and long wires up to 41 ps slower than
+# sign-off's, and would give the model a minimum period above the clock's.
+REC_VIEW_ENV = LEVEL=rae_slice BUILD_DIR=$(REC_TREE) VIEW_SOURCE=8_finish VIEW_DIR=$(REC_SLICE_VIEWS)
+
+$(REC_SLICE_VIEWS)/.done: $(REC_TREE)/rae_slice/final/rae_slice.gds flow/views.tcl $(TECH_VIEW)
+	@rm -rf $(REC_SLICE_VIEWS)
+	@mkdir -p $(REC_SLICE_VIEWS)
+	env $(REC_VIEW_ENV) $(PNR) flow/views.tcl > $(REC_TREE)/rae_slice/logs/views.log 2>&1 \
+	    || { tail -n 20 $(REC_TREE)/rae_slice/logs/views.log; exit 1; }
+	cp $(REC_BASE)/rae_slice/parasitics/SS.spef $(REC_SLICE_VIEWS)/rae_slice.spef
+	for corner in SS TT FF; do \
+	    env $(REC_VIEW_ENV) CORNER=$$corner VIEW_PART=liberty $(PNR) flow/views.tcl \
+	        > $(REC_TREE)/rae_slice/logs/views_$$corner.log 2>&1 \
+	        || { tail -n 20 $(REC_TREE)/rae_slice/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(SDC_DIR)/rae_slice_func.sdc $(SDC_DIR)/rae_slice_shift.sdc $(REC_SLICE_VIEWS)/
+	@touch $@
+
+ifeq ($(LEVEL),rae)
+$(REC_TREE)/rae_slice/final/rae_slice.gds: FORCE
+	$(MAKE) --no-print-directory recover-gds LEVEL=rae_slice
+endif
+
+recover-views: $(REC_SLICE_VIEWS)/.done
+
+# Both levels, the slice first
+recover-tree:
+	$(MAKE) --no-print-directory recover-views LEVEL=rae_slice
+	$(MAKE) --no-print-directory recover-gds LEVEL=rae
