@@ -102,7 +102,45 @@ The set-up stops with an error, and make with it, in the cases below.
 * A fit gives a non-positive value, or more than 1% of the routed nets are
   missing from the extraction (section 4.3).
 
-No recorded run exercises these stops on a bad input.
+The stops are tested by ``make tech-stops-bad``, which is part of
+``ci-checks``. It runs the set-up once on each bad input in
+``tests/cases/tech_setup_bad`` and passes only when every run exits with status
+1 and prints the message of its stop. A library case runs on a copy of the
+installed kit that is linked under ``build/tech_stops``, with one family left
+out or replaced by a small Liberty file of the case. A fit case runs ``--fit``
+on a hand-written DEF, SPEF and segment table. The bad inputs are listed
+below.
+
+==============================  ======================  =============================================
+Stop                            Case                    Bad input
+==============================  ======================  =============================================
+kit file missing                ``kit_file_missing``    the RVT INVBUF library left out at every
+                                                        corner
+library group not closed        ``library_open``        an RVT INVBUF library whose cell group is
+                                                        left open
+unit attribute differs          ``unit_differs``        an RVT INVBUF library with a ``time_unit``
+                                                        of 1 ns
+other group differs             ``group_differs``       an RVT INVBUF library whose ``input_voltage``
+                                                        group has a 0.9 V high level
+cell defined twice              ``cell_twice``          an RVT INVBUF library that defines
+                                                        ``A2O1A1Ixp33_ASAP7_75t_R`` of the AO family
+corners hold different cells    ``corner_cells``        no SLVT INVBUF cells at TT
+corners bar different cells     ``corner_barred``       the SLVT SEQ family cut to
+                                                        ``DFFHQNx1_ASAP7_75t_SL``, which has a reset
+                                                        pin at TT and so no scan twin there
+clock tree cell missing         ``clock_cell_missing``  no LVT INVBUF cells, so ``BUFx12f`` is
+                                                        missing
+fit value not positive          ``fit_non_positive``    a net on M2 and M3 with less resistance than
+                                                        its M2 part alone, which gives M3 a negative
+                                                        resistance
+nets missing from extraction    ``fit_unextracted``     one of four routed nets left out of the SPEF
+==============================  ======================  =============================================
+
+The two corner cases print the same message. A cell of the clock tree or hold
+list cannot be barred by the rules of section 3.1, so only a missing cell has a
+bad input. The script also stops on malformed input that the list above leaves
+out, such as an unparsed Liberty statement or a SPEF without units, and these
+stops have no bad input.
 
 3 Cell lists
 ============

@@ -856,6 +856,10 @@ Case                      Expected failure
                           tree
 ========================  ===================================================
 
+``make tech-stops-bad`` runs the technology set-up on ten bad inputs in
+``tests/cases/tech_setup_bad`` and passes only when each run stops with its
+expected message. The cases are listed in Putney-RAE Layout Flow, section 2.3.
+
 11.4 Results
 ------------
 
