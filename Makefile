@@ -260,3 +260,4 @@ include flat.mk
 include handoff.mk
 include eco.mk
 include recover.mk
+include tests.mk
