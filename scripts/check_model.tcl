@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_model.tcl : port slack of the top's layout or its model
+# check_model.tcl : port slack of a level's layout or its model
 # ==============================================================================
 
 set model_dir $::env(MODEL_DIR)
@@ -7,6 +7,7 @@ set part      $::env(MODEL_PART)
 set corner    $::env(CORNER)
 set mode      $::env(MODEL_MODE)
 set groups    $::env(MODEL_GROUPS)
+set level     [expr {[info exists ::env(MODEL_LEVEL)] ? $::env(MODEL_LEVEL) : "rae"}]
 
 set_thread_count $::env(THREADS)
 file mkdir $model_dir
@@ -27,7 +28,26 @@ proc tech {name} {
 
 set sdc [need $::env(MODEL_SDC)]
 if {$part eq "layout"} {
-    set inputs [list [need $::env(TOP_NETLIST)] [need $::env(TOP_SPEF)] [need $::env(SLICE_LIB)]]
+    # The slice's SRAM views are read with the kit's cells below.
+    switch $level {
+        rae {
+            set netlist    $::env(TOP_NETLIST)
+            set parasitics $::env(TOP_SPEF)
+            set block_libs [list $::env(SLICE_LIB)]
+        }
+        rae_slice {
+            set netlist    $::env(SLICE_NETLIST)
+            set parasitics $::env(SLICE_SPEF)
+            set block_libs {}
+        }
+        default {
+            error "model check: unknown level $level"
+        }
+    }
+    set inputs [list [need $netlist] [need $parasitics]]
+    foreach lib $block_libs {
+        lappend inputs [need $lib]
+    }
 } elseif {$part eq "model"} {
     set layout_report [need $model_dir/layout_${mode}_$corner.rpt]
     set inputs [list [need $::env(MODEL_LIB)] [need $::env(MODEL_WRAPPER)] $layout_report]
@@ -58,10 +78,12 @@ foreach lib [concat [tech LIB_$corner] [tech MACRO_LIBS_$corner]] {
 }
 
 if {$part eq "layout"} {
-    read_liberty $::env(SLICE_LIB)
-    read_verilog $::env(TOP_NETLIST)
-    link_design rae
-    read_spef $::env(TOP_SPEF)
+    foreach lib $block_libs {
+        read_liberty $lib
+    }
+    read_verilog $netlist
+    link_design $level
+    read_spef $parasitics
 
     # The port budgets count from the tree's mean arrival, which needs the
     # parasitics read first.
@@ -71,7 +93,7 @@ if {$part eq "layout"} {
 } else {
     read_liberty $::env(MODEL_LIB)
     read_verilog $::env(MODEL_WRAPPER)
-    link_design rae_model
+    link_design ${level}_model
     read_sdc $sdc
 }
 
@@ -79,7 +101,7 @@ if {$part eq "layout"} {
 # Clock reference
 # ------------------------------------------------------------------------------
 # The budgets count from the clock arrival at a reference register near the
-# mean of the top's registers, early or late as each check takes it. The model
+# mean of the level's registers, early or late as each check takes it. The model
 # has no registers, so its port delays are moved by the arrivals that the
 # layout gives at that register.
 set clock_name [get_name [lindex [all_clocks] 0]]
