@@ -274,3 +274,72 @@ check-model-bad:
 	! python3 scripts/check_model.py compare --dir $(MODEL_BAD) --modes func --groups "$(MODEL_GROUPS)" \
 	    --tolerance $(MODEL_TOLERANCE) > $(MODEL_BAD)/missing.txt
 	grep -q "missing report .*model_func_FF.rpt" $(MODEL_BAD)/missing.txt
+
+# ------------------------------------------------------------------------------
+# Slice model check
+# ------------------------------------------------------------------------------
+# The slice's Liberty model is compared in the same way with the slice's own
+# layout, read from its views with the SRAM views of the technology set-up.
+# The slice has one model, written with the functional constraints, and the
+# top times the slices through it in both modes, so both modes are held to it.
+.PHONY: check-model-slice check-model-slice-bad
+
+MODEL_SLICE_VIEWS  ?= $(BUILD_DIR)/rae_slice/views
+MODEL_SLICE_DIR    ?= $(BUILD_DIR)/check_model_slice
+MODEL_SLICE_GROUPS ?= req_* rsp_* rd_* fill_* wr_* wrsp_* inv_* cfg_* scan_* rst_n idle
+MODEL_SLICE_LOGS    = $(MODEL_SLICE_DIR)/logs
+
+# model_slice_session: part, mode, corner, folder, model Liberty
+define model_slice_session
+	MODEL_LEVEL=rae_slice CORNER=$(3) MODEL_MODE=$(2) MODEL_PART=$(1) MODEL_DIR=$(4) \
+	MODEL_GROUPS='$(MODEL_SLICE_GROUPS)' MODEL_SDC=$(SDC_DIR)/rae_slice_$(2).sdc MODEL_LIB=$(5) \
+	MODEL_WRAPPER=$(MODEL_SLICE_DIR)/rae_slice_model.v SLICE_NETLIST=$(MODEL_SLICE_VIEWS)/rae_slice.v \
+	SLICE_SPEF=$(MODEL_SLICE_VIEWS)/rae_slice.spef \
+	    $(PNR) scripts/check_model.tcl > $(MODEL_SLICE_LOGS)/$(notdir $(4))_$(1)_$(2)_$(3).log 2>&1
+endef
+
+# model_slice_compare: folder, modes, groups
+model_slice_compare = python3 scripts/check_model.py compare --level rae_slice --dir $(1) --modes "$(2)" \
+                          --groups "$(3)" --tolerance $(MODEL_TOLERANCE)
+
+# The wrapper step fails when a port other than the clock is in no group.
+check-model-slice:
+	@rm -rf $(MODEL_SLICE_DIR)
+	@mkdir -p $(MODEL_SLICE_LOGS)
+	python3 scripts/check_model.py wrapper --level rae_slice --netlist $(MODEL_SLICE_VIEWS)/rae_slice.v \
+	    --groups "$(MODEL_SLICE_GROUPS)" --clocks clk --out $(MODEL_SLICE_DIR)/rae_slice_model.v
+	@$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(foreach part,layout model, \
+	    echo "check-model-slice: $(part) $(mode) $(corner)"; \
+	    $(call model_slice_session,$(part),$(mode),$(corner),$(MODEL_SLICE_DIR),$(MODEL_SLICE_VIEWS)/rae_slice_$(corner).lib) \
+	        || { tail -n 20 $(MODEL_SLICE_LOGS)/$(notdir $(MODEL_SLICE_DIR))_$(part)_$(mode)_$(corner).log; exit 1; };)))
+	$(call model_slice_compare,$(MODEL_SLICE_DIR),$(MODEL_MODES),$(MODEL_SLICE_GROUPS)) \
+	    --out $(MODEL_SLICE_DIR)/summary.txt
+
+# A port left out of the groups, a missing model, a model whose arcs are
+# 50 ps slow and a missing report must each fail.
+MODEL_SLICE_BAD = $(MODEL_SLICE_DIR)/bad
+
+check-model-slice-bad:
+	@test -f $(MODEL_SLICE_DIR)/layout_func_SS.rpt -a -f $(MODEL_SLICE_DIR)/layout_func_FF.rpt \
+	    || { echo "check-model-slice-bad: run check-model-slice first"; exit 1; }
+	@rm -rf $(MODEL_SLICE_BAD)
+	@mkdir -p $(MODEL_SLICE_BAD)
+	! python3 scripts/check_model.py wrapper --level rae_slice --netlist $(MODEL_SLICE_VIEWS)/rae_slice.v \
+	    --groups "$(filter-out idle,$(MODEL_SLICE_GROUPS))" --clocks clk \
+	    --out $(MODEL_SLICE_BAD)/rae_slice_model.v > $(MODEL_SLICE_BAD)/loose.txt
+	grep -q "ports in no group: idle$$" $(MODEL_SLICE_BAD)/loose.txt
+	cp $(MODEL_SLICE_DIR)/layout_func_SS.rpt $(MODEL_SLICE_DIR)/layout_func_FF.rpt $(MODEL_SLICE_BAD)/
+	! $(call model_slice_session,model,func,SS,$(MODEL_SLICE_BAD),$(MODEL_SLICE_BAD)/none.lib)
+	grep -q "missing input .*none.lib" $(MODEL_SLICE_LOGS)/bad_model_func_SS.log
+	for corner in SS FF; do \
+	    python3 scripts/check_model.py shift --lib $(MODEL_SLICE_VIEWS)/rae_slice_$$corner.lib --ps 50 \
+	        --out $(MODEL_SLICE_BAD)/rae_slice_$$corner.lib || exit 1; \
+	done
+	$(call model_slice_session,model,func,SS,$(MODEL_SLICE_BAD),$(MODEL_SLICE_BAD)/rae_slice_SS.lib)
+	$(call model_slice_session,model,func,FF,$(MODEL_SLICE_BAD),$(MODEL_SLICE_BAD)/rae_slice_FF.lib)
+	! $(call model_slice_compare,$(MODEL_SLICE_BAD),func,$(MODEL_SLICE_GROUPS)) > $(MODEL_SLICE_BAD)/shifted.txt
+	grep -q "func SS setup req_\* inputs: .* off by -50" $(MODEL_SLICE_BAD)/shifted.txt
+	rm $(MODEL_SLICE_BAD)/model_func_FF.rpt
+	! $(call model_slice_compare,$(MODEL_SLICE_BAD),func,$(MODEL_SLICE_GROUPS)) > $(MODEL_SLICE_BAD)/missing.txt
+	grep -q "missing report .*model_func_FF.rpt" $(MODEL_SLICE_BAD)/missing.txt
+	@echo "check-model-slice-bad: PASS"
