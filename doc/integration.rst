@@ -300,6 +300,15 @@ top's SDC of the mode. The slice's own port budgets (input 320 ps and output
 215 ps in functional mode, from ``signoff/rae_slice.toml``) apply only inside
 the unit.
 
+``make check-model`` holds the top's model to the top's layout, and
+``make check-model-slice`` holds the slice's model to the slice's netlist and
+SPEF in its views (``MODEL_SLICE_VIEWS``, by default ``build/rae_slice/views``)
+in the same way. Each times both modes at SS and FF and compares the worst
+slack of every port group within 10 ps, and the slice's check fails when a
+port other than ``clk`` is in no group. The slice has only a functional model,
+which the top reads in both modes, so the slice's shift mode is also timed
+against it.
+
 6 Reset
 =======
 
