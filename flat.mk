@@ -60,10 +60,14 @@ flat-parasitics:
 # Timing
 # ------------------------------------------------------------------------------
 # Each corner and mode is timed flat and with the slice's timing view, one
-# session each, and the summary compares the two.
+# session each, and the summary compares the two. FLAT_SPEF_DIR_<level> names
+# a folder of SPEF files per corner (CORNER.spef), such as a sign-off run's
+# parasitics, in place of the level's own.
 FLAT_ENV = TOP_NETLIST=$(call flat_dir,rae)/rae.v TOP_SPEF=$(call flat_dir,rae)/rae.spef \
            SLICE_NETLIST=$(call flat_dir,rae_slice)/rae_slice.v \
            SLICE_SPEF=$(call flat_dir,rae_slice)/rae_slice.spef SLICE_LIB=$(FLAT_SLICE_LIB)
+flat_corner_spef = $(if $(FLAT_SPEF_DIR_rae),TOP_SPEF=$(FLAT_SPEF_DIR_rae)/$(1).spef) \
+                   $(if $(FLAT_SPEF_DIR_rae_slice),SLICE_SPEF=$(FLAT_SPEF_DIR_rae_slice)/$(1).spef)
 
 flat-timing: flat-parasitics
 	@rm -f $(FLAT_DIR)/flat_*.rpt $(FLAT_DIR)/block_*.rpt $(FLAT_DIR)/summary.txt
@@ -72,7 +76,7 @@ flat-timing: flat-parasitics
 	        for part in flat block; do \
 	            echo "flat-timing: $$part $$mode $$corner"; \
 	            CORNER=$$corner FLAT_MODE=$$mode FLAT_PART=$$part FLAT_DIR=$(FLAT_DIR) $(FLAT_ENV) \
-	                $(PNR) scripts/flat_timing.tcl > $(FLAT_LOGS)/$${part}_$${mode}_$$corner.log 2>&1 \
+	                $(call flat_corner_spef,$$corner) $(PNR) scripts/flat_timing.tcl > $(FLAT_LOGS)/$${part}_$${mode}_$$corner.log 2>&1 \
 	                || { tail -n 20 $(FLAT_LOGS)/$${part}_$${mode}_$$corner.log; exit 1; }; \
 	        done; \
 	    done; \

@@ -28,7 +28,7 @@ HANDOFF_TOP_IN   := $(HANDOFF_TOP)/8_finish.odb $(HANDOFF_TOP)/final/rae.gds \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/views/rae_slice_$(corner).lib) \
                     $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/rae_$(mode).sdc) \
                     flow/views.tcl flow/common.tcl flow/settings_rae.tcl \
-                    $(TECH_VIEW) $(TECH_LAYER_RC_rae)
+                    $(TECH_VIEW) $(TECH_LAYER_RC_rae) $(HANDOFF_TOP_SPEF)
 
 # A stamp is rewritten only when the hash of its inputs changes
 define handoff_stamp
@@ -68,7 +68,8 @@ $(HANDOFF_WORK)/rae_slice.done: $(HANDOFF_WORK)/rae_slice.sha
 # Top
 # ------------------------------------------------------------------------------
 # The top's views are written from its finished database into a work folder,
-# then copied. Each Liberty file is written in a session with one corner and
+# then copied. HANDOFF_TOP_SPEF names a SPEF file (a sign-off run's
+# extraction) that replaces the flow's before the Liberty files are written. Each Liberty file is written in a session with one corner and
 # the slices' view of that corner, since the flow's single-corner set-up
 # reads the slow view of the slice.
 HANDOFF_TOP_WORK := $(HANDOFF_WORK)/rae
@@ -93,6 +94,7 @@ endif
 	@echo "rae: hand-off layout views"
 	VIEW_SOURCE=8_finish VIEW_DIR=$(HANDOFF_TOP_WORK) $(PNR) flow/views.tcl \
 	    > $(LOGS)/handoff_views.log 2>&1 || { tail -n 20 $(LOGS)/handoff_views.log; exit 1; }
+	$(if $(HANDOFF_TOP_SPEF),cp $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_WORK)/rae.spef)
 	for mode in $(HANDOFF_MODES); do \
 	    for corner in $(HANDOFF_CORNERS); do \
 	        echo "rae: hand-off Liberty, $$mode $$corner"; \
@@ -198,7 +200,8 @@ check-handoff-sdc-bad:
 # are part of it.
 handoff: $(HANDOFF_WORK)/rae_slice.done $(HANDOFF_WORK)/rae.done check-handoff-sdc
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --signoff-run $(SIGNOFF_RUN) \
-	    --level rae_slice $(HANDOFF_SLICE) --level rae $(HANDOFF_TOP) --out $(HANDOFF_DIR)/manifest.txt
+	    --level rae_slice $(HANDOFF_SLICE) --level rae $(HANDOFF_TOP) --out $(HANDOFF_DIR)/manifest.txt \
+	    $(if $(HANDOFF_SPEF_ORIGIN),--spef-origin "$(HANDOFF_SPEF_ORIGIN)")
 
 # ------------------------------------------------------------------------------
 # Model check

@@ -14,13 +14,16 @@ REC_TREE   := $(BUILD_DIR)/recovered
 REC_BASE   := $(BUILD_DIR)/signoff-released
 REC_RUN    ?= $(BUILD_DIR)/signoff-recovered
 REC_OUT     = $(REC_TREE)/$(LEVEL)
+REC_SLICE_VIEWS := $(REC_TREE)/rae_slice/views
 
 REC_START_rae_slice  := $(BUILD_DIR)/rae_slice/8_finish.odb
 REC_START_rae        := $(BUILD_DIR)/rae_eco/1_eco.odb
 REC_CONFIG_rae_slice := signoff/rae_slice.toml
-REC_CONFIG_rae       := signoff/rae_eco.toml
+REC_CONFIG_rae       := signoff/rae_recovered.toml -D top=$(BUILD_DIR)/rae_eco
 REC_FINAL_rae_slice  := $(BUILD_DIR)/rae_slice/final/rae_slice.def
 REC_FINAL_rae        := $(BUILD_DIR)/rae_eco/final/rae.def
+REC_CHAINS_rae_slice := $(BUILD_DIR)/rae_slice/reports/scan_chains.rpt
+REC_CHAINS_rae       := $(BUILD_DIR)/rae_eco/reports/scan_chains.rpt
 
 # ------------------------------------------------------------------------------
 # Released ECO layout
@@ -34,11 +37,15 @@ recover-base-check:
 # Timing of the released level on sign-off's extraction
 # ------------------------------------------------------------------------------
 # The stage times on the parasitics that sign-off extracts from the released
-# layout, and sets its floors from sign-off's own slack there.
+# layout, and sets its floors from sign-off's own slack there. The top's
+# released layout is timed with the recovered slice's views, as the stage
+# times it.
 # The released layouts are inputs here, never targets: a stamp sums them
 # without asking make to bring them up to date, which for the ECO's top
 # would depend on how the slice's views are chosen.
-REC_BASE_IN = $(REC_FINAL_$(LEVEL)) $(REC_CONFIG_$(LEVEL)) $(SDC_DIR)/$(LEVEL)_func.sdc $(SDC_DIR)/$(LEVEL)_shift.sdc
+REC_BASE_IN = $(REC_FINAL_$(LEVEL)) $(firstword $(REC_CONFIG_$(LEVEL))) $(SDC_DIR)/$(LEVEL)_func.sdc \
+              $(SDC_DIR)/$(LEVEL)_shift.sdc \
+              $(if $(filter rae,$(LEVEL)),$(addprefix $(REC_SLICE_VIEWS)/rae_slice,.lef _SS.lib _TT.lib _FF.lib))
 
 # rec_stamp: stamp, files
 define rec_stamp
@@ -50,7 +57,7 @@ define rec_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(LEVEL): $(notdir $(1)) inputs changed"; fi
 endef
 
-$(REC_BASE)/$(LEVEL).sha: FORCE
+$(REC_BASE)/$(LEVEL).sha: $(if $(filter rae,$(LEVEL)),$(REC_SLICE_VIEWS)/.done) FORCE
 	$(call rec_stamp,$@,$(REC_BASE_IN))
 
 $(REC_BASE)/$(LEVEL)/report.json: $(REC_BASE)/$(LEVEL).sha
@@ -65,7 +72,6 @@ recover-timing: $(REC_BASE)/$(LEVEL)/report.json
 # Recovery stage
 # ------------------------------------------------------------------------------
 # The top is recovered on the recovered slice's views.
-REC_SLICE_VIEWS := $(REC_TREE)/rae_slice/views
 REC_ENV = LEVEL=$(LEVEL) RECOVER_DIR=$(REC_OUT) RECOVER_START=$(REC_START_$(LEVEL)) \
           RECOVER_SPEF_DIR=$(REC_BASE)/$(LEVEL)/parasitics RECOVER_SIGNOFF_DIR=$(REC_BASE)/$(LEVEL) \
           $(if $(filter rae,$(LEVEL)),SLICE_LEF=$(REC_SLICE_VIEWS)/rae_slice.lef SLICE_LIB=$(REC_SLICE_VIEWS)/rae_slice_SS.lib)
@@ -96,8 +102,9 @@ $(REC_OUT)/final/$(LEVEL).gds: $(REC_OUT)/1_recover.odb flow/merge_gds.py
 	@ln -sfn ../tech $(REC_TREE)/tech
 	@ln -sfn 1_recover.odb $(REC_OUT)/8_finish.odb
 	@ln -sfn 1_recover.def $(REC_OUT)/8_finish.def
-	@if [ $(LEVEL) = rae ]; then mkdir -p $(REC_OUT)/reports && \
-	    cp $(BUILD_DIR)/rae/reports/power_sources.tcl $(REC_OUT)/reports/power_sources.tcl; fi
+	@mkdir -p $(REC_OUT)/reports
+	@cp $(REC_CHAINS_$(LEVEL)) $(REC_OUT)/reports/scan_chains.rpt
+	@if [ $(LEVEL) = rae ]; then cp $(BUILD_DIR)/rae/reports/power_sources.tcl $(REC_OUT)/reports/power_sources.tcl; fi
 	klayout -zz -r flow/merge_gds.py \
 	    -rd def=$(REC_OUT)/final/$(LEVEL).def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
@@ -145,3 +152,105 @@ recover-views: $(REC_SLICE_VIEWS)/.done
 recover-tree:
 	$(MAKE) --no-print-directory recover-views LEVEL=rae_slice
 	$(MAKE) --no-print-directory recover-gds LEVEL=rae
+
+# ------------------------------------------------------------------------------
+# Stage against sign-off
+# ------------------------------------------------------------------------------
+# The stage's setup slack on sign-off's parasitics, held against the recovered
+# level's sign-off at its worst endpoints, with the stage's margin of zero
+recover-margin:
+	python3 scripts/check_margins.py --level $(LEVEL) --signoff $(REC_RUN)/$(LEVEL)/timing/func/$(SIGNOFF_SLOW)/sta.tsv \
+	    --settings flow/settings_recover.tcl --stage recover $(REC_OUT)/reports/1_recover_slacks.tsv
+
+.PHONY: recover-margin
+
+# ------------------------------------------------------------------------------
+# Release 1.3 from a clean checkout
+# ------------------------------------------------------------------------------
+# One call builds both released levels and the ECO, checks them against the
+# releases' final DEFs, recovers the slice and writes its views, recovers the
+# top on them, signs off both recovered levels and runs the own checks. The
+# slice's sign-off starts once every layout is built, and the checks wait for
+# it, so that its CPU-limited proofs run alone. The stage margin check judges
+# the stages before routing, which the recovery does not run again, so it is
+# left out; the stage is held to sign-off by recover-margin instead.
+REC_FLAGS      ?= --record
+REC_CHECK_MAKE  = $(MAKE) --no-print-directory SLICE_VIEWS=views BUILD_DIR=$(REC_TREE) TECH_DIR=$(TECH_DIR) \
+                  SIGNOFF_RUN=$(REC_RUN)
+REC_HANDOFF    ?= $(BUILD_DIR)/handoff-recovered
+REC_HANDOFF_VARS = HANDOFF_DIR=$(REC_HANDOFF) HANDOFF_WORK=$(REC_HANDOFF)-work \
+                   HANDOFF_TOP_SPEF=$(REC_RUN)/rae/parasitics/SS.spef \
+                   HANDOFF_SPEF_ORIGIN="sign-off's extraction, one rule set, equal for every corner; the recovery leaves the wires as released"
+REC_STEPS := build-rae_slice build-rae base-check eco-layout eco-check released-rae_slice released-rae \
+             recover-rae_slice recover-rae signoff-rae_slice signoff-rae \
+             check-slvt scan-check xcheck check-model-slice check-model flat-timing \
+             check-rc-rae_slice check-rc-rae check-ir recover-margin-rae_slice recover-margin-rae
+
+.PHONY: recover-release recover-release-run recover-steps $(addprefix rec-step-,$(REC_STEPS))
+
+recover-release:
+	@mkdir -p $(REC_RUN)
+	@: > $(REC_RUN)/summary.txt
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) recover-steps SIGNOFF_RUN=$(REC_RUN)
+	@! grep -q -E '^\S+ +(FAIL|STALE|ERROR) ' $(REC_RUN)/summary.txt || \
+	    { echo "make recover-release: failed, see $(REC_RUN)/summary.txt"; exit 1; }
+
+recover-release-run:
+	signoff run signoff/rae_slice_recovered.toml -j $(SIGNOFF_THREADS) --release --out $(REC_RUN)/release-rae_slice
+	signoff run signoff/rae_recovered.toml -j $(SIGNOFF_THREADS) --release --out $(REC_RUN)/release-rae
+
+recover-steps: $(addprefix rec-step-,$(REC_STEPS))
+
+rec-step-build-rae_slice:
+	$(call signoff_step,build-rae_slice,-,$(SIGNOFF_MAKE) gds views LEVEL=rae_slice)
+rec-step-build-rae: rec-step-build-rae_slice
+	$(call signoff_step,build-rae,-,$(SIGNOFF_MAKE) gds LEVEL=rae)
+rec-step-base-check: rec-step-build-rae
+	$(call signoff_step,base-check,-,$(MAKE) --no-print-directory eco-base-check)
+rec-step-eco-layout: rec-step-base-check
+	$(call signoff_step,eco-layout,-,$(SIGNOFF_MAKE) eco-tree LEVEL=rae)
+rec-step-eco-check: rec-step-eco-layout
+	$(call signoff_step,eco-check,-,$(MAKE) --no-print-directory recover-base-check)
+rec-step-released-rae_slice: rec-step-build-rae_slice
+	$(call signoff_step,released-rae_slice,-,$(SIGNOFF_MAKE) recover-timing LEVEL=rae_slice)
+rec-step-released-rae: rec-step-eco-check rec-step-recover-rae_slice
+	$(call signoff_step,released-rae,-,$(SIGNOFF_MAKE) recover-timing LEVEL=rae)
+rec-step-recover-rae_slice: rec-step-released-rae_slice
+	$(call signoff_step,recover-rae_slice,-,$(SIGNOFF_MAKE) recover-views LEVEL=rae_slice)
+rec-step-recover-rae: rec-step-recover-rae_slice rec-step-released-rae
+	$(call signoff_step,recover-rae,-,$(SIGNOFF_MAKE) recover-gds LEVEL=rae)
+rec-step-signoff-rae_slice: rec-step-recover-rae
+	$(call signoff_step,signoff-rae_slice,-,signoff run signoff/rae_slice_recovered.toml -j $(SIGNOFF_THREADS) $(REC_FLAGS) --out $(REC_RUN)/rae_slice)
+rec-step-signoff-rae: rec-step-signoff-rae_slice
+	$(call signoff_step,signoff-rae,-,signoff run signoff/rae_recovered.toml -j $(SIGNOFF_THREADS) $(REC_FLAGS) --out $(REC_RUN)/rae)
+
+rec-step-check-slvt rec-step-scan-check: rec-step-signoff-rae_slice
+	$(call signoff_step,$(subst rec-step-,,$@),$(subst rec-step-,,$@),$(REC_CHECK_MAKE) $(subst rec-step-,,$@))
+rec-step-xcheck: rec-step-signoff-rae_slice
+	$(call signoff_step,xcheck,xcheck,$(REC_CHECK_MAKE) xcheck XCHECK_SOURCE=$(ECO_SRC) XCHECK_WORK=$(REC_RUN)/xcheck)
+rec-step-check-model-slice: rec-step-signoff-rae_slice
+	$(call signoff_step,check-model-slice,check-model-slice,$(REC_CHECK_MAKE) check-model-slice)
+rec-step-check-model: rec-step-signoff-rae
+	$(call signoff_step,check-model,check-model,$(REC_CHECK_MAKE) check-model $(REC_HANDOFF_VARS))
+rec-step-flat-timing: rec-step-signoff-rae
+	$(call signoff_step,flat-timing,flat-timing,$(REC_CHECK_MAKE) flat-timing FLAT_SPEF_DIR_rae=$(REC_RUN)/rae/parasitics)
+rec-step-check-rc-rae_slice: rec-step-signoff-rae_slice
+	$(call signoff_step,check-rc-rae_slice,check-rc,$(REC_CHECK_MAKE) check-rc LEVEL=rae_slice)
+rec-step-check-rc-rae: rec-step-signoff-rae
+	$(call signoff_step,check-rc-rae,check-rc,$(REC_CHECK_MAKE) check-rc LEVEL=rae)
+rec-step-check-ir: rec-step-signoff-rae
+	$(call signoff_step,check-ir,check-ir,$(REC_CHECK_MAKE) check-ir)
+rec-step-recover-margin-rae_slice: rec-step-signoff-rae_slice
+	$(call signoff_step,recover-margin-rae_slice,recover-margin,$(MAKE) --no-print-directory recover-margin LEVEL=rae_slice)
+rec-step-recover-margin-rae: rec-step-signoff-rae
+	$(call signoff_step,recover-margin-rae,recover-margin,$(MAKE) --no-print-directory recover-margin LEVEL=rae)
+
+# ------------------------------------------------------------------------------
+# Hand-off of release 1.3
+# ------------------------------------------------------------------------------
+# The recovered levels from their tree and sign-off run. Both levels' SPEF
+# files are sign-off's extraction, on which the recovery closed timing.
+handoff-recovered:
+	$(REC_CHECK_MAKE) handoff $(REC_HANDOFF_VARS)
+
+.PHONY: handoff-recovered

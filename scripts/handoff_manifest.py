@@ -33,6 +33,9 @@ def git(*arguments):
 # ------------------------------------------------------------------------------
 # Origin of each file
 # ------------------------------------------------------------------------------
+SPEF_ORIGIN = "flow/views.tcl extraction with the kit's one rule set; equal for every corner"
+
+
 def origin(level, name):
     """How a hand-off file of a level is made."""
     stem = name[len(level):]
@@ -44,7 +47,7 @@ def origin(level, name):
         return "flow/views.tcl, layout part, from 8_finish.odb"
     match = re.fullmatch(r"_(SS|TT|FF)\.spef", stem)
     if match:
-        return "flow/views.tcl extraction with the kit's one rule set; equal for every corner"
+        return SPEF_ORIGIN
     match = re.fullmatch(r"_(?:(shift)_)?(SS|TT|FF)\.lib", stem)
     if match:
         mode = match.group(1) or "func"
@@ -140,7 +143,12 @@ def main():
     parser.add_argument("--signoff-run", required=True, type=Path)
     parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("NAME", "BUILD"))
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--spef-origin", help="how the SPEF files were made, where not by the views")
     arguments = parser.parse_args()
+
+    global SPEF_ORIGIN
+    if arguments.spef_origin:
+        SPEF_ORIGIN = arguments.spef_origin
 
     levels = [(name, Path(build)) for name, build in arguments.level]
     try:

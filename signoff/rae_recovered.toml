@@ -5,12 +5,17 @@
 include = ["signoff/rae.limits.toml", "signoff/rae_power.toml"]
 design  = "designs/rae_eco.json"
 
+# The recovery stage times the ECO's layout before recovery on the recovered
+# slice's views, with top = "build/rae_eco" given on the command line.
+[vars]
+top = "build/recovered/rae"
+
 # The patched sources, the patched RTL's netlist and the ECO's layout after
 # power recovery
 [files]
 synth = "build/eco/synth/rae.v"
-def   = "build/recovered/rae/final/rae.def"
-gds   = "build/recovered/rae/final/rae.gds"
+def   = "$top/final/rae.def"
+gds   = "$top/final/rae.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -132,7 +137,7 @@ reason = "the residue modulo 3 is never 3, so no line address leads to the defau
 [frozen]
 start  = "build/rae_eco/final/rae.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0",
           "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 
 # ------------------------------------------------------------------------------

@@ -97,7 +97,7 @@ load_ff = 64.0
 [frozen]
 start  = "build/rae_slice/final/rae_slice.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0",
           "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 
 # ------------------------------------------------------------------------------
