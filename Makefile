@@ -259,3 +259,4 @@ include signoff.mk
 include flat.mk
 include handoff.mk
 include eco.mk
+include power.mk
