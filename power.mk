@@ -2,7 +2,7 @@
 # power.mk : power and flavour report of a signed-off layout
 # ==============================================================================
 
-.PHONY: power-report
+.PHONY: power-report power-report-bad
 
 POWER_RUN         ?= $(BUILD_DIR)/signoff
 POWER_DIR          = $(BUILD_DIR)/power-report/$(LEVEL)
@@ -56,3 +56,27 @@ power-report: $(TECH_DIR)/.done
 	$(call power_session,timing,FF)
 	$(POWER_SUMMARY) --out $(POWER_DIR)
 	@echo "$(LEVEL) all $$(( $$(date +%s) - $$(cat $(POWER_DIR)/start) )) s" | tee -a $(POWER_DIR)/runtime.txt
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+# A sign-off table cut off inside a line, one that lacks most instances, a
+# report without its figures and a run folder that does not exist must each
+# fail with their cause.
+POWER_BAD_CASES = tests/cases/power_report_bad
+POWER_BAD       = $(POWER_DIR)/bad
+
+power-report-bad:
+	@test -f $(POWER_DIR)/power_report.txt || { echo "power-report-bad: run power-report first"; exit 1; }
+	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
+	! $(POWER_SUMMARY) --out $(POWER_BAD) --instances $(POWER_BAD_CASES)/instances_cut.tsv > $(POWER_BAD)/cut.txt
+	grep -q "unparsed line" $(POWER_BAD)/cut.txt
+	! $(POWER_SUMMARY) --out $(POWER_BAD) --instances $(POWER_BAD_CASES)/instances_short.tsv > $(POWER_BAD)/short.txt
+	grep -q "instances of the layout missing" $(POWER_BAD)/short.txt
+	! $(POWER_SUMMARY) --out $(POWER_BAD) --report $(POWER_BAD_CASES)/report.json > $(POWER_BAD)/report.txt
+	grep -q "no figures section" $(POWER_BAD)/report.txt
+	! env POWER_PART=power CORNER=TT POWER_LEVEL_DIR=$(POWER_BAD_CASES)/no_run/$(LEVEL) POWER_OUT=$(POWER_BAD) \
+	    POWER_LIBS="$(TECH_LIB_TT)" $(POWER_STA) scripts/power_report.tcl > $(POWER_BAD)/no_run.log 2>&1
+	grep -q "missing input .*no_run/$(LEVEL)/layout/final.odb" $(POWER_BAD)/no_run.log
+	@test ! -e $(POWER_BAD)/power_report.txt
+	@echo "power-report-bad: every bad input failed"
