@@ -480,6 +480,8 @@ def build(arguments):
     logic_count = sum(flavour_rows[key][0] for key in FLAVOURS)
     lines.append(f"SLVT share of the rows above: {100.0 * flavour_rows['SL'][0] / logic_count:.2f} % "
                  f"({flavour_rows['SL'][0]} of {logic_count}).")
+    lines.append("Macros stand at their rows in sign-off's instance table, without the counted power of "
+                 "section 1 (a slice's row there is 0 W).")
 
     lines += rule("3  Slack by flavour (worst slack at each cell's outputs, ps)")
     lines += columns([["check", "flavour", "cells", "no path", "< 0", "< 10", "< 25", "< 50", "< 100",
