@@ -261,3 +261,4 @@ include handoff.mk
 include eco.mk
 include recover.mk
 include tests.mk
+include power.mk
