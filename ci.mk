@@ -11,12 +11,16 @@ ci: ci-bench ci-flow check-flow ci-early ci-equiv ci-checks
 ci: export SLICE_VIEWS := views
 
 # Bench at both levels, and the bench of the ECO's patched copy. Mutants and
-# coverage of the patched copy are drawn in the ECO's release run only.
+# coverage of the patched copy are drawn in the ECO's release run only. The
+# recovered levels share their designs with the released ones, so only their
+# configurations' locked limits are checked here.
 ci-bench:
 	signoff run signoff/rae_slice.toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/rae.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory eco-synth
 	signoff run signoff/rae_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci-eco
+	signoff run signoff/rae_slice_recovered.toml --only lock --out $(BUILD_DIR)/signoff-ci-recovered-slice
+	signoff run signoff/rae_recovered.toml --only lock --out $(BUILD_DIR)/signoff-ci-recovered
 
 # Constraints and taps on the placed layouts
 ci-early:

@@ -184,7 +184,8 @@ REC_HANDOFF_VARS = HANDOFF_DIR=$(REC_HANDOFF) HANDOFF_WORK=$(REC_HANDOFF)-work \
 REC_STEPS := build-rae_slice build-rae base-check eco-layout eco-check released-rae_slice released-rae \
              recover-rae_slice recover-rae signoff-rae_slice signoff-rae \
              check-slvt scan-check xcheck check-model-slice check-model flat-timing \
-             check-rc-rae_slice check-rc-rae check-ir recover-margin-rae_slice recover-margin-rae
+             check-rc-rae_slice check-rc-rae check-ir recover-margin-rae_slice recover-margin-rae \
+             power-report-rae_slice power-report-rae
 
 .PHONY: recover-release recover-release-run recover-steps $(addprefix rec-step-,$(REC_STEPS))
 
@@ -244,6 +245,10 @@ rec-step-recover-margin-rae_slice: rec-step-signoff-rae_slice
 	$(call signoff_step,recover-margin-rae_slice,recover-margin,$(MAKE) --no-print-directory recover-margin LEVEL=rae_slice)
 rec-step-recover-margin-rae: rec-step-signoff-rae
 	$(call signoff_step,recover-margin-rae,recover-margin,$(MAKE) --no-print-directory recover-margin LEVEL=rae)
+rec-step-power-report-rae_slice: rec-step-signoff-rae_slice
+	$(call signoff_step,power-report-rae_slice,power-report,$(REC_CHECK_MAKE) power-report LEVEL=rae_slice POWER_RUN=$(REC_RUN))
+rec-step-power-report-rae: rec-step-signoff-rae
+	$(call signoff_step,power-report-rae,power-report,$(REC_CHECK_MAKE) power-report LEVEL=rae POWER_RUN=$(REC_RUN))
 
 # ------------------------------------------------------------------------------
 # Hand-off of release 1.3

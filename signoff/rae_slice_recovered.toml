@@ -103,7 +103,9 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0",
 # ------------------------------------------------------------------------------
 # Goals of the recovery
 # ------------------------------------------------------------------------------
-# Bounds derived in the recovery's section of the flow description
+# Bounds derived in the power recovery section of the flow description: the
+# power that the plan expects, no cell moved and no net rerouted, and at most
+# every cell that has a slower flavour (6,931 SLVT and 11,144 LVT cells in run 025).
 [[goal]]
 figure = "power_mw"
 max    = 36.90
@@ -114,7 +116,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = 15000
+max    = 18075
 
 [[goal]]
 figure = "nets_rerouted"
