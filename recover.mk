@@ -259,3 +259,19 @@ handoff-recovered:
 	$(REC_CHECK_MAKE) handoff $(REC_HANDOFF_VARS)
 
 .PHONY: handoff-recovered
+
+# ------------------------------------------------------------------------------
+# Bad input
+# ------------------------------------------------------------------------------
+# Every cell of the slice's worst setup path (run 025, 95.3 ps) swapped to
+# RVT at once must fail the floor check.
+REC_BAD := $(REC_TREE)/recover_check_bad
+
+recover-check-bad:
+	@rm -rf $(REC_BAD) && mkdir -p $(REC_BAD)/reports
+	cp tests/cases/recover_check_bad/recover_changes.rpt $(REC_BAD)/reports/
+	! env $(REC_ENV) RECOVER_DIR=$(REC_BAD) RECOVER_MODE=func $(PNR) flow/recover_check.tcl > $(REC_BAD)/check.log 2>&1
+	grep -q "^MISS setup u_pipe.w_new\[62\]" $(REC_BAD)/reports/recover_check_func.rpt
+	@echo "recover-check-bad: PASS"
+
+.PHONY: recover-check-bad
