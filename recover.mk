@@ -275,3 +275,21 @@ recover-check-bad:
 	@echo "recover-check-bad: PASS"
 
 .PHONY: recover-check-bad
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# Swapped cells by their new flavour on the recovered layout; the top's
+# picture shows the spine below the slices.
+REC_PICTURE_ROWS_rae := 70
+
+recover-picture:
+	@test -f $(REC_OUT)/reports/recover_changes.rpt || { echo "recover-picture: recover $(LEVEL) first"; exit 1; }
+	klayout -zz -r flow/recover_picture.py -rd deffile=$(REC_OUT)/final/$(LEVEL).def \
+	    -rd changes=$(REC_OUT)/reports/recover_changes.rpt \
+	    -rd lefs="$(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(if $(filter rae,$(LEVEL)),$(REC_SLICE_VIEWS)/rae_slice.lef)" \
+	    -rd rows=$(REC_PICTURE_ROWS_$(LEVEL)) -rd out=doc/pictures/$(LEVEL)_recovered.png \
+	    > $(REC_OUT)/logs/picture.log 2>&1 || { tail -n 20 $(REC_OUT)/logs/picture.log; exit 1; }
+	@tail -n 1 $(REC_OUT)/logs/picture.log
+
+.PHONY: recover-picture

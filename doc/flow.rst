@@ -596,3 +596,209 @@ A next block starts from a copy of this repository's ``tech/``, ``flow/``,
    build, because setup repair only acts where the estimate falls below the
    margin.
 6. Repeat steps 3 to 5 until both checks pass on the same layout.
+
+8 Power recovery
+================
+
+The flow closes timing with margins before routing and lets synthesis pick
+from all three flavours, so both routed levels carry slack that buys no
+function. The recovery stage (``flow/recover.tcl``, ``make recover-gds``)
+spends that slack on power after routing, on a level's finished database,
+without moving a cell or a wire. It was first run for release 1.3 on the
+slice of release 1.1 and the top of release 1.2. The plan below was set
+before that run, from the figures of run 025.
+
+8.1 Measured power
+------------------
+
+The figures of this section come from ``make power-report`` on the sign-off
+run of run 025 (release 1.2), which times and prices the layouts as sign-off's
+power check does: the bench's workload at SS, with each SRAM counted at
+1.5 mW on top of its Liberty power and each slice at its own sign-off power.
+The table below splits each level's power by group, in mW.
+
+===================================  ===========  ===========
+Group                                Slice        Top (own)
+===================================  ===========  ===========
+SRAMs (slice) or slices (top)        27.624       222.887
+Register clock pins                  5.017        6.210
+Clock tree buffers and inverters     2.394        4.095
+Combinational logic                  1.332        3.909
+Registers, apart from clock pins     0.637        1.220
+Port buffers                         0.034        0.153
+Hold repair cells                    0.035        0.087
+Clock gates                          0.073        0.082
+Scan lockup latches and enable tree  0.003        0.050
+Total, equal to sign-off's figure    37.148       238.691
+===================================  ===========  ===========
+
+By type, the slice's own cells and SRAM tables draw 24.18 mW internal,
+2.51 mW switching and 1.46 mW leakage (0.77 mW of it in the SRAMs), and the
+top's own cells 9.62, 5.34 and 0.85 mW. The table below gives the cells,
+area and leakage of each flavour.
+
+=======  =======  =========  ==========  ==========  ==========  =============
+Level    Flavour  Cells      Area, um2   Leakage SS  Leakage TT  Leakage FF
+=======  =======  =========  ==========  ==========  ==========  =============
+Slice    SLVT     6,931      741         0.464 mW    0.079 mW    0.051 mW
+Slice    LVT      11,144     1,612       0.145 mW    0.015 mW    0.008 mW
+Slice    RVT      39,246     6,835       0.079 mW    0.006 mW    0.004 mW
+Top      SLVT     5,117      563         0.576 mW    0.093 mW    0.059 mW
+Top      LVT      12,629     1,750       0.177 mW    0.018 mW    0.010 mW
+Top      RVT      42,075     6,844       0.094 mW    0.007 mW    0.004 mW
+=======  =======  =========  ==========  ==========  ==========  =============
+
+Every flavour has cells on the worst paths: the worst setup slack at SS at
+a cell output is 95.3 ps in the slice and 23.0 ps at the top in all three
+flavours, and the worst hold slack at FF is 3.1 ps (slice, LVT) and 0.1 ps
+(top). In the slice no cell output has less than 95 ps of setup slack, and at
+the top 32 cells have less than 25 ps.
+
+8.2 Classes of change
+---------------------
+
+The plan takes one class of change, and leaves downsizing out.
+
+* **Flavour swaps in place.** A cell goes from SLVT to LVT or from LVT to
+  RVT, and may take both steps. The flavours of a cell share its footprint
+  and pin shapes, so a swap moves no cell and changes no wire. Every input
+  pin of a slower flavour has less capacitance in the kit (6% at a
+  flip-flop's clock pin), which lowers switching power a little. The swaps may touch combinational cells, including hold
+  repair cells, and flip-flops. They leave alone every driver of a clock net
+  (the clock tree, its gates and muxes), latches (the top's scan lockup
+  latches), SRAMs and slices, fill and tap cells, every cell on a port's net
+  (the port buffers), and every cell on a path from or to a port. Held port
+  paths keep the slice's timing views, and with them the top's budgets, as
+  signed off, and at the top they keep the integrator's port timing.
+* **Downsizing in place** is not taken in this release. No cell that the
+  stage may touch has a smaller drive with the same pins in the kit (only the
+  clock inverters, the clock gates and the barred ``INVxp33`` share them), so
+  each downsized cell moves its pins and its nets must be routed again. The
+  most it could save is a part of the combinational logic's internal power
+  and the switching of its input nets: 0.90 mW in a slice and 3.25 mW at the
+  top, 8.6 mW for the unit, of which a one-step downsize of the cells with
+  slack would take about a third (about 1.2% of the unit). The ECO of release
+  1.2 showed that the router moves wires of untouched neighbours (1,089 nets),
+  which the recovery's frozen table forbids, so the gain is not worth its
+  reroute until the router can hold the other nets.
+
+The leakage within reach of the swaps is that of the SLVT and LVT cells with
+more than 25 ps of setup slack, less what the same cells draw as RVT: 0.576 mW
+in the slice (0.464 to 0.011 mW for SLVT, 0.144 to 0.021 mW for LVT) and
+0.684 mW at the top. The held classes and the floors of section 8.3 keep part
+of it, so the plan expects 40% of it: 0.23 mW a slice and 0.27 mW of the top's
+own, 1.65 mW for the unit (0.7%).
+
+8.3 Floors
+----------
+
+The stage times each level on sign-off's own parasitics of the released
+layout (``signoff run --only parasitics,slack``), with setup at SS and hold at
+FF in the functional mode, and checks the shift mode after its swaps. Its
+slack still differs a little from sign-off's, because sign-off reads the kit's
+libraries and the stage the technology set-up's merged ones. Each endpoint's
+floor is therefore the stage's optimism against sign-off at that endpoint,
+measured on the released layout before any swap, plus a guard.
+
+=================  =====================  =====================  ====================
+Level              Largest optimism,      Guard, setup / hold    Basis of the guard
+                   setup / hold
+=================  =====================  =====================  ====================
+Slice              0.9 / 8.1 ps           10 / 10 ps             flat timing reads
+                                                                 the slice's edge up
+                                                                 to 5.0 ps worse
+                                                                 than its view
+Top                6.3 / 1.2 ps           25 / 10 ps             flat timing reads
+                                                                 the top's worst path
+                                                                 12.5 ps worse than
+                                                                 its sign-off
+=================  =====================  =====================  ====================
+
+The optimism is that of run 025's layouts; the top is timed with the
+recovered slice's views in both the stage and the sign-off run that sets its
+floors. The top's output ports read up to 93.6 ps optimistic, because sign-off
+takes the budgets from another reference register, but their paths are held.
+A swap is kept only where every path through the cell clears the largest
+floor of the level, and where it does not move an endpoint under its floor:
+the rules that keep it so are in section 8.5. The sign-off slack of every
+endpoint then stays at or above the guard, less the stage's own scatter, with
+no later pass. The top's worst setup path (23.0 ps at sign-off, 10.5 ps flat)
+and its thinnest hold path (0.1 ps at FF, a dispatcher scan path) lie under
+their floors, so no cell on them or on a net that they share may change.
+
+8.4 Expected savings and goals
+------------------------------
+
+The goals of the recovered levels' sign-off configurations follow from the
+plan. The power goal is the level's power less the plan's saving, the top's
+with six slices at their own goal.
+
+===================  ================  ===================  =================
+Goal                 Slice             Top                  Basis
+===================  ================  ===================  =================
+``power_mw``         at most 36.90     at most 237.00       37.15 less 0.23;
+                                                            238.69 less 6 x
+                                                            0.23 and 0.27
+``cells_moved``      0                 0                    swaps in place
+``nets_rerouted``    0                 0                    no downsizing
+``cells_resized``    at most 18,075    at most 17,746       every SLVT and LVT
+                                                            cell of the level
+===================  ================  ===================  =================
+
+8.5 Where the rest goes
+-----------------------
+
+The swaps reach only the leakage of the logic, 4.97 mW of the unit's
+238.69 mW (2.1%), and the plan expects well under 5% of the unit. The table
+below shows where the unit's power is drawn, from the figures of section 8.1,
+and what would take it.
+
+===========================  =========  =======  ===========================================
+Group                        mW         Share    What could take it
+===========================  =========  =======  ===========================================
+36 SRAMs                     165.7      69.4%    RTL: fewer reads per operation (the tag
+                                                 and four data banks are read together on
+                                                 every hit), or a lower-power memory
+Register clock pins          36.3       15.2%    RTL: clock gating of the registers that
+                                                 load every cycle (most of the 15,039 of
+                                                 a slice)
+Clock trees                  18.5       7.7%     another clock tree: gates nearer the root
+                                                 and fewer, weaker leaf buffers
+Combinational logic          11.9       5.0%     another placement with shorter wires, and
+                                                 downsizing (section 8.2)
+Registers, other             5.0        2.1%     RTL, as for the clock pins
+Leakage of the logic         (5.0)      (2.1%)   the swaps of this stage, counted in the
+                                                 rows above
+===========================  =========  =======  ===========================================
+
+8.6 The stage
+-------------
+
+The stage reads the level's finished database and sign-off's parasitics of
+each corner, and writes ``1_recover.odb``, its DEF and the final DEF in
+``build/recovered/LEVEL``. It finds the cells that may change by query, as
+section 8.2 gives them, and ranks them by the worst slack through their pins
+(the clock pin aside). It then swaps them one flavour slower, those with most
+slack first, a thousand at a time. After each group the timing is brought up
+to date, and swaps whose paths fall under the largest floor, or whose hold
+slack falls under the hold floor, go back, the worst half first. Three passes
+let a cell take both steps. Three rules keep swaps off paths that do not pass
+through the swapped cell:
+
+* A swap lowers the load on the cell's input nets, which speeds up their
+  drivers, so every driver of those nets must clear both floors.
+* At a flip-flop the lower clock pin load moves the edge of its clock leaf,
+  so every register on the leaf must clear both floors by 2 ps more.
+* A slower cell gives a slower edge to the cells that it drives, and the
+  worst edge at their outputs reaches their other paths. Where an endpoint
+  still falls under its floor and is slower than before, every swap in its
+  fan-in goes back.
+
+A check (``flow/recover_check.tcl``) replays the swaps on the released
+database in each mode and fails where an endpoint under its floor got slower
+at SS or FF. The stage runs at the pinned thread count and gives the same
+database on every run. The recovered slice's timing views are written from
+sign-off's extraction of the released wires, because the flow's own reads
+some of the slice's paths up to 41 ps slower and would give the model a
+minimum period above the clock's. The hand-off of release 1.3 carries
+sign-off's extraction for both levels for the same reason.

@@ -818,6 +818,19 @@ under a fixed CPU limit (20 s for most) and one of them (15.2 s alone) ran
 out on a loaded machine in run 024. ``make eco-release-run`` is the release
 run of the ECO's configuration, made once the record is committed.
 
+``make recover-release`` does the same for release 1.3, the power recovery
+of both levels (Putney-RAE Layout Flow, section 8). It rebuilds both levels
+and the ECO, checks their final DEFs against releases 1.1 and 1.2, times the
+released levels on sign-off's extraction, recovers the slice and writes its
+views, recovers the top on them, and signs off both recovered levels into
+``build/signoff-recovered``. The own checks run on a build tree
+(``build/recovered``) that holds both recovered levels. In place of the stage
+margin check, ``recover-margin`` holds the recovery stage's setup slack to
+sign-off's at the 2,000 worst endpoints with a margin of zero, and
+``check-model-slice`` holds the recovered slice's timing model to its layout.
+Flat timing reads sign-off's SPEF of both levels. ``make recover-release-run``
+is the release run of both recovered configurations.
+
 CI applies the ECO patches, synthesizes the patched top and runs its bench on
 the patched RTL (``signoff run signoff/rae_eco.toml --only
 lock,design,bench``). Mutants and coverage of the patched copy, gate-level
@@ -855,6 +868,15 @@ Case                      Expected failure
                           after placement, and no margin set for the clock
                           tree
 ========================  ===================================================
+
+``make recover-check-bad`` replays a swap of every cell of the slice's worst
+setup path (95.3 ps in run 025) to RVT on the released slice, and passes only
+when the recovery's floor check fails on that endpoint (it read -325.7 ps,
+with 36 endpoints under their floors slower). ``make power-report-bad`` gives
+the power report a cut and a short instance table, a report without figures
+and a missing run folder, and ``make check-model-slice-bad`` gives the
+slice's model check a port outside every group, a missing model, a model
+shifted by 50 ps and a missing report; each must fail.
 
 ``make tech-stops-bad`` runs the technology set-up on ten bad inputs in
 ``tests/cases/tech_setup_bad`` and passes only when each run stops with its
