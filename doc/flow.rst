@@ -659,17 +659,24 @@ the top 32 cells have less than 25 ps.
 
 The plan takes one class of change, and leaves downsizing out.
 
-* **Flavour swaps in place.** A cell goes from SLVT to LVT or from LVT to
-  RVT, and may take both steps. The flavours of a cell share its footprint
-  and pin shapes, so a swap moves no cell and changes no wire. Every input
-  pin of a slower flavour has less capacitance in the kit (6% at a
-  flip-flop's clock pin), which lowers switching power a little. The swaps may touch combinational cells, including hold
-  repair cells, and flip-flops. They leave alone every driver of a clock net
-  (the clock tree, its gates and muxes), latches (the top's scan lockup
-  latches), SRAMs and slices, fill and tap cells, every cell on a port's net
-  (the port buffers), and every cell on a path from or to a port. Held port
-  paths keep the slice's timing views, and with them the top's budgets, as
-  signed off, and at the top they keep the integrator's port timing.
+* **Flavour swaps in place.** A combinational cell goes from SLVT to LVT or
+  from LVT to RVT, and may take both steps. The flavours of a cell share its
+  footprint and pin shapes, so a swap moves no cell and changes no wire.
+  Every input pin of a slower flavour has less capacitance in the kit, which
+  lowers switching power a little. The swaps may touch combinational cells,
+  hold repair cells among them. They leave alone every driver of a clock net
+  (the clock tree, its gates and muxes), the registers and latches, SRAMs and
+  slices, fill and tap cells, every cell on a port's net (the port buffers),
+  and every cell on a path from or to a port. Held port paths keep the
+  slice's timing views, and with them the top's budgets, as signed off, and
+  at the top they keep the integrator's port timing. Registers are held
+  because a register of another flavour loads its clock leaf with another
+  capacitance (6% less at RVT than at SLVT), which moves the tree's arrivals
+  and with them the register that the port budgets count from: in a first
+  call of run 026 that let 120 of the slice's registers change, sign-off
+  read 680 of its port paths 0.31 ps shorter in hold at FF, under their
+  floors, while the stage, which reads both corners in one session, saw no
+  change. The registers' own leakage within reach was about 3 uW.
 * **Downsizing in place** is not taken in this release. No cell that the
   stage may touch has a smaller drive with the same pins in the kit (only the
   clock inverters, the clock gates and the barred ``INVxp33`` share them), so
@@ -782,13 +789,11 @@ section 8.2 gives them, and ranks them by the worst slack through their pins
 slack first, a thousand at a time. After each group the timing is brought up
 to date, and swaps whose paths fall under the largest floor, or whose hold
 slack falls under the hold floor, go back, the worst half first. Three passes
-let a cell take both steps. Three rules keep swaps off paths that do not pass
+let a cell take both steps. Two rules keep swaps off paths that do not pass
 through the swapped cell:
 
 * A swap lowers the load on the cell's input nets, which speeds up their
   drivers, so every driver of those nets must clear both floors.
-* At a flip-flop the lower clock pin load moves the edge of its clock leaf,
-  so every register on the leaf must clear both floors by 2 ps more.
 * A slower cell gives a slower edge to the cells that it drives, and the
   worst edge at their outputs reaches their other paths. Where an endpoint
   still falls under its floor and is slower than before, every swap in its

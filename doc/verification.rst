@@ -885,35 +885,10 @@ expected message. The cases are listed in Putney-RAE Layout Flow, section 2.3.
 11.4 Results
 ------------
 
-``make signoff`` has not yet been run. The figures below come from the slice
-alone: its final database from a flow not yet committed, and the setup slack
-and extraction of a whole ``signoff run`` on that database, with the checks of
-commit ``6d3f503``. They are not sign-off figures, and the top was not
-checked.
-
-================================  ===========================================
-Item                              Slice
-================================  ===========================================
-SLVT share                        4.43% (2,420 of 54,570 logic cells), pass
-Floorplan items                   all pass, starting utilization 61.85%
-Layer R, M2 to M6                 +55.5, +16.1, +12.6, +1.6, -0.1%
-Layer C, M2 to M6                 +6.8, +9.2, +8.9, +13.8, +6.7%
-Placement estimate within 15%     63.0% of 6,507 nets (median +0.8%)
-Global routing estimate           53.8% of 6,507 nets (median +13.0%)
-within 15%
-Placement slack within 15 ps      57.8% (margin 0, 95th percentile +125.8 ps)
-Clock tree slack within 15 ps     67.6% with no margin (95th percentile
-                                  +63.9 ps); no margin setting, fail
-Global routing slack within       100% with no margin (worst +1.8 ps); no
-15 ps                             margin setting, fail
-================================  ===========================================
-
-The layer table in use is still the kit's, because no fitted table has been
-written, so every layer but M5 and M6 misses in R and every layer misses in C.
-With the estimates scaled by their median error, 63% (placement) and 76%
-(global routing) of the nets come within 15%. The spread of the estimates
-themselves, and not only the table, keeps the pre-route capacitance short of
-the 95%.
+The own checks' results of each release are in its run record: release 1.1
+in run 024, release 1.2 in run 025 and release 1.3 in run 026. Each record
+quotes the checks' lines and names the commit and build of its layouts. The
+README's tables of targets give the latest figures.
 
 12 Flat timing
 ==============

@@ -105,9 +105,11 @@ puts [format "recover: setup floor %.2f ps, hold floor %.2f ps at most" $setup_f
 # Cells that may change flavour
 # ------------------------------------------------------------------------------
 # Held: the clock tree (every driver of a clock net, clock gates among them),
-# latches and macros, cells on port nets, fill, and at the slice every cell
-# on a path from or to a port. Registers may change flavour, since their
-# clock pins load the tree within 6% of each other in every flavour.
+# registers, latches and macros, cells on port nets, fill, and every cell on
+# a path from or to a port. A register of another flavour loads its clock
+# leaf with another capacitance, which moves the tree's arrivals and with them
+# the register that the port budgets count from: sign-off read 680 of the
+# slice's port paths 0.31 ps shorter in hold at FF after 120 register swaps.
 set flavour_pattern {_ASAP7_75t_(SL|L|R)$}
 set held [dict create]
 foreach net [$block getNets] {
@@ -134,17 +136,14 @@ if {$recover_keep_port_paths($level)} {
                          [get_fanin -to [all_outputs] -only_cells -flat]] {
         dict set held [get_full_name $cell] port_path
     }
-    puts "recover: port paths hold [llength [dict filter $held value port_path]] cells"
+    puts "recover: port paths hold [dict size [dict filter $held value port_path]] cells"
 }
 
 set candidates {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$inst getName]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-        continue
-    }
-    if {[$master isSequential] && ![regexp $recover_register_pattern [$master getName]]} {
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
         continue
     }
     if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] || [dict exists $held $name]} {
@@ -173,8 +172,7 @@ proc slower_master {master} {
     return $next
 }
 
-# Worst slack through the pins of a cell but its clock pin, in ps: at a
-# register the data input's check changes with the flavour too
+# Worst slack through the pins of a cell, clock pins aside, in ps
 proc cell_slack {name property} {
     set worst 1e30
     foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
@@ -190,27 +188,11 @@ proc cell_slack {name property} {
 }
 
 # A swap lowers the load on each input net, which speeds up the net's driver
-# and every path through it: those paths must clear the hold floor. At a
-# register's clock pin it moves the leaf's edge earlier, for launch and
-# capture alike, so every register on the leaf must clear both floors by the
-# leaf margin.
+# and every path through it: those paths must clear the hold floor.
 proc drivers_clear {name} {
     foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction==input"] {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            continue
-        }
-        if {[get_property $pin is_clock]} {
-            foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-                set neighbour [get_full_name [get_cells -of_objects $load]]
-                if {$neighbour eq $name} {
-                    continue
-                }
-                if {[cell_slack $neighbour slack_max] < $::setup_floor + $::recover_leaf_margin_ps ||
-                    [cell_slack $neighbour slack_min] < $::hold_floor + $::recover_leaf_margin_ps} {
-                    return 0
-                }
-            }
+        if {$net eq "" || [get_property $pin is_clock]} {
             continue
         }
         foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {

@@ -15,11 +15,6 @@ set recover_setup_guard_ps(rae)       25
 set recover_hold_guard_ps(rae_slice)  10
 set recover_hold_guard_ps(rae)        10
 
-# Margin of the registers that share a clock leaf with a swapped register.
-# A swap lowers the clock pin's load by 3% (SDFHx1, SLVT to RVT), and the
-# leaf's edge moves by a fraction of a picosecond.
-set recover_leaf_margin_ps 2
-
 # Setup margin of the stage against sign-off, judged at the 2,000 worst
 # endpoints. The stage times on sign-off's own parasitics.
 set recover_margin_ps 0
@@ -30,11 +25,10 @@ set recover_margin_ps 0
 # Flavours from fastest to slowest, by the suffix of the cell name
 set recover_flavours {SL L R}
 
-# Flip-flops, the only sequential cells that may change flavour
-set recover_register_pattern {^(DFF|SDF)}
-
-# The slice keeps its port paths as released, so that its timing views, and
-# with them the top's budgets, stay as signed off.
+# Port paths stay as released: at the slice so that its timing views, and
+# with them the top's budgets, stay as signed off, and at the top because
+# sign-off times its outputs from another reference register (up to 93.6 ps
+# apart from the stage, run 026).
 set recover_keep_port_paths(rae_slice) 1
 set recover_keep_port_paths(rae)       1
 
