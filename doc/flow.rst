@@ -807,3 +807,15 @@ sign-off's extraction of the released wires, because the flow's own reads
 some of the slice's paths up to 41 ps slower and would give the model a
 minimum period above the clock's. The hand-off of release 1.3 carries
 sign-off's extraction for both levels for the same reason.
+
+8.7 Results
+-----------
+
+Run 026 recovered both levels of release 1.2 and signed them off. The slice
+fell from 37.15 to 36.80 mW and the unit from 238.69 to 235.93 mW (1.16%),
+both within the goals. The stage swapped 11,668 cells of the slice and 10,825
+of the top, moved none and rerouted no net; the SLVT share fell from 12.09%
+to 2.89% in the slice and from 8.55% to 0.95% at the top. Sign-off's timing
+of both levels, compared endpoint by endpoint with the released layouts, made
+no endpoint under its floor slower, and the stage was within 15 ps of
+sign-off at every one of the 2,000 worst endpoints.

@@ -595,3 +595,36 @@ views of the top           GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC
 
 The ECO is described in the Putney-RAE Functional ECO 1.2 document, and its
 sign-off run is run 025.
+
+12 Release 1.3
+==============
+
+Release 1.3 is release 1.2 with both levels recovered for power (Putney-RAE
+Layout Flow, section 8): combinational cells with slack to spare changed to a
+slower flavour in place. The function, ports, pins, pin order, outline,
+placement, clock tree, registers and every wire are those of release 1.2, so
+the chip's floorplan, pin wiring, bumps and scan chains stand as they are.
+What changes for the chip is listed below.
+
+=========================  ================================================================
+Item                       Change in release 1.3
+=========================  ================================================================
+power                      235.93 mW for the unit at SS on the workload, 2.76 mW (1.16%) less; a
+                           slice draws 36.80 mW, and leakage at TT and FF falls with SS
+timing at the ports        the paths from and to every port kept their cells; the slice's
+                           model holds its layout within 0.8 ps (``make
+                           check-model-slice``), and its arcs are now timed on sign-off's
+                           extraction, so they differ from release 1.2's by that
+slack inside the levels    setup at SS is +10.8 ps in the slice, at its floor, and stays
+                           +23.0 ps at the top; hold is as released
+views of both levels       GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of the
+                           recovered slice and top, from ``make handoff-recovered``
+                           (``build/handoff-recovered``)
+parasitics                 the SPEF of both levels is sign-off's extraction (one rule
+                           set, equal for every corner), on which the recovery closed
+                           timing; the flow's own extraction, which earlier releases
+                           handed off, reads some of the slice's paths up to 41 ps
+                           slower
+=========================  ================================================================
+
+The recovery's sign-off run is run 026.

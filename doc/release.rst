@@ -9,9 +9,66 @@ Putney-RAE Release Notes
 Putney-RAE is the remote atomic execution unit of an 800 Gb/s RDMA SmartNIC
 on ASAP7 at 1.1 GHz, handed to chip integration as the top level ``rae``
 with six placed copies of the hardened slice ``rae_slice``. The current
-release is 1.2.
+release is 1.3.
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is release 1.2 with both levels recovered for power: cells with
+slack to spare changed to a slower flavour in place, at the same clock,
+function, floorplan and wiring (Putney-RAE Layout Flow, section 8). One
+``make recover-release`` from a clean checkout of commit ``ffb26a5`` (run
+026) rebuilt both levels and the ECO, found their final DEFs equal to runs 024
+and 025 byte for byte, recovered the slice and wrote its views, recovered the
+top on them, and signed off both recovered levels with the own checks. The
+record of its figures is in commit ``4d37268``, on which ``make
+recover-release-run`` ran the release runs of both configurations and ``make
+handoff-recovered`` wrote the views.
+
+Release 1.3 is not signed off, for the same reason as releases 1.1 and 1.2:
+the sign-off command passed at both recovered levels and every own check
+passed, except the pre-route share of the RC correlation (section 5).
+
+The verdicts are listed below.
+
+=========================  ================================  ================================
+Item                       Recovered slice                   Recovered top
+=========================  ================================  ================================
+``make recover-release``   SIGNOFF PASS, 29 checks           SIGNOFF PASS, 30 checks
+``signoff run --release``  started at ``4d37268``                               started at ``4d37268``
+frozen layout and goals    kept; 11,668 cells swapped, 0     kept; 10,825 cells swapped, 0
+                           moved, 0 nets rerouted            moved, 0 nets rerouted
+power                      36.80 mW (37.15 mW before)        235.93 mW for the unit (238.69
+                                                             mW before)
+setup, hold (func)         +10.8 ps SS, +3.1 ps FF           +23.0 ps SS, +0.1 ps FF
+static IR drop             0.56%                             1.86%; 1.04% and 1.11% spread,
+                                                             1.60% in all
+own checks passed          SLVT (2.89%), scan shift, RC per  SLVT (0.95%), scan shift, four-
+                           layer, timing model, stage        state reset on the patched
+                           against sign-off                  sources, flat timing, IR spread,
+                                                             RC per layer, timing model,
+                                                             stage against sign-off
+own checks open            RC (pre-route share)              RC (pre-route share)
+=========================  ================================  ================================
+
+What release 1.3 changes for the chip is in the Integration Notes, section
+12: the views carry sign-off's extraction, and the power falls by 2.76 mW (1.16%) at the same clock.
+
+Known limits of release 1.3:
+
+* Paths from and to the ports keep their cells at both levels, so that the
+  slice's views and the port budgets stay as signed off. Their leakage
+  (0.148 mW of SLVT and 0.104 mW of LVT cells with more than 25 ps of setup
+  slack in the recovered slice) is left.
+* Registers keep their flavour, because a swap moves the clock leaves'
+  arrivals and with them the ports' reference register (run 026, first
+  call).
+* Downsizing was not taken: every downsized cell moves its pins, and the
+  router was seen to move untouched neighbours in release 1.2.
+* The slice's setup slack at SS is now 10.8 ps, at the recovery's floor, so
+  flat timing reads the slice's own paths near that figure.
+
+2 Release 1.2
 =============
 
 Release 1.2 is release 1.1 with a functional ECO of the top that adds
@@ -27,7 +84,7 @@ views.
 
 Release 1.2 is not signed off, for the same reason as release 1.1: the
 sign-off command passed at both levels and every own check passed on the ECO
-layout, except the pre-route share of the RC correlation (section 4).
+layout, except the pre-route share of the RC correlation (section 5).
 
 The verdicts are listed below.
 
@@ -58,9 +115,9 @@ sign-off run that judged each file (``build/signoff-eco``), and its
 
 What release 1.2 changes for the chip is in the Integration Notes, section
 11: the transport must take responses without waiting for ``req_ready``, and
-scan chain 0 is 40 flops longer. The ECO's known limits are in section 4.
+scan chain 0 is 40 flops longer. The ECO's known limits are in section 5.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is the design, flow and layouts of commit ``d0a1b98``. Its
@@ -80,7 +137,7 @@ and release 1.1 was signed again from a clean checkout (run 024).
 Release 1.1 is not signed off. The specification counts a design as signed
 off when one ``make signoff`` gives SIGNOFF PASS at every level and every own
 check passes. The sign-off command passed at both levels, and every own
-check passed except the pre-route share of the RC correlation (section 4).
+check passed except the pre-route share of the RC correlation (section 5).
 
 The verdicts of both levels are listed below. The own checks are those that
 ``make signoff`` runs beside the sign-off command.
@@ -101,7 +158,7 @@ own checks passed          floorplan, SLVT, scan shift,      the same, the sprea
 own checks open            RC (pre-route share)              RC (pre-route share)
 =========================  ================================  ================================
 
-3 Hand-off contents
+4 Hand-off contents
 ===================
 
 ``make handoff`` writes the files below into ``build/handoff/LEVEL/`` for
@@ -135,7 +192,7 @@ when it timed that corner alone, and must be read in a session with that
 corner only (Putney-RAE Integration Notes, section 5.2). The netlists hold
 filler, tap and decap instances and no supply pins.
 
-4 Known limits
+5 Known limits
 ==============
 
 The items below are known and stay open. Each stands in ``signoff/pending``
@@ -180,7 +237,7 @@ or in the verification plan with its figure and cause.
   at the sign-off's guideline of 40 s, because saturating both counts needs
   131,070 counted responses.
 
-5 Changes since release 1.0
+6 Changes since release 1.0
 ===========================
 
 The changes are listed below with the runs that measured them.
@@ -209,7 +266,7 @@ The changes are listed below with the runs that measured them.
   reconvergence credit is off, as the model has none.
 * CI builds the top on the slice's finished views, as sign-off does.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the design, flow and layouts of commit ``1ebb76e`` (run

@@ -50,4 +50,6 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 024     rae         sign-off     +46.4        0              +0.2    0         0      647 x 337 um     024_make_signoff.rst
 025     rae_slice   sign-off     +95.3        0              +3.1    0         0      209 x 134 um     025_eco_release.rst
 025     rae (ECO)   sign-off     +23.0        0              +0.1    0         0      647 x 337 um     025_eco_release.rst
+026     rae_slice   sign-off     +10.8        0              +3.1    0         0      209 x 134 um     026_power_recovery.rst
+026     rae (ECO)   sign-off     +23.0        0              +0.1    0         0      647 x 337 um     026_power_recovery.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
