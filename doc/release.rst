@@ -23,7 +23,9 @@ and 025 byte for byte, recovered the slice and wrote its views, recovered the
 top on them, and signed off both recovered levels with the own checks. The
 record of its figures is in commit ``4d37268``, on which ``make
 recover-release-run`` ran the release runs of both configurations and ``make
-handoff-recovered`` wrote the views.
+handoff-recovered`` wrote the views of both recovered levels, with a manifest
+that names the sign-off run that judged each file; its ``check-handoff-sdc``
+passed on all 24 files.
 
 Release 1.3 is not signed off, for the same reason as releases 1.1 and 1.2:
 the sign-off command passed at both recovered levels and every own check
@@ -35,7 +37,7 @@ The verdicts are listed below.
 Item                       Recovered slice                   Recovered top
 =========================  ================================  ================================
 ``make recover-release``   SIGNOFF PASS, 29 checks           SIGNOFF PASS, 30 checks
-``signoff run --release``  started at ``4d37268``                               started at ``4d37268``
+``signoff run --release``  SIGNOFF PASS, 30 checks           SIGNOFF PASS, 31 checks
 frozen layout and goals    kept; 11,668 cells swapped, 0     kept; 10,825 cells swapped, 0
                            moved, 0 nets rerouted            moved, 0 nets rerouted
 power                      36.80 mW (37.15 mW before)        235.93 mW for the unit (238.69

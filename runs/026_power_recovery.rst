@@ -229,6 +229,17 @@ the released layouts' figures (run 024) stand for them.
 ==============
 
 The release runs of both configurations (the two commands of ``make
-recover-release-run``, side by side with 5 and 6 jobs) started at 14:48 on the
-layouts of this run at commit ``4d37268``, which adds the record of the
-figures above. Their verdicts are not yet recorded here.
+recover-release-run``, side by side with 5 and 6 jobs) ran on the layouts of
+this run at commit ``4d37268``, which adds the record of the figures above.
+The slice's gave SIGNOFF PASS, 30 checks, with the record compared, from 14:48
+to 15:20, and the top's SIGNOFF PASS, 31 checks, from 14:48 to 15:59
+(``runs/reports/026_release.txt``). The top's mutant draw left the same three
+survivors as run 025 (two in the slice's RTL, one in the ECO's count term).
+``make handoff-recovered`` ran after the slice's release run, beside the
+top's, at the same commit: it wrote the views of both recovered levels with a
+46-line manifest that names the sign-off run of each level and gives each
+SPEF file as sign-off's extraction, and ``check-handoff-sdc`` passed on all
+24 files with a largest difference of 0.000 ps
+(``runs/reports/026_handoff.txt``). ``make recover-check-bad`` passed on this
+run's build at the same commit: the swap of the slice's worst setup path to
+RVT made 36 endpoints under their floors slower, to -325.7 ps.
