@@ -4,7 +4,8 @@
 
 BUILD_DIR    ?= build
 EQUIV_BUDGET ?= 900
-EQUIV_JOB    := THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) BUILD_DIR=$(BUILD_DIR) tools/equiv_job.sh
+EQUIV_JOB    := THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) BUILD_DIR=$(BUILD_DIR) RTL_DIR=$(RTL_DIR) \
+                TECH_DIR=$(TECH_DIR) tools/equiv_job.sh
 
 .PHONY: equiv equiv-synth
 

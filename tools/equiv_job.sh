@@ -18,7 +18,7 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 libraries=("$tech_dir/asap7_SS.lib" "$tech_dir/fakeram_256x128_SS.lib" "$tech_dir/fakeram7_64x256_SS.lib")
-sources=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' "rtl/$level.f")
+sources=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' "${RTL_DIR:-rtl}/$level.f")
 
 # -----------------------------------------------------------------------------
 # Candidate

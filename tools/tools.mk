@@ -36,21 +36,28 @@ $(TECH_DIR)/.done: tech/make_tech.py $(wildcard tech/layer_rc_fitted_*.csv)
 # Each level is synthesized again only when the content of its inputs changes.
 # The stamp inputs.sha is rewritten only when the sums differ, so a touched
 # file or a rerun of the technology set-up leaves the netlist alone.
-SYNTH_INPUTS = tools/synth.tcl constraints/$(1)_func.sdc rtl/$(1).f $(wildcard rtl/*.sv) \
+# RTL_DIR and SDC_DIR name a patched copy of the sources in place of rtl/ and
+# constraints/, and BUILD_DIR its build tree.
+BUILD_DIR ?= build
+RTL_DIR   ?= rtl
+SDC_DIR   ?= constraints
+
+SYNTH_INPUTS = tools/synth.tcl $(SDC_DIR)/$(1)_func.sdc $(RTL_DIR)/$(1).f $(wildcard $(RTL_DIR)/*.sv) \
                $(TECH_DIR)/asap7_SS.lib $(TECH_DIR)/fakeram_256x128_SS.lib \
                $(TECH_DIR)/fakeram7_64x256_SS.lib $(TECH_DIR)/dont_use_synth.txt
 
 define synth_level
-build/$(1)/synth/inputs.sha: $(TECH_DIR)/.done FORCE
-	@test -f rtl/$(1).f || { echo "tools.mk: rtl/$(1).f is missing" >&2; exit 1; }
+$(BUILD_DIR)/$(1)/synth/inputs.sha: $(TECH_DIR)/.done FORCE
+	@test -f $(RTL_DIR)/$(1).f || { echo "tools.mk: $(RTL_DIR)/$(1).f is missing" >&2; exit 1; }
 	@mkdir -p $$(@D)
-	@sha256sum $(call SYNTH_INPUTS,$(1)) $$$$(grep -v -e '^\s*$$$$' -e '^\s*#' -e '^\s*//' rtl/$(1).f) \
+	@sha256sum $(call SYNTH_INPUTS,$(1)) $$$$(grep -v -e '^\s*$$$$' -e '^\s*#' -e '^\s*//' $(RTL_DIR)/$(1).f) \
 	    | sort -k 2 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha
+$(BUILD_DIR)/$(1)/synth/$(1).v: $(BUILD_DIR)/$(1)/synth/inputs.sha
 	rm -f $$@
-	$(SYNTH_RUN) $(1) rtl/$(1).f $$(@D) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	SYNTH_SDC=$(SDC_DIR)/$(1)_func.sdc $(SYNTH_RUN) $(1) $(RTL_DIR)/$(1).f $$(@D) > $$(@D)/synth.log 2>&1 \
+	    || { tail -20 $$(@D)/synth.log; exit 1; }
 	@cat $$(@D)/counts.txt
 endef
 
