@@ -45,7 +45,8 @@ proc repeater {inst} {
 }
 
 # Source of a scan input through buffers and inverters: the driving pin, or
-# "" for a port, with the number of inversions on the way.
+# "" for a port, with the number of inversions on the way. Repair can put
+# clock inverters on a flop output that also feeds a scan input.
 proc scan_source {iterm} {
     set net [$iterm getNet]
     set inversions 0
@@ -55,10 +56,11 @@ proc scan_source {iterm} {
             return [list "" $inversions]
         }
         set inst [$driver getInst]
-        if {![repeater $inst]} {
+        set master [[$inst getMaster] getName]
+        if {![repeater $inst] && ![string match CKINV* $master]} {
             return [list $driver $inversions]
         }
-        incr inversions [string match INV* [[$inst getMaster] getName]]
+        incr inversions [regexp {^(CK)?INV} $master]
         set net [signal_input $inst]
     }
     return [list "" $inversions]
