@@ -246,7 +246,7 @@ check-floorplan-bad: place
 # signoff/ for the drop analysis of sign-off
 power-sources:
 	$(MAKE) --no-print-directory pdn LEVEL=rae
-	cp $(BUILD_DIR)/rae/reports/power_sources.toml signoff/rae_power.toml
+	cp $(BUILD_DIR)/rae/reports/power_sources.toml $(POWER_SOURCES)
 
 clean-level:
 	rm -rf $(OUT)/[0-9]_* $(STAMPS) $(OUT)/reports $(OUT)/pictures $(OUT)/views $(OUT)/abstract
@@ -258,6 +258,7 @@ include scan.mk
 include signoff.mk
 include flat.mk
 include handoff.mk
+include r14.mk
 include eco.mk
 include recover.mk
 include tests.mk

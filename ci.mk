@@ -2,30 +2,30 @@
 # ci.mk : checks run at every landing
 # ==============================================================================
 
-.PHONY: ci ci-bench ci-early ci-checks check-flow check-flow-bad arbiter-order arbiter-order-bad
+.PHONY: ci ci-steps ci-bench ci-early ci-checks check-flow check-flow-bad arbiter-order arbiter-order-bad
 
-ci: ci-bench ci-flow check-flow ci-early ci-equiv ci-checks
+# CI builds and checks release 1.4, from its patched copy and in its own
+# build tree. The ECO of release 1.2 and the power recovery of release 1.3
+# are left to their release runs.
+ci: r14-source $(TECH_DIR)/.done | $(R14_TREE)/tech
+	$(R14_MAKE) ci-steps
+
+ci-steps: ci-bench ci-flow check-flow ci-early ci-equiv ci-checks
 
 # The top is built on the views of the slice's finished layout, as in sign-off,
 # so that CI routes the same top that is signed off.
-ci: export SLICE_VIEWS := views
+ci-steps: export SLICE_VIEWS := views
 
-# Bench at both levels, and the bench of the ECO's patched copy. Mutants and
-# coverage of the patched copy are drawn in the ECO's release run only. The
-# recovered levels share their designs with the released ones, so only their
-# configurations' locked limits are checked here.
 ci-bench:
-	signoff run signoff/rae_slice.toml --only lock,design,bench,mutants,coverage
-	signoff run signoff/rae.toml --only lock,design,bench,mutants,coverage
-	$(MAKE) --no-print-directory eco-synth
-	signoff run signoff/rae_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci-eco
-	signoff run signoff/rae_slice_recovered.toml --only lock --out $(BUILD_DIR)/signoff-ci-recovered-slice
-	signoff run signoff/rae_recovered.toml --only lock --out $(BUILD_DIR)/signoff-ci-recovered
+	signoff run $(SIGNOFF_CONFIG_rae_slice) --only lock,design,bench,mutants,coverage \
+	    --out $(BUILD_DIR)/signoff-ci-rae_slice
+	signoff run $(SIGNOFF_CONFIG_rae) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff-ci-rae
 
 # Constraints and taps on the placed layouts
 ci-early:
-	signoff run signoff/rae_slice.toml --early $(BUILD_DIR)/rae_slice/4_place.def
-	signoff run signoff/rae.toml --early $(BUILD_DIR)/rae/4_place.def
+	signoff run $(SIGNOFF_CONFIG_rae_slice) --early $(BUILD_DIR)/rae_slice/4_place.def \
+	    --out $(BUILD_DIR)/signoff-ci-early-rae_slice
+	signoff run $(SIGNOFF_CONFIG_rae) --early $(BUILD_DIR)/rae/4_place.def --out $(BUILD_DIR)/signoff-ci-early-rae
 
 # Routed netlists against the RTL
 ci-equiv:
@@ -36,8 +36,8 @@ ci-equiv:
 check-flow:
 	python3 scripts/check_flow.py --build $(BUILD_DIR) rae_slice rae
 	python3 scripts/check_flow.py --build $(BUILD_DIR) --stage 6_groute rae_slice rae
-	cmp $(BUILD_DIR)/rae/reports/power_sources.toml signoff/rae_power.toml || \
-	    { echo "signoff/rae_power.toml differs from the power grid stage: make power-sources"; exit 1; }
+	cmp $(BUILD_DIR)/rae/reports/power_sources.toml $(POWER_SOURCES) || \
+	    { echo "$(POWER_SOURCES) differs from the power grid stage: make power-sources"; exit 1; }
 	for level in rae_slice rae; do \
 	    test -f $(BUILD_DIR)/$$level/reports/7_droute_drc.rpt || { echo "$$level: no router DRC report"; exit 1; }; \
 	    test ! -s $(BUILD_DIR)/$$level/reports/7_droute_drc.rpt || \

@@ -14,6 +14,11 @@ FINAL_STAGE   ?= 8_finish
 MARGIN_STAGES := place:4_place cts:5_cts groute:6_groute
 FINAL_DEF      = $(BUILD_DIR)/$(1)/final/$(1).def
 
+# Sign-off configurations and the top's supply sources of the build
+SIGNOFF_CONFIG_rae_slice ?= signoff/rae_slice.toml
+SIGNOFF_CONFIG_rae       ?= signoff/rae.toml
+POWER_SOURCES            ?= signoff/rae_power.toml
+
 # The top is built and judged on the slice's final views
 SIGNOFF_MAKE   = $(MAKE) --no-print-directory SLICE_VIEWS=views
 
@@ -65,9 +70,9 @@ step-build-rae_slice:
 step-build-rae: step-build-rae_slice
 	$(call signoff_step,build-rae,-,$(SIGNOFF_MAKE) gds LEVEL=rae)
 step-signoff-rae_slice: step-build-rae_slice
-	$(call signoff_step,signoff-rae_slice,-,signoff run signoff/rae_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN)/rae_slice)
+	$(call signoff_step,signoff-rae_slice,-,signoff run $(SIGNOFF_CONFIG_rae_slice) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN)/rae_slice)
 step-signoff-rae: step-build-rae step-signoff-rae_slice
-	$(call signoff_step,signoff-rae,-,signoff run signoff/rae.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN)/rae)
+	$(call signoff_step,signoff-rae,-,signoff run $(SIGNOFF_CONFIG_rae) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN)/rae)
 
 step-check-floorplan step-check-slvt step-scan-check step-xcheck step-flat-timing step-check-model: step-build-rae
 	$(call signoff_step,$(subst step-,,$@),$(subst step-,,$@),$(SIGNOFF_MAKE) $(subst step-,,$@))
@@ -135,7 +140,7 @@ ir-spread:
 	    --cell-lefs $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) \
 	    --slice-power $(SIGNOFF_RUN)/rae_slice/power/instances.tsv \
 	    --slice-report $(SIGNOFF_RUN)/rae_slice/report.json --slice-limits signoff/rae_slice.limits.toml \
-	    --top-power $(SIGNOFF_RUN)/rae/power/instances.tsv --sources signoff/rae_power.toml \
+	    --top-power $(SIGNOFF_RUN)/rae/power/instances.tsv --sources $(POWER_SOURCES) \
 	    --liberty $(TECH_LIB_SS) --out $(IR_SPREAD_DIR)
 	@status=0; pids=; \
 	for net in VDD VSS; do \

@@ -1,0 +1,93 @@
+{
+  "top": "rae_slice",
+  "files": [
+    "build/r14-source/rtl/rae_pkg.sv",
+    "build/r14-source/rtl/rae_clock_gate.sv",
+    "build/r14-source/rtl/rae_sram_64x256.sv",
+    "build/r14-source/rtl/rae_sram_256x128.sv",
+    "build/r14-source/rtl/rae_fifo.sv",
+    "build/r14-source/rtl/rae_arbiter.sv",
+    "build/r14-source/rtl/rae_alu.sv",
+    "build/r14-source/rtl/rae_iot.sv",
+    "build/r14-source/rtl/rae_pipe.sv",
+    "build/r14-source/rtl/rae_replay.sv",
+    "build/r14-source/rtl/rae_tracker.sv",
+    "build/r14-source/rtl/rae_write_queue.sv",
+    "build/r14-source/rtl/rae_miss.sv",
+    "build/r14-source/rtl/rae_invalidate.sv",
+    "build/r14-source/rtl/rae_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rae_tb",
+    "files": [
+      "build/r14-source/rtl/rae_clock_mux.sv",
+      "build/r14-source/rtl/rae_sync.sv",
+      "build/r14-source/rtl/rae_hash.sv",
+      "build/r14-source/rtl/rae_error_counter.sv",
+      "build/r14-source/rtl/rae_config.sv",
+      "build/r14-source/rtl/rae_dispatch.sv",
+      "build/r14-source/rtl/rae_merge.sv",
+      "build/r14-source/rtl/rae_axi.sv",
+      "build/r14-source/rtl/rae.sv",
+      "build/r14-source/tb/rae_tb_pkg.sv",
+      "build/r14-source/tb/rae_tb_memory.sv",
+      "build/r14-source/tb/rae_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=chains",
+      "+test=misses",
+      "+test=invalidate",
+      "+test=replay",
+      "+test=config",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=reset",
+      "+test=error_count",
+      "+test=line_rate",
+      "+test=reset_transport",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/r14-source/model/rae_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings_rae_slice.tcl",
+    "sdc": [
+      "build/r14-source/constraints/rae_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_atomic_mops",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
