@@ -126,10 +126,10 @@ S3    Replay reads and writes collide on the    high      Every operation makes 
       lost.
 
 S4    The write tracker was not sized against   high      Host write latency up to 128 cycles, and  +test=workload (128-cycle
-      host write latency. A 16-entry tracker              a tracker of 128 outstanding writes per   write latency), +test=chains
-      would hold the unit near 240 M/s with a             slice, which covers one write per cycle   (hot line), first synthesis
-      400 ns write response, and a bench with             on a hot line. The throughput bench uses  for the tracker's area
-      a fast memory model would not show it.              that latency.
+      host write latency. A 16-entry tracker              a tracker of 144 writes per slice, 128    write latency), +test=chains
+      would hold the unit near 240 M/s with a             of which cover one write per cycle on a   (hot line), first synthesis
+      400 ns write response, and a bench with             hot line. The throughput bench uses that  for the tracker's area
+      a fast memory model would not show it.              latency.
 
 S5    A flush that cleared the replay valid     medium    A flush clears the cache valid bits       +test=config (flush, then a
       bits would answer a later duplicate of              only. Replay valid bits are cleared only  duplicate of an earlier

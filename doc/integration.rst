@@ -506,20 +506,22 @@ Both levels meet their shares and the sum.
 
 The AXI4 master issues single-beat reads of one 64-byte line and single-beat
 writes of one 8-byte word, with the fields of the Interface Specification,
-section 6. The interconnect must support the outstanding transactions below,
-or the unit falls short of its rate, though it stays correct.
+section 6. The unit keeps at most the outstanding transactions below open. An
+interconnect that takes fewer can hold the unit below its rate, though the
+unit stays correct.
 
 ==================  ==========================  =========================================
-Transaction         Outstanding                 IDs
+Transaction         Outstanding at most         IDs
 ==================  ==========================  =========================================
 read                ``IOT_DEPTH`` per slice     ARID = {slice, IOT entry}, unique among
                     (36 at a depth of 6)        open reads, R beats in any order
-write               128 per slice (768 in all)  AWID = {slice, 0}, one per slice, B in
+write               144 per slice (864 in all)  AWID = {slice, 0}, one per slice, B in
                                                 issue order for each ID
 ==================  ==========================  =========================================
 
 The rate of 909 M requests per second holds with a write latency of up to
-128 ``clk`` cycles from AW accepted to B. The testbench's workload run gave
+128 ``clk`` cycles from AW accepted to B, for which 128 open writes per slice
+are enough. The testbench's workload run gave
 1,099.6 M requests a second with read and write latencies of 128 cycles
 (run 013). Reads of up to 128 cycles are
 covered by the line buffers, and the miss rate is bounded by ``IOT_DEPTH``

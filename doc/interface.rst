@@ -339,9 +339,10 @@ same word and the queued one has not been sent. Host memory then sees only the
 later value. Writes of one slice to one word reach host memory in execution
 order, so the last value written is the value after the last operation.
 
-The write tracker of each slice covers 128 outstanding writes. With a host
-write latency (AW accepted to B) of up to 128 cycles, a slice sustains one
-write per cycle.
+A slice keeps at most 144 writes open on the port (AW accepted and no B
+yet), so the unit keeps at most 864. With a host write latency (AW accepted to
+B) of up to 128 cycles, 128 open writes per slice are enough for one write per
+cycle.
 
 6.3 Read against write
 ----------------------
