@@ -343,7 +343,8 @@ Output                              In reset     After the release
 ``rsp_valid``                       low          low until a request is answered
 ``axi_arvalid``, ``axi_awvalid``,   low          low until a line read or a write-through
 ``axi_wvalid``
-``axi_rready``, ``axi_bready``      low          high from the synchronized release
+``axi_rready``, ``axi_bready``      low          high after the third or fourth rising edge
+                                                 of ``clk`` after ``rst_n`` rises
 payload outputs                     no meaning   valid with their valid signal
 ==================================  ===========  ===============================================
 

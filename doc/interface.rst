@@ -185,14 +185,18 @@ request executes as an original, and no replay entry is written or read.
 
 A request with an unknown opcode, an atomic request whose address bits 2:0 are
 not zero, or a configuration access to an offset that section 5 does not list,
-is answered with REQUEST_ERROR and value 0. It never reaches a slice and
-changes nothing. The order of this response against other responses is free.
+is answered with REQUEST_ERROR and value 0, whatever its duplicate flag. It
+never reaches a slice and changes nothing. Its response keeps acceptance order
+against configuration responses, and its order against every other response
+is free.
 
 5 Configuration registers
 =========================
 
 A configuration request (CONFIG_WRITE or CONFIG_READ) names a register by the
-low eight bits of its address field. It is a barrier. The dispatcher stops
+low eight bits of its address field. A request to an offset listed below is a
+barrier. One to an undefined offset is no barrier and is answered under
+section 4.3. At a barrier the dispatcher stops
 accepting requests, waits until every request that it has sent to a slice has
 been answered and every slice is idle (no request, operation, install,
 queued write-through or outstanding write), and then performs the access. From
@@ -299,11 +303,11 @@ Field           Value
 ``arqos``       AXI_ATTR[11:8]
 ==============  ==========================================================
 
-R beats may return in any order across IDs. ``rready`` is high whenever the
-unit is out of reset, because every read has its line buffer reserved. A beat
-with ``rresp`` other than OKAY (``rresp[1]`` set) answers the waiting
-operations of that line with MEMORY_ERROR, installs nothing and sets STATUS
-bit 1.
+R beats may return in any order across IDs. ``rready`` is high outside reset
+(section 10), because every read has its line buffer reserved. A beat with
+``rresp`` other than OKAY (``rresp[1]`` set) sets STATUS bit 1 and installs
+nothing. It answers the waiting operations of that line with MEMORY_ERROR,
+unless an invalidation discarded its data (section 6.3).
 
 6.2 Writes
 ----------
@@ -330,14 +334,20 @@ Field           Value
 
 All writes of one slice carry the same AWID, so their write responses return
 in issue order. The W beat of a write is never sent before its AW. ``bready``
-is high whenever the unit is out of reset. A write response with ``bresp``
-other than OKAY sets STATUS bit 0 and invalidates the line in its slice, as an
-invalidation would.
+is high outside reset (section 10). A write response with ``bresp`` other than
+OKAY sets STATUS bit 0 and invalidates the line in its slice. The slice applies
+that invalidation as it applies one of section 7, between two operations on
+the line, at a free time after the write response. Every operation on the
+line that executes after it reads the line again.
 
-A slice merges a write into the last write of its queue when both are to the
-same word and the queued one has not been sent. Host memory then sees only the
-later value. Writes of one slice to one word reach host memory in execution
-order, so the last value written is the value after the last operation.
+A slice can merge a write into an earlier write to the same word whose AW has
+not been presented, if that write is still the last of the slice's
+write-through queue. Whether two such writes merge is free, because a write
+leaves the queue some cycles before its AW is presented. A merged pair gives
+one AW and one W beat with the later value, so host memory sees only that
+value. Writes of one slice
+to one word reach host memory in execution order, so the last value written is
+the value after the last operation.
 
 A slice keeps at most 144 writes open on the port (AW accepted and no B
 yet), so the unit keeps at most 864. With a host write latency (AW accepted to
@@ -357,12 +367,14 @@ A read whose data an invalidation discards is followed by a new read of the
 line only after the discarded data has arrived, because both carry the same
 ARID. An IOT entry with a read outstanding is never freed.
 
-A write whose response is not OKAY loses its update. The line is read again
-after that write response, so later operations see host memory as it then
-is. A read response that is not OKAY answers with MEMORY_ERROR the operations
-that are chained on the line when the data arrives. Operations that join the
-line later read it again. The status bit is set for every read response that
-is not OKAY, including one whose data an invalidation discarded.
+A write whose response is not OKAY loses its update. The operations that
+execute after its invalidation (section 6.2) read the line again after that
+write response, so they see host memory as it then is. A read response that
+is not OKAY answers with MEMORY_ERROR the operations that are chained on the
+line when the data arrives. Operations that join the line later read it
+again. A failed read whose data an invalidation discarded answers no
+operation, and the line is read again. STATUS bit 1 is set for every read
+response that is not OKAY, this one included.
 
 7 Invalidation
 ==============
@@ -370,7 +382,8 @@ is not OKAY, including one whose data an invalidation discarded.
 An invalidation names a line by any byte address inside it (``inv_addr[63:6]``).
 The unit asserts ``inv_ready`` for an invalidation only after the slice that
 owns the line has applied it, so a handshake takes several cycles, and
-``inv_valid`` must stay high with ``inv_addr`` unchanged until then.
+``inv_valid`` must stay high with ``inv_addr`` unchanged until then. The
+length of a handshake is free.
 
 An invalidation takes effect between two operations on its line. The
 operation that is executing completes with the data that it holds. The cached
@@ -402,7 +415,8 @@ Case                                           Outcome
 two operations on one word                     execute in acceptance order; the later sees the earlier's result
 two operations on one line, other words        execute and are answered in acceptance order
 operations on different lines                  executed and answered in any order
-operations on one set, different lines         any order; a line may be evicted and read again
+operations on one set, different lines         any order; a line may be evicted and read again, and the
+                                               line that a full set evicts is free
 two operations with one replay index           the later replay write replaces the earlier entry
 duplicate after its original                   answered after the original, REPLAYED with the original's value
 duplicate with no original in the table        REPLAY_MISS
@@ -411,9 +425,10 @@ invalidation against an operation              section 7
 invalidation against a line read or fill       the fill is discarded or not installed; the line is read again
 configuration request against other requests   barrier (section 5)
 flush against cached lines and replay          cached lines invalidated; replay entries kept
+request error against configuration requests   acceptance order (section 4.3)
 request error against other requests           order free
 responses of different slices                  any order
-writes of one slice                            issued in execution order; same word merged (section 6.2)
+writes of one slice                            issued in execution order; same word may be merged (section 6.2)
 writes of different slices                     any order
 line read against queued or outstanding write  read waits for the write response (section 6.3)
 =============================================  ==============================================================
@@ -427,7 +442,14 @@ every two cycles. With requests spread over the slices and a host write
 latency of up to 128 cycles, the unit sustains at least 909 million requests
 per second at 1.1 GHz. A hit without contention is answered at most 12 cycles
 after the edge that accepted it (``rsp_valid`` is high after edge 12 at the
-latest, with edge 0 the accepting edge).
+latest, with edge 0 the accepting edge). The time to answer any other request
+is free.
+
+A hit is without contention when, from its acceptance to its response, the
+unit holds no other request and no invalidation (a failed write's included)
+and ``rsp_ready`` is high. Writes of earlier requests that wait for their
+write response do not count, unless they fill the write tracker or the
+write-through queue of the hit's slice.
 
 10 Reset
 ========
@@ -486,9 +508,9 @@ margin for the interconnect's own reset and the clock tree  10
 minimum low time at the pin                                 16
 ==========================================================  ==========
 
-After the release of ``rst_n``, ``req_ready`` rises within 16 cycles, an
-invalidation is taken from then on, and ``axi_rready`` and ``axi_bready`` are high from the synchronized
-release.
+After the release of ``rst_n``, ``req_ready`` rises within 16 cycles, and an
+invalidation is taken from then on. ``axi_rready`` and ``axi_bready`` are high
+after the third or fourth rising edge of ``clk`` after ``rst_n`` rises.
 
 The functional logic runs on one clock, so no reset affects one clock domain
 alone. In scan mode the synchronizer is bypassed and ``rst_n`` acts directly as

@@ -247,9 +247,11 @@ for the data-read-to-ALU fix of section 8.2 if that fix needs a stage.
 5.3 Configuration barrier
 -------------------------
 
-``CONFIG_WRITE`` and ``CONFIG_READ`` are barriers. The dispatcher stops
-accepting and waits until every request sent to a slice has been answered,
-which per-slice outstanding counters in the top track. It also waits until
+``CONFIG_WRITE`` and ``CONFIG_READ`` to a defined register are barriers, and
+those to an undefined offset are answered as request errors without one. At a
+barrier the dispatcher stops accepting and waits until every request sent to a
+slice has been answered, which per-slice outstanding counters in the top
+track. It also waits until
 every slice's registered ``idle`` output is high. A slice drives ``idle`` high
 only when its input register and queue, IOT, pending installs, write-through
 queue, write tracker and response queue are all empty. The counters cover a
