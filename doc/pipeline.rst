@@ -359,7 +359,7 @@ behind the port register.
 -----------------
 
 The tracker covers every write from its entry into the queue until its write
-response. It holds a line table of ``TRACKER_LINES`` (32) entries, each with
+response. It holds a line table of ``TRACKER_LINES`` (96) entries, each with
 the line, a count of tracked writes and an error bit, and an index queue of
 ``TRACKER_DEPTH`` entries that records the line table entry of every write in
 issue order. A write response pops the index queue, and the count of its line
@@ -378,12 +378,15 @@ and the issue reserve (``TRACKER_MARGIN``)
 index queue depth (``TRACKER_DEPTH``)               144 writes
 writes per slice per cycle at 909 M/s over 6        0.138
 slices at 1.1 GHz
-tracked lines at 144 cycles per write               20 at most
-line table less reserve (5 in flight, 4 issued)     23 usable of 32
+tracked lines at that rate, 144 cycles per write    20 at most
+tracked lines, one write to another line every      72 at most
+two cycles, 144 cycles per write
+line table less reserve (5 in flight, 4 issued)     87 usable of 96
 ==================================================  ==================
 
 With one hot line the table needs one entry, and the index queue sustains one
-write per cycle at the full host latency.
+write per cycle at the full host latency. Operations on other lines at one
+every two cycles fit the line table at the full host latency.
 
 10 Invalidation
 ===============
@@ -462,7 +465,7 @@ Queue                          Capacity  Room required at issue
 response queue and port        13        queued + H to S in flight (6) + 4
 register
 write queue and port register  9         queued + H to W in flight (5) + 4
-tracker line table             32        free lines at least in flight + 4
+tracker line table             96        free lines at least in flight + 4
 tracker index queue            144       tracked + in flight + 4
 =============================  ========  ====================================
 

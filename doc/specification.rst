@@ -73,11 +73,17 @@ The write tracker covers each write from its entry into the write-through queue
 until its write response. Its index queue holds 144 writes per slice
 (``TRACKER_DEPTH``), 128 for the latency and 16 for the queue, the port and
 spine registers and the issue reserve, so a slice keeps at most 144 writes
-open on the port. The worst case is a hot line. All its operations go to one
-slice, which then executes and writes one word per cycle, so 128 cycles of
-latency at one write per cycle need 128 entries. Traffic spread evenly over
-the six slices needs only about 18 entries a slice (151.5 M writes/s times
-116 ns). The throughput bench uses the 128-cycle write latency.
+open on the port. The worst case for the index queue is a hot line. All its
+operations go to one slice, which then executes and writes one word per cycle,
+so 128 cycles of latency at one write per cycle need 128 entries.
+
+The tracker's line table holds 96 lines (``TRACKER_LINES``), and 9 of them are
+kept free for the writes in flight and the issue reserve, so 87 are usable.
+Operations on other lines write one line each. At one every two cycles and
+144 cycles per write they need 72 lines, so a slice keeps that rate at a write
+latency of up to 128 cycles. Traffic spread evenly over the six slices needs
+only about 18 entries and lines a slice (151.5 M writes/s times 116 ns). The
+throughput bench uses the 128-cycle write latency.
 
 Misses are bounded by ``IOT_DEPTH``. Each chain head that misses holds one IOT
 entry for the read latency, so a slice completes at most ``IOT_DEPTH`` line
@@ -276,7 +282,8 @@ behind those outcomes are these:
 * A flush clears the cache valid bits only (section 4.3).
 * The barrier waits for the outstanding counters and for ``idle``
   (section 5.3).
-* The write tracker keeps at most 144 writes per slice open (section 2.2).
+* The write tracker keeps at most 144 writes per slice open, on up to 96 lines
+  (section 2.2).
 
 The protocol models check these rules, and what they leave out is listed in
 the protocol models description.
@@ -513,9 +520,9 @@ top standard cells                              28,500 cells                    
 top die                                         660 x 340 um                     224,400 um2
 ==============================================  ===============================  =================
 
-Note that the 144-write tracker of section 2.2 is not in the slice
-estimate. Its line compare grows with its depth, and the first synthesis will
-measure it. The outline is then set again from the measured cell area at 62%.
+Note that the write tracker of section 2.2 (144 writes on up to 96 lines) is
+not in the slice estimate. Its line compare grows with the line table. The
+outline is set from the measured cell area at 62%.
 
 8.2 Timing
 ----------
