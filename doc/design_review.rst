@@ -144,14 +144,18 @@ S6    The top's IR analysis had no source for   medium    Each slice's own signe
                                                           default, and the top fails without that   check-ir, run 019
                                                           run.
 
-R14   rst_n is also the interconnect's          high      Each valid and ready output of the top    +test=reset (the eight valid
-      ARESETn, but the valid and ready outputs            is the AND of rst_n and its register, so  and ready outputs checked low
-      followed the synchronized core reset.               it falls with the pin. The registers      while rst_n is low, after each
-      After rst_n fell, ARVALID, AWVALID and              still reset synchronously through the     clock edge and after a fall in
-      WVALID could stay high for 2 to 3                   synchronizer, the pin's only register.    mid-cycle). The RTL before the
-      cycles, and req_ready and inv_ready                 This changed the RTL after freeze.        fix fails it.
-      could take a transfer that the reset
-      then dropped.
+R14   rst_n is also the interconnect's          high      The five AXI valid and ready outputs are  +test=reset (the five AXI
+      ARESETn, but the valid and ready outputs            the AND of rst_n and their registers, so  outputs checked low while
+      followed the synchronized core reset.               they fall with the pin. req_ready,        rst_n is low, after each clock
+      After rst_n fell, ARVALID, AWVALID and              rsp_valid and inv_ready face blocks that  edge and after a fall in
+      WVALID could stay high for 2 to 3                   rst_n does not reset, so each is the AND  mid-cycle, and req_ready,
+      cycles, and req_ready and inv_ready                 of the synchronized reset and its         rsp_valid and inv_ready
+      could take a transfer that the reset                register. It changes only after clk       checked low from the cycle in
+      then dropped.                                       edges and is low while the logic behind   which the logic enters reset).
+                                                          it is in reset. The registers still       The RTL before the fix fails
+                                                          reset synchronously through the           it.
+                                                          synchronizer, the pin's only register.
+                                                          This changed the RTL after freeze.
 ====  ========================================  ========  ========================================  ==============================
 
 2 Points left to the design

@@ -193,7 +193,12 @@ a load of 4 fF. An output that drives more is slower than sign-off assumed,
 so the chip's first cell on each output belongs next to the pin. ``rst_n``
 is bounded to 909 ps from the pin to the first stage of the reset
 synchronizer and has no hold check, because the synchronizer takes any
-arrival time.
+arrival time. It also reaches the five AXI valid and ready outputs through one
+AND gate each, within 909 ps less the AXI budget (454 ps), with no hold
+check, because the interconnect is already in reset when they fall
+(section 6.3). ``req_ready``, ``rsp_valid`` and ``inv_ready`` are gated
+by the synchronized reset, a register of ``clk``, and are timed like the other
+outputs of their interfaces.
 
 5.2 Hand-off constraints
 ------------------------
@@ -348,25 +353,33 @@ Output                              In reset     After the release
 payload outputs                     no meaning   valid with their valid signal
 ==================================  ===========  ===============================================
 
-Inputs are ignored in reset. A request or invalidation that is held valid
-across a reset is taken after the release. Operations in flight at a reset
-get no response, and host memory keeps its contents. After the reset the
-cache, the in-flight table, the queues and the replay table are empty, and
-the registers hold their reset values.
+Inputs are ignored in reset. The transport block and the invalidation source
+are not reset with ``rst_n``. A request or invalidation that has not been
+taken is held valid across the reset, or offered again, and is taken after
+the release. Operations in flight at a reset get no response, including a
+request taken after ``rst_n`` fell and before the synchronized assertion, and
+host memory keeps its contents. After the reset the cache, the in-flight
+table, the queues and the replay table are empty, and the registers hold
+their reset values.
 
 6.3 Outputs while rst_n is low
 ------------------------------
 
-While ``rst_n`` is low, every valid and ready output of the top
-(``req_ready``, ``rsp_valid``, ``inv_ready``, ``axi_arvalid``,
-``axi_rready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``) is forced
-low combinationally from ``rst_n``, ahead of the synchronizer. These outputs
-therefore fall with ``rst_n`` itself, whether ``clk`` runs or not, within one
-period less the port's output budget (454 ps for the AXI ports), and the
-interconnect sees no valid from the unit while ARESETn is low. No transfer is
-accepted while ``rst_n`` is low, so a request or invalidation offered then
-must be held or offered again after the release. After ``rst_n`` rises the
-outputs stay low until the synchronized release, as in section 6.2.
+While ``rst_n`` is low, the five AXI valid and ready outputs
+(``axi_arvalid``, ``axi_rready``, ``axi_awvalid``, ``axi_wvalid`` and
+``axi_bready``) are forced low combinationally from ``rst_n``, ahead of the
+synchronizer. They fall with ``rst_n`` itself, whether ``clk`` runs or not,
+within one period less the AXI budget (454 ps), so the interconnect sees no
+valid from the unit and no AXI transfer is accepted while ARESETn is low.
+
+``req_ready``, ``rsp_valid`` and ``inv_ready`` are gated by the synchronized
+reset, so they change only after rising edges of ``clk``, as the transport
+block and the invalidation source expect. They are low from the cycle after
+the second rising edge of ``clk`` that samples ``rst_n`` low, in which the
+top's logic enters reset. Until then a request, a response or an
+invalidation can still be transferred. After ``rst_n`` rises every
+valid and ready output stays low until the synchronized release, and then
+follows section 6.2.
 
 6.4 Scan mode
 -------------

@@ -271,8 +271,7 @@ field would read 1 afterwards, as a new error is kept over a clear of STATUS.
 
 A reset sets both fields to zero. The logic is in reset from the synchronized
 assertion of ``rst_n`` (section 10). Responses taken before that assertion,
-and any that the merger passes on while ``rst_n`` is already low (when
-``rsp_valid`` is low and no transfer takes place), are cleared by it, so a
+including those taken while ``rst_n`` is already low, are cleared by it, so a
 read after the reset never includes them.
 
 In revision 1.1, 0x18 is an undefined offset. A CONFIG_READ or CONFIG_WRITE to
@@ -461,32 +460,42 @@ falls, and its release 2 to 3 cycles after ``rst_n`` rises. The logic is in
 reset from the synchronized assertion to the synchronized release, and inputs
 are ignored during that time.
 
-The valid and ready outputs below are gated by ``rst_n`` itself, not by the
-core reset. Each one is low whenever ``rst_n`` is low, from the fall of the
-pin (also in mid-cycle) until the synchronized release, because the register
-behind it is cleared before the pin rises.
+Every valid and ready output is gated as listed below, so that no port takes
+a transfer while the logic behind it is in reset.
 
-=================  ===========================
-Output             Link
-=================  ===========================
-``req_ready``      request
-``rsp_valid``      response
-``inv_ready``      invalidation
-``axi_awvalid``    AXI write address
-``axi_wvalid``     AXI write data
-``axi_bready``     AXI write response
-``axi_arvalid``    AXI read address
-``axi_rready``     AXI read data
-=================  ===========================
+=================  ===========================  ============================
+Output             Link                         Gated by
+=================  ===========================  ============================
+``req_ready``      request                      synchronized reset
+``rsp_valid``      response                     synchronized reset
+``inv_ready``      invalidation                 synchronized reset
+``axi_awvalid``    AXI write address            ``rst_n``
+``axi_wvalid``     AXI write data               ``rst_n``
+``axi_bready``     AXI write response           ``rst_n``
+``axi_arvalid``    AXI read address             ``rst_n``
+``axi_rready``     AXI read data                ``rst_n``
+=================  ===========================  ============================
 
-No port therefore offers or takes a transfer while ``rst_n`` is low, as AXI4
-requires of ARVALID, AWVALID and WVALID during ARESETn. The path from
-``rst_n`` to these outputs is combinational. A fall of the pin reaches them
-within one period of ``clk`` less the port's output budget, so they are low at
-the first edge of ``clk`` that is one full period after the fall. In the cycles
-before the synchronized assertion the logic may still take a request or an
-invalidation internally. That transfer never completed at the port and is
-dropped by the reset, so the sender must offer it again after the reset.
+The five AXI outputs are gated by the pin, because ``rst_n`` is also the
+interconnect's ARESETn. Each is low whenever ``rst_n`` is low, from the fall
+of the pin (also in mid-cycle) until the synchronized release, because the
+register behind it is cleared before the pin rises. No AXI port therefore
+offers or takes a transfer during ARESETn, as AXI4 requires of ARVALID,
+AWVALID and WVALID. The path from ``rst_n`` to these outputs is
+combinational. A fall of the pin reaches them within one period of ``clk``
+less the port's output budget, so they are low at the first edge of ``clk``
+that is one full period after the fall.
+
+``req_ready``, ``rsp_valid`` and ``inv_ready`` are gated by the synchronized
+reset, the output of the synchronizer's second stage, which is a register of
+``clk``. They change only after rising edges of ``clk``. Each is low from the
+cycle after the second rising edge of ``clk`` that samples ``rst_n`` low,
+which is the cycle in which the logic behind it enters reset, until the
+synchronized release. Before that cycle a request, a response or an
+invalidation can still be transferred at the port. A request taken then is in
+flight at the reset. The transport block and the invalidation source are not
+reset with ``rst_n``. They hold a request or an invalidation that was not
+taken across the reset, or offer it again, and it is taken after the release.
 
 A reset abandons every outstanding AXI transaction, so no beat of one arrives
 after it. Operations in flight at the reset get no response. Host memory keeps

@@ -328,13 +328,11 @@ flip-flop of both levels is in reset at once, and a margin for the
 interconnect's own reset and the clock tree. The interface specification,
 section 10, gives the derivation.
 
-Because ``rst_n`` is also ARESETn, the valid and ready outputs must fall with
-the pin and not 2 to 3 cycles later with the core reset. Each of the eight
-(``req_ready``, ``rsp_valid``, ``inv_ready`` and the five AXI valid and ready
-outputs) is the AND of ``rst_n`` and its own register in ``rae``, so the port
-drops as soon as the pin falls, while the registers still reset through
-``rae_sync``. A synchronizer that asserts asynchronously was rejected for
-two reasons:
+Because ``rst_n`` is also ARESETn, the five AXI valid and ready outputs must
+fall with the pin and not 2 to 3 cycles later with the core reset. Each is the
+AND of ``rst_n`` and its own register in ``rae``, so the port drops as soon as
+the pin falls, while the registers still reset through ``rae_sync``. A
+synchronizer that asserts asynchronously was rejected for two reasons:
 
 * The kit's scan flip-flops have no asynchronous reset, and the flow replaces
   every flip-flop with one, so such a synchronizer would have to stay out of
@@ -343,12 +341,20 @@ two reasons:
   stage's data input, so the reset would no longer fit the synchronizer
   scheme that the crossing check holds it to.
 
-With the gates, ``rst_n`` reaches no new register, only output ports. The
-constraints bound each such path to one period less the port's output budget.
+With the gates, ``rst_n`` reaches no new register, only the five AXI output
+ports. The constraints bound each such path to one period less the port's
+output budget.
 
-What each reset does is listed below. While ``rst_n`` is low no port
-accepts a transfer (``req_ready``, ``inv_ready`` and every AXI ready output
-low) and no valid is driven. Operations in flight get no response, and every
+The transport block and the invalidation source are not reset with ``rst_n``,
+so ``req_ready``, ``rsp_valid`` and ``inv_ready`` must not change between
+edges of ``clk``. Each is the AND of the output of ``rae_sync`` and its own
+register, so it changes only after an edge, and it is low from the cycle in
+which the top's logic enters reset until the synchronized release.
+
+What each reset does is listed below. No port accepts a transfer while the
+logic behind it is in reset, and no AXI port offers or accepts one while
+``rst_n`` is low. Operations in flight get no response, including a request
+taken in the cycles before the top's logic enters reset, and every
 outstanding AXI transaction is abandoned, because the interconnect is reset by
 the same pin.
 
