@@ -59,8 +59,12 @@ Objects                                           Kind         Early      Late
 ================================================  ===========  =========  =========
 every cell and net                                delay        0.95       1.05
 ``fakeram_256x128``, ``fakeram7_64x256``          delay        0.90       1.10
-``fakeram_256x128``, ``fakeram7_64x256``          check                   1.10
+``fakeram_256x128``, ``fakeram7_64x256``          check        1.10       1.10
 ================================================  ===========  =========  =========
+
+The SRAM derates are set by the slice's files of both modes, by the flat
+timing and by the hand-off constraints. The early check derate makes each
+SRAM input's hold check 55 ps instead of the view's 50 ps.
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` (pin Y). Every output of the
 top carries 4 fF. Every output of the slice carries 64 fF and is held to a
@@ -180,22 +184,26 @@ scan_en 0 (func), 1 (shift)                both levels   the flops load their da
 rst_n 1 (shift)                            top           the tester holds the reset inactive through the shift
 scan_clk 0 (func), clk 0 (shift)           top           the port drives only the deselected input of the clock mux
 ``rst_n`` maximum delay, no hold check     top func      asynchronous reset into the first stage of ``rae_sync``
-``rst_n`` to the gated valid and ready     top func      the AND gate on each valid and ready output drops it
-ports, maximum delay                                     within one period less the port's output budget
+``rst_n`` to the five AXI valid and        top func      the AND gate on each drops it within one period less the
+ready ports, maximum delay                               AXI budget, and the gated ports fall with the
+                                                         interconnect already in reset
 no setup check into scan data pins         top func      scan_en is held at 0, so ``SI``, lockup ``D`` and slice
                                                          ``scan_in`` pins carry no data; hold stays checked
 =========================================  ============  ===========================================================
 
 The reset is bounded to 909 ps from the pin with ``-ignore_clock_latency``,
 so the synchronizer sees it within a cycle, and it has no hold check, because
-the synchronizer absorbs any arrival time. The same bound, less the port's
-output budget, holds the path from the pin through the AND gate on each
-valid and ready output (454 ps for the AXI ports), and those paths need no
-hold check either, because the interconnect is in reset when they switch. A zero input delay gives the path a launch clock, without which
-its endpoint counts as unconstrained. In shift mode ``rst_n`` bypasses
-``rae_sync`` and is held at 1 by case analysis, because the tester keeps it
-inactive through the shift and its paths end on D pins, which no flop loads
-while scan_en is high. The first sign-off run of the routed top had found a
+the synchronizer absorbs any arrival time. The same bound, less the AXI
+budget, holds the path from the pin through the AND gate on each of the five
+AXI valid and ready outputs (454 ps), and those paths need no hold check
+either, because the gated ports fall with the interconnect already in reset.
+``req_ready``, ``rsp_valid`` and ``inv_ready`` are gated by the synchronized
+reset, a register of clk, so their paths keep the budgets of their interfaces
+and need no exception. A zero input delay gives the path a launch clock,
+without which its endpoint counts as unconstrained. In shift mode ``rst_n``
+bypasses ``rae_sync`` and is held at 1 by case analysis, because the tester
+keeps it inactive through the shift and its paths end on D pins, which no flop
+loads while scan_en is high. The first sign-off run of the routed top had found a
 hold miss of 59 ps from ``rst_n`` into the synchronizer's first stage in
 shift mode, where the functional file's exception does not apply.
 
