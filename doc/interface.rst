@@ -427,7 +427,7 @@ flush against cached lines and replay          cached lines invalidated; replay 
 request error against configuration requests   acceptance order (section 4.3)
 request error against other requests           order free
 responses of different slices                  any order
-writes of one slice                            issued in execution order; same word may be merged (section 6.2)
+writes of one slice                            sent in execution order; same word may be merged (section 6.2)
 writes of different slices                     any order
 line read against queued or outstanding write  read waits for the write response (section 6.3)
 =============================================  ==============================================================
