@@ -491,9 +491,9 @@ reset, the output of the synchronizer's second stage, which is a register of
 ``clk``. They change only after rising edges of ``clk``. Each is low from the
 cycle after the second rising edge of ``clk`` that samples ``rst_n`` low,
 which is the cycle in which the logic behind it enters reset, until the
-synchronized release. Before that cycle a request, a response or an
-invalidation can still be transferred at the port. A request taken then is in
-flight at the reset. The transport block and the invalidation source are not
+synchronized release. Between the fall of ``rst_n`` and that cycle a
+request, a response or an invalidation can still be transferred at the port.
+A request taken then is in flight at the reset. The transport block and the invalidation source are not
 reset with ``rst_n``. They hold a request or an invalidation that was not
 taken across the reset, or offer it again, and it is taken after the release.
 
