@@ -70,12 +70,21 @@ host write latency of up to 128 cycles of ``clk`` from AW accepted to B
 received, and a read latency of up to 128 cycles.
 
 The write tracker covers each write from its entry into the write-through queue
-until its write response, and it holds up to 128 outstanding writes per slice.
-The worst case is a hot line. All its operations go to one slice, which then
-executes and writes one word per cycle, so 128 cycles of latency at one write
-per cycle need 128 entries. Traffic spread evenly over the six slices needs
-only about 18 entries a slice (151.5 M writes/s times 116 ns). The throughput
-bench uses the 128-cycle write latency.
+until its write response. Its index queue holds 144 writes per slice
+(``TRACKER_DEPTH``), 128 for the latency and 16 for the queue, the port and
+spine registers and a reserve for the operations entering the pipeline, so a
+slice keeps at most 144 writes open on the port. The worst case for the index
+queue is a hot line. All its operations go to one slice, which then executes
+and writes one word per cycle, so 128 cycles of latency at one write per cycle
+need 128 entries.
+
+The tracker's line table holds 96 lines (``TRACKER_LINES``), and 9 of them are
+kept free for the writes in flight and those entering the pipeline, so 87 are
+usable. Operations on other lines write one line each. At one every two cycles
+and 144 cycles per write they need 72 lines, so a slice keeps that rate at a
+write latency of up to 128 cycles. Traffic spread evenly over the six slices
+needs only about 18 entries and lines a slice (151.5 M writes/s times 116 ns).
+The throughput bench uses the 128-cycle write latency.
 
 Misses are bounded by ``IOT_DEPTH``. Each chain head that misses holds one IOT
 entry for the read latency, so a slice completes at most ``IOT_DEPTH`` line
@@ -245,9 +254,11 @@ for the data-read-to-ALU fix of section 8.2 if that fix needs a stage.
 5.3 Configuration barrier
 -------------------------
 
-``CONFIG_WRITE`` and ``CONFIG_READ`` are barriers. The dispatcher stops
-accepting and waits until every request sent to a slice has been answered,
-which per-slice outstanding counters in the top track. It also waits until
+``CONFIG_WRITE`` and ``CONFIG_READ`` to a defined register are barriers, and
+those to an undefined offset are answered as request errors without one. At a
+barrier the dispatcher stops accepting and waits until every request sent to a
+slice has been answered, which per-slice outstanding counters in the top
+track. It also waits until
 every slice's registered ``idle`` output is high. A slice drives ``idle`` high
 only when its input register and queue, IOT, pending installs, write-through
 queue, write tracker and response queue are all empty. The counters cover a
@@ -272,7 +283,8 @@ behind those outcomes are these:
 * A flush clears the cache valid bits only (section 4.3).
 * The barrier waits for the outstanding counters and for ``idle``
   (section 5.3).
-* The write tracker holds 128 writes per slice (section 2.2).
+* The write tracker keeps at most 144 writes per slice open, on up to 96 lines
+  (section 2.2).
 
 The protocol models check these rules, and what they leave out is listed in
 the protocol models description.
@@ -317,13 +329,11 @@ flip-flop of both levels is in reset at once, and a margin for the
 interconnect's own reset and the clock tree. The interface specification,
 section 10, gives the derivation.
 
-Because ``rst_n`` is also ARESETn, the valid and ready outputs must fall with
-the pin and not 2 to 3 cycles later with the core reset. Each of the eight
-(``req_ready``, ``rsp_valid``, ``inv_ready`` and the five AXI valid and ready
-outputs) is the AND of ``rst_n`` and its own register in ``rae``, so the port
-drops as soon as the pin falls, while the registers still reset through
-``rae_sync``. A synchronizer that asserts asynchronously was rejected for
-two reasons:
+Because ``rst_n`` is also ARESETn, the five AXI valid and ready outputs must
+fall with the pin and not 2 to 3 cycles later with the core reset. Each is the
+AND of ``rst_n`` and its own register in ``rae``, so the port drops as soon as
+the pin falls, while the registers still reset through ``rae_sync``. A
+synchronizer that asserts asynchronously was rejected for two reasons:
 
 * The kit's scan flip-flops have no asynchronous reset, and the flow replaces
   every flip-flop with one, so such a synchronizer would have to stay out of
@@ -332,12 +342,20 @@ two reasons:
   stage's data input, so the reset would no longer fit the synchronizer
   scheme that the crossing check holds it to.
 
-With the gates, ``rst_n`` reaches no new register, only output ports. The
-constraints bound each such path to one period less the port's output budget.
+With the gates, ``rst_n`` reaches no new register, only the five AXI output
+ports. The constraints bound each such path to one period less the port's
+output budget.
 
-What each reset does is listed below. While ``rst_n`` is low no port
-accepts a transfer (``req_ready``, ``inv_ready`` and every AXI ready output
-low) and no valid is driven. Operations in flight get no response, and every
+The transport block and the invalidation source are not reset with ``rst_n``,
+so ``req_ready``, ``rsp_valid`` and ``inv_ready`` must not change between
+edges of ``clk``. Each is the AND of the output of ``rae_sync`` and its own
+register, so it changes only after an edge, and it is low from the cycle in
+which the top's logic enters reset until the synchronized release.
+
+What each reset does is listed below. No port accepts a transfer while the
+logic behind it is in reset, and no AXI port offers or accepts one while
+``rst_n`` is low. Operations in flight get no response, including a request
+taken in the cycles before the top's logic enters reset, and every
 outstanding AXI transaction is abandoned, because the interconnect is reset by
 the same pin.
 
@@ -509,9 +527,9 @@ top standard cells                              28,500 cells                    
 top die                                         660 x 340 um                     224,400 um2
 ==============================================  ===============================  =================
 
-Note that the 128-entry write tracker of section 2.2 is not in the slice
-estimate. Its line compare grows with its depth, and the first synthesis will
-measure it. The outline is then set again from the measured cell area at 62%.
+Note that the write tracker of section 2.2 (144 writes on up to 96 lines) is
+not in the slice estimate. Its line compare grows with the line table. The
+outline is set from the measured cell area at 62%.
 
 8.2 Timing
 ----------
