@@ -181,6 +181,7 @@ if {$part eq "flat"} {
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
     set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
     set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram*]
+    set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
 }
 
 # The functional constraints remove the setup check at the slices' scan_in
