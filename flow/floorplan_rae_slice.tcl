@@ -35,9 +35,14 @@ set core_area  [expr {$start_area / $start_utilization}]
 set core_h     [expr {sqrt($core_area / $aspect_ratio)}]
 set core_w     [expr {$core_area / $core_h}]
 
-# Round the core up to the grid, then let the die follow
-set die_w  [expr {ceil(($core_w + 2 * $core_margin) / $grid_x) * $grid_x}]
-set die_h  [expr {ceil(($core_h + 2 * $core_margin) / $grid_y) * $grid_y}]
+# Round the core up to the grid, then let the die follow. Once the outline is
+# frozen, the die keeps it whatever the area.
+if {[info exists die_outline]} {
+    lassign $die_outline die_w die_h
+} else {
+    set die_w [expr {ceil(($core_w + 2 * $core_margin) / $grid_x) * $grid_x}]
+    set die_h [expr {ceil(($core_h + 2 * $core_margin) / $grid_y) * $grid_y}]
+}
 set core_w [expr {$die_w - 2 * $core_margin}]
 set core_h [expr {$die_h - 2 * $core_margin}]
 

@@ -9,6 +9,9 @@ set design_top            rae_slice
 set start_utilization     0.62
 set aspect_ratio          1.57
 set core_margin           1.08
+# Outline frozen with the limits, from the 62% starting utilization of the
+# netlist at RTL freeze
+set die_outline           {209.088 133.920}
 set scan_flop_map         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set pin_side              south
 
