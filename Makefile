@@ -233,7 +233,8 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan
 
 check-floorplan:
-	python3 scripts/check_floorplan.py --build $(BUILD_DIR) --flow flow --slice-lef $(SLICE_LEF) rae_slice rae
+	python3 scripts/check_floorplan.py --build $(BUILD_DIR) --flow flow --slice-lef $(SLICE_LEF) \
+	    --pending $(PENDING) rae_slice rae
 
 # Settings with a low utilization and M7 signals against the placed slice
 check-floorplan-bad: place
@@ -241,6 +242,11 @@ check-floorplan-bad: place
 	    | tee $(BUILD_DIR)/check_floorplan_bad.txt; test $${PIPESTATUS[0]} -ne 0
 	grep -q "start utilization.*FAIL" $(BUILD_DIR)/check_floorplan_bad.txt
 	grep -q "routing layers.*FAIL" $(BUILD_DIR)/check_floorplan_bad.txt
+	python3 scripts/check_floorplan.py --build $(BUILD_DIR) --flow tests/cases/check_floorplan_bad/flow \
+	    --pending tests/cases/check_floorplan_bad/pending rae_slice | tee $(BUILD_DIR)/check_floorplan_pending.txt; \
+	    test $${PIPESTATUS[0]} -ne 0
+	grep -q "start utilization.*OPEN" $(BUILD_DIR)/check_floorplan_pending.txt
+	grep -q "pin side.*STALE" $(BUILD_DIR)/check_floorplan_pending.txt
 
 # The top's supply sources come from its power grid stage and are kept in
 # signoff/ for the drop analysis of sign-off

@@ -144,12 +144,33 @@ class Def:
 # Checks
 # ------------------------------------------------------------------------------
 class Report:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failed = 0
+        self.open = 0
+        self.pending = pending or {}
 
+    # A failing item listed in the pending file is open, and a listed item
+    # that passes is stale, which fails.
     def item(self, level, name, passed, figure):
-        self.failed += not passed
-        print(f"{level:<10} {name:<22} {'PASS' if passed else 'FAIL'}  {figure}")
+        key = f"{level}.{name.replace(' ', '_')}"
+        if key in self.pending:
+            verdict = "OPEN" if not passed else "STALE"
+            figure += f" (pending: {key})"
+        else:
+            verdict = "PASS" if passed else "FAIL"
+        self.failed += verdict in ("FAIL", "STALE")
+        self.open += verdict == "OPEN"
+        print(f"{level:<10} {name:<22} {verdict}  {figure}")
+
+
+def read_pending(path):
+    rows = {}
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            key, _, reason = line.partition(" ")
+            rows[key] = reason.strip()
+    return rows
 
 
 def box_area(sizes, master, orientation):
@@ -377,17 +398,19 @@ def main():
     parser.add_argument("--tech-mk", type=Path, default=None)
     parser.add_argument("--slice-lef", type=Path, default=None,
                         help="the slice LEF that the top was built on (default: its abstract)")
+    parser.add_argument("--pending", type=Path, default=None,
+                        help="open items, keyed LEVEL.ITEM (default: none)")
     parser.add_argument("levels", nargs="+", choices=["rae_slice", "rae"])
     args = parser.parse_args()
     tech_mk = args.tech_mk or args.build / "tech" / "tech.mk"
 
-    report = Report()
+    report = Report(read_pending(args.pending) if args.pending else None)
     for level in args.levels:
         try:
             check_level(report, level, args.build, args.flow, tech_mk, args.slice_lef)
         except (Missing, KeyError, ValueError) as error:
             report.item(level, "inputs", False, str(error))
-    print(f"{'FAIL' if report.failed else 'PASS'}: {report.failed} item(s) failed")
+    print(f"{'FAIL' if report.failed else 'PASS'}: {report.failed} item(s) failed, {report.open} open")
     return 1 if report.failed else 0
 
 
