@@ -44,7 +44,7 @@ r14-source: $(R14_SRC)/.done
 R14_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(R14_TREE) RTL_DIR=$(R14_SRC)/rtl \
            SDC_DIR=$(R14_SRC)/constraints TECH_DIR=$(TECH_DIR) SIGNOFF_RUN=$(R14_RUN) \
            SIGNOFF_CONFIG_rae_slice=signoff/rae_slice_r14.toml SIGNOFF_CONFIG_rae=signoff/rae_r14.toml \
-           POWER_SOURCES=signoff/rae_r14_power.toml XCHECK_SOURCE=$(R14_SRC)
+           XCHECK_SOURCE=$(R14_SRC)
 
 $(R14_TREE)/tech:
 	@mkdir -p $(R14_TREE)

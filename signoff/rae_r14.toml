@@ -2,7 +2,7 @@
 # rae_r14.toml : sign-off configuration of the release 1.4 top level
 # ==============================================================================
 
-include = ["signoff/rae.limits.toml", "signoff/rae_r14_power.toml"]
+include = ["signoff/rae.limits.toml", "signoff/rae_power.toml"]
 design  = "designs/rae_r14.json"
 
 [files]
