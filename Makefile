@@ -156,7 +156,9 @@ $(OUT)/final/$(LEVEL).gds: $(OUT)/8_finish.odb flow/merge_gds.py
 	    > $(LOGS)/8_gds.log 2>&1 || { tail -n 20 $(LOGS)/8_gds.log; exit 1; }
 
 # Picture of the finished layout for the documents
-doc/pictures/$(LEVEL)_final.png: $(OUT)/8_finish.odb flow/picture.tcl
+PICTURE_NAME ?= $(LEVEL)_final
+
+doc/pictures/$(PICTURE_NAME).png: $(OUT)/8_finish.odb flow/picture.tcl
 	@mkdir -p $(@D) $(LOGS)
 	PICTURE_STAGE=8_finish QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	    > $(LOGS)/8_picture.log 2>&1
@@ -222,7 +224,7 @@ route:     $(OUT)/7_droute.odb
 eco:       $(OUT)/7_eco.odb
 finish:    $(OUT)/8_finish.odb
 gds:       $(OUT)/final/$(LEVEL).gds
-picture:   doc/pictures/$(LEVEL)_final.png
+picture:   doc/pictures/$(PICTURE_NAME).png
 views:     $(OUT)/views/.done
 abstract:  $(OUT)/abstract/.done
 

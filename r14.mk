@@ -2,7 +2,7 @@
 # r14.mk : release 1.4, built from a patched copy
 # ==============================================================================
 
-.PHONY: r14-source r14-build r14-signoff r14-release-run r14-ci r14-handoff
+.PHONY: r14-source r14-build r14-signoff r14-release-run r14-handoff r14-pictures r14
 
 # ------------------------------------------------------------------------------
 # Patched copy of the sources
@@ -63,6 +63,11 @@ r14-release-run: r14-source
 
 r14-handoff: r14-source
 	$(R14_MAKE) handoff HANDOFF_DIR=$(R14_TREE)/handoff HANDOFF_WORK=$(R14_TREE)/handoff-work
+
+# Pictures of the finished layouts for the documents
+r14-pictures: r14-source
+	$(R14_MAKE) picture LEVEL=rae_slice PICTURE_NAME=rae_slice_r14
+	$(R14_MAKE) picture LEVEL=rae SLICE_VIEWS=views PICTURE_NAME=rae_r14
 
 # Every target of make, on release 1.4: make r14 TARGET=flat-timing
 r14: r14-source $(TECH_DIR)/.done | $(R14_TREE)/tech

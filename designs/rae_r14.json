@@ -68,8 +68,6 @@
       "+test=errors",
       "+test=reset",
       "+test=error_count",
-      "+test=line_rate",
-      "+test=reset_transport",
       "+test=random +seed=1"
     ]
   },

@@ -44,9 +44,11 @@ if ! grep -q 'mem\[addr_in\] <= (wd_in);' "$WORK/fakeram_256x128.v"; then
     exit 1
 fi
 
+# Design files; a copy's list may already name them from the repository root
+DESIGN_FILES=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' "$SOURCE/rtl/rae.f" | sed "\\|^$SOURCE/|!s|^|$SOURCE/|")
+
 # Dispatcher without the settle counter's reset
 # This bad input must leave req_ready unknown after reset.
-DESIGN_FILES=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' "$SOURCE/rtl/rae.f" | sed "s|^|$SOURCE/|")
 if [ $UNRESET -eq 1 ]; then
     sed "/if (!rst_n) begin/{n;/settle_q <= 2'd0;/d}" "$SOURCE/rtl/rae_dispatch.sv" > "$WORK/rae_dispatch.sv"
     if cmp -s "$SOURCE/rtl/rae_dispatch.sv" "$WORK/rae_dispatch.sv"; then
