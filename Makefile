@@ -261,12 +261,12 @@ clean-level:
 
 FORCE:
 
+include r14.mk
 include ci.mk
 include scan.mk
 include signoff.mk
 include flat.mk
 include handoff.mk
-include r14.mk
 include eco.mk
 include recover.mk
 include tests.mk
