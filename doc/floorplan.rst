@@ -54,6 +54,30 @@ Die                            209.088 x 133.920 um
 Starting utilization           61.85%
 =============================  ==============================
 
+This outline was frozen with the limits at RTL freeze (die area at most
+28,002 um2), and ``die_outline`` in ``flow/settings_rae_slice.tcl`` holds it.
+The netlist of release 1.1 gives the same outline from the formula. Release
+1.4 triples the write tracker's line table, so its slice keeps the frozen
+outline at a higher starting utilization, and the top keeps its size. The
+figures of its build (``build/r14``, run 027) are given below.
+
+=============================  ==============================
+Item                           Release 1.4
+=============================  ==============================
+Standard cells (synthesis)     10,667.7 um2
+Scan swap (19,745 flops)       1,439.4 um2
+SRAMs (6, LEF outlines)        8,578.5 um2
+Core needed at 62%             33,363.8 um2 (die 231.120 x
+                               149.040 um)
+Core                           206.928 x 131.760 um
+Starting utilization           75.87% (78.74% placed)
+=============================  ==============================
+
+The requirement of a 62% starting utilization is therefore not met by
+release 1.4, and ``signoff/pending`` lists it. At 62% the slice would need a
+die of 34,446 um2 and the top one of 713.232 x 367.200 um, above the limits
+of both levels.
+
 2 Slice SRAMs and ports
 =======================
 

@@ -567,7 +567,21 @@ Variable              Default                         Use
 ``GDS_ALLOW_EMPTY``   ``fakeram.*``                   cells that may stay empty in the GDS, because the
                                                       kit has no SRAM layout
 ``PLATFORM_DIR``      ``$FLOW_HOME/platforms/asap7``  kit
+``BUILD_DIR``         ``build``                       build tree of the levels
+``RTL_DIR``           ``rtl``                         RTL and file lists that synthesis and equivalence
+                                                      read
+``SDC_DIR``           ``constraints``                 constraints of the flow, sign-off steps and views
 ====================  ==============================  ===================================================
+
+Release 1.4 is built from a patched copy. ``make r14-source`` copies
+``rtl/``, ``tb/``, ``model/`` and ``constraints/`` to ``build/r14-source`` and
+applies the patches of ``eco/`` and then those of ``r14/``, and the targets
+of ``r14.mk`` run the flow, the sign-off steps and the own checks on it with
+``BUILD_DIR=build/r14``, ``RTL_DIR`` and ``SDC_DIR`` in the copy, and the
+configurations ``signoff/rae_slice_r14.toml`` and ``signoff/rae_r14.toml``.
+``make r14 TARGET=...`` runs any other target on it. The stages and settings
+are those of releases 1.1 to 1.3, which still build from the released
+sources.
 
 7 Starting a new block
 ======================

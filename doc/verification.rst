@@ -92,7 +92,9 @@ is outstanding
 valid held with its payload until accepted      1
 (rsp, AR, AW, W)
 rready and bready high out of reset             6.1, 6.2, 10
-no ready or valid high in reset                 10
+no AXI ready or valid high while ``rst_n`` is   10
+low, no ``req_ready``, ``rsp_valid`` or
+``inv_ready`` high in the synchronized reset
 req_ready high within 16 cycles of the release  10
 no control output unknown out of reset          10
 configuration response after every earlier      5
@@ -115,7 +117,11 @@ samples ``rst_n`` low until the second edge after the edge that first samples
 it high, which is the widest window that a 2 to 3 cycle synchronizer allows.
 A second check samples every valid and ready output 1 ps after each rising
 edge and 1 ps after each fall of ``rst_n`` (which the testbench drops at 10%
-to 90% of a cycle), and fails on any of them high while ``rst_n`` is low.
+to 90% of a cycle). It fails on an AXI valid or ready high while ``rst_n`` is
+low, and on ``req_ready``, ``rsp_valid`` or ``inv_ready`` high while the
+testbench's model of the reset synchronizer is asserted. The quiet window
+leaves those three out at the two edges between the fall and the
+synchronized assertion.
 ``axi_rready`` and ``axi_bready`` must be high from the third edge after that
 first high sample, and ``req_ready`` must be seen high at one of the 16 edges
 that follow it.
@@ -327,6 +333,58 @@ response as close to the access as back-pressure allows.
 The saturation case needs 131,070 counted responses, at most one a cycle, so
 it sets the length of the run. Duplicates and failed reads are interleaved to
 keep the response port busy in every cycle.
+
+3.3 Release 1.4 runs
+--------------------
+
+Release 1.4 keeps the runs of release 1.2 and adds two cases as the
+testbench patch ``r14/20_tb.patch``, which ``make r14-source`` applies to the
+copy after the patches of ``eco/``. Sign-off takes at most twelve runs a
+level, so each new case runs after the run named below, once that run has
+drained and every write has landed. Each can also be run alone
+(``+test=line_rate``, ``+test=reset_transport``).
+
+=================  ===========  ============================================  ==============================================  ==========
+Case               Run          Stimulus                                      Check                                           Section
+=================  ===========  ============================================  ==============================================  ==========
+other-line rate    ``latency``  64 lines of slice 0 warmed, one in each set   at least 0.495 requests a cycle, the            9
+                                (line addresses 0 to 378 in steps of 6),      least-squares slope of acceptance index over
+                                then a FETCH_ADD of 1 offered in every        cycle for requests 501 to 2,500; every
+                                cycle, request n to line n mod 64 and word    request a hit, every B taken exactly 128
+                                n mod 8, 3,000 requests; every ready high,    cycles after its AW; ``FIGURE
+                                each B 128 cycles after its AW                other_line_rate_per_cycle``
+mid-cycle reset    ``reset``    200 cycles of hits over all six slices with   ``req_ready``, ``rsp_valid`` and                1, 10
+                                AXI readies at 50%, then ``rst_n`` falls      ``inv_ready`` hold their values until the edge,
+                                0.1 ns before an edge in a cycle with a       are low from the edge that asserts the
+                                request, a response and an invalidation       synchronized reset and take no transfer in
+                                transferring and an AXI valid high            reset; ``axi_arvalid``, ``axi_awvalid`` and
+                                                                              ``axi_wvalid`` low 1 ps after the fall; the
+                                                                              held request taken within 16 cycles of the
+                                                                              release, then 200 requests and a memory check
+=================  ===========  ============================================  ==============================================  ==========
+
+The memory model gains a fixed write latency (``write_response_cycles``),
+which records the AW to B time of every write that it answers. With the patch
+the reset checks of section 2.3 judge the AXI valid and ready outputs against
+``rst_n`` as before, and ``req_ready``, ``rsp_valid`` and ``inv_ready``
+against a model of the two-stage synchronizer, clocked by ``clk`` or, in scan
+mode, ``scan_clk``. The scan-mode reset case of the config run releases
+``rst_n`` 1 ns after an edge of ``scan_clk``, since a release in the time step
+of the edge passed or failed by the simulator's event order.
+
+The runs below were made with the simulator of ``tools/`` on the copy of
+commit ``2e24b27``, and on the same copy with the RTL of release 1.3.
+
+==================  =====================  =====================
+Run                 Release 1.3 RTL        Release 1.4 RTL
+==================  =====================  =====================
+``latency``         fail, 0.2069 a cycle   pass, 0.5000 a cycle
+                    (227.6 M/s)            (550.1 M/s)
+``reset``           fail, the three        pass
+                    outputs low inside
+                    the cycle of the fall
+other ten runs      pass                   pass
+==================  =====================  =====================
 
 4 Allowed outcomes
 ==================
