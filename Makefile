@@ -34,7 +34,10 @@ SLICE_LEF      := $(SLICE_ABSTRACT)/rae_slice.lef
 SLICE_LIB      := $(SLICE_ABSTRACT)/rae_slice_SS.lib
 SLICE_FILES    := $(SLICE_LEF) $(foreach corner,SS TT FF,$(SLICE_ABSTRACT)/rae_slice_$(corner).lib)
 
-export LEVEL BUILD_DIR TECH_DIR SDC_DIR PLATFORM_DIR NETLIST THREADS SLICE_LEF SLICE_LIB
+# A release built from a patched copy may add settings of its own
+RELEASE_SETTINGS ?=
+
+export LEVEL BUILD_DIR TECH_DIR SDC_DIR PLATFORM_DIR NETLIST THREADS SLICE_LEF SLICE_LIB RELEASE_SETTINGS
 
 # The technology set-up names its files in a make fragment of its own
 -include $(TECH_DIR)/tech.mk
@@ -55,7 +58,7 @@ endif
 # Stage inputs
 # ------------------------------------------------------------------------------
 COMMON := flow/common.tcl flow/settings_$(LEVEL).tcl $(SDC_DIR)/$(LEVEL)_flow.sdc \
-          $(SDC_DIR)/$(LEVEL)_func.sdc $(TECH_SS)
+          $(SDC_DIR)/$(LEVEL)_func.sdc $(TECH_SS) $(RELEASE_SETTINGS)
 # Every stage of the top reads the slice's abstract and timing views, so a
 # new view reruns the stages whose databases it can change.
 ifeq ($(LEVEL),rae)

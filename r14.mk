@@ -43,6 +43,7 @@ r14-source: $(R14_SRC)/.done
 # on the copy, in a build tree of their own with the shared technology set-up.
 R14_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(R14_TREE) RTL_DIR=$(R14_SRC)/rtl \
            SDC_DIR=$(R14_SRC)/constraints TECH_DIR=$(TECH_DIR) SIGNOFF_RUN=$(R14_RUN) \
+           RELEASE_SETTINGS=flow/settings_r14.tcl \
            SIGNOFF_CONFIG_rae_slice=signoff/rae_slice_r14.toml SIGNOFF_CONFIG_rae=signoff/rae_r14.toml \
            XCHECK_SOURCE=$(R14_SRC)
 

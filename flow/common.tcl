@@ -21,8 +21,14 @@ set place_margin_ps       0
 set cts_margin_ps         0
 set groute_margin_ps      0
 set hold_margin_ps        5
+set port_buffer_max_um    0
 
 source [file dirname [info script]]/settings_$level.tcl
+
+# A release built from a patched copy may add settings of its own
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+    source $::env(RELEASE_SETTINGS)
+}
 
 file mkdir $build_dir/reports $build_dir/logs
 

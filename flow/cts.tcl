@@ -17,6 +17,41 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 foreach port $extra_port_buffers {
     insert_buffer -net [[$block findBTerm $port] getNet] -buffer_cell $port_buffer_cell -buffer_name input_$port
 }
+
+# An input whose nearest load lies further than port_buffer_max_um from its
+# pin, as repair at placement leaves behind a port net it has rebuffered, gets
+# a buffer at the pin. The wire inside would otherwise tighten the pin's slew
+# limit in the level's timing view, which the top's long nets then break.
+if {$port_buffer_max_um > 0} {
+    set near_buffers 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL"
+            || [regexp {^(clk|scan_)} [$bterm getName]]} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            set location [[$iterm getInst] getLocation]
+            set distance [expr {abs([microns [lindex $location 0]] - $pin_x) + abs([microns [lindex $location 1]] - $pin_y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest ne "" && $nearest > $port_buffer_max_um} {
+            set core [$block getCoreArea]
+            set inside_x [expr {min(max($pin_x, [microns [$core xMin]]), [microns [$core xMax]])}]
+            set inside_y [expr {min(max($pin_y, [microns [$core yMin]]), [microns [$core yMax]])}]
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+                -buffer_name input_near -location [list $inside_x $inside_y]
+            incr near_buffers
+        }
+    }
+    puts "port buffers put at their pins: $near_buffers"
+}
 foreach inst [$block getInsts] {
     if {[regexp {^input} [$inst getName]]} {
         $inst setDoNotTouch 1
@@ -53,6 +88,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 detailed_placement
+
+# The buffers put at the pins keep their legal places, since a later step
+# moved one 108 um away from its pin
+foreach inst [$block getInsts] {
+    if {[string match input_near* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Macro clock pins off the tree
