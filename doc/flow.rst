@@ -571,14 +571,22 @@ Variable              Default                         Use
 ``RTL_DIR``           ``rtl``                         RTL and file lists that synthesis and equivalence
                                                       read
 ``SDC_DIR``           ``constraints``                 constraints of the flow, sign-off steps and views
+``RELEASE_SETTINGS``  empty                           settings file read after each level's own
 ====================  ==============================  ===================================================
 
 Release 1.4 is built from a patched copy. ``make r14-source`` copies
 ``rtl/``, ``tb/``, ``model/`` and ``constraints/`` to ``build/r14-source`` and
 applies the patches of ``eco/`` and then those of ``r14/``, and the targets
 of ``r14.mk`` run the flow, the sign-off steps and the own checks on it with
-``BUILD_DIR=build/r14``, ``RTL_DIR`` and ``SDC_DIR`` in the copy, and the
-configurations ``signoff/rae_slice_r14.toml`` and ``signoff/rae_r14.toml``.
+``BUILD_DIR=build/r14``, ``RTL_DIR`` and ``SDC_DIR`` in the copy,
+``RELEASE_SETTINGS=flow/settings_r14.tcl`` and the configurations
+``signoff/rae_slice_r14.toml`` and ``signoff/rae_r14.toml``. The release
+settings give the slice ``port_buffer_max_um`` of 20: the clock tree stage
+puts a buffer at the pin of every input whose nearest load lies further away,
+and locks it once legal. In the slice of release 1.4, repair at placement had
+left 285 of the 853 input nets with their first load up to 120 um inside,
+which tightened those pins' slew limits in the timing view to as little as
+242 ps, below what the top's nets to the far row give (run 027).
 ``make r14 TARGET=...`` runs any other target on it. The stages and settings
 are those of releases 1.1 to 1.3, which still build from the released
 sources.

@@ -340,9 +340,9 @@ keep the response port busy in every cycle.
 Release 1.4 keeps the runs of release 1.2 and adds two cases as the
 testbench patch ``r14/20_tb.patch``, which ``make r14-source`` applies to the
 copy after the patches of ``eco/``. Sign-off takes at most twelve runs a
-level, so each new case runs after the run named below, once that run has
-drained and every write has landed. Each can also be run alone
-(``+test=line_rate``, ``+test=reset_transport``).
+level, so each new case runs within the run named below, once the cases
+before it have drained and every write has landed. The rate and reset cases
+can also be run alone (``+test=line_rate``, ``+test=reset_transport``).
 
 =================  ===========  ============================================  ==============================================  ==========
 Case               Run          Stimulus                                      Check                                           Section
@@ -353,6 +353,13 @@ other-line rate    ``latency``  64 lines of slice 0 warmed, one in each set   at
                                 cycle, request n to line n mod 64 and word    request a hit, every B taken exactly 128
                                 n mod 8, 3,000 requests; every ready high,    cycles after its AW; ``FIGURE
                                 each B 128 cycles after its AW                other_line_rate_per_cycle``
+line table         ``misses``   465 requests, each to a line of slice 0 that  at most 93 writes open (the 96 lines less the    6.2, 6.3
+capacity                        no other request writes, each B 5,000         issue reserve of 4, and the write that the
+                                cycles after its AW; sent 50 cycles apart     room check lets through); each write presented
+                                until 93 writes are open, then each once      within 40 cycles of its request in the passes
+                                fewer are open, so that every line of the     that follow no failed write; 93 failed writes
+                                table is freed and taken in turn; every
+                                write of the third pass of 93 fails
 mid-cycle reset    ``reset``    200 cycles of hits over all six slices with   ``req_ready``, ``rsp_valid`` and                1, 10
                                 AXI readies at 50%, then ``rst_n`` falls      ``inv_ready`` hold their values until the edge,
                                 0.1 ns before an edge in a cycle with a       are low from the edge that asserts the
@@ -373,18 +380,27 @@ mode, ``scan_clk``. The scan-mode reset case of the config run releases
 of the edge passed or failed by the simulator's event order.
 
 The runs below were made with the simulator of ``tools/`` on the copy of
-commit ``2e24b27``, and on the same copy with the RTL of release 1.3.
+commit ``73b25b5``, and on the same copy with the RTL of release 1.3.
 
 ==================  =====================  =====================
 Run                 Release 1.3 RTL        Release 1.4 RTL
 ==================  =====================  =====================
 ``latency``         fail, 0.2069 a cycle   pass, 0.5000 a cycle
                     (227.6 M/s)            (550.1 M/s)
+``misses``          fail, the 30th write   pass, 93 writes open,
+                    waits 3,613 cycles     each within 36 cycles
+                    (32-line table)
 ``reset``           fail, the three        pass
                     outputs low inside
                     the cycle of the fall
-other ten runs      pass                   pass
+other nine runs     pass                   pass
 ==================  =====================  =====================
+
+The capacity case was added after the first sign-off of release 1.4, whose
+mutants of the top left two changes of the line table alive: one line's
+term of the free count stuck at zero, and a wrong entry index for a failed
+line. Both are caught by it in hand runs on copies of the RTL with the
+change made (the free count at entries 17 and 94, the index at entry 42).
 
 4 Allowed outcomes
 ==================
