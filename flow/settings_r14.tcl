@@ -14,3 +14,15 @@
 if {$level eq "rae_slice"} {
     set port_buffer_max_um 20
 }
+
+# ------------------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------------------
+# With the inputs buffered at their pins, the hold cells behind them drive the
+# long wires inside. Sign-off read 325 ps at fill_data_q[424]/D behind
+# hold19964 against the 320 ps limit, where the routed repair, which reads
+# slew within 7.1 % of sign-off, had left it. The slice's routed repair keeps
+# 10 % in hand.
+if {$level eq "rae_slice"} {
+    set eco_slew_margin_pct 10
+}
