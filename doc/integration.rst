@@ -644,3 +644,41 @@ parasitics                 the SPEF of both levels is sign-off's extraction (one
 =========================  ================================================================
 
 The recovery's sign-off run is run 026.
+
+13 Release 1.4
+==============
+
+Release 1.4 is release 1.2's function with the write tracker's line table at
+96 lines, the transport-side handshake outputs gated by the synchronized
+reset, and the SRAMs' hold checks derated early as well as late. Both levels
+are new layouts in the same outlines, with the same ports, pins, pin order
+and bumps. What changes for the chip is listed below.
+
+=========================  ================================================================
+Item                       Change in release 1.4
+=========================  ================================================================
+reset of ``req_ready``,    they change only after rising edges of ``clk`` and are low from
+``rsp_valid``,             the cycle after the second edge that samples ``rst_n`` low until
+``inv_ready``              the synchronized release; a request, response or invalidation
+                           can still be transferred at the two edges after the fall, and
+                           the transport and the invalidation source hold or offer again
+                           what was not taken (Interface Specification, section 10)
+AXI valid and ready        unchanged: gated by ``rst_n`` itself, low from its fall
+rate on other lines        one operation every two cycles per slice with up to 128 cycles
+                           of write latency; a slice keeps at most 93 lines and 144 writes
+                           open on the port
+timing at the ports        the reset exception of the functional constraints covers the
+                           five AXI outputs only; the three transport outputs are timed
+                           from the synchronizer's second stage to their budgets
+SRAM hold checks           55 ps with the early check derate in the slice's constraints of
+                           both modes, the flat timing and the hand-off SDC
+scan chains                eight chains a level as before; a slice's chains hold 19,745
+                           flops (15,039 before), 2,468 or 2,469 a chain
+power                      a slice draws 45.08 mW and the unit 285.6 mW at SS on the
+                           workload (37.15 and 238.69 mW in release 1.2), and the
+                           top's static drop reaches 2.28%, above its 2.0% share
+views of both levels       GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC from
+                           ``make r14-handoff`` (``build/r14/handoff``)
+=========================  ================================================================
+
+The sign-off run of release 1.4 is run 027.

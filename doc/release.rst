@@ -9,9 +9,65 @@ Putney-RAE Release Notes
 Putney-RAE is the remote atomic execution unit of an 800 Gb/s RDMA SmartNIC
 on ASAP7 at 1.1 GHz, handed to chip integration as the top level ``rae``
 with six placed copies of the hardened slice ``rae_slice``. The current
-release is 1.3.
+release is 1.4.
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 is release 1.2's function with two faults of release 1.3 mended
+and one sign-off check made as strict as the project states. The write
+tracker's line table holds 96 lines, so a slice runs operations on other
+lines at one every two cycles with 128 cycles of write latency (0.207 a cycle
+before). ``req_ready``, ``rsp_valid`` and ``inv_ready`` are gated by the
+synchronized reset and change only after edges of ``clk``, and the AXI
+outputs keep the gate on the ``rst_n`` pin (Interface Specification, section
+10). The SRAMs' hold checks carry the early check derate of 1.10 wherever
+they are timed. The mends are patches in ``r14/`` on a copy, and both levels
+are new layouts from the copy, built, signed off and checked by one ``make
+r14-signoff`` (run 027, commit ``0e05701``).
+
+Release 1.4 is not signed off. The slice gave SIGNOFF PASS (28 checks), but
+the top gave SIGNOFF FAIL on three items: the slew at two spine loads of a
+far-row slice's outputs (336 and 322 ps against 320 ps), the setup of one
+path from a far-row slice's ``rsp_valid`` (-1.3 ps), and the static drop
+(2.28% against 2.0%), because each slice now draws 45.08 mW at SS. The
+slice's starting utilization (75.87%) and the RC correlation stay open in
+``signoff/pending``.
+
+The verdicts are listed below.
+
+=========================  ================================  ================================
+Item                       Slice                             Top
+=========================  ================================  ================================
+``make r14-signoff``       SIGNOFF PASS, 28 checks           SIGNOFF FAIL, 26 of 29 passed:
+                                                             slew, setup, static drop
+``signoff run --release``  not run                           not run
+setup, hold (func)         +93.1 ps SS, +3.5 ps FF           -1.3 ps SS, +1.9 ps FF
+power at SS                45.08 mW                          285.6 mW for the unit
+static IR drop             0.61%                             2.28%; 1.10% and 1.15% spread,
+                                                             1.75% in all
+own checks passed          SLVT (13.07%), scan shift, stage  SLVT (5.28%), scan shift, four-
+                           margins                           state reset, flat timing, IR
+                                                             spread, timing model, stage
+                                                             margins, floorplan
+own checks open            RC (per-layer C and pre-route     RC (M5 C +5.1%, pre-route
+                           share), starting utilization      share)
+=========================  ================================  ================================
+
+What release 1.4 changes for the chip is in the Integration Notes, section
+13.
+
+Known limits of release 1.4:
+
+* The slice starts placement at 75.87% of its frozen outline against the
+  62% of the requirements, because the line table adds 3,478 um2 of cells
+  and the outline joined the limits at RTL freeze. At 62% neither level would
+  meet its die area limit (``signoff/pending``).
+* The power recovery of release 1.3 is not applied to release 1.4.
+* The line table capacity case checks the bound of 93 open lines that the
+  issue reserve sets, which the interface specification does not state.
+
+2 Release 1.3
 =============
 
 Release 1.3 is release 1.2 with both levels recovered for power: cells with
@@ -70,7 +126,7 @@ Known limits of release 1.3:
 * The slice's setup slack at SS is now 10.8 ps, at the recovery's floor, so
   flat timing reads the slice's own paths near that figure.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is release 1.1 with a functional ECO of the top that adds
@@ -119,7 +175,7 @@ What release 1.2 changes for the chip is in the Integration Notes, section
 11: the transport must take responses without waiting for ``req_ready``, and
 scan chain 0 is 40 flops longer. The ECO's known limits are in section 5.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is the design, flow and layouts of commit ``d0a1b98``. Its
@@ -160,7 +216,7 @@ own checks passed          floorplan, SLVT, scan shift,      the same, the sprea
 own checks open            RC (pre-route share)              RC (pre-route share)
 =========================  ================================  ================================
 
-4 Hand-off contents
+5 Hand-off contents
 ===================
 
 ``make handoff`` writes the files below into ``build/handoff/LEVEL/`` for
@@ -194,7 +250,7 @@ when it timed that corner alone, and must be read in a session with that
 corner only (Putney-RAE Integration Notes, section 5.2). The netlists hold
 filler, tap and decap instances and no supply pins.
 
-5 Known limits
+6 Known limits
 ==============
 
 The items below are known and stay open. Each stands in ``signoff/pending``
@@ -239,7 +295,7 @@ or in the verification plan with its figure and cause.
   at the sign-off's guideline of 40 s, because saturating both counts needs
   131,070 counted responses.
 
-6 Changes since release 1.0
+7 Changes since release 1.0
 ===========================
 
 The changes are listed below with the runs that measured them.
@@ -268,7 +324,7 @@ The changes are listed below with the runs that measured them.
   reconvergence credit is off, as the model has none.
 * CI builds the top on the slice's finished views, as sign-off does.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is the design, flow and layouts of commit ``1ebb76e`` (run

@@ -344,31 +344,31 @@ level, so each new case runs within the run named below, once the cases
 before it have drained and every write has landed. The rate and reset cases
 can also be run alone (``+test=line_rate``, ``+test=reset_transport``).
 
-=================  ===========  ============================================  ==============================================  ==========
-Case               Run          Stimulus                                      Check                                           Section
-=================  ===========  ============================================  ==============================================  ==========
-other-line rate    ``latency``  64 lines of slice 0 warmed, one in each set   at least 0.495 requests a cycle, the            9
-                                (line addresses 0 to 378 in steps of 6),      least-squares slope of acceptance index over
-                                then a FETCH_ADD of 1 offered in every        cycle for requests 501 to 2,500; every
-                                cycle, request n to line n mod 64 and word    request a hit, every B taken exactly 128
-                                n mod 8, 3,000 requests; every ready high,    cycles after its AW; ``FIGURE
-                                each B 128 cycles after its AW                other_line_rate_per_cycle``
-line table         ``misses``   465 requests, each to a line of slice 0 that  at most 93 writes open (the 96 lines less the    6.2, 6.3
-capacity                        no other request writes, each B 5,000         issue reserve of 4, and the write that the
-                                cycles after its AW; sent 50 cycles apart     room check lets through); each write presented
-                                until 93 writes are open, then each once      within 40 cycles of its request in the passes
-                                fewer are open, so that every line of the     that follow no failed write; 93 failed writes
-                                table is freed and taken in turn; every
-                                write of the third pass of 93 fails
-mid-cycle reset    ``reset``    200 cycles of hits over all six slices with   ``req_ready``, ``rsp_valid`` and                1, 10
-                                AXI readies at 50%, then ``rst_n`` falls      ``inv_ready`` hold their values until the edge,
-                                0.1 ns before an edge in a cycle with a       are low from the edge that asserts the
-                                request, a response and an invalidation       synchronized reset and take no transfer in
-                                transferring and an AXI valid high            reset; ``axi_arvalid``, ``axi_awvalid`` and
-                                                                              ``axi_wvalid`` low 1 ps after the fall; the
-                                                                              held request taken within 16 cycles of the
-                                                                              release, then 200 requests and a memory check
-=================  ===========  ============================================  ==============================================  ==========
+===================  ===========  ============================================  ==============================================  ========
+Case                 Run          Stimulus                                      Check                                           Section
+===================  ===========  ============================================  ==============================================  ========
+other-line rate      ``latency``  64 lines of slice 0 warmed, one in each set   at least 0.495 requests a cycle, the            9
+                                  (line addresses 0 to 378 in steps of 6),      least-squares slope of acceptance index over
+                                  then a FETCH_ADD of 1 offered in every        cycle for requests 501 to 2,500; every request
+                                  cycle, request n to line n mod 64 and word n  a hit, every B taken exactly 128 cycles after
+                                  mod 8, 3,000 requests; every ready high,      its AW; ``FIGURE other_line_rate_per_cycle``
+                                  each B 128 cycles after its AW
+line table capacity  ``misses``   465 requests, each to a line of slice 0 that  at most 93 writes open (the 96 lines less the   6.2, 6.3
+                                  no other request writes, each B 5,000 cycles  issue reserve of 4, and the write that the
+                                  after its AW; sent 50 cycles apart until 93   room check lets through); each write presented
+                                  writes are open, then each once fewer are     within 40 cycles of its request in the passes
+                                  open, so that every line of the table is      that follow no failed write; 93 failed writes
+                                  freed and taken in turn; every write of the
+                                  third pass of 93 fails
+mid-cycle reset      ``reset``    200 cycles of hits over all six slices with   ``req_ready``, ``rsp_valid`` and ``inv_ready``  1, 10
+                                  AXI readies at 50%, then ``rst_n`` falls 0.1  hold their values until the edge, are low from
+                                  ns before an edge in a cycle with a request,  the edge that asserts the synchronized reset
+                                  a response and an invalidation transferring   and take no transfer in reset;
+                                  and an AXI valid high                         ``axi_arvalid``, ``axi_awvalid`` and
+                                                                                ``axi_wvalid`` low 1 ps after the fall; the
+                                                                                held request taken within 16 cycles of the
+                                                                                release, then 200 requests and a memory check
+===================  ===========  ============================================  ==============================================  ========
 
 The memory model gains a fixed write latency (``write_response_cycles``),
 which records the AW to B time of every write that it answers. With the patch
@@ -380,7 +380,10 @@ mode, ``scan_clk``. The scan-mode reset case of the config run releases
 of the edge passed or failed by the simulator's event order.
 
 The runs below were made with the simulator of ``tools/`` on the copy of
-commit ``73b25b5``, and on the same copy with the RTL of release 1.3.
+commit ``73b25b5``, and on the same copy with the RTL of release 1.3. The
+testbench of commit ``0e05701``, which sign-off ran (run 027), adds only the
+memory model's fix for a failed read judged against a later failed beat of
+its line in the same cycle.
 
 ==================  =====================  =====================
 Run                 Release 1.3 RTL        Release 1.4 RTL

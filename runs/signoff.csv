@@ -29,6 +29,23 @@ rae_eco,setup_slack_ns,0
 rae_eco,synth_cells,35964
 rae_eco,timed_endpoints,54112
 rae_eco,wire_length_um,1.83498e+06
+rae_r14,bench_atomic_mops,1099.8
+rae_r14,bench_hit_latency_cycles,11
+rae_r14,bench_other_line_rate_mops,550.1
+rae_r14,bench_other_line_rate_per_cycle,0.5
+rae_r14,cell_area_um2,9088.69
+rae_r14,core_area_um2,34132.1
+rae_r14,die_area_um2,218059
+rae_r14,excepted_endpoints,14247
+rae_r14,exceptions,11
+rae_r14,hold_slack_ns,0.001863
+rae_r14,max_delays_ns,0.909
+rae_r14,period_ns,0.909
+rae_r14,power_mw,285.6
+rae_r14,setup_slack_ns,-0.001293
+rae_r14,synth_cells,35871
+rae_r14,timed_endpoints,54112
+rae_r14,wire_length_um,1.78833e+06
 rae_recovered,bench_atomic_mops,1099.6
 rae_recovered,bench_hit_latency_cycles,11
 rae_recovered,cell_area_um2,9156.68
@@ -58,6 +75,22 @@ rae_slice,setup_slack_ns,0.095311
 rae_slice,synth_cells,48711
 rae_slice,timed_endpoints,62668
 rae_slice,wire_length_um,483934
+rae_slice_r14,bench_atomic_mops,1099.8
+rae_slice_r14,bench_hit_latency_cycles,11
+rae_slice_r14,bench_other_line_rate_mops,550.1
+rae_slice_r14,bench_other_line_rate_per_cycle,0.5
+rae_slice_r14,cell_area_um2,13317.4
+rae_slice_r14,core_area_um2,27264.8
+rae_slice_r14,die_area_um2,28001.1
+rae_slice_r14,excepted_endpoints,0
+rae_slice_r14,exceptions,2
+rae_slice_r14,hold_slack_ns,0.003457
+rae_slice_r14,period_ns,0.909
+rae_slice_r14,power_mw,45.0836
+rae_slice_r14,setup_slack_ns,0.093147
+rae_slice_r14,synth_cells,78437
+rae_slice_r14,timed_endpoints,81492
+rae_slice_r14,wire_length_um,741078
 rae_slice_recovered,bench_atomic_mops,1099.6
 rae_slice_recovered,bench_hit_latency_cycles,11
 rae_slice_recovered,cell_area_um2,9188.11
