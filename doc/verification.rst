@@ -353,13 +353,15 @@ other-line rate      ``latency``  64 lines of slice 0 warmed, one in each set   
                                   cycle, request n to line n mod 64 and word n  a hit, every B taken exactly 128 cycles after
                                   mod 8, 3,000 requests; every ready high,      its AW; ``FIGURE other_line_rate_per_cycle``
                                   each B 128 cycles after its AW
-line table capacity  ``misses``   465 requests, each to a line of slice 0 that  at most 93 writes open (the 96 lines less the   6.2, 6.3
-                                  no other request writes, each B 5,000 cycles  issue reserve of 4, and the write that the
-                                  after its AW; sent 50 cycles apart until 93   room check lets through); each write presented
-                                  writes are open, then each once fewer are     within 40 cycles of its request in the passes
-                                  open, so that every line of the table is      that follow no failed write; 93 failed writes
-                                  freed and taken in turn; every write of the
-                                  third pass of 93 fails
+line table capacity  ``misses``   six streams side by side, one to each slice,  in each slice at most 93 writes open (the 96    6.2, 6.3
+                                  of 465 requests each, each to a line that no  lines less the issue reserve of 4, and the
+                                  other request writes, each B 5,000 cycles     write that the room check lets through), and
+                                  after its AW; each stream sends 50 cycles     93 reached; each write presented within 40
+                                  apart until its slice has 93 writes open,     cycles of its request in the passes that
+                                  then each once fewer are open, so that every  follow no failed write; 558 failed writes
+                                  line of each table is freed and taken in
+                                  turn; every write of the third pass of 93
+                                  fails
 mid-cycle reset      ``reset``    200 cycles of hits over all six slices with   ``req_ready``, ``rsp_valid`` and ``inv_ready``  1, 10
                                   AXI readies at 50%, then ``rst_n`` falls 0.1  hold their values until the edge, are low from
                                   ns before an edge in a cycle with a request,  the edge that asserts the synchronized reset
@@ -383,16 +385,18 @@ The runs below were made with the simulator of ``tools/`` on the copy of
 commit ``73b25b5``, and on the same copy with the RTL of release 1.3. The
 testbench of commit ``0e05701``, which sign-off ran (run 027), adds only the
 memory model's fix for a failed read judged against a later failed beat of
-its line in the same cycle.
+its line in the same cycle. The ``misses`` runs of the table were made again
+on the testbench in which the capacity case drives all six slices at once.
 
 ==================  =====================  =====================
 Run                 Release 1.3 RTL        Release 1.4 RTL
 ==================  =====================  =====================
 ``latency``         fail, 0.2069 a cycle   pass, 0.5000 a cycle
                     (227.6 M/s)            (550.1 M/s)
-``misses``          fail, the 30th write   pass, 93 writes open,
-                    waits 3,613 cycles     each within 36 cycles
-                    (32-line table)
+``misses``          fail, slice 1's 30th   pass, 93 writes open
+                    write waits 3,617      in each slice, each
+                    cycles (32-line        within 38 cycles
+                    table)
 ``reset``           fail, the three        pass
                     outputs low inside
                     the cycle of the fall
@@ -404,6 +408,10 @@ mutants of the top left two changes of the line table alive: one line's
 term of the free count stuck at zero, and a wrong entry index for a failed
 line. Both are caught by it in hand runs on copies of the RTL with the
 change made (the free count at entries 17 and 94, the index at entry 42).
+It first drove slice 0 alone, and run 027's top mutants left a wrong entry
+index for a failed line of slice 5 alive, so it now runs six streams side by
+side, one to each slice. The ``misses`` run took 4 s before and after the
+change, in the simulator of ``tools/`` on this build machine.
 
 4 Allowed outcomes
 ==================
