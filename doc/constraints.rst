@@ -233,6 +233,16 @@ scan_en into every scan flop, which no mode has. After clock tree synthesis
 the flow sets ``::clock_tree_built`` to 1 and reads the file again, which
 puts the reference pins on the port delays.
 
+In release 1.4 the top's flow file (``r14/40_constraints.patch``) gives the
+clock pins of the dispatcher's entry gates and of the merger's gates 30 ps
+more setup uncertainty than the clock's, before and after the tree. Their
+enables come from the slices' ``req_ready`` and ``rsp_valid``; a gate's
+clock pin sits 40 to 65 ps ahead of the registers that it feeds and its
+enable needs 40 to 100 ps of setup, so these are the tightest paths out of
+the slices. With the slice of release 1.4 the worst read -1.3 ps at
+sign-off (run 027) and -19 to -38 ps after global routing in the builds that
+followed it. The sign-off files keep the clock's uncertainty at these pins.
+
 8 Checks made
 =============
 

@@ -586,10 +586,30 @@ puts a buffer at the pin of every input whose nearest load lies further away,
 and locks it once legal. In the slice of release 1.4, repair at placement had
 left 285 of the 853 input nets with their first load up to 120 um inside,
 which tightened those pins' slew limits in the timing view to as little as
-242 ps, below what the top's nets to the far row give (run 027).
+242 ps, below what the top's nets to the far row give (run 027). The slice's
+routed repair keeps 10% of slew in hand (``eco_slew_margin_pct``).
+
+The release settings give the top three more:
+
+* ``far_row_exit_um`` of 80: the clock tree stage puts a buffer
+  (``far_row_exit_buffer_cell``, BUFx6f) below the pin of each far-row output
+  whose nearest load lies 80 um or more from the point where its net leaves
+  the near row, and locks it once legal. The wire over the near row can hold
+  no buffer, and in run 027 a load placed 130 um aside stretched two nets
+  from ``u_slice_3/wr_addr`` to 277 um, which read 336 and 322 ps against
+  the 320 ps limit. The build of run 028 has 24 of these buffers. At 50 um,
+  in a trial build before it, 134 buffers stood along the near row's lower
+  edge, where its own pins leave, and the global route crowded there to
+  157%.
+* ``pdn_m8_pitch`` of 6 um in place of 10 um (Putney-RAE Floorplan, section
+  4).
+* The top's flow constraints of the copy give the clock pins of the
+  dispatcher's entry gates and the merger's gates 30 ps more setup
+  uncertainty (Putney-RAE Timing Constraints, section 7).
+
 ``make r14 TARGET=...`` runs any other target on it. The stages and settings
 are those of releases 1.1 to 1.3, which still build from the released
-sources.
+sources, and the settings above default to off there.
 
 7 Starting a new block
 ======================

@@ -22,6 +22,8 @@ set cts_margin_ps         0
 set groute_margin_ps      0
 set hold_margin_ps        5
 set port_buffer_max_um    0
+set far_row_exit_um       0
+set far_row_exit_buffer_cell BUFx6f_ASAP7_75t_L
 
 source [file dirname [info script]]/settings_$level.tcl
 

@@ -52,8 +52,66 @@ if {$port_buffer_max_um > 0} {
     }
     puts "port buffers put at their pins: $near_buffers"
 }
+# A far-row output whose nearest load lies further than far_row_exit_um from
+# the point where its net leaves the near row gets a buffer at that point,
+# below its pin. The wire over the near row can hold no buffer, and a load
+# placed aside stretched it across the row gap: 277 um from
+# u_slice_3/wr_addr[15] read 336 ps at SS against the 320 ps limit.
+if {$far_row_exit_um > 0} {
+    set near_blocks {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+            lappend near_blocks [$inst getBBox]
+        }
+    }
+    set exit_buffers 0
+    foreach net_name [far_row_nets output] {
+        set net [$block findNet $net_name]
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || $loads eq ""} {
+            continue
+        }
+        set box [$driver getBBox]
+        set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set exit_y ""
+        foreach below $near_blocks {
+            if {[microns [$below xMin]] <= $pin_x && $pin_x <= [microns [$below xMax]]
+                && [microns [$below yMax]] < $pin_y} {
+                set exit_y [expr {[microns [$below yMin]] - $macro_halo - 0.5}]
+            }
+        }
+        if {$exit_y eq ""} {
+            continue
+        }
+        set nearest ""
+        foreach load $loads {
+            set load_box [$load getBBox]
+            set distance [expr {abs([microns [expr {([$load_box xMin] + [$load_box xMax]) / 2}]] - $pin_x)
+                                + abs([microns [expr {([$load_box yMin] + [$load_box yMax]) / 2}]] - $exit_y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $far_row_exit_um} {
+            insert_buffer -net [get_nets $net_name] -buffer_cell $far_row_exit_buffer_cell \
+                -buffer_name far_exit -location [list $pin_x $exit_y]
+            incr exit_buffers
+        }
+    }
+    puts "far-row outputs buffered where they leave the near row: $exit_buffers"
+}
 foreach inst [$block getInsts] {
-    if {[regexp {^input} [$inst getName]]} {
+    if {[regexp {^(input|far_exit)} [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
@@ -92,7 +150,7 @@ detailed_placement
 # The buffers put at the pins keep their legal places, since a later step
 # moved one 108 um away from its pin
 foreach inst [$block getInsts] {
-    if {[string match input_near* [$inst getName]]} {
+    if {[regexp {^(input_near|far_exit)} [$inst getName]]} {
         $inst setPlacementStatus LOCKED
     }
 }
