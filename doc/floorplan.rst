@@ -165,7 +165,7 @@ The top repeats the slice grid in its own rows and adds the levels below.
 Layer      Direction    Width       Pitch (each rail)             Connection
 =========  ===========  ==========  ============================  ==============================
 M7         vertical     0.544 um    19.596 um                     V6 to the slices' M6 straps
-M8         horizontal   2.0 um      10 um                         V7 to M7
+M8         horizontal   2.0 um      10 um (6 um in release 1.4)   V7 to M7
 M9         vertical     2.0 um      groups of three 5 um apart,   V8 to M8, bumps
                                     a group every 50 um
 =========  ===========  ==========  ============================  ==============================
@@ -246,6 +246,25 @@ VSS    present                1.80%                  1.12% (1.64%)
 In the present grid a VDD M7 column runs 0.016 um from each slice's centre
 line, so the sign-off's single load enters the M7 straps through V6 at
 once. The spread figure does not depend on that.
+
+4.4 Release 1.4
+---------------
+
+The slice of release 1.4 draws 45.08 mW at SS, 21% more than release 1.2's,
+and on the grid above the sign-off's single load gave 2.28% (VDD) and 2.22%
+(VSS) at the top (run 027). From the load at a slice's centre the current
+runs along M8 to the nearest M9 group of its rail, up to 25 um away, and M8
+was already at the kit's largest width of 2 um. Release 1.4 therefore sets
+the top's M8 pitch to 6 um (``flow/settings_r14.tcl``), which leaves 1 um
+between the rails and keeps M7, M9 and the bumps as they are. M8 carries no
+signal at the top. The figures of run 028 are listed below.
+
+=====  =====================  =====================
+Rail   Sign-off (one load)    Spread (with slice)
+=====  =====================  =====================
+VDD    1.47%                  0.78% (1.34%)
+VSS    1.84%                  1.06% (1.67%)
+=====  =====================  =====================
 
 5 Scan
 ======

@@ -674,11 +674,13 @@ SRAM hold checks           55 ps with the early check derate in the slice's cons
                            both modes, the flat timing and the hand-off SDC
 scan chains                eight chains a level as before; a slice's chains hold 19,745
                            flops (15,039 before), 2,468 or 2,469 a chain
-power                      a slice draws 45.08 mW and the unit 285.6 mW at SS on the
-                           workload (37.15 and 238.69 mW in release 1.2), and the
-                           top's static drop reaches 2.28%, above its 2.0% share
+power                      a slice draws 45.08 mW and the unit 285.9 mW at SS on the
+                           workload (37.15 and 238.69 mW in release 1.2)
+top supply grid            the top's M8 straps stand every 6 um (10 um before), with the
+                           same M7 and M9 straps and bumps; the top's static drop is
+                           1.84% (VSS) and 1.47% (VDD) against its 2.0% share
 views of both levels       GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC from
                            ``make r14-handoff`` (``build/r14/handoff``)
 =========================  ================================================================
 
-The sign-off run of release 1.4 is run 027.
+The sign-off run of release 1.4 is run 028.

@@ -23,35 +23,35 @@ synchronized reset and change only after edges of ``clk``, and the AXI
 outputs keep the gate on the ``rst_n`` pin (Interface Specification, section
 10). The SRAMs' hold checks carry the early check derate of 1.10 wherever
 they are timed. The mends are patches in ``r14/`` on a copy, and both levels
-are new layouts from the copy, built, signed off and checked by one ``make
-r14-signoff`` (run 027, commit ``0e05701``).
+are new layouts from the copy. The top of the first build (run 027) failed
+sign-off on slew, setup and static drop; the second (run 028) keeps the
+slice's layout and builds the top with a buffer where each far-row output
+with a distant load leaves the near row, M8 supply straps every 6 um, and
+30 ps more setup uncertainty in the flow at the clock gates that the slices'
+handshakes enable. One ``make r14-signoff`` (run 028, commit ``d9605d1``)
+built, signed off and checked both levels.
 
-Release 1.4 is not signed off. The slice gave SIGNOFF PASS (28 checks), but
-the top gave SIGNOFF FAIL on three items: the slew at two spine loads of a
-far-row slice's outputs (336 and 322 ps against 320 ps), the setup of one
-path from a far-row slice's ``rsp_valid`` (-1.3 ps), and the static drop
-(2.28% against 2.0%), because each slice now draws 45.08 mW at SS. The
-slice's starting utilization (75.87%) and the RC correlation stay open in
-``signoff/pending``.
+Both levels gave SIGNOFF PASS, but release 1.4 is not signed off as the
+specification defines it: the slice's starting utilization (75.87%) and the
+RC correlation of both levels stay open in ``signoff/pending``.
 
 The verdicts are listed below.
 
 =========================  ================================  ================================
 Item                       Slice                             Top
 =========================  ================================  ================================
-``make r14-signoff``       SIGNOFF PASS, 28 checks           SIGNOFF FAIL, 26 of 29 passed:
-                                                             slew, setup, static drop
+``make r14-signoff``       SIGNOFF PASS, 28 checks           SIGNOFF PASS, 29 checks
 ``signoff run --release``  not run                           not run
-setup, hold (func)         +93.1 ps SS, +3.5 ps FF           -1.3 ps SS, +1.9 ps FF
-power at SS                45.08 mW                          285.6 mW for the unit
-static IR drop             0.61%                             2.28%; 1.10% and 1.15% spread,
-                                                             1.75% in all
-own checks passed          SLVT (13.07%), scan shift, stage  SLVT (5.28%), scan shift, four-
+setup, hold (func)         +93.1 ps SS, +3.5 ps FF           +51.7 ps SS, +1.9 ps FF
+power at SS                45.08 mW                          285.9 mW for the unit
+static IR drop             0.61%                             1.84% (VSS), 1.47% (VDD); 0.78%
+                                                             and 1.06% spread, 1.67% in all
+own checks passed          SLVT (13.07%), scan shift, stage  SLVT (8.69%), scan shift, four-
                            margins                           state reset, flat timing, IR
                                                              spread, timing model, stage
                                                              margins, floorplan
-own checks open            RC (per-layer C and pre-route     RC (M5 C +5.1%, pre-route
-                           share), starting utilization      share)
+own checks open            RC (per-layer C and pre-route     RC (pre-route share)
+                           share), starting utilization
 =========================  ================================  ================================
 
 What release 1.4 changes for the chip is in the Integration Notes, section
@@ -66,6 +66,15 @@ Known limits of release 1.4:
 * The power recovery of release 1.3 is not applied to release 1.4.
 * The line table capacity case checks the bound of 93 open lines that the
   issue reserve sets, which the interface specification does not state.
+* The top's hold slack at FF is +1.9 ps, on a scan path of the dispatcher,
+  and its global-route stage margin passes at 95.5% against 95% (run 028).
+* The bench's twelve runs take 44 s at the top (run 028), over the 40 s
+  that the sign-off command asks for, which makes its gate-level and mutant
+  runs slow.
+* Five of the top's mutants and two of the slice's survive run 028's draws;
+  four of the top's and one of the slice's are equivalent by argument, one
+  is held by the grant order check, and the slice's other led to a new
+  sweep after the run (Verification Plan, section 8.5).
 
 2 Release 1.3
 =============

@@ -337,7 +337,7 @@ keep the response port busy in every cycle.
 3.3 Release 1.4 runs
 --------------------
 
-Release 1.4 keeps the runs of release 1.2 and adds two cases as the
+Release 1.4 keeps the runs of release 1.2 and adds the cases below as the
 testbench patch ``r14/20_tb.patch``, which ``make r14-source`` applies to the
 copy after the patches of ``eco/``. Sign-off takes at most twelve runs a
 level, so each new case runs within the run named below, once the cases
@@ -362,6 +362,10 @@ line table capacity  ``misses``   six streams side by side, one to each slice,  
                                   line of each table is freed and taken in
                                   turn; every write of the third pass of 93
                                   fails
+failed heads         ``errors``   in every slice and for every 1 <= c < f <=    MEMORY_ERROR from the failing head              3, 6.1
+                                  5, c heads on other lines and f - c
+                                  successors of the first, then a head whose
+                                  read fails takes entry f and chain record c
 mid-cycle reset      ``reset``    200 cycles of hits over all six slices with   ``req_ready``, ``rsp_valid`` and ``inv_ready``  1, 10
                                   AXI readies at 50%, then ``rst_n`` falls 0.1  hold their values until the edge, are low from
                                   ns before an edge in a cycle with a request,  the edge that asserts the synchronized reset
@@ -762,6 +766,66 @@ The second survivor is kept with its argument. No proof was attempted. The
 argument rests on an invariant between the chain records of the IOT and the
 valid bits of the pipeline, so a proof would need the whole slice and not
 ``rae_pipe`` alone.
+
+8.5 Release 1.4
+---------------
+
+Release 1.4's sign-off draws its mutants in the patched copy, so the draw
+differs from that of section 8.2. In run 027 the top's full draw left a
+wrong entry index for a failed line of slice 5 alive (mutant 24), because
+the line table capacity case drove slice 0 alone; with the case on all six
+slices, a mutants-only run of the top (``signoff run signoff/rae_r14.toml
+--only mutants``, on the testbench of commit ``50224fe``) and the full
+sign-off of run 028 on the same testbench caught it, each with 27 of 30 and
+18 of 20. The two survivors of section 8.2 (the execute slot arbiter of
+slice 1 and the pseudo-LRU bits of slice 1 kept through reset) are drawn
+again and keep their reasons. The other survivors of that run are listed
+below. In every run of release 1.4 the command's proofs of equivalence were
+stopped for memory (yosys exited with -9 at 27 GB), so no survivor was
+tried for equivalence by the command.
+
+=====  ============================================  ==================================================
+Level  Mutant                                        Reason
+=====  ============================================  ==================================================
+top    invalidation sequencer of slice 5: the load   no output can show it. With the bit read as 0 the
+       of ``error_clear_index`` in state IDLE also   register also loads in state APPLY (2), the one
+       taken in APPLY (``state[1]`` read as 0 in     cycle that reads it. The value loaded there shows
+       ``state == STATE_IDLE``,                      only after that cycle, and the sequencer passes
+       ``rtl/rae_invalidate.sv`` line 98)            through IDLE, where both designs load it, before
+                                                     the next APPLY; DRAIN (1), ACK (3) and SETTLE (4)
+                                                     do not load it in either.
+top    valid bits of slice 1's pipeline: bit 0 of    no output can show it. In the mutated netlist
+       the constant write data of the memory form    that the command wrote for the run
+       that synthesis gives them inverted            (``mutants/mutated.v``), the net that carries the
+                                                     inverted bit drives no cell.
+top    ``count_replay_q`` read as 0 in               no output can show it. count_idle reaches the
+       ``count_idle`` (``rtl/rae_config.sv`` line    barrier only through the register
+       128, control)                                 ``response_idle``, which also takes the merger's
+                                                     empty flag, low while a response waits on the
+                                                     port. A configuration access is therefore applied
+                                                     two cycles after the last response is taken at
+                                                     the earliest, and the count register takes the
+                                                     REPLAY_MISS one cycle after it, so the access
+                                                     reads the same count with or without the term.
+=====  ============================================  ==================================================
+
+Each of the three rests on its argument above; no proof of the project's
+own was attempted.
+
+The slice's full draw of run 028 left two survivors. One is the
+``set_valid_q`` mutant of section 8.2, which the command proved equivalent in
+runs 023 and 024 and could not try here. The other inverts bit 0 of the
+constant 1 in the decode of entry 5's chain record for a failed fill
+(``rtl/rae_iot.sv`` line 124), so a failed read of a head in entry 5 marks
+record 1 when the head's record is 0, and no record when it is 1. The existing sweep of failed chains puts each
+failing head in the entry of its own record, so it never reached this. The
+sweep ``sweep_failed_heads`` in the ``errors`` run (testbench patch, commit
+``973db40``) puts the failing head in entry f with record c for every 1 <=
+c < f <= 5 in every slice, behind c heads on other lines and f - c
+successors of the first, and expects MEMORY_ERROR from it. It passes on the
+RTL of release 1.4, and fails on a copy with this decode changed by hand in
+``rtl/rae_iot.sv`` (``failed read of a head in entry 5, record 1``, in all
+six slices).
 
 9 Open RTL faults
 =================

@@ -54,4 +54,7 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 026     rae (ECO)   sign-off     +23.0        0              +0.1    0         0      647 x 337 um     026_power_recovery.rst
 027     rae_slice   sign-off     +93.1        0              +3.5    0         0      209 x 134 um     027_release_14.rst
 027     rae         sign-off     -1.3         -1.3           +1.9    0         0      647 x 337 um     027_release_14.rst
+028     rae         groute       -37.8        -102.0         n/a     0         n/a    647 x 337 um     028_release_14_top.rst
+028     rae_slice   sign-off     +93.1        0              +3.5    0         0      209 x 134 um     028_release_14_top.rst
+028     rae         sign-off     +51.7        0              +1.9    0         0      647 x 337 um     028_release_14_top.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================

@@ -33,19 +33,19 @@ rae_r14,bench_atomic_mops,1099.8
 rae_r14,bench_hit_latency_cycles,11
 rae_r14,bench_other_line_rate_mops,550.1
 rae_r14,bench_other_line_rate_per_cycle,0.5
-rae_r14,cell_area_um2,9088.69
+rae_r14,cell_area_um2,8973.09
 rae_r14,core_area_um2,34132.1
 rae_r14,die_area_um2,218059
 rae_r14,excepted_endpoints,14247
 rae_r14,exceptions,11
-rae_r14,hold_slack_ns,0.001863
+rae_r14,hold_slack_ns,0.001893
 rae_r14,max_delays_ns,0.909
 rae_r14,period_ns,0.909
-rae_r14,power_mw,285.6
-rae_r14,setup_slack_ns,-0.001293
+rae_r14,power_mw,285.882
+rae_r14,setup_slack_ns,0
 rae_r14,synth_cells,35871
 rae_r14,timed_endpoints,54112
-rae_r14,wire_length_um,1.78833e+06
+rae_r14,wire_length_um,1.77831e+06
 rae_recovered,bench_atomic_mops,1099.6
 rae_recovered,bench_hit_latency_cycles,11
 rae_recovered,cell_area_um2,9156.68
