@@ -819,13 +819,18 @@ constant 1 in the decode of entry 5's chain record for a failed fill
 (``rtl/rae_iot.sv`` line 124), so a failed read of a head in entry 5 marks
 record 1 when the head's record is 0, and no record when it is 1. The existing sweep of failed chains puts each
 failing head in the entry of its own record, so it never reached this. The
-sweep ``sweep_failed_heads`` in the ``errors`` run (testbench patch, commit
-``973db40``) puts the failing head in entry f with record c for every 1 <=
-c < f <= 5 in every slice, behind c heads on other lines and f - c
-successors of the first, and expects MEMORY_ERROR from it. It passes on the
-RTL of release 1.4, and fails on a copy with this decode changed by hand in
-``rtl/rae_iot.sv`` (``failed read of a head in entry 5, record 1``, in all
-six slices).
+sweep ``sweep_failed_heads`` in the ``errors`` run (testbench patch,
+commits ``973db40`` and ``d89007c``) puts the failing head in entry f with
+record c for every 1 <= c < f <= 5 in every slice, behind c heads on other
+lines and f - c successors of the first, and expects MEMORY_ERROR from it.
+Its first form kept each slice's lines in an unpacked array of queues, which
+the sign-off's simulator shared between the slices, so the mutant survived
+a function run on it; the second keeps them in a fixed array. The second
+form passes on the RTL of release 1.4 and fails on the mutated design that
+the sign-off command wrote for mutant 19, in both the simulator of
+``tools/`` and the sign-off's (``failed read of a head in entry 5, record
+1``, in all six slices), and on a copy of the RTL with that decode changed
+by hand.
 
 9 Open RTL faults
 =================
