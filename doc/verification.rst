@@ -830,7 +830,9 @@ form passes on the RTL of release 1.4 and fails on the mutated design that
 the sign-off command wrote for mutant 19, in both the simulator of
 ``tools/`` and the sign-off's (``failed read of a head in entry 5, record
 1``, in all six slices), and on a copy of the RTL with that decode changed
-by hand.
+by hand. On the testbench of commit ``d89007c`` the command's mutant check,
+run alone on run 028's layouts, caught 29 of 30 in the slice's draw (the
+``set_valid_q`` survivor left) and 27 of 30 at the top, as in run 028.
 
 9 Open RTL faults
 =================
