@@ -665,8 +665,8 @@ reset of ``req_ready``,    they change only after rising edges of ``clk`` and ar
                            what was not taken (Interface Specification, section 10)
 AXI valid and ready        unchanged: gated by ``rst_n`` itself, low from its fall
 rate on other lines        one operation every two cycles per slice with up to 128 cycles
-                           of write latency; a slice keeps at most 93 lines and 144 writes
-                           open on the port
+                           of write latency; a slice keeps writes of at most 96 lines (its
+                           line table) and at most 144 writes open on the port
 timing at the ports        the reset exception of the functional constraints covers the
                            five AXI outputs only; the three transport outputs are timed
                            from the synchronizer's second stage to their budgets

@@ -381,7 +381,8 @@ slices at 1.1 GHz
 tracked lines at that rate, 144 cycles per write    20 at most
 tracked lines, one write to another line every      72 at most
 two cycles, 144 cycles per write
-line table less reserve (5 in flight, 4 spare)      87 usable of 96
+line table less reserve (5 in flight, 4 spare)      at least 87 usable
+                                                    of 96
 ==================================================  ==================
 
 With one hot line the table needs one entry, and the index queue sustains one

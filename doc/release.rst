@@ -64,8 +64,8 @@ Known limits of release 1.4:
   and the outline joined the limits at RTL freeze. At 62% neither level would
   meet its die area limit (``signoff/pending``).
 * The power recovery of release 1.3 is not applied to release 1.4.
-* The line table capacity case checks the bound of 93 open lines that the
-  issue reserve sets, which the interface specification does not state.
+* The interface specification does not state how many lines a slice keeps
+  open in its write tracker. The bound is the line table's 96 lines.
 * The top's hold slack at FF is +1.9 ps, on a scan path of the dispatcher,
   and its global-route stage margin passes at 95.5% against 95% (run 028).
 * The bench's twelve runs take 44 s at the top (run 028), over the 40 s

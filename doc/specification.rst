@@ -78,13 +78,13 @@ queue is a hot line. All its operations go to one slice, which then executes
 and writes one word per cycle, so 128 cycles of latency at one write per cycle
 need 128 entries.
 
-The tracker's line table holds 96 lines (``TRACKER_LINES``), and 9 of them are
-kept free for the writes in flight and those entering the pipeline, so 87 are
-usable. Operations on other lines write one line each. At one every two cycles
-and 144 cycles per write they need 72 lines, so a slice keeps that rate at a
-write latency of up to 128 cycles. Traffic spread evenly over the six slices
-needs only about 18 entries and lines a slice (151.5 M writes/s times 116 ns).
-The throughput bench uses the 128-cycle write latency.
+The tracker's line table holds 96 lines (``TRACKER_LINES``). When an operation
+issues, 4 of them and one for each write in the pipeline are kept free, so at
+least 87 are usable. Operations on other lines write one line each. At one
+every two cycles and 144 cycles per write they need 72 lines, so a slice keeps
+that rate at a write latency of up to 128 cycles. Traffic spread evenly over
+the six slices needs only about 18 entries and lines a slice (151.5 M writes/s
+times 116 ns). The throughput bench uses the 128-cycle write latency.
 
 Misses are bounded by ``IOT_DEPTH``. Each chain head that misses holds one IOT
 entry for the read latency, so a slice completes at most ``IOT_DEPTH`` line

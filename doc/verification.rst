@@ -353,15 +353,15 @@ other-line rate      ``latency``  64 lines of slice 0 warmed, one in each set   
                                   cycle, request n to line n mod 64 and word n  a hit, every B taken exactly 128 cycles after
                                   mod 8, 3,000 requests; every ready high,      its AW; ``FIGURE other_line_rate_per_cycle``
                                   each B 128 cycles after its AW
-line table capacity  ``misses``   six streams side by side, one to each slice,  in each slice at most 93 writes open (the 96    6.2, 6.3
-                                  of 465 requests each, each to a line that no  lines less the issue reserve of 4, and the
-                                  other request writes, each B 5,000 cycles     write that the room check lets through), and
-                                  after its AW; each stream sends 50 cycles     93 reached; each write presented within 40
-                                  apart until its slice has 93 writes open,     cycles of its request in the passes that
-                                  then each once fewer are open, so that every  follow no failed write; 558 failed writes
-                                  line of each table is freed and taken in
-                                  turn; every write of the third pass of 93
-                                  fails
+line table capacity  ``misses``   six streams side by side, one to each slice,  in each slice at most 93 writes open, which     6.2, 6.3
+                                  of 465 requests each, each to a line that no  holds for requests sent one at a time (the 96
+                                  other request writes, each B 5,000 cycles     lines less the issue reserve of 4, and the
+                                  after its AW; each stream sends 50 cycles     write that the room check lets through;
+                                  apart until its slice has 93 writes open,     requests offered back to back can open more,
+                                  then each once fewer are open, so that every  up to the table's 96 lines), and 93 reached;
+                                  line of each table is freed and taken in      each write presented within 40 cycles of its
+                                  turn; every write of the third pass of 93     request in the passes that follow no failed
+                                  fails                                         write; 558 failed writes
 failed heads         ``errors``   in every slice and for every 1 <= c < f <=    MEMORY_ERROR from the failing head              3, 6.1
                                   5, c heads on other lines and f - c
                                   successors of the first, then a head whose
