@@ -834,6 +834,22 @@ by hand. On the testbench of commit ``d89007c`` the command's mutant check,
 run alone on run 028's layouts, caught 29 of 30 in the slice's draw (the
 ``set_valid_q`` survivor left) and 27 of 30 at the top, as in run 028.
 
+The probe ``tests/probes/queue_arrays.sv`` models the first form and the
+forms in which the testbench keeps its other arrays of queues
+(``ops_by_key``, ``line_order`` and ``need_read``, pushed by associative
+key, and ``replay_history``, a fixed array read and written whole through a
+local queue and cleared by ``foreach``), and checks what each reads back.
+Built with the sign-off's simulator (Verilator 5.046, with the bench's
+``--timing --x-initial unique --x-assign unique`` options) on this machine
+at commit ``ccaa18a``, only the first form is wrong: three pushes, one into
+each element of a fixed array of three empty queues in a loop over the
+index, leave the elements holding 1, 2 and 3 entries. The simulator of
+``tools/`` reads all five forms right. The probe models the forms, not the
+testbench itself. A search of the patched copy of release 1.4 (grep for
+declarations of arrays of queues and for pushes, pops and deletes on their
+elements) found only the four arrays named above, and no push into an
+element of ``replay_history`` other than through its local queue.
+
 9 Open RTL faults
 =================
 
