@@ -850,6 +850,21 @@ declarations of arrays of queues and for pushes, pops and deletes on their
 elements) found only the four arrays named above, and no push into an
 element of ``replay_history`` other than through its local queue.
 
+The sign-off command's RTL comparison of the release 1.4 slice (check
+``rtl``, run 028) proved 19,744 of the 19,745 registers' next states equal
+to the RTL and left one, ``room_q``, to 64 random runs of 20,000 cycles,
+which found no difference. The equivalence checker of ``tools/`` closed it.
+Its job script (``tools/equiv_job.sh``, which make's ``equiv`` and
+``equiv-synth`` targets run) compared the RTL of the patched copy of release
+1.4 with run 028's synthesized slice netlist (53 s on four threads) and with
+its routed netlist before the timing repair on the routed database
+(``7_droute``, 86 s), with ``BUILD_DIR`` set to run 028's build tree. Both
+ended EQUIVALENT (verdict lines in ``tools/logs/equiv_r14_slice.txt``), with
+scan_en held at 0, the registers free and the RTL's power-up state left
+free, so ``room_q`` is proved by the project's checker, not by the sign-off
+command. The sign-off's own comparison of the final layout with the
+synthesized netlist (check ``equiv``) proved every point.
+
 9 Open RTL faults
 =================
 
