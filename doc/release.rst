@@ -29,7 +29,9 @@ slice's layout and builds the top with a buffer where each far-row output
 with a distant load leaves the near row, M8 supply straps every 6 um, and
 30 ps more setup uncertainty in the flow at the clock gates that the slices'
 handshakes enable. One ``make r14-signoff`` (run 028, commit ``d9605d1``)
-built, signed off and checked both levels.
+built, signed off and checked both levels, and ``make r14-release-run``
+(run 029, commit ``ccaa18a``) passed the release bars at both levels on the
+same layouts.
 
 Both levels gave SIGNOFF PASS, but release 1.4 is not signed off as the
 specification defines it: the slice's starting utilization (75.87%) and the
@@ -41,7 +43,7 @@ The verdicts are listed below.
 Item                       Slice                             Top
 =========================  ================================  ================================
 ``make r14-signoff``       SIGNOFF PASS, 28 checks           SIGNOFF PASS, 29 checks
-``signoff run --release``  not run                           not run
+``signoff run --release``  SIGNOFF PASS, 29 checks, run 029  SIGNOFF PASS, 30 checks, run 029
 setup, hold (func)         +93.1 ps SS, +3.5 ps FF           +51.7 ps SS, +1.9 ps FF
 power at SS                45.08 mW                          285.9 mW for the unit
 static IR drop             0.61%                             1.84% (VSS), 1.47% (VDD); 0.78%
@@ -68,9 +70,9 @@ Known limits of release 1.4:
   open in its write tracker. The bound is the line table's 96 lines.
 * The top's hold slack at FF is +1.9 ps, on a scan path of the dispatcher,
   and its global-route stage margin passes at 95.5% against 95% (run 028).
-* The bench's twelve runs take 44 s at the top (run 028), over the 40 s
-  that the sign-off command asks for, which makes its gate-level and mutant
-  runs slow.
+* The bench's twelve runs take 44 s at the top (run 028; 54 s in run 029,
+  with other jobs beside it), over the 40 s that the sign-off command asks
+  for, which makes its gate-level and mutant runs slow.
 * Five of the top's mutants and two of the slice's survive run 028's draws;
   four of the top's and one of the slice's are equivalent by argument, one
   is held by the grant order check, and the slice's other led to a new

@@ -780,9 +780,9 @@ sign-off of run 028 on the same testbench caught it, each with 27 of 30 and
 18 of 20. The two survivors of section 8.2 (the execute slot arbiter of
 slice 1 and the pseudo-LRU bits of slice 1 kept through reset) are drawn
 again and keep their reasons. The other survivors of that run are listed
-below. In every run of release 1.4 the command's proofs of equivalence were
-stopped for memory (yosys exited with -9 at 27 GB), so no survivor was
-tried for equivalence by the command.
+below. In every run of release 1.4 (runs 027 to 029) the command's proofs
+of equivalence at the top were stopped for memory (yosys exited with -9), so
+no survivor of the top was tried for equivalence by the command.
 
 =====  ============================================  ==================================================
 Level  Mutant                                        Reason
@@ -814,7 +814,7 @@ own was attempted.
 
 The slice's full draw of run 028 left two survivors. One is the
 ``set_valid_q`` mutant of section 8.2, which the command proved equivalent in
-runs 023 and 024 and could not try here. The other inverts bit 0 of the
+runs 023 and 024 and left unproved in runs 028 and 029. The other inverts bit 0 of the
 constant 1 in the decode of entry 5's chain record for a failed fill
 (``rtl/rae_iot.sv`` line 124), so a failed read of a head in entry 5 marks
 record 1 when the head's record is 0, and no record when it is 1. The existing sweep of failed chains puts each

@@ -57,4 +57,6 @@ Run     Level       Stage        WNS (ps)     TNS (ps)       Hold    Overflow  D
 028     rae         groute       -37.8        -102.0         n/a     0         n/a    647 x 337 um     028_release_14_top.rst
 028     rae_slice   sign-off     +93.1        0              +3.5    0         0      209 x 134 um     028_release_14_top.rst
 028     rae         sign-off     +51.7        0              +1.9    0         0      647 x 337 um     028_release_14_top.rst
+029     rae_slice   sign-off     +93.1        0              +3.5    0         0      209 x 134 um     029_release_14_release_run.rst
+029     rae         sign-off     +51.7        0              +1.9    0         0      647 x 337 um     029_release_14_release_run.rst
 ======  ==========  ===========  ===========  =============  ======  ========  =====  ===============  ==========================
